@@ -1,0 +1,11 @@
+// Static clock mux, for the test mux and the OR of the link clock gates
+module are_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  assign clk_out = select ? clk1 : clk0;
+
+endmodule
