@@ -59,6 +59,7 @@ The controller may send a flit in the link cycle after the one in which it sampl
 On the transmit side the controller owns the credits for its own receive buffer.
 After a link reset the port holds no transmit credits, and the controller grants them with ``p<i>_tx_credit`` pulses.
 The port never has more flits outstanding than credits received.
+A controller grants at most 255 transmit credits in all.
 
 Packets
 ~~~~~~~
@@ -79,7 +80,8 @@ Bits        Field        Meaning
 ==========  ===========  ===========================================================
 
 A header with a count of 0 or above 256 is malformed.
-The port then takes the header as one whose type is unknown and discards it alone, and an event reports it (see Events).
+The port discards the header alone, and a HEADER_ERROR event reports it.
+A header of an unknown type, or of type RESULT, is discarded with the data flits that its count gives, and a HEADER_ERROR event reports it.
 
 ============  ===========  ==================================================================
 Type          Direction    Use
@@ -112,7 +114,9 @@ The sequence is:
 5. The controller resumes once it samples ``lnk_clk_ready`` high on the new clock.
 
 Credits held on either side before the change stay valid after it, and no flit or credit is lost or repeated.
-A change of ``lnk_rate`` back before step 4 has completed is taken up after it, as a second change.
+The controller holds ``lnk_rate`` until it has seen ``lnk_clk_ready`` fall.
+A change back after that is a second change, and the controller waits for a second fall and rise.
+If ``lnk_rate`` no longer selects the new clock when that clock starts, the port keeps ``lnk_clk_ready`` low and changes again.
 
 Events
 ------
@@ -133,6 +137,7 @@ Bits        Field        Meaning
 63          lost         1 if one or more error events were dropped before this one
 ==========  ===========  ===========================================================
 
+For SCHEDULE_DONE the chunk and index fields are those of the last entry, and for PORT_RESET those of the oldest entry in flight.
 CHUNK_DONE is posted when the last RESULT flit of a chunk has been written into every transmit FIFO of P0 to P5.
 SCHEDULE_DONE follows the CHUNK_DONE of the last entry.
 The queue holds eight events.
@@ -157,7 +162,7 @@ A write to any other address is ignored.
 Writing CTRL with ``run`` 1 starts the schedule at entry 0.
 The engine clears ``run`` itself after SCHEDULE_DONE, or when it abandons the schedule after a port reset.
 Writing ``run`` 0 while the schedule runs abandons it at once, like a port reset but with no event.
-While ``run`` is 0, every DATA, REDUCE and GATHER packet that a port receives is discarded, so the dies and the neighbouring packages must not send before they have seen the engine started.
+While ``run`` is 0, every DATA, REDUCE and GATHER packet that a port receives is discarded with no event, so the dies and the neighbouring packages must not send before they have seen the engine started.
 CONFIG packets are taken whatever ``run`` is.
 
 Schedule entry:
@@ -207,6 +212,9 @@ P7 sends REDUCE packets, and P6 sends GATHER packets, in schedule order.
 P6 expects REDUCE packets, and P7 expects GATHER packets, in schedule order, counting only the entries whose role uses that port.
 A LAST package whose gather lap is ready while P6 still forwards an earlier chunk's GATHER packet waits, with the global sum held in its result bank.
 
+A FIRST or MIDDLE package takes a chunk's GATHER packet from the time the chunk's reduce lap starts, and a GATHER word never overtakes the REDUCE word of the same index.
+The result bank of a LAST chunk has two readers, P6's GATHER transmit and the multicast, and is freed after the later of the two.
+
 Multicast
 ~~~~~~~~~
 
@@ -245,6 +253,12 @@ There are nine reset domains: the core (``core_rst_n``) and the link side of eac
 Each reset is asserted and released through a two-flop synchronizer in every clock that it reaches, because every flop behind it has a synchronous reset.
 No port takes or sends a flit, nor grants a credit, while either side of it is in reset.
 
+The two sides of a port pass a reset to each other as a request.
+The side that receives a request clears its FIFO pointers and echoes the request back.
+A side leaves reset only when its own reset input is released, the other side has echoed its latest request, and the other side is out of reset.
+Requests and echoes are toggles, so a second reset that arrives before the first is answered is not lost.
+``core_rst_n`` is held low for at least two ``core_clk`` cycles.
+
 Link reset of one port alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -252,6 +266,10 @@ After ``p<i>_lnk_rst_n`` falls, the port's selected link clock keeps running for
 The reset clears the link side of the port, both FIFOs on both sides, the receive credits that the controller holds, the transmit credits that the port holds and the packet framing.
 Once ``lnk_rst_n`` is high again, the gate of the clock chosen by ``lnk_rate`` opens, the link side leaves reset, ``lnk_clk_ready`` rises, and the port starts to grant receive credits.
 The core side of the port leaves reset only after the link side has been clocked in reset.
+``lnk_rst_n`` is held low until ``lnk_clk_ready`` is low and the port has stopped its link clock.
+If the clock is stopped for a rate change when ``lnk_rst_n`` falls, the port runs the clock that ``lnk_rate`` selects until the link side has been clocked in reset.
+After a link reset the port runs on the clock that ``lnk_rate`` selects, and a rate change in progress is dropped.
+The controller ignores ``rx_credit`` and ``tx_valid`` from the fall of ``lnk_rst_n`` until it samples ``lnk_clk_ready`` high, and does not change ``lnk_rate`` in that time.
 
 If the schedule is running, the top sees the port go into reset, abandons every chunk in flight, posts one PORT_RESET event with the port number and the oldest chunk in flight, and clears ``run``.
 Every other port discards the rest of any packet in progress and every packet after it until ``run`` is set again.
@@ -264,9 +282,10 @@ A core reset clears the top, the control register (``run`` is 0) and the core si
 The schedule memory keeps its contents.
 It does not clear the link-side credit counts or framing, because the controllers do not see a core reset.
 Flits that arrive while the core side is in reset are discarded, and each one frees the credit that it used.
-After release the port grants credits for every free entry, as the controller's count allows, and it takes the first whole packet that starts after release.
-A transmit packet that was cut by the reset is completed with zero data flits.
-The first CONFIG packet after release is taken in full.
+For a link controller the core reset ends 24 link cycles after ``core_rst_n`` rises, which covers the synchronizers and the handshake between the two sides at either rate.
+From then on the port grants credits for every free entry, as the controller's count allows, and it takes the first whole packet that starts in that cycle or later.
+A packet that started earlier is discarded whole.
+After release the link side first completes a transmit packet that was cut by the reset with zero data flits, and then sends new packets.
 
 Internal bus between a port and the top
 ---------------------------------------

@@ -1,0 +1,165 @@
+// Glitch-free link clock mux with its enable logic on the raw link clocks, then the scan test mux.
+// Each raw clock has its own enable flop behind a clock gate, and an enable rises only after the other clock's
+// enable, synchronized into this clock, has been seen low, so the two gated clocks never overlap and every output
+// pulse is a whole phase of one raw clock. The select comes from the link side, which quiesces before it changes.
+// After reset the full-rate clock always starts first, because the link side's select is unknown until that side
+// has been clocked in reset. Every flop here runs on a raw clock and stays out of the scan chains (names mux_*).
+module are_port_clock (
+  input  logic lnk_f_clk,
+  input  logic lnk_c_clk,
+  input  logic core_clk,
+  input  logic test_mode,
+  input  logic lnk_rst_n,
+  input  logic select,
+  output logic link_clk,
+  output logic enable_f,
+  output logic enable_c,
+  output logic started
+);
+
+  // Reset held for this many extra raw edges, so the selected clock runs at least eight edges after lnk_rst_n falls
+  localparam int HOLD_STAGES = 6;
+  // Enabled full-rate edges before the link side may look at its select
+  localparam int START_EDGES = 7;
+
+  logic                   f_reset_n;
+  logic                   c_reset_n;
+  logic [HOLD_STAGES-1:0] mux_f_reset_delay;
+  logic [HOLD_STAGES-1:0] mux_c_reset_delay;
+  logic                   f_stop;
+  logic                   c_stop;
+  logic                   f_select;
+  logic                   c_select;
+  logic                   f_other_enable;
+  logic                   c_other_enable;
+  logic                   c_started;
+  logic                   f_request;
+  logic                   c_request;
+  logic                   mux_f_enable;
+  logic                   mux_c_enable;
+  logic [2:0]             mux_f_start_count;
+  logic                   mux_f_started;
+  logic                   f_gated_clk;
+  logic                   c_gated_clk;
+  logic                   selected_clk;
+
+  // Reset in each raw clock
+  are_sync mux_f_reset_sync (
+    .clk (lnk_f_clk),
+    .d   (lnk_rst_n),
+    .q   (f_reset_n)
+  );
+
+  are_sync mux_c_reset_sync (
+    .clk (lnk_c_clk),
+    .d   (lnk_rst_n),
+    .q   (c_reset_n)
+  );
+
+  // Stop delay
+  always_ff @(posedge lnk_f_clk) begin
+    mux_f_reset_delay <= {mux_f_reset_delay[HOLD_STAGES-2:0], ~f_reset_n};
+  end
+
+  always_ff @(posedge lnk_c_clk) begin
+    mux_c_reset_delay <= {mux_c_reset_delay[HOLD_STAGES-2:0], ~c_reset_n};
+  end
+
+  assign f_stop = mux_f_reset_delay[HOLD_STAGES-1];
+  assign c_stop = mux_c_reset_delay[HOLD_STAGES-1];
+
+  // Select and other enable in each raw clock
+  are_sync mux_f_select_sync (
+    .clk (lnk_f_clk),
+    .d   (select),
+    .q   (f_select)
+  );
+
+  are_sync mux_c_select_sync (
+    .clk (lnk_c_clk),
+    .d   (select),
+    .q   (c_select)
+  );
+
+  are_sync mux_f_other_sync (
+    .clk (lnk_f_clk),
+    .d   (mux_c_enable),
+    .q   (f_other_enable)
+  );
+
+  are_sync mux_c_other_sync (
+    .clk (lnk_c_clk),
+    .d   (mux_f_enable),
+    .q   (c_other_enable)
+  );
+
+  are_sync mux_c_started_sync (
+    .clk (lnk_c_clk),
+    .d   (mux_f_started),
+    .q   (c_started)
+  );
+
+  // Requests
+  assign f_request = ~f_other_enable & (~mux_f_started | ~f_select);
+  assign c_request = ~c_other_enable & c_started & c_select;
+
+  // Enables, held from reset assertion until the stop
+  always_ff @(posedge lnk_f_clk) begin
+    if (f_stop)
+      mux_f_enable <= 1'b0;
+    else if (f_reset_n)
+      mux_f_enable <= f_request;
+  end
+
+  always_ff @(posedge lnk_c_clk) begin
+    if (c_stop)
+      mux_c_enable <= 1'b0;
+    else if (c_reset_n)
+      mux_c_enable <= c_request;
+  end
+
+  // Start count on the full-rate clock
+  always_ff @(posedge lnk_f_clk) begin
+    if (f_stop) begin
+      mux_f_start_count <= '0;
+      mux_f_started <= 1'b0;
+    end else if (mux_f_enable && !mux_f_started) begin
+      mux_f_start_count <= mux_f_start_count + 1'b1;
+      mux_f_started <= mux_f_start_count == 3'(START_EDGES - 1);
+    end
+  end
+
+  // Gates and the OR
+  are_clock_gate mux_f_gate (
+    .clk         (lnk_f_clk),
+    .enable      (mux_f_enable),
+    .test_enable (1'b0),
+    .gated_clk   (f_gated_clk)
+  );
+
+  are_clock_gate mux_c_gate (
+    .clk         (lnk_c_clk),
+    .enable      (mux_c_enable),
+    .test_enable (1'b0),
+    .gated_clk   (c_gated_clk)
+  );
+
+  are_clock_or mux_or (
+    .clk0    (f_gated_clk),
+    .clk1    (c_gated_clk),
+    .clk_out (selected_clk)
+  );
+
+  // Scan shift takes the core clock pin
+  are_clock_mux test_mux (
+    .clk0    (selected_clk),
+    .clk1    (core_clk),
+    .select  (test_mode),
+    .clk_out (link_clk)
+  );
+
+  assign enable_f = mux_f_enable;
+  assign enable_c = mux_c_enable;
+  assign started = mux_f_started;
+
+endmodule

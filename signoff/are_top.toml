@@ -1,0 +1,137 @@
+include = "signoff/are_top.limits.toml"
+design = "designs/are_top.json"
+
+[files]
+synth = "build/are_top/1_synth.v"
+odb = "build/are_top/6_final.odb"
+gds = "build/are_top/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func_full"
+sdc = ["constraints/are_top/func_full.sdc"]
+
+[[mode]]
+name = "func_compat"
+sdc = ["constraints/are_top/func_compat.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/are_top/scan_shift.sdc"]
+
+# SRAMs, with a typical view only
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Port partitions, hardened
+[[macro]]
+name = "are_port_w"
+lef = "build/are_port_w/are_port_w.lef"
+gds = "build/are_port_w/6_final.gds"
+lib = { slow = "build/are_port_w/are_port_w_SS.lib", typical = "build/are_port_w/are_port_w_TT.lib", fast = "build/are_port_w/are_port_w_FF.lib" }
+
+[[macro]]
+name = "are_port_s"
+lef = "build/are_port_s/are_port_s.lef"
+gds = "build/are_port_s/6_final.gds"
+lib = { slow = "build/are_port_s/are_port_s_SS.lib", typical = "build/are_port_s/are_port_s_TT.lib", fast = "build/are_port_s/are_port_s_FF.lib" }
+
+# lnk_clk_ready, which the specification's limits leave out, with the link outputs' figures
+[[timing.port]]
+name = ["p*_lnk_clk_ready"]
+modes = ["func_full"]
+output_ns = [-0.040, 0.380]
+
+[[timing.port]]
+name = ["p*_lnk_clk_ready"]
+modes = ["func_compat"]
+output_ns = [-0.040, 0.500]
+
+# Scan shift keeps the full-rate link budgets, since the partitions' views time the link pins on the link clocks
+[[timing.port]]
+name = ["p*_rx_valid", "p*_rx_data*", "p*_tx_credit"]
+modes = ["scan_shift"]
+input_ns = [0.080, 0.420]
+
+[[timing.port]]
+name = ["p*_rx_credit", "p*_tx_valid", "p*_tx_data*", "p*_lnk_clk_ready"]
+modes = ["scan_shift"]
+output_ns = [-0.040, 0.380]
+
+# Event input and scan ports, against the core clock's mean arrival
+[[timing.port]]
+name = ["evt_ready", "scan_in*"]
+modes = ["func_full", "func_compat"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func_full", "func_compat"]
+output_ns = [0.0, 0.470]
+
+# Event and scan ports in scan shift, against scan_clk's mean arrival
+[[timing.port]]
+name = ["evt_ready", "scan_in*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["evt_valid", "evt_data*", "scan_out*"]
+modes = ["scan_shift"]
+output_ns = [0.0, 2.0]
+
+# Drivers and loads on every pin
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func_full", "func_compat"]
+reason = "the core reset, asynchronous by the interface specification, reaches only the core reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["scan_shift"]
+reason = "in scan shift the synchronizer's flops take the chain through their scan inputs, and shift uses no reset"
+
+[[crossing]]
+scheme = "other"
+from = ["p*_lnk_rst_n"]
+reason = "each link reset goes straight to its partition's pin, and the partition's own sign-off checks its synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["p*_lnk_rate"]
+modes = ["scan_shift"]
+reason = "each rate select goes straight to its partition's pin, and the partition's own sign-off checks its synchronizer"
+
+# Scan links carry data only in scan shift, where scan_clk clocks the flops at both ends through each partition's
+# test mux. The partitions' views are written for the functional modes and show their chain ends on the link clocks.
+[[crossing]]
+scheme = "other"
+from = ["scan_in", "port[*].west.partition.scan_out", "port[*].south.partition.scan_out"]
+reason = "scan links between chains, used only in scan shift, where scan_clk clocks both ends"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own scan flops and the chains' ends are stitched after synthesis, and scan_out is tied low in the RTL"
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,819 @@
+// Testbench of are_top, one run for each +test=NAME
+module are_tb;
+
+  import are_pkg::*;
+  import are_tb_pkg::*;
+
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         scan_clk;
+  logic         test_mode;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+  logic         evt_valid;
+  logic [63:0]  evt_data;
+  logic         evt_ready;
+
+  logic         link_f_clk [PORTS];
+  logic         link_c_clk [PORTS];
+  logic         link_rate [PORTS];
+  logic         link_rst_n [PORTS];
+  logic         link_clk_ready [PORTS];
+  logic         rx_valid [PORTS];
+  logic [255:0] rx_data [PORTS];
+  logic         rx_credit [PORTS];
+  logic         tx_valid [PORTS];
+  logic [255:0] tx_data [PORTS];
+  logic         tx_credit [PORTS];
+
+  are_top dut (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .scan_clk         (scan_clk),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .p0_lnk_f_clk     (link_f_clk[0]),
+    .p0_lnk_c_clk     (link_c_clk[0]),
+    .p0_lnk_rate      (link_rate[0]),
+    .p0_lnk_rst_n     (link_rst_n[0]),
+    .p0_lnk_clk_ready (link_clk_ready[0]),
+    .p0_rx_valid      (rx_valid[0]),
+    .p0_rx_data       (rx_data[0]),
+    .p0_rx_credit     (rx_credit[0]),
+    .p0_tx_valid      (tx_valid[0]),
+    .p0_tx_data       (tx_data[0]),
+    .p0_tx_credit     (tx_credit[0]),
+    .p1_lnk_f_clk     (link_f_clk[1]),
+    .p1_lnk_c_clk     (link_c_clk[1]),
+    .p1_lnk_rate      (link_rate[1]),
+    .p1_lnk_rst_n     (link_rst_n[1]),
+    .p1_lnk_clk_ready (link_clk_ready[1]),
+    .p1_rx_valid      (rx_valid[1]),
+    .p1_rx_data       (rx_data[1]),
+    .p1_rx_credit     (rx_credit[1]),
+    .p1_tx_valid      (tx_valid[1]),
+    .p1_tx_data       (tx_data[1]),
+    .p1_tx_credit     (tx_credit[1]),
+    .p2_lnk_f_clk     (link_f_clk[2]),
+    .p2_lnk_c_clk     (link_c_clk[2]),
+    .p2_lnk_rate      (link_rate[2]),
+    .p2_lnk_rst_n     (link_rst_n[2]),
+    .p2_lnk_clk_ready (link_clk_ready[2]),
+    .p2_rx_valid      (rx_valid[2]),
+    .p2_rx_data       (rx_data[2]),
+    .p2_rx_credit     (rx_credit[2]),
+    .p2_tx_valid      (tx_valid[2]),
+    .p2_tx_data       (tx_data[2]),
+    .p2_tx_credit     (tx_credit[2]),
+    .p3_lnk_f_clk     (link_f_clk[3]),
+    .p3_lnk_c_clk     (link_c_clk[3]),
+    .p3_lnk_rate      (link_rate[3]),
+    .p3_lnk_rst_n     (link_rst_n[3]),
+    .p3_lnk_clk_ready (link_clk_ready[3]),
+    .p3_rx_valid      (rx_valid[3]),
+    .p3_rx_data       (rx_data[3]),
+    .p3_rx_credit     (rx_credit[3]),
+    .p3_tx_valid      (tx_valid[3]),
+    .p3_tx_data       (tx_data[3]),
+    .p3_tx_credit     (tx_credit[3]),
+    .p4_lnk_f_clk     (link_f_clk[4]),
+    .p4_lnk_c_clk     (link_c_clk[4]),
+    .p4_lnk_rate      (link_rate[4]),
+    .p4_lnk_rst_n     (link_rst_n[4]),
+    .p4_lnk_clk_ready (link_clk_ready[4]),
+    .p4_rx_valid      (rx_valid[4]),
+    .p4_rx_data       (rx_data[4]),
+    .p4_rx_credit     (rx_credit[4]),
+    .p4_tx_valid      (tx_valid[4]),
+    .p4_tx_data       (tx_data[4]),
+    .p4_tx_credit     (tx_credit[4]),
+    .p5_lnk_f_clk     (link_f_clk[5]),
+    .p5_lnk_c_clk     (link_c_clk[5]),
+    .p5_lnk_rate      (link_rate[5]),
+    .p5_lnk_rst_n     (link_rst_n[5]),
+    .p5_lnk_clk_ready (link_clk_ready[5]),
+    .p5_rx_valid      (rx_valid[5]),
+    .p5_rx_data       (rx_data[5]),
+    .p5_rx_credit     (rx_credit[5]),
+    .p5_tx_valid      (tx_valid[5]),
+    .p5_tx_data       (tx_data[5]),
+    .p5_tx_credit     (tx_credit[5]),
+    .p6_lnk_f_clk     (link_f_clk[6]),
+    .p6_lnk_c_clk     (link_c_clk[6]),
+    .p6_lnk_rate      (link_rate[6]),
+    .p6_lnk_rst_n     (link_rst_n[6]),
+    .p6_lnk_clk_ready (link_clk_ready[6]),
+    .p6_rx_valid      (rx_valid[6]),
+    .p6_rx_data       (rx_data[6]),
+    .p6_rx_credit     (rx_credit[6]),
+    .p6_tx_valid      (tx_valid[6]),
+    .p6_tx_data       (tx_data[6]),
+    .p6_tx_credit     (tx_credit[6]),
+    .p7_lnk_f_clk     (link_f_clk[7]),
+    .p7_lnk_c_clk     (link_c_clk[7]),
+    .p7_lnk_rate      (link_rate[7]),
+    .p7_lnk_rst_n     (link_rst_n[7]),
+    .p7_lnk_clk_ready (link_clk_ready[7]),
+    .p7_rx_valid      (rx_valid[7]),
+    .p7_rx_data       (rx_data[7]),
+    .p7_rx_credit     (rx_credit[7]),
+    .p7_tx_valid      (tx_valid[7]),
+    .p7_tx_data       (tx_data[7]),
+    .p7_tx_credit     (tx_credit[7]),
+    .evt_valid        (evt_valid),
+    .evt_data         (evt_data),
+    .evt_ready        (evt_ready)
+  );
+
+  for (genvar port = 0; port < PORTS; port++) begin : link
+    are_tb_link #(
+      .PORT (port)
+    ) model (
+      .lnk_f_clk     (link_f_clk[port]),
+      .lnk_c_clk     (link_c_clk[port]),
+      .lnk_rate      (link_rate[port]),
+      .lnk_rst_n     (link_rst_n[port]),
+      .lnk_clk_ready (link_clk_ready[port]),
+      .rx_valid      (rx_valid[port]),
+      .rx_data       (rx_data[port]),
+      .rx_credit     (rx_credit[port]),
+      .tx_valid      (tx_valid[port]),
+      .tx_data       (tx_data[port]),
+      .tx_credit     (tx_credit[port])
+    );
+  end
+
+  // Core clock and test pins
+  real    period_ns = 0.9434;
+  longint core_cycles = 0;
+
+  assign core_rst_n = core_reset_n;
+  assign scan_clk = 1'b0;
+  assign test_mode = 1'b0;
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  initial begin
+    core_clk = 1'b0;
+    core_cycles = 0;
+    wait (setup_done);
+    #0.3;
+    forever begin
+      core_clk = 1'b1;
+      core_cycles++;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  // Event port
+  int  event_phase = -1;
+  int  done_next = 0;
+  bit  schedule_done_seen = 1'b0;
+  bit  phase_abandoned = 1'b0;
+  int  expected_reset_port = -1;
+  bit  reset_event_seen = 1'b0;
+  bit  lost_seen = 1'b0;
+  bit  evt_ready_level = 1'b1;
+  int  events_taken = 0;
+
+  function automatic void take_event(logic [63:0] data);
+    logic [3:0]  code;
+    logic [3:0]  port;
+    logic [15:0] chunk;
+    int          index;
+    bit          lost;
+    bit          lost_expected;
+    bit          matched;
+
+    code = data[3:0];
+    port = data[7:4];
+    chunk = data[39:24];
+    index = int'(data[48:40]);
+    lost = data[63];
+    lost_expected = 1'b0;
+    events_taken++;
+    if (data[23:8] != 0 || data[62:49] != 0)
+      fail($sformatf("event %h has reserved bits set", data));
+
+    case (code)
+      EVENT_CHUNK_DONE: begin
+        if (port != 0)
+          fail($sformatf("CHUNK_DONE names port %0d", port));
+        if (event_phase < 0 || phase_abandoned || done_next >= phase_end(event_phase))
+          fail($sformatf("CHUNK_DONE for chunk %04h was not expected", chunk));
+        if (chunk != chunk_of(done_next) || index != done_next - phase_first(event_phase))
+          fail($sformatf("CHUNK_DONE for chunk %04h entry %0d, expected chunk %04h entry %0d", chunk, index,
+                         chunk_of(done_next), done_next - phase_first(event_phase)));
+        lost_expected = done_next == lost_expected_entry;
+        done_next++;
+      end
+      EVENT_SCHEDULE_DONE: begin
+        if (port != 0)
+          fail($sformatf("SCHEDULE_DONE names port %0d", port));
+        if (event_phase < 0 || phase_abandoned || schedule_done_seen || done_next != phase_end(event_phase))
+          fail("SCHEDULE_DONE before the CHUNK_DONE of the last entry, or twice");
+        schedule_done_seen = 1'b1;
+      end
+      EVENT_HEADER_ERROR: begin
+        matched = 1'b0;
+        foreach (expected_errors_port[position])
+          if (!matched && expected_errors_port[position] == int'(port) && expected_errors_chunk[position] == int'(chunk)) begin
+            expected_errors_port.delete(position);
+            expected_errors_chunk.delete(position);
+            matched = 1'b1;
+          end
+        if (!matched) begin
+          for (int entry = 0; entry < entries; entry++)
+            if (chunk_of(entry) == chunk)
+              note($sformatf("chunk %04h is the bench's entry %0d, written to SCHEDULE[%0d] for schedule run %0d", chunk,
+                             entry, entry - phase_first(phase_of(entry)), phase_of(entry)));
+          fail($sformatf("unexpected HEADER_ERROR for port %0d chunk %04h", port, chunk));
+        end
+      end
+      EVENT_PORT_RESET: begin
+        if (expected_reset_port < 0 || reset_event_seen)
+          fail($sformatf("unexpected PORT_RESET for port %0d", port));
+        if (int'(port) != expected_reset_port)
+          fail($sformatf("PORT_RESET names port %0d, expected %0d", port, expected_reset_port));
+        if (done_next >= phase_end(event_phase) || chunk != chunk_of(done_next))
+          fail($sformatf("PORT_RESET names chunk %04h, expected the oldest in flight %04h", chunk,
+                         done_next < entries ? chunk_of(done_next) : 16'h0));
+        reset_event_seen = 1'b1;
+        phase_abandoned = 1'b1;
+      end
+      default: fail($sformatf("event %h has an unknown code", data));
+    endcase
+
+    if (lost != lost_expected)
+      fail($sformatf("event %h has lost bit %b, expected %b", data, lost, lost_expected));
+    if (lost)
+      lost_seen = 1'b1;
+  endfunction
+
+  initial begin
+    logic        valid;
+    logic        ready;
+    logic [63:0] data;
+    bit          held;
+    logic [63:0] held_data;
+    int          reset_cycles;
+    evt_ready = 1'b1;
+    held = 1'b0;
+    reset_cycles = 0;
+    events_taken = 0;
+    wait (setup_done);
+    forever begin
+      @(negedge core_clk);
+      valid = evt_valid;
+      ready = evt_ready;
+      data = evt_data;
+      @(posedge core_clk);
+      if (!core_reset_n) begin
+        reset_cycles++;
+        if (reset_cycles > 4 && valid)
+          fail("evt_valid is high during the core reset");
+        held = 1'b0;
+      end else begin
+        reset_cycles = 0;
+        if (held && (!valid || data != held_data))
+          fail($sformatf("evt_valid or evt_data changed before the event was taken (%b %h, held %h)", valid, data,
+                         held_data));
+        if (valid && ready)
+          take_event(data);
+        held = valid && !ready;
+        held_data = data;
+      end
+      #0.1;
+      evt_ready = evt_ready_level;
+    end
+  end
+
+  // Watchdogs
+  task automatic dump_status();
+    for (int port = 0; port < PORTS; port++)
+      $display("port %0d: link up %b, receive credits %0d, next entry %0d, sender idle %b, receiver idle %b",
+               port, link_up[port], rx_credits[port], rx_next[port], source_idle[port], receive_idle[port]);
+    $display("events taken %0d, next CHUNK_DONE entry %0d, SCHEDULE_DONE %b", events_taken, done_next, schedule_done_seen);
+  endtask
+
+  initial begin
+    longint last;
+    wait (setup_done);
+    last = -1;
+    forever begin
+      #2000;
+      if (activity == last) begin
+        dump_status();
+        fail("no flit moved on any link for 2 us");
+      end
+      last = activity;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    #20000;
+    dump_status();
+    fail("watchdog: the run took more than 20 us");
+  end
+
+  // Sequencing
+  function automatic bit links_ready();
+    for (int port = 0; port < PORTS; port++)
+      if (!link_up[port] || rx_credits[port] != DEPTH || rate_busy[port])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic power_on();
+    #40;
+    for (int port = 0; port < PORTS; port++)
+      link_hold[port] = 1'b0;
+    #30;
+    core_reset_n = 1'b1;
+    core_in_reset = 1'b0;
+    for (int step = 0; step < 3000 && !links_ready(); step++)
+      #1;
+    if (!links_ready()) begin
+      dump_status();
+      fail("links did not come up with DEPTH receive credits after reset");
+    end
+    for (int port = 0; port < PORTS; port++)
+      if ($isunknown({link_clk_ready[port], rx_credit[port], tx_valid[port]}))
+        fail($sformatf("port %0d has an unknown control output after reset", port));
+    if ($isunknown(evt_valid))
+      fail("evt_valid is unknown after reset");
+  endtask
+
+  function automatic bit port_done(int port, int phase);
+    int last;
+    last = -1;
+    for (int entry = phase_first(phase); entry < phase_end(phase); entry++)
+      if (port_transmits(port, entry))
+        last = entry;
+    return last < 0 || rx_next[port] > last;
+  endfunction
+
+  task automatic prepare_phase(int phase, bit check_idle = 1'b1);
+    phase_go = -1;
+    for (int port = 0; port < PORTS; port++) begin
+      if (check_idle && !receive_idle[port])
+        fail($sformatf("port %0d was inside a packet when phase %0d started", port, phase));
+      rx_next[port] = phase_first(phase);
+      abandon[port] = 1'b0;
+    end
+    phase_started = phase;
+    event_phase = phase;
+    done_next = phase_first(phase);
+    schedule_done_seen = 1'b0;
+    phase_abandoned = 1'b0;
+    expected_reset_port = -1;
+    reset_event_seen = 1'b0;
+  endtask
+
+  task automatic queue_schedule(int phase, int port, int skip_index);
+    logic [15:0] addresses [$];
+    logic [63:0] values [$];
+    for (int entry = phase_first(phase); entry < phase_end(phase); entry++)
+      if (entry - phase_first(phase) != skip_index) begin
+        addresses.push_back(16'(entry - phase_first(phase)));
+        values.push_back(entry_value(entry));
+      end
+    addresses.push_back(ADDR_CTRL);
+    values.push_back(ctrl_value(phase_count(phase)));
+    inject_config(port, addresses, values);
+  endtask
+
+  // The dies and neighbours send only once the engine has been started
+  task automatic wait_config_taken(int port);
+    int step;
+    for (step = 0; step < 5000; step++) begin
+      if (inject_lengths[port].size() == 0 && source_idle[port] && link_up[port] && rx_credits[port] == DEPTH)
+        break;
+      #1;
+    end
+    if (step == 5000) begin
+      dump_status();
+      fail($sformatf("configuration packet on port %0d was not taken", port));
+    end
+    #100;
+  endtask
+
+  task automatic start_phase(int phase, int port, int skip_index = -1);
+    prepare_phase(phase);
+    queue_schedule(phase, port, skip_index);
+    wait_config_taken(port);
+    phase_go = phase;
+  endtask
+
+  task automatic wait_phase(int phase);
+    bit done;
+    forever begin
+      done = schedule_done_seen;
+      for (int port = 0; port < PORTS; port++)
+        if (!port_done(port, phase))
+          done = 1'b0;
+      if (done)
+        break;
+      #5;
+    end
+  endtask
+
+  task automatic wait_quiet();
+    bit quiet;
+    for (int step = 0; step < 3000; step++) begin
+      quiet = 1'b1;
+      for (int port = 0; port < PORTS; port++)
+        if (!source_idle[port] || !receive_idle[port])
+          quiet = 1'b0;
+      if (quiet)
+        break;
+      #1;
+    end
+    if (!quiet) begin
+      dump_status();
+      for (int port = 0; port < PORTS; port++)
+        if (!receive_idle[port])
+          $display("port %0d stopped inside its packet for chunk %04h after %0d of %0d words", port,
+                   chunk_of(rx_packet_entry[port]), rx_packet_words[port], words_of(rx_packet_entry[port]));
+      fail("links did not settle after the reset: a transmit packet was left incomplete");
+    end
+    #300;
+  endtask
+
+  task automatic abandon_phase(int phase);
+    abandoned_limit = phase_end(phase);
+    for (int port = 0; port < PORTS; port++)
+      abandon[port] = 1'b1;
+  endtask
+
+  task automatic finish_run();
+    #300;
+    for (int port = 0; port < PORTS; port++) begin
+      if (!link_up[port] || rx_credits[port] != DEPTH)
+        fail($sformatf("port %0d left the controller %0d receive credits after the run, expected %0d", port,
+                       rx_credits[port], DEPTH));
+      if (!receive_idle[port])
+        fail($sformatf("port %0d stopped inside a packet", port));
+    end
+    if (expected_errors_port.size() != 0)
+      fail($sformatf("no HEADER_ERROR event for port %0d chunk %04h", expected_errors_port[0], expected_errors_chunk[0]));
+    if (lost_expected_entry >= 0 && !lost_seen)
+      fail("no event carried the lost bit");
+    if (padded_packets > 0)
+      $display("%0d packets of abandoned chunks arrived completed with zero words", padded_packets);
+    $display("%0d events taken", events_taken);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Runs
+  task automatic run_plain();
+    start_phase(0, 0);
+    wait_phase(0);
+  endtask
+
+  // After SCHEDULE_DONE the engine has cleared run, so a late DATA packet is discarded without an event
+  task automatic run_single();
+    logic [255:0] flits [$];
+    int           entry;
+    run_plain();
+    entry = phase_first(0);
+    flits.push_back(header(TYPE_DATA, chunk_of(entry), words_of(entry)));
+    for (int word = 0; word < words_of(entry); word++)
+      flits.push_back(input_word(entry, 2, word));
+    inject(2, flits);
+    wait_config_taken(2);
+  endtask
+
+  // CTRL written with run 0 abandons the schedule like a port reset, with no event
+  task automatic run_abandon();
+    logic [15:0] addresses [$];
+    logic [63:0] values [$];
+    start_phase(0, 0);
+    while (result_words[0] < words_of(phase_first(0)) + 4)
+      #1;
+    abandon_phase(0);
+    addresses.push_back(ADDR_CTRL);
+    values.push_back(64'h0);
+    inject_config(7, addresses, values);
+    note("CTRL written with run 0 in mid-traffic");
+    wait_config_taken(7);
+    phase_abandoned = 1'b1;
+    wait_quiet();
+    start_phase(1, 7);
+    wait_phase(1);
+  endtask
+
+  task automatic run_workload();
+    int     first;
+    int     last;
+    longint flits;
+    longint cycles;
+    longint start_cycles;
+    start_phase(0, 0);
+    start_cycles = core_cycles;
+    wait_phase(0);
+    first = phase_first(0) + 1;
+    last = phase_end(0) - 1;
+    flits = reduce_header_flits[last] - reduce_header_flits[first];
+    cycles = reduce_header_cycle[last] - reduce_header_cycle[first];
+    $display("P7 sent %0d flits in %0d of its link cycles, from chunk %04h's header to chunk %04h's", flits, cycles,
+             chunk_of(first), chunk_of(last));
+    for (int port = 0; port < 7; port++)
+      $display("%s sent %0d flits to the engine in %0d of its link cycles over the same window",
+               port < 6 ? $sformatf("die %0d", port) : "the upstream package",
+               sent_at_header[last][port] - sent_at_header[first][port],
+               cycles_at_header[last][port] - cycles_at_header[first][port]);
+    for (int port = 0; port < PORTS; port++)
+      if (loop_count[port] > 0)
+        $display("port %0d receive credit loop: %0.2f link cycles on average over the run from a flit's launch to the launch its credit allows",
+                 port, real'(loop_cycles[port]) / real'(loop_count[port]));
+    $display("FIGURE ring_permille %0d", (1000 * flits) / cycles);
+    $display("FIGURE ring_window_start_ns %0.1f", reduce_header_time[first]);
+    $display("FIGURE ring_window_end_ns %0.1f", reduce_header_time[last]);
+    $display("FIGURE cycles %0d", core_cycles - start_cycles);
+  endtask
+
+  task automatic run_backpressure();
+    int first;
+    logic [255:0] flits [$];
+    evt_ready_level = 1'b0;
+    start_phase(0, 0);
+    first = phase_first(0);
+    for (int step = 0; step < 20000; step++) begin
+      if (port_done_through(first + 8))
+        break;
+      #1;
+    end
+    if (!port_done_through(first + 8)) begin
+      dump_status();
+      fail("the dies did not receive the ninth chunk while eight events waited");
+    end
+
+    // Eight events wait and the ninth CHUNK_DONE is held, so this error event is dropped
+    #50;
+    lost_expected_entry = first + 8;
+    flits.push_back(header(TYPE_DATA, 16'h0BAD, 0));
+    inject(7, flits);
+    #300;
+
+    fork
+      begin
+        while (!schedule_done_seen) begin
+          evt_ready_level = 1'b1;
+          #20;
+          evt_ready_level = 1'b0;
+          #400;
+        end
+        evt_ready_level = 1'b1;
+      end
+      wait_phase(0);
+    join
+  endtask
+
+  function automatic bit port_done_through(int entry);
+    for (int port = 0; port < 6; port++)
+      if (rx_next[port] <= entry)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic run_config();
+    int           first;
+    logic [15:0]  addresses [$];
+    logic [63:0]  values [$];
+    logic [63:0]  decoy;
+
+    // Phase 0 written with stand-in values for entries 1, 2 and 4
+    first = phase_first(0);
+    prepare_phase(0);
+    for (int index = 0; index < phase_count(0); index++) begin
+      decoy = entry_value(first + index);
+      if (index == 1 || index == 2 || index == 4)
+        decoy[15:0] = decoy[15:0] ^ 16'h0800;
+      addresses.push_back(16'(index));
+      values.push_back(decoy);
+    end
+    inject_config(0, addresses, values);
+    wait_config_taken(0);
+
+    // P3 and P5 write entry 1 in one cycle after P0 was served: P3 goes first, P5's value stays
+    same_cycle_write(1, 3, entry_value(first + 1) ^ 64'h0C00, 5, entry_value(first + 1));
+
+    // P6 and P2 write entry 2 after P5 was served: P6 goes first, P2's value stays
+    same_cycle_write(2, 6, entry_value(first + 2) ^ 64'h0C00, 2, entry_value(first + 2));
+
+    addresses.delete();
+    values.delete();
+    addresses.push_back(ADDR_CTRL);
+    values.push_back(ctrl_value(phase_count(0)));
+    inject_config(0, addresses, values);
+    wait_config_taken(0);
+
+    // Entry 4 is written while the schedule runs, before the scheduler reads it
+    addresses.delete();
+    values.delete();
+    addresses.push_back(16'd4);
+    values.push_back(entry_value(first + 4));
+    inject_config(4, addresses, values);
+    wait_config_taken(4);
+    phase_go = 0;
+
+    fork
+      // Writes into both schedule macros against the scheduler's reads
+      for (int packet = 0; packet < 6; packet++) begin
+        addresses.delete();
+        values.delete();
+        for (int write = 0; write < 8; write++) begin
+          addresses.push_back(16'(100 + 8 * packet + write));
+          values.push_back(64'hFFFF_0000 | 64'(packet * 8 + write));
+          addresses.push_back(16'(300 + 8 * packet + write));
+          values.push_back(64'hEEEE_0000 | 64'(packet * 8 + write));
+        end
+        inject_config(packet % 2 == 0 ? 7 : 1, addresses, values);
+        #60;
+      end
+
+      // Entry 0 is rewritten while it is in flight; the new value counts from the next run on
+      begin
+        while (rx_headers_seen[0] == 0)
+          #1;
+        addresses.delete();
+        values.delete();
+        addresses.push_back(16'd0);
+        values.push_back(entry_value(phase_first(1)));
+        inject_config(6, addresses, values);
+      end
+      wait_phase(0);
+    join
+
+    start_phase(1, 0, 0);
+    wait_phase(1);
+  endtask
+
+  task automatic same_cycle_write(int index, int port_a, logic [63:0] value_a, int port_b, logic [63:0] value_b);
+    logic [15:0] addresses [$];
+    logic [63:0] values [$];
+    addresses.push_back(16'(index));
+    values.push_back(value_a);
+    inject_config(port_a, addresses, values);
+    addresses.delete();
+    values.delete();
+    addresses.push_back(16'(index));
+    values.push_back(value_b);
+    inject_config(port_b, addresses, values);
+    wait_config_taken(port_a);
+    wait_config_taken(port_b);
+  endtask
+
+  task automatic run_reset_core();
+    int first;
+    start_phase(0, 0);
+    first = phase_first(0);
+    while (result_words[0] < words_of(first) + 4)
+      #1;
+
+    // P7 stops first, so that it holds credits for the access right after the release
+    abandon[7] = 1'b1;
+    #200;
+    abandon_phase(0);
+    phase_abandoned = 1'b1;
+    core_reset_n = 1'b0;
+    core_in_reset = 1'b1;
+    note("core reset asserted in mid-traffic");
+    #150;
+
+    // P7's controller releases the core reset and sends this CONFIG packet at the same link edge.
+    // The dies finish their cut packets after the release, on the credits granted then.
+    prepare_phase(1, 1'b0);
+    queue_schedule(1, 7, -1);
+    inject_releases_core[7] = 1'b1;
+    while (!core_reset_n)
+      #1;
+    note("core reset released");
+    wait_config_taken(7);
+    if (!first_access_done[7])
+      note("P7 held no credit at the release, so its CONFIG header went out with the first credit");
+    wait_quiet();
+    phase_go = 1;
+    wait_phase(1);
+  endtask
+
+  task automatic run_reset_link();
+    int base;
+    start_phase(0, 0);
+    for (int phase = 0; phase < 8; phase++) begin
+      base = result_words[0];
+      while (result_words[0] < base + words_of(phase_first(phase)) + 6)
+        #1;
+      abandon_phase(phase);
+      expected_reset_port = phase;
+      link_hold[phase] = 1'b1;
+      note($sformatf("link reset of port %0d asserted in mid-traffic", phase));
+      for (int step = 0; step < 3000 && !reset_event_seen; step++)
+        #1;
+      if (!reset_event_seen)
+        fail($sformatf("no PORT_RESET event for port %0d", phase));
+      #100;
+      wait_quiet();
+
+      // The reset port carries the next CONFIG packet, sent on its first credit
+      prepare_phase(phase + 1);
+      queue_schedule(phase + 1, phase, -1);
+      link_hold[phase] = 1'b0;
+      note($sformatf("link reset of port %0d released", phase));
+      wait_config_taken(phase);
+      phase_go = phase + 1;
+    end
+    wait_phase(8);
+  endtask
+
+  task automatic run_rate_switch();
+    start_phase(0, 0);
+    while (result_words[0] == 0)
+      #1;
+    fork
+      begin
+        for (int port = 0; port < PORTS; port++) begin
+          automatic int switched = port;
+          fork
+            begin
+              #(30 + 45 * switched);
+              change_rate(switched, 1, 1'b0);
+              #200;
+              change_rate(switched, 0, 1'b0);
+              if (switched == 3) begin
+                #60;
+                change_rate(switched, 1, 1'b1);
+              end
+            end
+          join_none
+        end
+        wait fork;
+      end
+      wait_phase(0);
+    join
+  endtask
+
+  task automatic change_rate(int port, int rate, bit bounce);
+    longint moved;
+    string  how;
+    moved = flits_sent[port] + flits_taken[port];
+    #100;
+    if (flits_sent[port] + flits_taken[port] == moved)
+      fail($sformatf("port %0d carried no traffic before its rate change", port));
+    rate_bounce[port] = bounce;
+    rate_request[port] = rate;
+    while (!rate_busy[port])
+      #1;
+    how = bounce ? " and back at once" : "";
+    note($sformatf("port %0d changes lnk_rate to %0d%s", port, rate, how));
+    while (rate_busy[port])
+      #1;
+    note($sformatf("port %0d runs again", port));
+  endtask
+
+  initial begin
+    string name;
+    if (!$value$plusargs("test=%s", name))
+      name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.9434;
+    load(name);
+    for (int port = 0; port < PORTS; port++) begin
+      link_hold[port] = 1'b1;
+      rate_initial[port] = name == "compat" ? 1 : 0;
+    end
+    if (name == "roles")
+      gather_delay[phase_first(0) + 3] = 600;
+    if (name == "backpressure")
+      for (int port = 0; port < 6; port++) begin
+        tx_credit_limit[port] = 2;
+        tx_drain_gap[port] = 2 + port;
+      end
+    setup_done = 1'b1;
+    note($sformatf("run %s, core clock period %0.4f ns", name, period_ns));
+
+    power_on();
+    case (name)
+      "workload": run_workload();
+      "roles", "compat", "header_error", "bf16": run_plain();
+      "single": run_single();
+      "abandon": run_abandon();
+      "backpressure": run_backpressure();
+      "config": run_config();
+      "reset_core": run_reset_core();
+      "reset_link": run_reset_link();
+      "rate_switch": run_rate_switch();
+      default: fail($sformatf("unknown run %s", name));
+    endcase
+    finish_run();
+  end
+
+endmodule

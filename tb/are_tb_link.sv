@@ -1,0 +1,545 @@
+// Link controller of one port, with the die or ring neighbour behind it
+module are_tb_link #(
+  parameter int PORT = 0
+) (
+  output logic         lnk_f_clk,
+  output logic         lnk_c_clk,
+  output logic         lnk_rate,
+  output logic         lnk_rst_n,
+  input  logic         lnk_clk_ready,
+  output logic         rx_valid,
+  output logic [255:0] rx_data,
+  input  logic         rx_credit,
+  input  logic         tx_valid,
+  input  logic [255:0] tx_data,
+  output logic         tx_credit
+);
+
+  import are_pkg::*;
+  import are_tb_pkg::*;
+
+  typedef enum int {
+    IN_RESET,
+    WAIT_UP,
+    UP,
+    RATE_WAIT_LOW,
+    RATE_WAIT_HIGH,
+    BOUNCE_WAIT_HIGH,
+    BOUNCE_WAIT_LOW
+  } state_t;
+
+  state_t       state;
+  int           sample_clock;
+  longint       cycle;
+  int           credits;
+  int           port_credits;
+  int           tx_owed;
+  int           tx_buffer;
+  int           drain_count;
+  int           quiet_edges;
+  int           reset_edges;
+  int           wait_edges;
+  int           core_reset_edges;
+  int           grant_edges;
+  longint       flits_received;
+  logic [255:0] send_queue [$];
+  longint       launch_cycles [$];
+  int           source_phase;
+  int           source_next;
+  int           gather_entry [$];
+  longint       gather_cycle [$];
+  bit           error_sent [MAX_ENTRIES];
+  bit           header_error_run;
+
+  // Receive framing
+  bit           in_packet;
+  int           packet_entry;
+  int           packet_word;
+  int           packet_count;
+  bit           packet_padded;
+
+  // Clocks at fixed, unrelated phases; the config run gives P5 the phase of P3
+  // and P6 that of P2, so that their configuration writes arrive together
+  function automatic int phase_port();
+    if (test_name == "config" && PORT == 5)
+      return 3;
+    if (test_name == "config" && PORT == 6)
+      return 2;
+    return PORT;
+  endfunction
+
+  initial begin
+    lnk_f_clk = 1'b0;
+    wait (setup_done);
+    #(0.05 + 0.117 * phase_port());
+    forever begin
+      lnk_f_clk = 1'b1;
+      #0.5;
+      lnk_f_clk = 1'b0;
+      #0.5;
+    end
+  end
+
+  initial begin
+    lnk_c_clk = 1'b0;
+    wait (setup_done);
+    #(0.11 + 0.151 * phase_port());
+    forever begin
+      lnk_c_clk = 1'b1;
+      #0.6667;
+      lnk_c_clk = 1'b0;
+      #0.6666;
+    end
+  end
+
+  function automatic string where();
+    return $sformatf("port %0d", PORT);
+  endfunction
+
+  // Packets this side sends
+  function automatic void push_packet(logic [3:0] kind, logic [15:0] chunk, int count, int entry, int stream);
+    send_queue.push_back(header(kind, chunk, count));
+    for (int word = 0; word < count; word++)
+      send_queue.push_back(input_word(entry, stream, word));
+  endfunction
+
+  function automatic void push_junk(logic [3:0] kind, logic [15:0] chunk, int header_count, int flits);
+    send_queue.push_back(header(kind, chunk, header_count));
+    for (int word = 0; word < flits; word++)
+      send_queue.push_back({16{16'hDEAD ^ 16'(word)}});
+  endfunction
+
+  // Wrong headers of the header_error run, each sent once before the named entry's packet
+  function automatic bit inject_header_error(int entry);
+    int index;
+    index = entry - phase_first(source_phase);
+    if (!header_error_run || error_sent[entry])
+      return 1'b0;
+    if (PORT == 4 && index == 0) begin
+      push_junk(TYPE_DATA, 16'h0BAD, 0, 0);
+      expect_error(4, 16'h0BAD);
+    end else if (PORT == 2 && index == 1) begin
+      push_junk(TYPE_DATA, chunk_of(entry) ^ 16'h8000, words_of(entry), words_of(entry));
+      expect_error(2, chunk_of(entry) ^ 16'h8000);
+    end else if (PORT == 6 && index == 2) begin
+      push_junk(TYPE_GATHER, chunk_of(entry), words_of(entry), words_of(entry));
+      expect_error(6, chunk_of(entry));
+    end else if (PORT == 1 && index == 3) begin
+      push_junk(TYPE_DATA, chunk_of(entry), words_of(entry) - 1, words_of(entry) - 1);
+      expect_error(1, chunk_of(entry));
+    end else begin
+      return 1'b0;
+    end
+    error_sent[entry] = 1'b1;
+    return 1'b1;
+  endfunction
+
+  // Fill the send queue with the next packet; returns 1 when the packet releases the core reset
+  function automatic bit refill();
+    int count;
+    int entry;
+    bit releases;
+    if (inject_lengths[PORT].size() > 0) begin
+      count = inject_lengths[PORT].pop_front();
+      for (int flit = 0; flit < count; flit++)
+        send_queue.push_back(inject_flits[PORT].pop_front());
+      releases = inject_releases_core[PORT];
+      inject_releases_core[PORT] = 1'b0;
+      return releases;
+    end
+    if (abandon[PORT] || phase_go < 0)
+      return 1'b0;
+    if (source_phase != phase_go) begin
+      source_phase = phase_go;
+      source_next = phase_first(phase_go);
+      gather_entry.delete();
+      gather_cycle.delete();
+    end
+    if (PORT == 7) begin
+      if (gather_entry.size() > 0 && gather_cycle[0] <= cycle) begin
+        entry = gather_entry.pop_front();
+        void'(gather_cycle.pop_front());
+        push_packet(TYPE_GATHER, chunk_of(entry), words_of(entry), entry, STREAM_DOWNSTREAM);
+      end
+      return 1'b0;
+    end
+    while (source_next < phase_end(source_phase) && !port_receives(PORT, source_next))
+      source_next++;
+    if (source_next >= phase_end(source_phase))
+      return 1'b0;
+    entry = source_next;
+    if (inject_header_error(entry))
+      return 1'b0;
+    push_packet(receive_type(PORT), chunk_of(entry), words_of(entry), entry, PORT < 6 ? PORT : STREAM_UPSTREAM);
+    source_next++;
+    return 1'b0;
+  endfunction
+
+  // A flit from the port, framed into packets and checked against the vectors
+  function automatic void receive_flit(logic [255:0] data);
+    logic [3:0]   kind;
+    logic [15:0]  chunk;
+    int           count;
+    int           entry;
+    int           found;
+    logic [255:0] expected;
+
+    if (port_credits <= 0)
+      fail($sformatf("%s sent a flit without a transmit credit", where()));
+    port_credits--;
+    tx_buffer++;
+    activity++;
+    flits_received++;
+    flits_taken[PORT]++;
+
+    if (!in_packet) begin
+      kind = data[3:0];
+      chunk = data[31:16];
+      count = int'(data[40:32]);
+      if (data[15:4] != 0 || data[255:41] != 0)
+        fail($sformatf("%s header %h has reserved bits set", where(), data[63:0]));
+      if (kind != transmit_type(PORT))
+        fail($sformatf("%s sent a header of type %0d, expected type %0d", where(), kind, transmit_type(PORT)));
+      if (count < 1 || count > 256)
+        fail($sformatf("%s sent a header with count %0d", where(), count));
+      found = -1;
+      entry = rx_next[PORT];
+      while (entry < entries && phase_of(entry) <= phase_started) begin
+        if (port_transmits(PORT, entry)) begin
+          if (chunk_of(entry) == chunk) begin
+            found = entry;
+            break;
+          end
+          if (entry >= abandoned_limit)
+            break;
+        end
+        entry++;
+      end
+      if (found < 0)
+        fail($sformatf("%s sent a header for chunk %04h, not the next one expected (entry %0d, chunk %04h)",
+                       where(), chunk, rx_next[PORT], rx_next[PORT] < entries ? chunk_of(rx_next[PORT]) : 16'h0));
+      if (count != words_of(found))
+        fail($sformatf("%s sent chunk %04h with count %0d, expected %0d", where(), chunk, count, words_of(found)));
+      in_packet = 1'b1;
+      packet_entry = found;
+      packet_word = 0;
+      packet_count = count;
+      packet_padded = 1'b0;
+      rx_headers_seen[PORT]++;
+      rx_packet_entry[PORT] = found;
+      rx_packet_words[PORT] = 0;
+      receive_idle[PORT] = 1'b0;
+      if (PORT == 7) begin
+        reduce_header_cycle[found] = cycle;
+        reduce_header_flits[found] = flits_received - 1;
+        reduce_header_time[found] = $realtime;
+        for (int port = 0; port < PORTS; port++) begin
+          sent_at_header[found][port] = flits_sent[port];
+          cycles_at_header[found][port] = link_cycles[port];
+        end
+      end
+      return;
+    end
+
+    expected = transmit_word(PORT, packet_entry, packet_word);
+    if (!packet_padded && data == expected) begin
+      if (PORT < 6)
+        result_words[PORT]++;
+    end else if (packet_entry < abandoned_limit && data == '0) begin
+      packet_padded = 1'b1;
+    end else begin
+      fail($sformatf("%s chunk %04h word %0d of %0d:%s", where(), chunk_of(packet_entry), packet_word, packet_count,
+                     packet_padded ? " data after zero padding" : lane_difference(data, expected)));
+    end
+    packet_word++;
+    rx_packet_words[PORT] = packet_word;
+    if (packet_word == packet_count) begin
+      in_packet = 1'b0;
+      receive_idle[PORT] = 1'b1;
+      rx_next[PORT] = packet_entry + 1;
+      if (packet_padded)
+        padded_packets++;
+      if (PORT == 7 && !packet_padded && !abandon[PORT]) begin
+        gather_entry.push_back(packet_entry);
+        gather_cycle.push_back(cycle + longint'(gather_delay[packet_entry]));
+      end
+    end
+  endfunction
+
+  // The link reset clears the credits and framing of both sides
+  function automatic void clear_link();
+    credits = 0;
+    port_credits = 0;
+    tx_owed = 0;
+    tx_buffer = 0;
+    drain_count = 0;
+    quiet_edges = 0;
+    send_queue.delete();
+    launch_cycles.delete();
+    gather_entry.delete();
+    gather_cycle.delete();
+    if (in_packet && packet_entry >= abandoned_limit)
+      fail($sformatf("%s was reset inside chunk %04h, which is not abandoned", where(), chunk_of(packet_entry)));
+    in_packet = 1'b0;
+    receive_idle[PORT] = 1'b1;
+    link_up[PORT] = 1'b0;
+    rx_credits[PORT] = 0;
+  endfunction
+
+  // Outputs are sampled half a cycle before the edge that takes them, which
+  // in a zero-delay simulation is the value launched by the previous edge
+  task automatic edge_step(logic ready, logic credit, logic valid, logic [255:0] data);
+    logic         drive_valid;
+    logic [255:0] drive_data;
+    logic         drive_credit;
+    logic         drive_rate;
+    logic         drive_reset_n;
+    bit           count_outputs;
+    bit           releases_core;
+
+    cycle++;
+    drive_valid = 1'b0;
+    drive_data = {8{32'(cycle) ^ 32'hA5A5_0000}};
+    drive_credit = 1'b0;
+    drive_rate = lnk_rate;
+    drive_reset_n = lnk_rst_n;
+    count_outputs = 1'b0;
+    releases_core = 1'b0;
+
+    if (core_reset_n)
+      core_reset_edges = 0;
+    else
+      core_reset_edges++;
+    if (core_reset_edges > 8 && credit && state != IN_RESET)
+      fail($sformatf("%s granted a receive credit while the core was in reset", where()));
+
+    if (link_hold[PORT] && state != IN_RESET) begin
+      clear_link();
+      state = IN_RESET;
+      reset_edges = 0;
+      drive_reset_n = 1'b0;
+    end
+
+    case (state)
+      IN_RESET: begin
+        reset_edges++;
+        if (reset_edges > 8 && (ready || credit || valid))
+          fail($sformatf("%s drives lnk_clk_ready %b rx_credit %b tx_valid %b in link reset", where(), ready, credit, valid));
+        if (!link_hold[PORT] && reset_edges >= 16) begin
+          drive_reset_n = 1'b1;
+          state = WAIT_UP;
+          wait_edges = 0;
+        end
+      end
+      WAIT_UP: begin
+        if (ready) begin
+          state = UP;
+          link_up[PORT] = 1'b1;
+          tx_owed += tx_credit_limit[PORT];
+          count_outputs = 1'b1;
+          grant_edges = core_in_reset ? -1 : 0;
+        end else begin
+          if (credit || valid)
+            fail($sformatf("%s sent a credit or flit before lnk_clk_ready rose", where()));
+          wait_edges++;
+          if (wait_edges > 200)
+            fail($sformatf("%s did not raise lnk_clk_ready within 200 link cycles of the reset release", where()));
+        end
+      end
+      UP: begin
+        if (!ready) begin
+          if (!core_in_reset)
+            fail($sformatf("%s dropped lnk_clk_ready with no rate change or link reset", where()));
+          if (credit || valid)
+            fail($sformatf("%s sent a credit or flit with lnk_clk_ready low", where()));
+        end else begin
+          if (quiet_edges > 0) begin
+            quiet_edges--;
+            if (credit || valid)
+              fail($sformatf("%s sent a credit or flit in the first two link cycles after lnk_clk_ready rose", where()));
+          end
+          count_outputs = 1'b1;
+        end
+      end
+      RATE_WAIT_LOW, BOUNCE_WAIT_LOW: begin
+        if (ready) begin
+          count_outputs = 1'b1;
+          wait_edges++;
+          if (wait_edges > 16)
+            fail($sformatf("%s kept lnk_clk_ready high 16 link cycles after the rate change", where()));
+        end else begin
+          if (credit || valid)
+            fail($sformatf("%s sent a credit or flit as lnk_clk_ready fell", where()));
+          wait_edges = 0;
+          if (state == RATE_WAIT_LOW && rate_bounce[PORT]) begin
+            drive_rate = ~lnk_rate;
+            sample_clock = int'(lnk_rate);
+            state = BOUNCE_WAIT_HIGH;
+          end else begin
+            sample_clock = int'(lnk_rate);
+            state = RATE_WAIT_HIGH;
+          end
+        end
+      end
+      RATE_WAIT_HIGH, BOUNCE_WAIT_HIGH: begin
+        if (!ready) begin
+          if (credit || valid)
+            fail($sformatf("%s sent a credit or flit with lnk_clk_ready low during a rate change", where()));
+          wait_edges++;
+          if (wait_edges > 100)
+            fail($sformatf("%s did not raise lnk_clk_ready within 100 cycles of the new clock", where()));
+        end else begin
+          if (credit || valid)
+            fail($sformatf("%s sent a credit or flit in the first two link cycles after lnk_clk_ready rose", where()));
+          wait_edges = 0;
+          if (state == BOUNCE_WAIT_HIGH) begin
+            state = BOUNCE_WAIT_LOW;
+            quiet_edges = 1;
+          end else begin
+            state = UP;
+            quiet_edges = 1;
+            rate_busy[PORT] = 1'b0;
+            rate_bounce[PORT] = 1'b0;
+          end
+        end
+      end
+      default: ;
+    endcase
+
+    if (state == BOUNCE_WAIT_LOW && quiet_edges > 0 && count_outputs && wait_edges == 1) begin
+      quiet_edges--;
+      if (credit || valid)
+        fail($sformatf("%s sent a credit or flit in the first two link cycles after lnk_clk_ready rose", where()));
+    end
+
+    if (count_outputs) begin
+      if (credit) begin
+        credits++;
+        if (launch_cycles.size() > 0) begin
+          loop_cycles[PORT] += cycle - launch_cycles.pop_front();
+          loop_count[PORT]++;
+        end
+        if (credits > DEPTH)
+          fail($sformatf("%s granted a receive credit beyond DEPTH (%0d)", where(), DEPTH));
+      end
+
+      // After a link reset the port grants one credit a cycle up to DEPTH
+      if (grant_edges >= 0) begin
+        grant_edges++;
+        if (credits == DEPTH)
+          grant_edges = -1;
+        else if (grant_edges > 2 * DEPTH)
+          fail($sformatf("%s granted only %0d receive credits in the %0d link cycles after lnk_clk_ready rose", where(),
+                         credits, 2 * DEPTH));
+      end
+      if (valid)
+        receive_flit(data);
+    end
+
+    if (state == UP && rate_request[PORT] >= 0 && rate_request[PORT] != int'(lnk_rate)) begin
+      drive_rate = 1'(rate_request[PORT]);
+      rate_request[PORT] = -1;
+      rate_busy[PORT] = 1'b1;
+      state = RATE_WAIT_LOW;
+      wait_edges = 0;
+    end else if (state == UP && rate_request[PORT] >= 0) begin
+      rate_request[PORT] = -1;
+    end
+
+    if (state == UP) begin
+      if (tx_buffer > 0) begin
+        if (drain_count >= tx_drain_gap[PORT]) begin
+          tx_buffer--;
+          tx_owed++;
+          drain_count = 0;
+        end else begin
+          drain_count++;
+        end
+      end
+      if (tx_owed > 0) begin
+        drive_credit = 1'b1;
+        tx_owed--;
+        port_credits++;
+      end
+      if (send_queue.size() == 0)
+        releases_core = refill();
+      if (send_queue.size() > 0 && credits > 0) begin
+        drive_valid = 1'b1;
+        drive_data = send_queue.pop_front();
+        credits--;
+        activity++;
+        flits_sent[PORT]++;
+        launch_cycles.push_back(cycle);
+        grant_edges = -1;
+        if (releases_core)
+          first_access_done[PORT] = 1'b1;
+      end
+    end
+    rx_credits[PORT] = credits;
+    link_cycles[PORT] = cycle;
+    source_idle[PORT] = send_queue.size() == 0 && inject_lengths[PORT].size() == 0;
+
+    #0.1;
+    lnk_rst_n = drive_reset_n;
+    lnk_rate = drive_rate;
+    rx_valid = drive_valid;
+    rx_data = drive_data;
+    tx_credit = drive_credit;
+    if (releases_core) begin
+      core_reset_n = 1'b1;
+      core_in_reset = 1'b0;
+    end
+  endtask
+
+  initial begin
+    logic [258:0] sampled;
+    lnk_rst_n = 1'b0;
+    lnk_rate = 1'b0;
+    rx_valid = 1'b0;
+    rx_data = '0;
+    tx_credit = 1'b0;
+    state = IN_RESET;
+    cycle = 0;
+    credits = 0;
+    port_credits = 0;
+    tx_owed = 0;
+    tx_buffer = 0;
+    drain_count = 0;
+    reset_edges = 0;
+    core_reset_edges = 0;
+    grant_edges = -1;
+    flits_received = 0;
+    source_phase = -1;
+    source_next = 0;
+    in_packet = 1'b0;
+    packet_entry = 0;
+    packet_word = 0;
+    packet_count = 0;
+    packet_padded = 1'b0;
+    quiet_edges = 0;
+    wait_edges = 0;
+    sample_clock = 0;
+    header_error_run = 1'b0;
+    foreach (error_sent[entry])
+      error_sent[entry] = 1'b0;
+    wait (setup_done);
+    header_error_run = test_name == "header_error";
+    lnk_rate = 1'(rate_initial[PORT]);
+    sample_clock = rate_initial[PORT];
+    receive_idle[PORT] = 1'b1;
+    source_idle[PORT] = 1'b1;
+    forever begin
+      if (sample_clock != 0) begin
+        @(negedge lnk_c_clk);
+        sampled = {lnk_clk_ready, rx_credit, tx_valid, tx_data};
+        @(posedge lnk_c_clk);
+      end else begin
+        @(negedge lnk_f_clk);
+        sampled = {lnk_clk_ready, rx_credit, tx_valid, tx_data};
+        @(posedge lnk_f_clk);
+      end
+      edge_step(sampled[258], sampled[257], sampled[256], sampled[255:0]);
+    end
+  end
+
+endmodule
