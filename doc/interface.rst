@@ -330,6 +330,8 @@ The port holds up to two descriptors, so the next one is in place before a packe
 When a DATA, REDUCE or GATHER header reaches the head of the receive FIFO, the port compares it with its oldest descriptor and retires that descriptor if they match.
 While it holds no descriptor, such a header waits at the head of the FIFO, unless ``core_ctl_discard`` is 1.
 ``core_ctl_discard`` is a level, and while it is 1 the port also drops every descriptor it holds.
+A header discarded while ``core_ctl_discard`` is 1 gives no ``core_hdr_valid`` pulse.
+Every ``core_ctl_*`` input is sampled into a flop at the partition edge like the other core-side pins, so a descriptor is taken at the earliest two cycles after it is offered.
 The sum words of a packet leave on ``core_sum_*`` in order, and with ``core_ctl_add`` at 1 each one waits for its operand word on ``core_opd_*``.
 CONFIG packets are unpacked whatever ``core_ctl_*`` say.
 The partition's link pins are ``lnk_f_clk``, ``lnk_c_clk``, ``lnk_rate``, ``lnk_rst_n``, ``lnk_clk_ready``, ``lnk_rx_valid``, ``lnk_rx_data[255:0]``, ``lnk_rx_credit``, ``lnk_tx_valid``, ``lnk_tx_data[255:0]`` and ``lnk_tx_credit``, wired to the top's ``p<i>_`` pins of the same function (``p3_rx_data`` to ``lnk_rx_data`` of P3).
