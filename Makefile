@@ -26,6 +26,13 @@ PORT_SDC := $(sort $(wildcard constraints/are_port/*.sdc))
 PORT_SETTINGS := flow/config.mk flow/port.tcl
 OPENROAD := stdbuf -oL -eL openroad -no_init -no_splash -exit -threads $(THREADS)
 
+# Timing views, written from the placed database until the partitions are routed
+VIEW_STAGE := 3_place
+VIEW_CORNERS := SS TT FF
+VIEW_LIBS_SS := $(SLOW_LIBS)
+VIEW_LIBS_TT := $(TYPICAL_LIBS)
+VIEW_LIBS_FF := $(FAST_LIBS)
+
 define partition
 $(1)_DIR := $(BUILD)/$(2)
 $(1)_ENV := DESIGN_NAME=$(2) LEVEL_DIR=$(CURDIR)/$(BUILD)/$(2) LEVEL_TCL=$(CURDIR)/flow/$(2).tcl
@@ -47,7 +54,7 @@ $$($(1)_DIR)/3_place.hash: $$($(1)_DIR)/2_floorplan.odb FORCE
 
 $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.hash
 	$$($(1)_ENV) $(OPENROAD) flow/place.tcl > $$($(1)_DIR)/3_place.log 2>&1
-	$(PYTHON_EXE) flow/picture.py $$($(1)_DIR)/3_place.def $$($(1)_DIR)/3_place.png
+	$(PYTHON_EXE) flow/picture.py $$($(1)_DIR)/3_place.def $$($(1)_DIR)/3_place.png 480
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-check
 $(1)-synth: $$($(1)_DIR)/1_synth.v
@@ -56,11 +63,63 @@ $(1)-place: $$($(1)_DIR)/3_place.odb
 $(1)-check: $$($(1)_DIR)/3_place.odb
 	$$($(1)_ENV) $(OPENROAD) -python flow/check_floorplan.py $$($(1)_DIR)/3_place.odb flow/$(2).tcl
 
+# One openroad session a corner, then a check that each view reads and has its clock arcs
+$$($(1)_DIR)/4_views.hash: $$($(1)_DIR)/$(VIEW_STAGE).odb FORCE
+	$$(call hash,$$< constraints/are_port/timing_view.sdc flow/common.tcl flow/views.tcl flow/$(2).tcl $(PORT_SETTINGS))
+
+$$($(1)_DIR)/$(2)_%.lib: $$($(1)_DIR)/4_views.hash
+	$$($(1)_ENV) VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$$* VIEW_LIBS="$$(VIEW_LIBS_$$*)" \
+	  $(OPENROAD) flow/views.tcl > $$($(1)_DIR)/4_views_$$*.log 2>&1
+
+$$($(1)_DIR)/4_views.check.txt: $$(foreach corner,$(VIEW_CORNERS),$$($(1)_DIR)/$(2)_$$(corner).lib) flow/check_views.tcl
+	DESIGN_NAME=$(2) VIEW_FILES="$$(filter %.lib,$$^)" sta -no_init -no_splash -exit flow/check_views.tcl > $$@.log 2>&1 \
+	  || { cat $$@.log; exit 1; }
+	mv -f $$@.log $$@
+
+.PHONY: $(1)-views
+$(1)-views: $$($(1)_DIR)/4_views.check.txt
+
 RESULTS += $(1)-place
 endef
 
 $(eval $(call partition,port_w,are_port_w))
 $(eval $(call partition,port_s,are_port_s))
+
+# Top flow
+include flow/are_top.mk
+TOP_DIR := $(TOP_BUILD)
+TOP_SETTINGS := flow/config.mk flow/are_top.mk flow/top_setup.tcl
+
+$(TOP_DIR)/1_synth.hash: FORCE
+	$(call hash,$(TOP_RTL) flow/top_synth.tcl flow/clock_cells.v $(TOP_SETTINGS))
+
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.hash
+	yosys -c flow/top_synth.tcl -l $(TOP_DIR)/1_synth.log > /dev/null
+
+$(TOP_DIR)/2_floorplan.hash: $(TOP_DIR)/1_synth.v $(port_w_DIR)/2_floorplan.odb $(port_s_DIR)/2_floorplan.odb FORCE
+	$(call hash,$< $(TOP_PARTITION_LEFS) flow/top_floorplan.tcl $(TOP_SETTINGS))
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.hash
+	$(OPENROAD) flow/top_floorplan.tcl > $(TOP_DIR)/2_floorplan.log 2>&1
+
+$(TOP_DIR)/3_place.hash: $(TOP_DIR)/2_floorplan.odb $(TOP_PARTITION_LIBS) FORCE
+	$(call hash,$< $(TOP_PARTITION_LIBS) $(wildcard constraints/are_top/*.sdc) flow/top_place.tcl flow/picture.py \
+	  $(TOP_SETTINGS))
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.hash
+	$(OPENROAD) flow/top_place.tcl > $(TOP_DIR)/3_place.log 2>&1
+	MACRO_LEFS="$(TOP_SRAM_LEFS) $(TOP_PARTITION_LEFS)" $(PYTHON_EXE) flow/picture.py $(TOP_DIR)/3_place.def \
+	  $(TOP_DIR)/3_place.png 480
+
+$(TOP_DIR)/3_corner_route.txt: $(TOP_DIR)/3_place.odb flow/top_corner_route.tcl
+	$(OPENROAD) flow/top_corner_route.tcl > $(TOP_DIR)/3_corner_route.log 2>&1
+
+.PHONY: top-synth top-floorplan top-place
+top-synth: $(TOP_DIR)/1_synth.v
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+top-place: $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_corner_route.txt
+
+RESULTS += top-place
 
 # Floorplan and scan check
 .PHONY: check
@@ -68,3 +127,11 @@ check: port_w-check port_s-check
 
 .PHONY: results
 results: $(RESULTS)
+
+# Protocol models, outside CI
+include mk/model.mk
+
+# Landing checks, as CI runs them
+.PHONY: test
+test:
+	bash tests/ci.sh

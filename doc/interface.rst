@@ -137,11 +137,13 @@ Bits        Field        Meaning
 63          lost         1 if one or more error events were dropped before this one
 ==========  ===========  ===========================================================
 
-For SCHEDULE_DONE the chunk and index fields are those of the last entry, and for PORT_RESET those of the oldest entry in flight.
+For SCHEDULE_DONE the chunk and index fields are those of the last entry, and for PORT_RESET those of the oldest entry in flight (with none in flight, chunk 0 and the next entry's index).
+HEADER_ERROR gives index 0.
 CHUNK_DONE is posted when the last RESULT flit of a chunk has been written into every transmit FIFO of P0 to P5.
 SCHEDULE_DONE follows the CHUNK_DONE of the last entry.
 The queue holds eight events.
 When it is full, the scheduler holds CHUNK_DONE and SCHEDULE_DONE back, and so stalls, while HEADER_ERROR and PORT_RESET events are dropped and counted by the ``lost`` bit of the next event that is queued.
+The queue takes at most one error event from each port a cycle, and a second one from the same port in that cycle is also counted as lost.
 
 Registers
 ---------
@@ -162,6 +164,10 @@ A write to any other address is ignored.
 Writing CTRL with ``run`` 1 starts the schedule at entry 0.
 The engine clears ``run`` itself after SCHEDULE_DONE, or when it abandons the schedule after a port reset.
 Writing ``run`` 0 while the schedule runs abandons it at once, like a port reset but with no event.
+A CTRL write with ``run`` 1 while the schedule runs, or with ``entries`` of 0 or above 512, is ignored.
+After an abandon the engine drains for 32 core cycles, in which it takes and drops every sum word still in flight and keeps ``core_ctl_discard`` at 1.
+A write of ``run`` 1 during the drain takes effect when the drain ends.
+A CHUNK_DONE not yet queued when the schedule is abandoned is dropped.
 While ``run`` is 0, every DATA, REDUCE and GATHER packet that a port receives is discarded with no event, so the dies and the neighbouring packages must not send before they have seen the engine started.
 CONFIG packets are taken whatever ``run`` is.
 
@@ -329,7 +335,7 @@ The top hands the port one descriptor (``core_ctl_*``) for every DATA, REDUCE or
 The port holds up to two descriptors, so the next one is in place before a packet ends and packets pass back to back.
 When a DATA, REDUCE or GATHER header reaches the head of the receive FIFO, the port compares it with its oldest descriptor and retires that descriptor if they match.
 While it holds no descriptor, such a header waits at the head of the FIFO, unless ``core_ctl_discard`` is 1.
-``core_ctl_discard`` is a level, and while it is 1 the port also drops every descriptor it holds.
+``core_ctl_discard`` is a level, and while it is 1 the port also drops every descriptor it holds, drops the operand words it holds, and takes and drops every word offered on ``core_opd_*``.
 A header discarded while ``core_ctl_discard`` is 1 gives no ``core_hdr_valid`` pulse.
 Every ``core_ctl_*`` input is sampled into a flop at the partition edge like the other core-side pins, so a descriptor is taken at the earliest two cycles after it is offered.
 The sum words of a packet leave on ``core_sum_*`` in order, and with ``core_ctl_add`` at 1 each one waits for its operand word on ``core_opd_*``.

@@ -1,0 +1,176 @@
+source flow/top_setup.tcl
+read_db $build/2_floorplan.odb
+read_top_libraries
+read_partition_views
+read_sdc $::env(TOP_SDC)
+set_top_parasitics
+set_dont_use $::env(PLACE_DONT_USE)
+set block [ord::get_db_block]
+
+# Global placement
+# Partitions and SRAMs keep the floorplan's places, pins too.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
+    error "[$inst getName] is not fixed in the floorplan"
+  }
+}
+set start [clock seconds]
+global_placement -density $::env(TOP_PLACE_DENSITY)
+puts "global placement [expr {[clock seconds] - $start}] s"
+write_db $build/3_1_global_place.odb
+
+# Cells off the blocks and the notch
+# Repair puts buffers on the nets' Steiner points, and some of those lie over a partition, an
+# SRAM or the notch, where the legalizer would search outwards cell by cell. They move to the
+# nearest edge of what they overlap first.
+proc clear_blocks {block} {
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set notch_corner [expr {[$die xMax] / 2 - ([$core xMin] - [$die xMin])}]
+  set obstacles [list [list $notch_corner $notch_corner [$die xMax] [$die yMax]]]
+  set halo [dbu $::env(TOP_MACRO_HALO_UM)]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set moved 0
+  foreach pass {1 2} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM"} {
+        continue
+      }
+      set box [$inst getBBox]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      foreach obstacle $obstacles {
+        lassign $obstacle left bottom right top
+        if {$x1 <= $left || $x0 >= $right || $y1 <= $bottom || $y0 >= $top} {
+          continue
+        }
+        set moves [list [list [expr {$x1 - $left}] [expr {$left - ($x1 - $x0)}] $y0] \
+          [list [expr {$right - $x0}] $right $y0] \
+          [list [expr {$y1 - $bottom}] $x0 [expr {$bottom - ($y1 - $y0)}]] \
+          [list [expr {$top - $y0}] $x0 $top]]
+        foreach move [lsort -integer -index 0 $moves] {
+          lassign $move distance x y
+          if {$x >= [$core xMin] && $y >= [$core yMin] && $x + ($x1 - $x0) <= [$core xMax]
+              && $y + ($y1 - $y0) <= [$core yMax]} {
+            $inst setLocation $x $y
+            incr moved
+            break
+          }
+        }
+        break
+      }
+    }
+  }
+  puts "moved $moved cells off the blocks and the notch"
+}
+
+# Electrical repair
+set start [clock seconds]
+estimate_parasitics -placement
+repair_design
+puts "repair_design [expr {[clock seconds] - $start}] s"
+clear_blocks $block
+detailed_placement
+
+# Timing repair
+# SLVT stays barred here, so that repair uses LVT and RVT and the SLVT share is spent only after
+# the clock tree.
+set start [clock seconds]
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+puts "repair_timing [expr {[clock seconds] - $start}] s"
+clear_blocks $block
+
+# Legalization
+set start [clock seconds]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+puts "detailed placement [expr {[clock seconds] - $start}] s"
+
+# Timing
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
+  -digits 1 > $build/3_place.timing.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $build/3_place.timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/3_place.timing.rpt
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Slack by path group with ideal clocks
+set summary [open $build/3_place.summary.txt w]
+puts $summary "constraints $::env(TOP_SDC)"
+puts $summary [format "%-16s %5s %10s %10s %8s %9s" group check wns_ps tns_ps failing endpoints]
+foreach group [lsort [sta::path_group_names]] {
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -path_group $group -path_delay $delay -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+    if {[llength $paths] == 0} {
+      continue
+    }
+    set total 0.0
+    set failing 0
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+    }
+    puts $summary [format "%-16s %5s %10.1f %10.1f %8d %9d" $group $check \
+      [get_property [lindex $paths 0] slack] $total $failing [llength $paths]]
+  }
+}
+close $summary
+unset paths
+
+# Utilization over the L
+# The core's polygon counts, not its bounding box, so the notch is left out.
+set core_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set core_area [expr {$core_area + [um [$box dx]] * [um [$box dy]]}]
+}
+set die [$block getDieArea]
+set side [um [$die dx]]
+set outline_area [expr {0.75 * $side * $side}]
+set cell_area 0.0
+set block_area 0.0
+set cell_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set block_area [expr {$block_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+    if {[string match *_SL [$master getName]]} {
+      incr slvt_count
+    }
+  }
+}
+set report [open $build/3_place.utilization.txt w]
+foreach channel [list stdout $report] {
+  puts $channel [format "cells %d, %.1f um2" $cell_count $cell_area]
+  puts $channel [format "SLVT cells %d (%.1f %%)" $slvt_count [expr {100.0 * $slvt_count / $cell_count}]]
+  puts $channel [format "partitions and SRAMs %.1f um2" $block_area]
+  puts $channel [format "L %.1f um2 (S %.2f um)" $outline_area $side]
+  puts $channel [format "utilization %.1f %%" [expr {100 * ($cell_area + $block_area) / $outline_area}]]
+  puts $channel [format "cell utilization of the rows %.1f %%" [expr {100 * $cell_area / $core_area}]]
+}
+close $report
+
+# Supplies of the cells added since the floorplan
+global_connect
+
+write_db $build/3_place.odb
+write_def $build/3_place.def
