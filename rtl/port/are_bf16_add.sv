@@ -1,8 +1,8 @@
 // One BF16 lane: left + right with round to nearest even, in three pipeline stages.
-// Stage one orders the operands by magnitude, stage two aligns and adds the significands with guard, round and
-// sticky bits, and stage three normalizes and rounds. NaN inputs and inf + -inf give the quiet NaN 0x7FC0, and
-// subnormals are kept. With bypass set the right operand is taken as zero of the left's sign, so the left operand
-// comes out bit-exact, a NaN with its own payload.
+// Stage one orders the operands by magnitude and aligns the lesser significand with guard, round and sticky bits,
+// stage two adds and counts the leading zeros of the sum, and stage three normalizes and rounds. NaN inputs and
+// inf + -inf give the quiet NaN 0x7FC0, and subnormals are kept. With bypass set the right operand is taken as zero
+// of the left's sign, so the left operand comes out bit-exact, a NaN with its own payload.
 module are_bf16_add (
   input  logic        clk,
   input  logic        scan_enable,
@@ -50,8 +50,11 @@ module are_bf16_add (
   logic        swap;
   logic [15:0] greater;
   logic [14:0] lesser;
+  logic [7:0]  left_exponent;
+  logic [7:0]  addend_exponent;
+  logic [8:0]  left_ahead;
+  logic [8:0]  addend_ahead;
   logic [7:0]  greater_exponent;
-  logic [7:0]  lesser_exponent;
   logic [7:0]  difference;
   logic        special;
   logic        special_sign;
@@ -66,9 +69,13 @@ module are_bf16_add (
     swap = addend[14:0] > left[14:0];
     greater = swap ? addend : left;
     lesser = swap ? left[14:0] : addend[14:0];
-    greater_exponent = greater[14:7] == '0 ? 8'd1 : greater[14:7];
-    lesser_exponent = lesser[14:7] == '0 ? 8'd1 : lesser[14:7];
-    difference = greater_exponent - lesser_exponent;
+    // The shift is the exponent distance, taken from both differences without waiting for the magnitude compare
+    left_exponent = left[14:7] == '0 ? 8'd1 : left[14:7];
+    addend_exponent = addend[14:7] == '0 ? 8'd1 : addend[14:7];
+    left_ahead = {1'b0, left_exponent} - {1'b0, addend_exponent};
+    addend_ahead = {1'b0, addend_exponent} - {1'b0, left_exponent};
+    difference = left_ahead[8] ? addend_ahead[7:0] : left_ahead[7:0];
+    greater_exponent = swap ? addend_exponent : left_exponent;
     special = left[14:7] == 8'hFF || addend[14:7] == 8'hFF;
 
     // A special result has an all-ones exponent, so only its sign and fraction travel
@@ -84,15 +91,34 @@ module are_bf16_add (
     end
   end
 
-  logic       stage1_special;
-  logic       stage1_special_sign;
-  logic [6:0] stage1_special_fraction;
-  logic       stage1_sign;
-  logic       stage1_subtract;
-  logic [7:0] stage1_exponent;
-  logic [7:0] stage1_greater_significand;
-  logic [7:0] stage1_lesser_significand;
-  logic [3:0] stage1_shift;
+  // Alignment
+  // The aligned operand carries three bits below the significand, the last of them sticky.
+  logic [7:0]  lesser_significand;
+  logic [3:0]  shift;
+  logic [10:0] lesser_extended;
+  logic [10:0] lesser_shifted;
+  logic [7:0]  lost_mask;
+  logic        sticky;
+  logic [10:0] lesser_aligned;
+
+  always_comb begin
+    lesser_significand = {lesser[14:7] != '0, lesser[6:0]};
+    shift = difference > 8'd15 ? 4'd15 : difference[3:0];
+    lesser_extended = {lesser_significand, 3'b000};
+    lesser_shifted = lesser_extended >> shift;
+    lost_mask = 8'((16'd1 << (shift > 4'd3 ? shift - 4'd3 : 4'd0)) - 16'd1);
+    sticky = (lesser_significand & lost_mask) != '0;
+    lesser_aligned = {lesser_shifted[10:1], lesser_shifted[0] | sticky};
+  end
+
+  logic        stage1_special;
+  logic        stage1_special_sign;
+  logic [6:0]  stage1_special_fraction;
+  logic        stage1_sign;
+  logic        stage1_subtract;
+  logic [7:0]  stage1_exponent;
+  logic [7:0]  stage1_greater_significand;
+  logic [10:0] stage1_lesser_aligned;
 
   always_ff @(posedge stage1_clk) begin
     stage1_special <= special;
@@ -102,33 +128,27 @@ module are_bf16_add (
     stage1_subtract <= left[15] ^ addend[15];
     stage1_exponent <= greater_exponent;
     stage1_greater_significand <= {greater[14:7] != '0, greater[6:0]};
-    stage1_lesser_significand <= {lesser[14:7] != '0, lesser[6:0]};
-    stage1_shift <= difference > 8'd15 ? 4'd15 : difference[3:0];
+    stage1_lesser_aligned <= lesser_aligned;
   end
 
-  // Stage two: align and add
-  // The aligned operand carries three bits below the significand, the last of them sticky.
-  logic [10:0] lesser_extended;
-  logic [10:0] lesser_shifted;
-  logic [7:0]  lost_mask;
-  logic        sticky;
+  // Stage two: add and count leading zeros
   logic [10:0] greater_aligned;
-  logic [10:0] lesser_aligned;
   logic [11:0] raw_sum;
   logic [7:0]  shift_limit;
+  logic [3:0]  leading_zeros;
 
   always_comb begin
-    lesser_extended = {stage1_lesser_significand, 3'b000};
-    lesser_shifted = lesser_extended >> stage1_shift;
-    lost_mask = 8'((16'd1 << (stage1_shift > 4'd3 ? stage1_shift - 4'd3 : 4'd0)) - 16'd1);
-    sticky = (stage1_lesser_significand & lost_mask) != '0;
-    lesser_aligned = {lesser_shifted[10:1], lesser_shifted[0] | sticky};
     greater_aligned = {stage1_greater_significand, 3'b000};
     if (stage1_subtract)
-      raw_sum = {1'b0, greater_aligned} - {1'b0, lesser_aligned};
+      raw_sum = {1'b0, greater_aligned} - {1'b0, stage1_lesser_aligned};
     else
-      raw_sum = {1'b0, greater_aligned} + {1'b0, lesser_aligned};
+      raw_sum = {1'b0, greater_aligned} + {1'b0, stage1_lesser_aligned};
     shift_limit = stage1_exponent - 8'd1;
+    leading_zeros = 4'd11;
+    for (int bit_index = 0; bit_index <= 10; bit_index++) begin
+      if (raw_sum[bit_index])
+        leading_zeros = 4'(10 - bit_index);
+    end
   end
 
   logic        stage2_special;
@@ -138,6 +158,7 @@ module are_bf16_add (
   logic        stage2_subtract;
   logic [7:0]  stage2_exponent;
   logic [3:0]  stage2_shift_limit;
+  logic [3:0]  stage2_leading_zeros;
   logic [11:0] stage2_sum;
 
   always_ff @(posedge stage2_clk) begin
@@ -148,11 +169,11 @@ module are_bf16_add (
     stage2_subtract <= stage1_subtract;
     stage2_exponent <= stage1_exponent;
     stage2_shift_limit <= shift_limit > 8'd11 ? 4'd11 : shift_limit[3:0];
+    stage2_leading_zeros <= leading_zeros;
     stage2_sum <= raw_sum;
   end
 
   // Stage three: normalize and round
-  logic [3:0]  leading_zeros;
   logic [3:0]  left_shift;
   logic [10:0] normalized;
   logic [7:0]  exponent;
@@ -164,15 +185,10 @@ module are_bf16_add (
   logic [15:0] result;
 
   always_comb begin
-    leading_zeros = 4'd11;
-    for (int bit_index = 0; bit_index <= 10; bit_index++) begin
-      if (stage2_sum[bit_index])
-        leading_zeros = 4'(10 - bit_index);
-    end
-    if (stage2_shift_limit < leading_zeros)
+    if (stage2_shift_limit < stage2_leading_zeros)
       left_shift = stage2_shift_limit;
     else
-      left_shift = leading_zeros;
+      left_shift = stage2_leading_zeros;
 
     if (stage2_sum[11]) begin
       normalized = {stage2_sum[11:2], stage2_sum[1] | stage2_sum[0]};

@@ -58,11 +58,10 @@ module are_port #(
   logic         select;
   logic         launch_allowed;
   logic         core_up;
-  logic         core_link_up;
   logic         link_alive;
   logic         link_up;
-  logic         link_core_up;
   logic         core_reset;
+  logic         core_fifo_reset;
   logic         link_reset;
   logic         link_fifo_reset;
   logic         link_run;
@@ -72,10 +71,15 @@ module are_port #(
   logic         word_valid;
   logic [255:0] word;
   logic         word_add;
+  logic [15:0]  lane_add;
+  logic         descriptor_valid;
+  logic [29:0]  descriptor;
+  logic         descriptor_ready;
   logic         word_take;
   logic         operand_valid;
   logic [255:0] operand;
   logic         operand_take;
+  logic         discard;
   logic         cfg_push_valid;
   logic [79:0]  cfg_push_word;
   logic         cfg_push_ready;
@@ -99,22 +103,21 @@ module are_port #(
 
   // Resets
   are_port_reset reset_control (
-    .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
-    .link_clk     (link_clk),
-    .lnk_rst_n    (lnk_rst_n),
-    .mux_started  (mux_started),
-    .core_up      (core_up),
-    .core_reset   (core_reset),
-    .core_link_up (core_link_up),
-    .link_alive   (link_alive),
-    .link_up      (link_up),
-    .link_core_up (link_core_up)
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .link_clk        (link_clk),
+    .lnk_rst_n       (lnk_rst_n),
+    .mux_started     (mux_started),
+    .core_up         (core_up),
+    .core_reset      (core_reset),
+    .core_fifo_reset (core_fifo_reset),
+    .link_alive      (link_alive),
+    .link_up         (link_up),
+    .link_fifo_reset (link_fifo_reset)
   );
 
   assign link_reset = ~link_alive;
-  assign link_fifo_reset = ~link_up;
-  assign link_run = link_up & link_core_up;
+  assign link_run = link_up;
   assign core_stat_up = core_up;
 
   // Rate change
@@ -141,11 +144,24 @@ module are_port #(
     .rx_data         (lnk_rx_data),
     .rx_credit       (lnk_rx_credit),
     .core_clk        (core_clk),
-    .core_fifo_reset (core_reset),
-    .core_link_up    (core_link_up),
+    .core_fifo_reset (core_fifo_reset),
+    .core_up         (core_up),
     .pop             (rx_pop),
     .not_empty       (rx_not_empty),
     .head            (rx_head)
+  );
+
+  // Descriptors
+  are_port_slice #(.WIDTH(30)) ctl_slice (
+    .clk         (core_clk),
+    .scan_enable (scan_en),
+    .reset       (core_reset),
+    .in_valid    (core_ctl_valid),
+    .in_data     ({core_ctl_type, core_ctl_chunk, core_ctl_count, core_ctl_add}),
+    .in_ready    (core_ctl_ready),
+    .out_valid   (descriptor_valid),
+    .out_data    (descriptor),
+    .out_ready   (descriptor_ready)
   );
 
   are_port_header header (
@@ -155,13 +171,14 @@ module are_port #(
     .fifo_not_empty (rx_not_empty),
     .fifo_head      (rx_head),
     .fifo_pop       (rx_pop),
-    .ctl_valid      (core_ctl_valid),
-    .ctl_type       (core_ctl_type),
-    .ctl_chunk      (core_ctl_chunk),
-    .ctl_count      (core_ctl_count),
-    .ctl_add        (core_ctl_add),
-    .ctl_ready      (core_ctl_ready),
+    .ctl_valid      (descriptor_valid),
+    .ctl_type       (descriptor[29:26]),
+    .ctl_chunk      (descriptor[25:10]),
+    .ctl_count      (descriptor[9:1]),
+    .ctl_add        (descriptor[0]),
+    .ctl_ready      (descriptor_ready),
     .ctl_discard    (core_ctl_discard),
+    .discard        (discard),
     .hdr_valid      (core_hdr_valid),
     .hdr_error      (core_hdr_error),
     .hdr_type       (core_hdr_type),
@@ -172,6 +189,7 @@ module are_port #(
     .word_valid     (word_valid),
     .word           (word),
     .word_add       (word_add),
+    .lane_add       (lane_add),
     .word_take      (word_take)
   );
 
@@ -189,6 +207,7 @@ module are_port #(
   );
 
   // Operand
+  // Operand words are dropped while the top discards, because the words they belonged to are gone.
   are_port_slice #(.WIDTH(256)) operand_slice (
     .clk         (core_clk),
     .scan_enable (scan_en),
@@ -198,7 +217,7 @@ module are_port #(
     .in_ready  (core_opd_ready),
     .out_valid (operand_valid),
     .out_data  (operand),
-    .out_ready (operand_take)
+    .out_ready (operand_take | discard)
   );
 
   // Add stage
@@ -209,6 +228,7 @@ module are_port #(
     .word_valid    (word_valid),
     .word          (word),
     .word_add      (word_add),
+    .lane_add      (lane_add),
     .word_take     (word_take),
     .operand_valid (operand_valid),
     .operand       (operand),
@@ -234,8 +254,8 @@ module are_port #(
   are_port_tx_fifo #(.DEPTH(DEPTH)) tx_fifo (
     .core_clk        (core_clk),
     .scan_enable     (scan_en),
-    .core_fifo_reset (core_reset),
-    .core_link_up    (core_link_up),
+    .core_fifo_reset (core_fifo_reset),
+    .core_up         (core_up),
     .write_valid     (tx_write_valid),
     .write_data      (tx_write_data),
     .write_ready     (tx_write_ready),

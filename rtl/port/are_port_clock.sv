@@ -103,12 +103,17 @@ module are_port_clock (
   assign f_request = ~f_other_enable & (~mux_f_started | ~f_select);
   assign c_request = ~c_other_enable & c_started & c_select;
 
-  // Enables, held from reset assertion until the stop
+  // Enables
+  // From reset assertion until the stop an enable can only rise. A link reset can fall while a rate change has both
+  // gates closed, and the new clock then still opens, so that the link side is clocked in reset before the
+  // controller may release lnk_rst_n.
   always_ff @(posedge lnk_f_clk) begin
     if (f_stop)
       mux_f_enable <= 1'b0;
     else if (f_reset_n)
       mux_f_enable <= f_request;
+    else
+      mux_f_enable <= mux_f_enable | f_request;
   end
 
   always_ff @(posedge lnk_c_clk) begin
@@ -116,6 +121,8 @@ module are_port_clock (
       mux_c_enable <= 1'b0;
     else if (c_reset_n)
       mux_c_enable <= c_request;
+    else
+      mux_c_enable <= mux_c_enable | c_request;
   end
 
   // Start count on the full-rate clock

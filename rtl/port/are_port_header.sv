@@ -1,7 +1,8 @@
 // Receive header handling on the core clock.
 // The head of the receive FIFO is read into one register, where a header is checked against the oldest of up to
 // two descriptors and decides what the data flits behind it do: go to the add stage, become configuration writes,
-// or be dropped. Every header that is taken or dropped gives one pulse on the header status outputs.
+// or be dropped. Every header that is taken or dropped gives one pulse on the header status outputs, except a
+// DATA, REDUCE or GATHER header dropped while the top discards.
 module are_port_header (
   input  logic         clk,
   input  logic         scan_enable,
@@ -16,6 +17,7 @@ module are_port_header (
   input  logic         ctl_add,
   output logic         ctl_ready,
   input  logic         ctl_discard,
+  output logic         discard,
   output logic         hdr_valid,
   output logic         hdr_error,
   output logic [3:0]   hdr_type,
@@ -26,6 +28,7 @@ module are_port_header (
   output logic         word_valid,
   output logic [255:0] word,
   output logic         word_add,
+  output logic [15:0]  lane_add,
   input  logic         word_take
 );
 
@@ -55,7 +58,6 @@ module are_port_header (
   logic          is_expected;
   mode_t         mode;
   logic          add;
-  logic          discard;
   descriptor_t   oldest;
   descriptor_t   newest;
   descriptor_t   incoming;
@@ -67,6 +69,7 @@ module are_port_header (
   logic          header_taken;
   logic          header_accepted;
   logic          header_config;
+  logic          header_silent;
   logic          consume;
 
   // Header fields
@@ -90,6 +93,7 @@ module are_port_header (
     else if (!malformed && ring_type && !discard && is_expected)
       header_accepted = 1'b1;
     header_taken = head_valid & head_is_header & ~header_waits;
+    header_silent = !malformed && ring_type && discard;
   end
 
   // Data flit use
@@ -135,6 +139,19 @@ module are_port_header (
     head <= fifo_head;
   end
 
+  // Add flag for each lane
+  // Every lane has its own copy of the flag, kept apart in synthesis, because one flop reaches the sixteen lanes
+  // only through a buffer tree that eats most of the first add stage.
+  for (genvar lane = 0; lane < 16; lane++) begin : add_copies
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset)
+        lane_add[lane] <= 1'b0;
+      else if (header_taken && header_accepted)
+        lane_add[lane] <= oldest.add;
+    end
+  end
+
   // Packet mode
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -155,6 +172,7 @@ module are_port_header (
   end
 
   // Header status
+  // A packet dropped while the top asks for discard gives no status pulse, since the top expects nothing then.
   always_ff @(posedge clk) begin
     if (reset) begin
       hdr_valid <= 1'b0;
@@ -162,7 +180,7 @@ module are_port_header (
       hdr_type <= '0;
       hdr_chunk <= '0;
     end else begin
-      hdr_valid <= header_taken;
+      hdr_valid <= header_taken & ~header_silent;
       if (header_taken) begin
         hdr_error <= ~(header_accepted | header_config);
         hdr_type <= head_type;

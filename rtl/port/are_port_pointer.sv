@@ -55,6 +55,20 @@ module are_port_pointer #(
   end
 
   // One bit a step
-  code_step: assert property (@(posedge clk) disable iff (reset) $countones(code ^ $past(code)) <= 1);
+  // The check starts once a reset has reached the code, since the code is unknown before, and it skips the step
+  // that the reset itself makes.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
+  code_step: assert property (@(posedge clk) disable iff (!reset_seen)
+    !$past(reset) |-> $countones(code ^ $past(code)) <= 1);
+`endif
 
 endmodule

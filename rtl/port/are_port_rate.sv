@@ -1,7 +1,8 @@
 // Link rate sequencer on the selected link clock.
 // It owns the mux select, so the link side stops launching flits and credits and drops lnk_clk_ready before it
-// asks for the other clock, and raises lnk_clk_ready again once that clock's enable is seen running here. After a
-// link reset the full-rate clock runs first, and a rate of 1 then goes through one switch with lnk_clk_ready low.
+// asks for the other clock, and raises lnk_clk_ready again once that clock's enable is seen running here. If
+// lnk_rate no longer asks for the clock that has just started, it switches again with lnk_clk_ready still low.
+// After a link reset the full-rate clock runs first, and a rate of 1 then goes through one such switch.
 module are_port_rate (
   input  logic link_clk,
   input  logic link_reset,
@@ -27,7 +28,6 @@ module are_port_rate (
   logic        c_running;
   logic        new_running;
   logic        old_running;
-  logic        from_reset;
   logic [1:0]  count;
 
   // Synchronizers
@@ -60,7 +60,6 @@ module are_port_rate (
       state <= SETTLE;
       select <= 1'b0;
       clk_ready <= 1'b0;
-      from_reset <= 1'b1;
       count <= '0;
     end else begin
       case (state)
@@ -69,12 +68,11 @@ module are_port_rate (
             count <= count + 1'b1;
           if (count == 2'd3 && new_running && !old_running) begin
             count <= '0;
-            if (from_reset && rate != select) begin
+            if (rate != select) begin
               state <= WAIT;
             end else begin
               state <= GUARD;
               clk_ready <= 1'b1;
-              from_reset <= 1'b0;
             end
           end
         end

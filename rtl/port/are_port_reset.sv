@@ -1,7 +1,9 @@
 // Reset handshake between the core side and the link side of a port.
-// Each side raises its up flag only after it has seen the other side's flag low, so a reset of either domain,
-// however short, takes both sides of both FIFOs through reset before either side runs again. The link side's own
-// reset is held until the link clock mux has started, so that side is clocked in reset after every link reset.
+// A side that enters reset drops its ready flag, then toggles its request and clears its own FIFO pointers. The
+// other side goes down when it sees the flag low, clears its pointers and echoes the request from the cycle after
+// the clear. A side comes up when its own reset is released, its latest request has been echoed and the other side
+// is ready. A reset that arrives while a request is still unanswered joins that request, because the other side
+// stays down with its pointers cleared until this side is ready again.
 module are_port_reset (
   input  logic core_clk,
   input  logic core_rst_n,
@@ -10,17 +12,39 @@ module are_port_reset (
   input  logic mux_started,
   output logic core_up,
   output logic core_reset,
-  output logic core_link_up,
+  output logic core_fifo_reset,
   output logic link_alive,
   output logic link_up,
-  output logic link_core_up
+  output logic link_fifo_reset
 );
 
   logic core_reset_n;
+  logic core_held;
+  logic core_held_last;
   logic core_request;
+  logic core_echo;
+  logic core_request_echo;
+  logic core_link_request;
+  logic core_link_ready;
+  logic core_pending;
+  logic core_ready;
+  logic core_up_next;
+  logic core_fifo_up;
+  logic core_fifo_up_next;
   logic link_reset_n;
   logic link_started;
+  logic link_held;
+  logic link_held_last;
+  logic link_request;
+  logic link_echo;
+  logic link_request_echo;
   logic link_core_request;
+  logic link_core_ready;
+  logic link_pending;
+  logic link_ready;
+  logic link_up_next;
+  logic link_run_ready;
+  logic [2:0] link_settle;
 
   // Core side
   are_sync core_reset_sync (
@@ -29,24 +53,45 @@ module are_port_reset (
     .q   (core_reset_n)
   );
 
-  are_sync core_link_up_sync (
+  are_sync core_echo_sync (
     .clk (core_clk),
-    .d   (link_up),
-    .q   (core_link_up)
+    .d   (link_echo),
+    .q   (core_request_echo)
   );
 
-  // The core-side logic is reset from the next state of core_up, so its valid outputs drop in the same cycle as
-  // core_stat_up.
-  assign core_reset = ~(core_reset_n & core_request & core_link_up);
+  are_sync core_request_sync (
+    .clk (core_clk),
+    .d   (link_request),
+    .q   (core_link_request)
+  );
+
+  are_sync core_ready_sync (
+    .clk (core_clk),
+    .d   (link_ready),
+    .q   (core_link_ready)
+  );
+
+  assign core_pending = core_request != core_request_echo;
+
+  // The core side clears its pointers two cycles after its ready flag drops, which is more than one link period, so
+  // the link side sees the flag before any pointer change. A cycle with core_fifo_up low has its pointers cleared
+  // already. The rest of the core-side logic is reset at once from the next state of core_up, so its valid outputs
+  // drop in the same cycle as core_stat_up.
+  assign core_fifo_up_next = ~core_held_last & ~core_pending & core_link_ready & core_link_request == core_echo;
+  assign core_fifo_reset = ~core_fifo_up_next;
+  assign core_up_next = core_reset_n & ~core_held & core_fifo_up_next;
+  assign core_reset = ~core_up_next;
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      core_request <= 1'b0;
-      core_up <= 1'b0;
-    end else begin
-      core_request <= core_request | ~core_link_up;
-      core_up <= core_request & core_link_up;
-    end
+    core_held <= ~core_reset_n;
+    core_held_last <= core_held;
+    if (core_held && !core_held_last && !core_pending)
+      core_request <= ~core_request;
+    if (!core_fifo_up)
+      core_echo <= core_link_request;
+    core_ready <= core_reset_n & ~core_held & ~core_pending;
+    core_fifo_up <= core_fifo_up_next;
+    core_up <= core_up_next;
   end
 
   // Link side
@@ -62,24 +107,53 @@ module are_port_reset (
     .q   (link_started)
   );
 
-  are_sync link_core_request_sync (
+  are_sync link_echo_sync (
+    .clk (link_clk),
+    .d   (core_echo),
+    .q   (link_request_echo)
+  );
+
+  are_sync link_request_sync (
     .clk (link_clk),
     .d   (core_request),
     .q   (link_core_request)
   );
 
-  are_sync link_core_up_sync (
+  are_sync link_ready_sync (
     .clk (link_clk),
-    .d   (core_up),
-    .q   (link_core_up)
+    .d   (core_ready),
+    .q   (link_core_ready)
   );
+
+  assign link_pending = link_request != link_request_echo;
+
+  // The link side clears its pointers one cycle after its ready flag drops, which is more than one core period.
+  // Its own reset stops its credits and flits at once.
+  assign link_run_ready = ~link_held & ~link_pending & link_core_ready & link_core_request == link_echo;
+
+  // Settling delay
+  // The link side comes up a fixed seven cycles after both sides are ready. After a core reset this puts the
+  // release about 15 to 21 link cycles after core_rst_n rises at the top pin, at either rate, so a packet that
+  // starts in the first 12 cycles is always dropped whole and one that starts in cycle 24 is always taken.
+  localparam logic [2:0] SETTLE_CYCLES = 3'd7;
+
+  assign link_up_next = link_run_ready & link_settle == SETTLE_CYCLES;
+  assign link_fifo_reset = ~link_up_next;
 
   always_ff @(posedge link_clk) begin
     link_alive <= link_reset_n & link_started;
-    if (!link_alive)
-      link_up <= 1'b0;
-    else
-      link_up <= link_core_request & (link_up | ~link_core_up);
+    link_held <= ~link_alive;
+    link_held_last <= link_held;
+    if (link_held && !link_held_last && !link_pending)
+      link_request <= ~link_request;
+    if (!link_up)
+      link_echo <= link_core_request;
+    link_ready <= link_alive & ~link_held & ~link_pending;
+    link_up <= link_up_next;
+    if (!link_run_ready)
+      link_settle <= '0;
+    else if (link_settle != SETTLE_CYCLES)
+      link_settle <= link_settle + 1'b1;
   end
 
 endmodule

@@ -19,7 +19,7 @@ module are_port_rx_fifo #(
   output logic         rx_credit,
   input  logic         core_clk,
   input  logic         core_fifo_reset,
-  input  logic         core_link_up,
+  input  logic         core_up,
   input  logic         pop,
   output logic         not_empty,
   output logic [256:0] head
@@ -163,7 +163,20 @@ module are_port_rx_fifo #(
   assign head = storage[read_index];
 
   // One bit a core step
-  write_pointer_step: assert property (@(posedge core_clk) disable iff (core_fifo_reset || !core_link_up)
+  // The check starts after the first core-side reset, since the synchronizer holds an unknown code before.
+`ifndef SYNTHESIS
+  logic core_reset_seen;
+
+  initial core_reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_fifo_reset)
+      core_reset_seen <= 1'b1;
+  end
+
+  write_pointer_step: assert property (@(posedge core_clk)
+    disable iff (core_fifo_reset || !core_up || !core_reset_seen)
     $countones(core_write_code ^ $past(core_write_code)) <= 1);
+`endif
 
 endmodule

@@ -9,6 +9,7 @@ module are_port_sum (
   input  logic         word_valid,
   input  logic [255:0] word,
   input  logic         word_add,
+  input  logic [15:0]  lane_add,
   output logic         word_take,
   input  logic         operand_valid,
   input  logic [255:0] operand,
@@ -48,7 +49,7 @@ module are_port_sum (
       .load        (load),
       .left        (word[16*lane+15:16*lane]),
       .right       (operand[16*lane+15:16*lane]),
-      .bypass      (~word_add),
+      .bypass      (~lane_add[lane]),
       .sum         (lane_sum[16*lane+15:16*lane])
     );
   end

@@ -11,7 +11,7 @@ module are_port_tx_fifo #(
   input  logic         core_clk,
   input  logic         scan_enable,
   input  logic         core_fifo_reset,
-  input  logic         core_link_up,
+  input  logic         core_up,
   input  logic         write_valid,
   input  logic [256:0] write_data,
   output logic         write_ready,
@@ -192,7 +192,20 @@ module are_port_tx_fifo #(
   end
 
   // One bit a core step
-  read_pointer_step: assert property (@(posedge core_clk) disable iff (core_fifo_reset || !core_link_up)
+  // The check starts after the first core-side reset, since the synchronizer holds an unknown code before.
+`ifndef SYNTHESIS
+  logic core_reset_seen;
+
+  initial core_reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_fifo_reset)
+      core_reset_seen <= 1'b1;
+  end
+
+  read_pointer_step: assert property (@(posedge core_clk)
+    disable iff (core_fifo_reset || !core_up || !core_reset_seen)
     $countones(core_read_code ^ $past(core_read_code)) <= 1);
+`endif
 
 endmodule
