@@ -1,8 +1,9 @@
 // The event queue holds eight events for the fabric switch in a circular
-// store, from which a head register drives the event pins. It takes one event
-// a cycle, a port reset first, then the done events, then header errors round
-// robin through a stage register. When the queue is full, done events wait
-// and error events are dropped, which sets the lost bit of the next event.
+// store, from which a head register drives the event pins. In one cycle it
+// can take a port reset, a done event and one header error from every port,
+// queued in that order. When the store runs out of room the done event waits
+// and the error events are dropped, which sets the lost bit of the next event
+// that is queued.
 module are_event_queue
   import are_pkg::*;
 (
@@ -37,154 +38,143 @@ module are_event_queue
 
   localparam int STORE = 8;
   localparam int PACKED = 34;
+  localparam int SOURCES = 10;
 
-  logic [7:0]        error_pending;
+  // Every source but the done event can be dropped
+  localparam logic [SOURCES-1:0] DROPPABLE = 10'b11_1111_1101;
+
+  logic [7:0]        error_valid;
   logic [7:0][15:0]  error_chunk;
   logic [7:0]        error_arrival;
-  logic [7:0]        error_slot_free;
-  logic [2:0]        last_error;
-  logic [7:0]        error_pick;
-  logic [2:0]        error_index;
-  logic              error_any;
-  logic              stage_valid;
-  logic [2:0]        stage_port;
-  logic [15:0]       stage_chunk;
-  logic              stage_load;
 
   logic [3:0]        count;
-  logic              full;
+  logic [3:0]        room;
   logic              lost;
 
-  logic              push;
-  logic              error_push;
-  logic [63:0]       push_data;
+  logic              scheduler_valid;
+  logic [63:0]       scheduler_data;
+  logic [SOURCES-1:0] source_valid;
+  logic [SOURCES-1:0][PACKED-1:0] source_packed;
+  logic [SOURCES-1:0][PACKED-1:0] source_word;
+  logic [SOURCES-1:0][3:0] position;
+  logic [SOURCES-1:0] accept;
+  logic [SOURCES-1:0][2:0] target;
+  logic [3:0]        pushes;
   logic              drop;
+  logic              first_push;
   logic              pop;
 
   logic [STORE-1:0][PACKED-1:0] store;
   logic [STORE-1:0]  store_load;
-  logic [PACKED-1:0] push_packed;
+  logic [STORE-1:0][PACKED-1:0] store_next;
   logic [PACKED-1:0] head;
-  logic              unused_reserved;
   logic [2:0]        write_slot;
   logic [2:0]        read_slot;
   logic [3:0]        store_count;
-  logic              store_write;
   logic              store_read;
   logic              head_load;
+  logic              unused_reserved;
 
-  assign full = (count == 4'd8);
+  // Error stage
+  // Each port's error is registered before the queue takes it, which keeps
+  // the far header pins out of the push logic.
   assign error_arrival = header_valid & header_error;
-  assign error_slot_free = ~error_pending | (error_pick & {8{stage_load}});
-
-  // Error arbitration
-  always_comb begin
-    error_pick = '0;
-    error_index = last_error;
-    for (int offset = 8; offset >= 1; offset--) begin
-      if (error_pending[3'(last_error + 3'(offset))]) begin
-        error_index = 3'(last_error + 3'(offset));
-      end
-    end
-    error_any = |error_pending;
-    if (error_any)
-      error_pick[error_index] = 1'b1;
-  end
-
-  // Source selection
-  always_comb begin
-    push = 1'b0;
-    error_push = 1'b0;
-    push_data = '0;
-    done_ready = 1'b0;
-    final_ready = 1'b0;
-    if (!full) begin
-      if (reset_valid) begin
-        push = 1'b1;
-        push_data = reset_data;
-      end else if (done_valid) begin
-        push = 1'b1;
-        push_data = done_data;
-        done_ready = 1'b1;
-      end else if (final_valid) begin
-        push = 1'b1;
-        push_data = final_data;
-        final_ready = 1'b1;
-      end else if (stage_valid) begin
-        push = 1'b1;
-        error_push = 1'b1;
-        push_data[3:0] = EVENT_HEADER_ERROR;
-        push_data[7:4] = {1'b0, stage_port};
-        push_data[39:24] = stage_chunk;
-      end
-    end
-    push_data[63] = lost;
-  end
-
-  // Dropped errors
-  // Errors are dropped while the queue is full, and also when a port reports
-  // a second error before its first one has been queued.
-  always_comb begin
-    drop = 1'b0;
-    if (full) begin
-      drop = reset_valid | stage_valid | (|error_pending) | (|error_arrival);
-    end else begin
-      drop = |(error_arrival & error_pending & ~(error_pick & {8{stage_load}}));
-    end
-  end
-
-  // Error staging
-  // The round robin picks a pending error into a stage register, which
-  // keeps the eight-way choice out of the push cycle.
-  assign stage_load = error_any & (!stage_valid | error_push) & !full;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      error_pending <= '0;
-      last_error <= 3'd7;
-      lost <= 1'b0;
-      stage_valid <= 1'b0;
-    end else begin
-      if (full) begin
-        error_pending <= '0;
-        stage_valid <= 1'b0;
-      end else begin
-        for (int i = 0; i < 8; i++) begin
-          if (error_arrival[i] && error_slot_free[i])
-            error_pending[i] <= 1'b1;
-          else if (stage_load && error_pick[i])
-            error_pending[i] <= 1'b0;
-        end
-        if (stage_load) begin
-          last_error <= error_index;
-          stage_valid <= 1'b1;
-        end else if (error_push) begin
-          stage_valid <= 1'b0;
-        end
-      end
-      if (drop)
-        lost <= 1'b1;
-      else if (push)
-        lost <= 1'b0;
-    end
+    if (!rst_n)
+      error_valid <= '0;
+    else
+      error_valid <= error_arrival;
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      if (error_arrival[i] && error_slot_free[i])
+      if (error_arrival[i])
         error_chunk[i] <= header_chunk[i];
-    end
-    if (stage_load) begin
-      stage_port <= error_index;
-      stage_chunk <= error_chunk[error_index];
     end
   end
 
-  // Queue occupancy
+  // Sources in queue order
+  // CHUNK_DONE and SCHEDULE_DONE never wait at the same time, because the
+  // schedule completes only after the last CHUNK_DONE is queued.
+  assign scheduler_valid = done_valid | final_valid;
+  assign scheduler_data = done_valid ? done_data : final_data;
+  assign unused_reserved = ^{reset_data[62:49], reset_data[23:8], scheduler_data[62:49], scheduler_data[23:8]};
+
+  always_comb begin
+    source_valid[0] = reset_valid;
+    source_packed[0] = {1'b0, reset_data[48:40], reset_data[39:24], reset_data[7:0]};
+    source_valid[1] = scheduler_valid;
+    source_packed[1] = {1'b0, scheduler_data[48:40], scheduler_data[39:24], scheduler_data[7:0]};
+    for (int i = 0; i < 8; i++) begin
+      source_valid[2+i] = error_valid[i];
+      source_packed[2+i] = {1'b0, 9'd0, error_chunk[i], 1'b0, 3'(i), EVENT_HEADER_ERROR};
+    end
+  end
+
+  // Admission
+  // A source is queued when the sources ahead of it leave room. Admission is
+  // in order, so once one source misses every later one misses as well.
+  assign room = 4'(STORE) - count;
+
+  always_comb begin
+    logic [3:0] ahead;
+    ahead = 4'd0;
+    for (int k = 0; k < SOURCES; k++) begin
+      position[k] = ahead;
+      accept[k] = source_valid[k] & (ahead < room);
+      target[k] = write_slot + ahead[2:0];
+      ahead = ahead + 4'(source_valid[k]);
+    end
+  end
+
+  always_comb begin
+    pushes = 4'd0;
+    for (int k = 0; k < SOURCES; k++)
+      pushes = pushes + 4'(accept[k]);
+  end
+
+  assign done_ready = accept[1] & done_valid;
+  assign final_ready = accept[1] & !done_valid;
+  assign drop = |(source_valid & ~accept & DROPPABLE);
+  assign first_push = |accept;
+
+  // Store writes
+  // The first event queued in a cycle carries the lost bit.
+  always_comb begin
+    for (int k = 0; k < SOURCES; k++)
+      source_word[k] = source_packed[k] | {lost & (position[k] == 4'd0), {(PACKED-1){1'b0}}};
+  end
+
+  always_comb begin
+    for (int j = 0; j < STORE; j++) begin
+      store_load[j] = 1'b0;
+      store_next[j] = '0;
+      for (int k = 0; k < SOURCES; k++) begin
+        if (accept[k] && target[k] == 3'(j)) begin
+          store_load[j] = 1'b1;
+          store_next[j] = store_next[j] | source_word[k];
+        end
+      end
+    end
+  end
+
+  for (genvar j = 0; j < STORE; j++) begin : entry
+    are_enable_register #(
+      .WIDTH (PACKED)
+    ) store_register (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (store_load[j]),
+      .d       (store_next[j]),
+      .q       (store[j])
+    );
+  end
+
+  // Occupancy
   assign pop = evt_valid & evt_ready;
   assign head_load = !evt_valid | pop;
   assign store_read = head_load & (store_count != 4'd0);
-  assign store_write = push;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -193,38 +183,25 @@ module are_event_queue
       write_slot <= 3'd0;
       read_slot <= 3'd0;
       evt_valid <= 1'b0;
+      lost <= 1'b0;
     end else begin
-      count <= count + 4'(push) - 4'(pop);
-      store_count <= store_count + 4'(store_write) - 4'(store_read);
-      if (store_write)
-        write_slot <= write_slot + 3'd1;
+      count <= count + pushes - 4'(pop);
+      store_count <= store_count + pushes - 4'(store_read);
+      write_slot <= write_slot + pushes[2:0];
       if (store_read)
         read_slot <= read_slot + 3'd1;
       if (head_load)
         evt_valid <= store_read;
+      if (drop)
+        lost <= 1'b1;
+      else if (first_push)
+        lost <= 1'b0;
     end
   end
 
-  // Event storage
+  // Head register
   // Only the fields that can be nonzero are stored: code, port, chunk,
   // index and the lost bit.
-  assign push_packed = {push_data[63], push_data[48:40], push_data[39:24], push_data[7:0]};
-  assign unused_reserved = ^{push_data[62:49], push_data[23:8]};
-
-  for (genvar j = 0; j < STORE; j++) begin : entry
-    assign store_load[j] = store_write & (write_slot == 3'(j));
-
-    are_enable_register #(
-      .WIDTH (PACKED)
-    ) store_register (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .enable  (store_load[j]),
-      .d       (push_packed),
-      .q       (store[j])
-    );
-  end
-
   are_enable_register #(
     .WIDTH (PACKED)
   ) head_register (

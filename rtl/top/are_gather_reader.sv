@@ -18,10 +18,10 @@ module are_gather_reader
   input  logic [9:0]       fetch_entry,
 
   // Entry table
-  input  logic [3:0][7:0]  slot_last,
-  input  logic [3:0][1:0]  slot_role,
-  input  logic [3:0][1:0]  slot_pool_bank,
-  input  logic [3:0]       slot_global_done,
+  input  logic [7:0][7:0]  slot_last,
+  input  logic [7:0][1:0]  slot_role,
+  input  logic [7:0][1:0]  slot_pool_bank,
+  input  logic [7:0]       slot_global_done,
 
   // Bank read
   output logic             read_valid,
@@ -39,7 +39,7 @@ module are_gather_reader
   input  logic             head_take
 );
 
-  logic [1:0]   slot;
+  logic [2:0]   slot;
   logic         present;
   logic         streaming;
   logic         skip;
@@ -65,7 +65,7 @@ module are_gather_reader
   logic         head_load;
   logic [255:0] head_next;
 
-  assign slot = entry[1:0];
+  assign slot = entry[2:0];
   assign present = running & !abandon & (entry != fetch_entry);
   assign skip = present & (slot_role[slot] != ROLE_LAST);
   assign flush = abandon | draining;

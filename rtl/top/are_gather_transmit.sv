@@ -18,13 +18,13 @@ module are_gather_transmit
   input  logic [9:0]       fetch_entry,
 
   // Entry table
-  input  logic [3:0][15:0] slot_chunk,
-  input  logic [3:0][7:0]  slot_last,
-  input  logic [3:0][1:0]  slot_role,
-  input  logic [3:0][1:0]  slot_pool_bank,
-  input  logic [3:0]       slot_pool_valid,
-  input  logic [3:0]       slot_global_done,
-  input  logic [3:0]       slot_reduce_started,
+  input  logic [7:0][15:0] slot_chunk,
+  input  logic [7:0][7:0]  slot_last,
+  input  logic [7:0][1:0]  slot_role,
+  input  logic [7:0][1:0]  slot_pool_bank,
+  input  logic [7:0]       slot_pool_valid,
+  input  logic [7:0]       slot_global_done,
+  input  logic [7:0]       slot_reduce_started,
 
   // P7 sum
   input  logic             sum_valid,
@@ -53,9 +53,9 @@ module are_gather_transmit
   output logic [9:0]       sum_entry,
   output logic [9:0]       transmit_entry,
   output logic             pool_request,
-  output logic [1:0]       sum_slot,
+  output logic [2:0]       sum_slot,
   output logic             global_done_valid,
-  output logic [1:0]       done_slot
+  output logic [2:0]       done_slot
 );
 
   typedef enum logic [1:0] {
@@ -66,7 +66,7 @@ module are_gather_transmit
   } send_state_t;
 
   send_state_t  send_state;
-  logic [1:0]   transmit_slot;
+  logic [2:0]   transmit_slot;
   logic         transmit_present;
   logic [1:0]   transmit_role;
   logic [7:0]   transmit_word;
@@ -104,13 +104,13 @@ module are_gather_transmit
   assign dropping = !running | abandon;
 
   // Sender position
-  assign transmit_slot = transmit_entry[1:0];
+  assign transmit_slot = transmit_entry[2:0];
   assign transmit_present = running & !abandon & (transmit_entry != fetch_entry);
   assign transmit_role = slot_role[transmit_slot];
   assign transmit_last = slot_last[transmit_slot];
 
   // Router position
-  assign sum_slot = sum_entry[1:0];
+  assign sum_slot = sum_entry[2:0];
   assign sum_present = running & !abandon & (sum_entry != fetch_entry);
   assign sum_role = slot_role[sum_slot];
 

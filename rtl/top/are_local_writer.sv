@@ -16,10 +16,10 @@ module are_local_writer
   input  logic [9:0]      fetch_entry,
 
   // Entry table
-  input  logic [3:0][7:0] slot_last,
-  input  logic [3:0][1:0] slot_role,
-  input  logic [3:0][1:0] slot_pool_bank,
-  input  logic [3:0]      slot_pool_valid,
+  input  logic [7:0][7:0] slot_last,
+  input  logic [7:0][1:0] slot_role,
+  input  logic [7:0][1:0] slot_pool_bank,
+  input  logic [7:0]      slot_pool_valid,
   input  logic [1:0]      reduce_busy,
 
   // Tree end
@@ -38,14 +38,14 @@ module are_local_writer
   output logic [9:0]      entry,
   output logic            local_done_valid,
   output logic            global_done_valid,
-  output logic [1:0]      done_slot,
+  output logic [2:0]      done_slot,
   output logic            reduce_claim_valid,
   output logic            reduce_claim_bank,
-  output logic [1:0]      claim_slot,
+  output logic [2:0]      claim_slot,
   output logic            pool_request
 );
 
-  logic [1:0] slot;
+  logic [2:0] slot;
   logic       present;
   logic       single;
   logic       writing;
@@ -58,7 +58,7 @@ module are_local_writer
   logic       last_take;
   logic       pool_start;
 
-  assign slot = entry[1:0];
+  assign slot = entry[2:0];
   assign present = running & !abandon & (entry != fetch_entry);
   assign single = (slot_role[slot] == ROLE_SINGLE);
   assign take = sum_valid & sum_ready;

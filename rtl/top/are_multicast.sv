@@ -19,10 +19,10 @@ module are_multicast
   input  logic [9:0]       fetch_entry,
 
   // Entry table
-  input  logic [3:0][15:0] slot_chunk,
-  input  logic [3:0][7:0]  slot_last,
-  input  logic [3:0][1:0]  slot_pool_bank,
-  input  logic [3:0]       slot_global_done,
+  input  logic [7:0][15:0] slot_chunk,
+  input  logic [7:0][7:0]  slot_last,
+  input  logic [7:0][1:0]  slot_pool_bank,
+  input  logic [7:0]       slot_global_done,
 
   // Gather read, which has priority on a shared bank
   input  logic             gather_read_valid,
@@ -62,7 +62,7 @@ module are_multicast
   localparam int STORE = 2;
 
   issue_state_t issue_state;
-  logic [1:0]   issue_slot;
+  logic [2:0]   issue_slot;
   logic         issue_present;
   logic [7:0]   word;
   logic         credit;
@@ -76,7 +76,7 @@ module are_multicast
   logic         capture_valid;
   logic         capture_header;
   logic         capture_last;
-  logic [1:0]   capture_slot;
+  logic [2:0]   capture_slot;
   logic [1:0]   capture_bank;
   logic [255:0] capture_data;
   logic [255:0] header;
@@ -109,12 +109,12 @@ module are_multicast
   logic [5:0]   excluded;
   logic [5:0]   offered;
   logic         done_pending;
-  logic [1:0]   done_slot;
+  logic [2:0]   done_slot;
 
   assign flush = abandon | draining;
 
   // Issue position
-  assign issue_slot = issue_entry[1:0];
+  assign issue_slot = issue_entry[2:0];
   assign issue_present = running & !abandon & (issue_entry != fetch_entry);
 
   // Issue
@@ -339,7 +339,7 @@ module are_multicast
   end
 
   assign done_valid = done_pending;
-  assign done_slot = done_entry[1:0];
+  assign done_slot = done_entry[2:0];
 
   always_comb begin
     done_data = '0;

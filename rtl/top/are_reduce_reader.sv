@@ -19,10 +19,10 @@ module are_reduce_reader
   input  logic [9:0]       fetch_entry,
 
   // Entry table
-  input  logic [3:0][7:0]  slot_last,
-  input  logic [3:0][1:0]  slot_role,
-  input  logic [3:0]       slot_reduce_bank,
-  input  logic [3:0]       slot_local_done,
+  input  logic [7:0][7:0]  slot_last,
+  input  logic [7:0][1:0]  slot_role,
+  input  logic [7:0]       slot_reduce_bank,
+  input  logic [7:0]       slot_local_done,
 
   // Bank read
   output logic             read_valid,
@@ -43,7 +43,7 @@ module are_reduce_reader
   input  logic             transmit_take
 );
 
-  logic [1:0]   slot;
+  logic [2:0]   slot;
   logic         present;
   logic         single;
   logic [7:0]   word;
@@ -73,7 +73,7 @@ module are_reduce_reader
   logic         head_transmit_next;
   logic [255:0] head_next;
 
-  assign slot = entry[1:0];
+  assign slot = entry[2:0];
   assign present = running & !abandon & (entry != fetch_entry);
   assign single = (slot_role[slot] == ROLE_SINGLE);
   assign flush = abandon | draining;

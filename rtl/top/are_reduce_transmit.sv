@@ -18,12 +18,12 @@ module are_reduce_transmit
   input  logic [9:0]       fetch_entry,
 
   // Entry table
-  input  logic [3:0][15:0] slot_chunk,
-  input  logic [3:0][7:0]  slot_last,
-  input  logic [3:0][1:0]  slot_role,
-  input  logic [3:0][1:0]  slot_pool_bank,
-  input  logic [3:0]       slot_pool_valid,
-  input  logic [3:0]       slot_local_done,
+  input  logic [7:0][15:0] slot_chunk,
+  input  logic [7:0][7:0]  slot_last,
+  input  logic [7:0][1:0]  slot_role,
+  input  logic [7:0][1:0]  slot_pool_bank,
+  input  logic [7:0]       slot_pool_valid,
+  input  logic [7:0]       slot_local_done,
 
   // P6 sum
   input  logic             sum_valid,
@@ -52,11 +52,11 @@ module are_reduce_transmit
   output logic [9:0]       sum_entry,
   output logic [9:0]       transmit_entry,
   output logic             pool_request,
-  output logic [1:0]       sum_slot,
+  output logic [2:0]       sum_slot,
   output logic             global_done_valid,
-  output logic [1:0]       done_slot,
+  output logic [2:0]       done_slot,
   output logic             reduce_started_valid,
-  output logic [1:0]       transmit_slot
+  output logic [2:0]       transmit_slot
 );
 
   typedef enum logic [1:0] {
@@ -102,13 +102,13 @@ module are_reduce_transmit
   assign dropping = !running | abandon;
 
   // Sender position
-  assign transmit_slot = transmit_entry[1:0];
+  assign transmit_slot = transmit_entry[2:0];
   assign transmit_present = running & !abandon & (transmit_entry != fetch_entry);
   assign transmit_role = slot_role[transmit_slot];
   assign transmit_last = slot_last[transmit_slot];
 
   // Router position
-  assign sum_slot = sum_entry[1:0];
+  assign sum_slot = sum_entry[2:0];
   assign sum_present = running & !abandon & (sum_entry != fetch_entry);
   assign sum_role = slot_role[sum_slot];
 

@@ -1,9 +1,9 @@
-// The scheduler reads each schedule entry once into a table of four slots
-// (the entry index modulo 4), hands the ports their packet descriptors and
+// The scheduler reads each schedule entry once into a table of eight slots
+// (the entry index modulo 8), hands the ports their packet descriptors and
 // keeps the bank bookkeeping for the datapath units. Each unit walks the
 // entries in order with its own position, so local reduce, both ring laps and
 // the multicast overlap on consecutive chunks. An entry is fetched only when
-// every unit has left the entry four back. A port reset or a run=0 write
+// every unit has left the entry eight back. A port reset or a run=0 write
 // abandons the schedule, and a drain period follows in which every sum word
 // is dropped.
 module are_scheduler
@@ -47,41 +47,42 @@ module are_scheduler
   output logic                  start,
   output logic                  abandon,
   output logic                  draining,
+  output logic                  events_held,
   output logic [9:0]            fetch_entry,
 
   // Entry table
-  output logic [3:0][15:0]      slot_chunk,
-  output logic [3:0][7:0]       slot_last,
-  output logic [3:0][1:0]       slot_role,
-  output logic [3:0]            slot_reduce_bank,
-  output logic [3:0][1:0]       slot_pool_bank,
-  output logic [3:0]            slot_pool_valid,
-  output logic [3:0]            slot_local_done,
-  output logic [3:0]            slot_global_done,
-  output logic [3:0]            slot_reduce_started,
+  output logic [7:0][15:0]      slot_chunk,
+  output logic [7:0][7:0]       slot_last,
+  output logic [7:0][1:0]       slot_role,
+  output logic [7:0]            slot_reduce_bank,
+  output logic [7:0][1:0]       slot_pool_bank,
+  output logic [7:0]            slot_pool_valid,
+  output logic [7:0]            slot_local_done,
+  output logic [7:0]            slot_global_done,
+  output logic [7:0]            slot_reduce_started,
 
   // Unit positions
   input  logic [UNITS-1:0][9:0] unit_entry,
 
   // Progress
   input  logic                  local_done_valid,
-  input  logic [1:0]            local_done_slot,
+  input  logic [2:0]            local_done_slot,
   input  logic [2:0]            global_done_valid,
-  input  logic [2:0][1:0]       global_done_slot,
+  input  logic [2:0][2:0]       global_done_slot,
   input  logic                  reduce_started_valid,
-  input  logic [1:0]            reduce_started_slot,
+  input  logic [2:0]            reduce_started_slot,
 
   // Reduce banks
   output logic [1:0]            reduce_busy,
   input  logic                  reduce_claim_valid,
   input  logic                  reduce_claim_bank,
-  input  logic [1:0]            reduce_claim_slot,
+  input  logic [2:0]            reduce_claim_slot,
   input  logic                  reduce_release_valid,
   input  logic                  reduce_release_bank,
 
   // Result pool
   input  logic [2:0]            pool_request,
-  input  logic [2:0][1:0]       pool_request_slot,
+  input  logic [2:0][2:0]       pool_request_slot,
   input  logic [1:0]            pool_release,
   input  logic [1:0][1:0]       pool_release_bank,
 
@@ -107,11 +108,13 @@ module are_scheduler
   } fetch_state_t;
 
   localparam int DRAIN_CYCLES = 31;
+  localparam int SLOTS = 8;
 
   state_t        state;
   state_t        state_next;
   logic [4:0]    drain_count;
   logic          final_pending;
+  logic          abandon_request;
 
   logic [7:0]    port_up_now;
   logic [7:0]    port_up_before;
@@ -128,7 +131,7 @@ module are_scheduler
   logic          fetch_go;
   logic          fetch_read;
   logic          fetch_macro;
-  logic [1:0]    fetch_slot;
+  logic [2:0]    fetch_slot;
   logic [15:0]   fetch_chunk;
   logic [7:0]    fetch_last;
   logic [63:0]   fetch_word;
@@ -142,8 +145,8 @@ module are_scheduler
 
   logic [9:0]    reduce_ctl_entry;
   logic [9:0]    gather_ctl_entry;
-  logic [1:0]    reduce_ctl_slot;
-  logic [1:0]    gather_ctl_slot;
+  logic [2:0]    reduce_ctl_slot;
+  logic [2:0]    gather_ctl_slot;
   logic          reduce_ctl_present;
   logic          gather_ctl_present;
   logic          reduce_ctl_wanted;
@@ -153,7 +156,9 @@ module are_scheduler
   logic [3:0][1:0] pool_readers;
   logic          pool_grant;
   logic [1:0]    pool_grant_bank;
-  logic [1:0]    pool_grant_slot;
+  logic [2:0]    pool_grant_slot;
+  logic          pool_turn;
+  logic [9:0]    pool_entry;
   logic [3:0][1:0] pool_readers_next;
 
   logic          all_finished;
@@ -161,7 +166,7 @@ module are_scheduler
   logic          room;
   logic [8:0]    last_entry;
   logic          unused_reserved;
-  logic [1:0]    oldest_slot;
+  logic [2:0]    oldest_slot;
   logic          oldest_present;
 
   // Port reset detection
@@ -191,12 +196,15 @@ module are_scheduler
   assign start = (state == STATE_IDLE) & run;
 
   // The abandon is registered, so its wide fan-out starts at a flop. The run
-  // simply lasts one cycle longer.
+  // simply lasts one cycle longer, and no done event is queued in that cycle.
+  assign abandon_request = running & !abandon & ((|port_fall) | !run);
+  assign events_held = abandon_request | abandon;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       abandon <= 1'b0;
     else
-      abandon <= running & !abandon & ((|port_fall) | !run);
+      abandon <= abandon_request;
   end
 
   always_comb begin
@@ -278,19 +286,19 @@ module are_scheduler
     end
   end
 
-  assign final_valid = final_pending;
+  assign final_valid = final_pending & !events_held;
 
   always_comb begin
     final_data = '0;
     final_data[3:0] = EVENT_SCHEDULE_DONE;
-    final_data[39:24] = slot_chunk[last_entry[1:0]];
+    final_data[39:24] = slot_chunk[last_entry[2:0]];
     final_data[48:40] = last_entry;
   end
 
   // Port reset event
   // The oldest chunk in flight is the one the multicast completes next. With
   // nothing fetched yet the chunk field is 0.
-  assign oldest_slot = unit_entry[UNITS-1][1:0];
+  assign oldest_slot = unit_entry[UNITS-1][2:0];
   assign oldest_present = (unit_entry[UNITS-1] != fetch_entry);
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -313,20 +321,26 @@ module are_scheduler
 
   // Fetch room
   // Slot reuse waits for every unit, not only the multicast, because a
-  // gather read or a skipping unit can still be on the old entry.
+  // gather read or a skipping unit can still be on the old entry. An entry
+  // is also read no earlier than its predecessor enters local reduce, so
+  // the ports hold the next DATA descriptor in time while a schedule write
+  // to a later entry still lands before the read.
   always_comb begin
     logic [9:0] distance;
     fetch_room = 1'b1;
     for (int u = 0; u < UNITS; u++) begin
       distance = fetch_entry - unit_entry[u];
-      if (distance > 10'd3)
+      if (distance > 10'(SLOTS - 1))
         fetch_room = 1'b0;
     end
+    distance = fetch_entry - unit_entry[0];
+    if (distance > 10'd1)
+      fetch_room = 1'b0;
     distance = fetch_entry - reduce_ctl_entry;
-    if (distance > 10'd3)
+    if (distance > 10'(SLOTS - 1))
       fetch_room = 1'b0;
     distance = fetch_entry - gather_ctl_entry;
-    if (distance > 10'd3)
+    if (distance > 10'(SLOTS - 1))
       fetch_room = 1'b0;
   end
 
@@ -385,7 +399,7 @@ module are_scheduler
   // Fetch sequence
   // The macro output is valid only in the cycle after the read, so the entry
   // is captured in FETCH_CAPTURE whatever else happens.
-  assign fetch_slot = fetch_entry[1:0];
+  assign fetch_slot = fetch_entry[2:0];
   assign fetch_word = schedule_read_data[fetch_macro];
   assign unused_reserved = ^fetch_word[63:26];
   assign data_ctl_free = &(~data_ctl_valid | data_ctl_ready);
@@ -484,8 +498,8 @@ module are_scheduler
   end
 
   // Ring descriptors
-  assign reduce_ctl_slot = reduce_ctl_entry[1:0];
-  assign gather_ctl_slot = gather_ctl_entry[1:0];
+  assign reduce_ctl_slot = reduce_ctl_entry[2:0];
+  assign gather_ctl_slot = gather_ctl_entry[2:0];
   assign reduce_ctl_present = running & !abandon & (reduce_ctl_entry != fetch_entry);
   assign gather_ctl_present = running & !abandon & (gather_ctl_entry != fetch_entry);
   assign reduce_ctl_wanted = (slot_role[reduce_ctl_slot] == ROLE_MIDDLE) | (slot_role[reduce_ctl_slot] == ROLE_LAST);
@@ -568,22 +582,30 @@ module are_scheduler
   end
 
   // Result pool allocation
-  // One bank a cycle, the oldest phase first: gather lap, then reduce lap,
-  // then local reduce. Four banks cover four chunks in flight, so a request
-  // always finds a free bank.
+  // Banks go out strictly in entry order. Only the request of the entry next
+  // in turn is granted, because with eight chunks in flight the younger ones
+  // could otherwise hold all four banks while an older one waits, and the
+  // multicast, which frees them in entry order, would stop.
   always_comb begin
-    pool_grant = 1'b0;
     pool_grant_bank = 2'd0;
-    pool_grant_slot = 2'd0;
     for (int b = 3; b >= 0; b--) begin
       if (!pool_busy[b])
         pool_grant_bank = 2'(b);
     end
-    for (int r = 2; r >= 0; r--) begin
-      if (pool_request[r])
-        pool_grant_slot = pool_request_slot[r];
+    pool_grant_slot = pool_entry[2:0];
+    pool_turn = 1'b0;
+    for (int r = 0; r < 3; r++) begin
+      if (pool_request[r] && pool_request_slot[r] == pool_grant_slot)
+        pool_turn = 1'b1;
     end
-    pool_grant = running & !abandon & (|pool_request) & !(&pool_busy);
+    pool_grant = running & !abandon & pool_turn & !(&pool_busy);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start)
+      pool_entry <= 10'd0;
+    else if (pool_grant)
+      pool_entry <= pool_entry + 10'd1;
   end
 
   // Reader counts

@@ -115,9 +115,12 @@ module are_top (
   import are_pkg::*;
 
   localparam int UNITS = 9;
+  localparam int UNIT_RESETS = 10;
 
   logic                  clk;
-  logic                  rst_n;
+  logic                  reset_sync;
+  logic [UNIT_RESETS-1:0] unit_rst_n;
+  logic [7:0]            port_rst_n;
 
   // Link pins by port
   logic [7:0]            link_f_clk;
@@ -174,32 +177,36 @@ module are_top (
   logic                  start;
   logic                  abandon;
   logic                  draining;
+  logic                  events_held;
+  logic [7:0]            header_taken;
+  logic [5:1]            slice_valid;
+  logic                  reduce_operand_valid;
   logic [9:0]            fetch_entry;
-  logic [3:0][15:0]      slot_chunk;
-  logic [3:0][7:0]       slot_last;
-  logic [3:0][1:0]       slot_role;
-  logic [3:0]            slot_reduce_bank;
-  logic [3:0][1:0]       slot_pool_bank;
-  logic [3:0]            slot_pool_valid;
-  logic [3:0]            slot_local_done;
-  logic [3:0]            slot_global_done;
-  logic [3:0]            slot_reduce_started;
+  logic [7:0][15:0]      slot_chunk;
+  logic [7:0][7:0]       slot_last;
+  logic [7:0][1:0]       slot_role;
+  logic [7:0]            slot_reduce_bank;
+  logic [7:0][1:0]       slot_pool_bank;
+  logic [7:0]            slot_pool_valid;
+  logic [7:0]            slot_local_done;
+  logic [7:0]            slot_global_done;
+  logic [7:0]            slot_reduce_started;
   logic [UNITS-1:0][9:0] unit_entry;
 
   // Progress and banks
   logic                  local_done_valid;
   logic [2:0]            global_done_valid;
-  logic [2:0][1:0]       global_done_slot;
+  logic [2:0][2:0]       global_done_slot;
   logic                  reduce_started_valid;
-  logic [1:0]            reduce_started_slot;
+  logic [2:0]            reduce_started_slot;
   logic [1:0]            reduce_busy;
   logic                  reduce_claim_valid;
   logic                  reduce_claim_bank;
-  logic [1:0]            reduce_claim_slot;
+  logic [2:0]            reduce_claim_slot;
   logic                  reduce_release_valid;
   logic                  reduce_release_bank;
   logic [2:0]            pool_request;
-  logic [2:0][1:0]       pool_request_slot;
+  logic [2:0][2:0]       pool_request_slot;
   logic [1:0]            pool_release;
   logic [1:0][1:0]       pool_release_bank;
 
@@ -276,8 +283,31 @@ module are_top (
   are_sync core_reset_sync (
     .clk (clk),
     .d   (core_rst_n),
-    .q   (rst_n)
+    .q   (reset_sync)
   );
+
+  // Core reset tree
+  // Each unit and each partition takes the synchronized reset through a
+  // register of its own, so no net carries the whole reset load, and all of
+  // them leave reset in the same cycle. Unit resets by index: 0 configuration
+  // decoder, 1 scheduler, 2 local writer, 3 reduce reader, 4 reduce transmit,
+  // 5 gather transmit, 6 gather reader, 7 multicast, 8 event queue, 9 chain
+  // slices.
+  for (genvar i = 0; i < UNIT_RESETS; i++) begin : unit_reset
+    are_reset_register register (
+      .clk (clk),
+      .d   (reset_sync),
+      .q   (unit_rst_n[i])
+    );
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : port_reset
+    are_reset_register register (
+      .clk (clk),
+      .d   (reset_sync),
+      .q   (port_rst_n[i])
+    );
+  end
 
   // Scan
   // The partitions' chains are joined in RTL. The top's own chains, and the
@@ -389,102 +419,376 @@ module are_top (
   assign p7_tx_valid = link_tx_valid[7];
   assign p7_tx_data = link_tx_data[7];
   // Port partitions
-  // P0 to P3 stand on the west edge and P4 to P7 on the south edge.
-  for (genvar i = 0; i < 8; i++) begin : port
-    if (i < 4) begin : west
-      are_port_w partition (
-        .core_clk         (clk),
-        .core_rst_n       (rst_n),
-        .test_mode        (test_mode),
-        .scan_en          (scan_en),
-        .scan_in          (scan_chain[i]),
-        .scan_out         (scan_chain[i+1]),
-        .lnk_f_clk        (link_f_clk[i]),
-        .lnk_c_clk        (link_c_clk[i]),
-        .lnk_rate         (link_rate[i]),
-        .lnk_rst_n        (link_rst_n[i]),
-        .lnk_clk_ready    (link_clk_ready[i]),
-        .lnk_rx_valid     (rx_valid[i]),
-        .lnk_rx_data      (rx_data[i]),
-        .lnk_rx_credit    (rx_credit[i]),
-        .lnk_tx_valid     (link_tx_valid[i]),
-        .lnk_tx_data      (link_tx_data[i]),
-        .lnk_tx_credit    (tx_credit[i]),
-        .core_sum_valid   (sum_valid[i]),
-        .core_sum_data    (sum_data[i]),
-        .core_sum_ready   (sum_ready[i]),
-        .core_opd_valid   (operand_valid[i]),
-        .core_opd_data    (operand_data[i]),
-        .core_opd_ready   (operand_ready[i]),
-        .core_tx_valid    (tx_valid[i]),
-        .core_tx_data     (tx_data[i]),
-        .core_tx_hdr      (tx_header[i]),
-        .core_tx_ready    (tx_ready[i]),
-        .core_hdr_valid   (header_valid[i]),
-        .core_hdr_error   (header_error[i]),
-        .core_hdr_type    (header_type[i]),
-        .core_hdr_chunk   (header_chunk[i]),
-        .core_cfg_valid   (cfg_valid[i]),
-        .core_cfg_addr    (cfg_address[i]),
-        .core_cfg_data    (cfg_data[i]),
-        .core_cfg_ready   (cfg_ready[i]),
-        .core_ctl_valid   (ctl_valid[i]),
-        .core_ctl_type    (ctl_type[i]),
-        .core_ctl_chunk   (ctl_chunk[i]),
-        .core_ctl_count   (ctl_count[i]),
-        .core_ctl_add     (ctl_add[i]),
-        .core_ctl_ready   (ctl_ready[i]),
-        .core_ctl_discard (ctl_discard),
-        .core_stat_up     (port_up[i])
-      );
-    end else begin : south
-      are_port_s partition (
-        .core_clk         (clk),
-        .core_rst_n       (rst_n),
-        .test_mode        (test_mode),
-        .scan_en          (scan_en),
-        .scan_in          (scan_chain[i]),
-        .scan_out         (scan_chain[i+1]),
-        .lnk_f_clk        (link_f_clk[i]),
-        .lnk_c_clk        (link_c_clk[i]),
-        .lnk_rate         (link_rate[i]),
-        .lnk_rst_n        (link_rst_n[i]),
-        .lnk_clk_ready    (link_clk_ready[i]),
-        .lnk_rx_valid     (rx_valid[i]),
-        .lnk_rx_data      (rx_data[i]),
-        .lnk_rx_credit    (rx_credit[i]),
-        .lnk_tx_valid     (link_tx_valid[i]),
-        .lnk_tx_data      (link_tx_data[i]),
-        .lnk_tx_credit    (tx_credit[i]),
-        .core_sum_valid   (sum_valid[i]),
-        .core_sum_data    (sum_data[i]),
-        .core_sum_ready   (sum_ready[i]),
-        .core_opd_valid   (operand_valid[i]),
-        .core_opd_data    (operand_data[i]),
-        .core_opd_ready   (operand_ready[i]),
-        .core_tx_valid    (tx_valid[i]),
-        .core_tx_data     (tx_data[i]),
-        .core_tx_hdr      (tx_header[i]),
-        .core_tx_ready    (tx_ready[i]),
-        .core_hdr_valid   (header_valid[i]),
-        .core_hdr_error   (header_error[i]),
-        .core_hdr_type    (header_type[i]),
-        .core_hdr_chunk   (header_chunk[i]),
-        .core_cfg_valid   (cfg_valid[i]),
-        .core_cfg_addr    (cfg_address[i]),
-        .core_cfg_data    (cfg_data[i]),
-        .core_cfg_ready   (cfg_ready[i]),
-        .core_ctl_valid   (ctl_valid[i]),
-        .core_ctl_type    (ctl_type[i]),
-        .core_ctl_chunk   (ctl_chunk[i]),
-        .core_ctl_count   (ctl_count[i]),
-        .core_ctl_add     (ctl_add[i]),
-        .core_ctl_ready   (ctl_ready[i]),
-        .core_ctl_discard (ctl_discard),
-        .core_stat_up     (port_up[i])
-      );
-    end
-  end
+  // P0 to P3 stand on the west edge and P4 to P7 on the south edge. The flow
+  // and the partitions' own sign-off find them by these instance names.
+
+  are_port_w u_port0 (
+    .core_clk         (clk),
+    .core_rst_n       (port_rst_n[0]),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_chain[0]),
+    .scan_out         (scan_chain[1]),
+    .lnk_f_clk        (link_f_clk[0]),
+    .lnk_c_clk        (link_c_clk[0]),
+    .lnk_rate         (link_rate[0]),
+    .lnk_rst_n        (link_rst_n[0]),
+    .lnk_clk_ready    (link_clk_ready[0]),
+    .lnk_rx_valid     (rx_valid[0]),
+    .lnk_rx_data      (rx_data[0]),
+    .lnk_rx_credit    (rx_credit[0]),
+    .lnk_tx_valid     (link_tx_valid[0]),
+    .lnk_tx_data      (link_tx_data[0]),
+    .lnk_tx_credit    (tx_credit[0]),
+    .core_sum_valid   (sum_valid[0]),
+    .core_sum_data    (sum_data[0]),
+    .core_sum_ready   (sum_ready[0]),
+    .core_opd_valid   (operand_valid[0]),
+    .core_opd_data    (operand_data[0]),
+    .core_opd_ready   (operand_ready[0]),
+    .core_tx_valid    (tx_valid[0]),
+    .core_tx_data     (tx_data[0]),
+    .core_tx_hdr      (tx_header[0]),
+    .core_tx_ready    (tx_ready[0]),
+    .core_hdr_valid   (header_valid[0]),
+    .core_hdr_error   (header_error[0]),
+    .core_hdr_type    (header_type[0]),
+    .core_hdr_chunk   (header_chunk[0]),
+    .core_cfg_valid   (cfg_valid[0]),
+    .core_cfg_addr    (cfg_address[0]),
+    .core_cfg_data    (cfg_data[0]),
+    .core_cfg_ready   (cfg_ready[0]),
+    .core_ctl_valid   (ctl_valid[0]),
+    .core_ctl_type    (ctl_type[0]),
+    .core_ctl_chunk   (ctl_chunk[0]),
+    .core_ctl_count   (ctl_count[0]),
+    .core_ctl_add     (ctl_add[0]),
+    .core_ctl_ready   (ctl_ready[0]),
+    .core_ctl_discard (ctl_discard),
+    .core_stat_up     (port_up[0])
+  );
+
+  are_port_w u_port1 (
+    .core_clk         (clk),
+    .core_rst_n       (port_rst_n[1]),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_chain[1]),
+    .scan_out         (scan_chain[2]),
+    .lnk_f_clk        (link_f_clk[1]),
+    .lnk_c_clk        (link_c_clk[1]),
+    .lnk_rate         (link_rate[1]),
+    .lnk_rst_n        (link_rst_n[1]),
+    .lnk_clk_ready    (link_clk_ready[1]),
+    .lnk_rx_valid     (rx_valid[1]),
+    .lnk_rx_data      (rx_data[1]),
+    .lnk_rx_credit    (rx_credit[1]),
+    .lnk_tx_valid     (link_tx_valid[1]),
+    .lnk_tx_data      (link_tx_data[1]),
+    .lnk_tx_credit    (tx_credit[1]),
+    .core_sum_valid   (sum_valid[1]),
+    .core_sum_data    (sum_data[1]),
+    .core_sum_ready   (sum_ready[1]),
+    .core_opd_valid   (operand_valid[1]),
+    .core_opd_data    (operand_data[1]),
+    .core_opd_ready   (operand_ready[1]),
+    .core_tx_valid    (tx_valid[1]),
+    .core_tx_data     (tx_data[1]),
+    .core_tx_hdr      (tx_header[1]),
+    .core_tx_ready    (tx_ready[1]),
+    .core_hdr_valid   (header_valid[1]),
+    .core_hdr_error   (header_error[1]),
+    .core_hdr_type    (header_type[1]),
+    .core_hdr_chunk   (header_chunk[1]),
+    .core_cfg_valid   (cfg_valid[1]),
+    .core_cfg_addr    (cfg_address[1]),
+    .core_cfg_data    (cfg_data[1]),
+    .core_cfg_ready   (cfg_ready[1]),
+    .core_ctl_valid   (ctl_valid[1]),
+    .core_ctl_type    (ctl_type[1]),
+    .core_ctl_chunk   (ctl_chunk[1]),
+    .core_ctl_count   (ctl_count[1]),
+    .core_ctl_add     (ctl_add[1]),
+    .core_ctl_ready   (ctl_ready[1]),
+    .core_ctl_discard (ctl_discard),
+    .core_stat_up     (port_up[1])
+  );
+
+  are_port_w u_port2 (
+    .core_clk         (clk),
+    .core_rst_n       (port_rst_n[2]),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_chain[2]),
+    .scan_out         (scan_chain[3]),
+    .lnk_f_clk        (link_f_clk[2]),
+    .lnk_c_clk        (link_c_clk[2]),
+    .lnk_rate         (link_rate[2]),
+    .lnk_rst_n        (link_rst_n[2]),
+    .lnk_clk_ready    (link_clk_ready[2]),
+    .lnk_rx_valid     (rx_valid[2]),
+    .lnk_rx_data      (rx_data[2]),
+    .lnk_rx_credit    (rx_credit[2]),
+    .lnk_tx_valid     (link_tx_valid[2]),
+    .lnk_tx_data      (link_tx_data[2]),
+    .lnk_tx_credit    (tx_credit[2]),
+    .core_sum_valid   (sum_valid[2]),
+    .core_sum_data    (sum_data[2]),
+    .core_sum_ready   (sum_ready[2]),
+    .core_opd_valid   (operand_valid[2]),
+    .core_opd_data    (operand_data[2]),
+    .core_opd_ready   (operand_ready[2]),
+    .core_tx_valid    (tx_valid[2]),
+    .core_tx_data     (tx_data[2]),
+    .core_tx_hdr      (tx_header[2]),
+    .core_tx_ready    (tx_ready[2]),
+    .core_hdr_valid   (header_valid[2]),
+    .core_hdr_error   (header_error[2]),
+    .core_hdr_type    (header_type[2]),
+    .core_hdr_chunk   (header_chunk[2]),
+    .core_cfg_valid   (cfg_valid[2]),
+    .core_cfg_addr    (cfg_address[2]),
+    .core_cfg_data    (cfg_data[2]),
+    .core_cfg_ready   (cfg_ready[2]),
+    .core_ctl_valid   (ctl_valid[2]),
+    .core_ctl_type    (ctl_type[2]),
+    .core_ctl_chunk   (ctl_chunk[2]),
+    .core_ctl_count   (ctl_count[2]),
+    .core_ctl_add     (ctl_add[2]),
+    .core_ctl_ready   (ctl_ready[2]),
+    .core_ctl_discard (ctl_discard),
+    .core_stat_up     (port_up[2])
+  );
+
+  are_port_w u_port3 (
+    .core_clk         (clk),
+    .core_rst_n       (port_rst_n[3]),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_chain[3]),
+    .scan_out         (scan_chain[4]),
+    .lnk_f_clk        (link_f_clk[3]),
+    .lnk_c_clk        (link_c_clk[3]),
+    .lnk_rate         (link_rate[3]),
+    .lnk_rst_n        (link_rst_n[3]),
+    .lnk_clk_ready    (link_clk_ready[3]),
+    .lnk_rx_valid     (rx_valid[3]),
+    .lnk_rx_data      (rx_data[3]),
+    .lnk_rx_credit    (rx_credit[3]),
+    .lnk_tx_valid     (link_tx_valid[3]),
+    .lnk_tx_data      (link_tx_data[3]),
+    .lnk_tx_credit    (tx_credit[3]),
+    .core_sum_valid   (sum_valid[3]),
+    .core_sum_data    (sum_data[3]),
+    .core_sum_ready   (sum_ready[3]),
+    .core_opd_valid   (operand_valid[3]),
+    .core_opd_data    (operand_data[3]),
+    .core_opd_ready   (operand_ready[3]),
+    .core_tx_valid    (tx_valid[3]),
+    .core_tx_data     (tx_data[3]),
+    .core_tx_hdr      (tx_header[3]),
+    .core_tx_ready    (tx_ready[3]),
+    .core_hdr_valid   (header_valid[3]),
+    .core_hdr_error   (header_error[3]),
+    .core_hdr_type    (header_type[3]),
+    .core_hdr_chunk   (header_chunk[3]),
+    .core_cfg_valid   (cfg_valid[3]),
+    .core_cfg_addr    (cfg_address[3]),
+    .core_cfg_data    (cfg_data[3]),
+    .core_cfg_ready   (cfg_ready[3]),
+    .core_ctl_valid   (ctl_valid[3]),
+    .core_ctl_type    (ctl_type[3]),
+    .core_ctl_chunk   (ctl_chunk[3]),
+    .core_ctl_count   (ctl_count[3]),
+    .core_ctl_add     (ctl_add[3]),
+    .core_ctl_ready   (ctl_ready[3]),
+    .core_ctl_discard (ctl_discard),
+    .core_stat_up     (port_up[3])
+  );
+
+  are_port_s u_port4 (
+    .core_clk         (clk),
+    .core_rst_n       (port_rst_n[4]),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_chain[4]),
+    .scan_out         (scan_chain[5]),
+    .lnk_f_clk        (link_f_clk[4]),
+    .lnk_c_clk        (link_c_clk[4]),
+    .lnk_rate         (link_rate[4]),
+    .lnk_rst_n        (link_rst_n[4]),
+    .lnk_clk_ready    (link_clk_ready[4]),
+    .lnk_rx_valid     (rx_valid[4]),
+    .lnk_rx_data      (rx_data[4]),
+    .lnk_rx_credit    (rx_credit[4]),
+    .lnk_tx_valid     (link_tx_valid[4]),
+    .lnk_tx_data      (link_tx_data[4]),
+    .lnk_tx_credit    (tx_credit[4]),
+    .core_sum_valid   (sum_valid[4]),
+    .core_sum_data    (sum_data[4]),
+    .core_sum_ready   (sum_ready[4]),
+    .core_opd_valid   (operand_valid[4]),
+    .core_opd_data    (operand_data[4]),
+    .core_opd_ready   (operand_ready[4]),
+    .core_tx_valid    (tx_valid[4]),
+    .core_tx_data     (tx_data[4]),
+    .core_tx_hdr      (tx_header[4]),
+    .core_tx_ready    (tx_ready[4]),
+    .core_hdr_valid   (header_valid[4]),
+    .core_hdr_error   (header_error[4]),
+    .core_hdr_type    (header_type[4]),
+    .core_hdr_chunk   (header_chunk[4]),
+    .core_cfg_valid   (cfg_valid[4]),
+    .core_cfg_addr    (cfg_address[4]),
+    .core_cfg_data    (cfg_data[4]),
+    .core_cfg_ready   (cfg_ready[4]),
+    .core_ctl_valid   (ctl_valid[4]),
+    .core_ctl_type    (ctl_type[4]),
+    .core_ctl_chunk   (ctl_chunk[4]),
+    .core_ctl_count   (ctl_count[4]),
+    .core_ctl_add     (ctl_add[4]),
+    .core_ctl_ready   (ctl_ready[4]),
+    .core_ctl_discard (ctl_discard),
+    .core_stat_up     (port_up[4])
+  );
+
+  are_port_s u_port5 (
+    .core_clk         (clk),
+    .core_rst_n       (port_rst_n[5]),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_chain[5]),
+    .scan_out         (scan_chain[6]),
+    .lnk_f_clk        (link_f_clk[5]),
+    .lnk_c_clk        (link_c_clk[5]),
+    .lnk_rate         (link_rate[5]),
+    .lnk_rst_n        (link_rst_n[5]),
+    .lnk_clk_ready    (link_clk_ready[5]),
+    .lnk_rx_valid     (rx_valid[5]),
+    .lnk_rx_data      (rx_data[5]),
+    .lnk_rx_credit    (rx_credit[5]),
+    .lnk_tx_valid     (link_tx_valid[5]),
+    .lnk_tx_data      (link_tx_data[5]),
+    .lnk_tx_credit    (tx_credit[5]),
+    .core_sum_valid   (sum_valid[5]),
+    .core_sum_data    (sum_data[5]),
+    .core_sum_ready   (sum_ready[5]),
+    .core_opd_valid   (operand_valid[5]),
+    .core_opd_data    (operand_data[5]),
+    .core_opd_ready   (operand_ready[5]),
+    .core_tx_valid    (tx_valid[5]),
+    .core_tx_data     (tx_data[5]),
+    .core_tx_hdr      (tx_header[5]),
+    .core_tx_ready    (tx_ready[5]),
+    .core_hdr_valid   (header_valid[5]),
+    .core_hdr_error   (header_error[5]),
+    .core_hdr_type    (header_type[5]),
+    .core_hdr_chunk   (header_chunk[5]),
+    .core_cfg_valid   (cfg_valid[5]),
+    .core_cfg_addr    (cfg_address[5]),
+    .core_cfg_data    (cfg_data[5]),
+    .core_cfg_ready   (cfg_ready[5]),
+    .core_ctl_valid   (ctl_valid[5]),
+    .core_ctl_type    (ctl_type[5]),
+    .core_ctl_chunk   (ctl_chunk[5]),
+    .core_ctl_count   (ctl_count[5]),
+    .core_ctl_add     (ctl_add[5]),
+    .core_ctl_ready   (ctl_ready[5]),
+    .core_ctl_discard (ctl_discard),
+    .core_stat_up     (port_up[5])
+  );
+
+  are_port_s u_port6 (
+    .core_clk         (clk),
+    .core_rst_n       (port_rst_n[6]),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_chain[6]),
+    .scan_out         (scan_chain[7]),
+    .lnk_f_clk        (link_f_clk[6]),
+    .lnk_c_clk        (link_c_clk[6]),
+    .lnk_rate         (link_rate[6]),
+    .lnk_rst_n        (link_rst_n[6]),
+    .lnk_clk_ready    (link_clk_ready[6]),
+    .lnk_rx_valid     (rx_valid[6]),
+    .lnk_rx_data      (rx_data[6]),
+    .lnk_rx_credit    (rx_credit[6]),
+    .lnk_tx_valid     (link_tx_valid[6]),
+    .lnk_tx_data      (link_tx_data[6]),
+    .lnk_tx_credit    (tx_credit[6]),
+    .core_sum_valid   (sum_valid[6]),
+    .core_sum_data    (sum_data[6]),
+    .core_sum_ready   (sum_ready[6]),
+    .core_opd_valid   (operand_valid[6]),
+    .core_opd_data    (operand_data[6]),
+    .core_opd_ready   (operand_ready[6]),
+    .core_tx_valid    (tx_valid[6]),
+    .core_tx_data     (tx_data[6]),
+    .core_tx_hdr      (tx_header[6]),
+    .core_tx_ready    (tx_ready[6]),
+    .core_hdr_valid   (header_valid[6]),
+    .core_hdr_error   (header_error[6]),
+    .core_hdr_type    (header_type[6]),
+    .core_hdr_chunk   (header_chunk[6]),
+    .core_cfg_valid   (cfg_valid[6]),
+    .core_cfg_addr    (cfg_address[6]),
+    .core_cfg_data    (cfg_data[6]),
+    .core_cfg_ready   (cfg_ready[6]),
+    .core_ctl_valid   (ctl_valid[6]),
+    .core_ctl_type    (ctl_type[6]),
+    .core_ctl_chunk   (ctl_chunk[6]),
+    .core_ctl_count   (ctl_count[6]),
+    .core_ctl_add     (ctl_add[6]),
+    .core_ctl_ready   (ctl_ready[6]),
+    .core_ctl_discard (ctl_discard),
+    .core_stat_up     (port_up[6])
+  );
+
+  are_port_s u_port7 (
+    .core_clk         (clk),
+    .core_rst_n       (port_rst_n[7]),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_chain[7]),
+    .scan_out         (scan_chain[8]),
+    .lnk_f_clk        (link_f_clk[7]),
+    .lnk_c_clk        (link_c_clk[7]),
+    .lnk_rate         (link_rate[7]),
+    .lnk_rst_n        (link_rst_n[7]),
+    .lnk_clk_ready    (link_clk_ready[7]),
+    .lnk_rx_valid     (rx_valid[7]),
+    .lnk_rx_data      (rx_data[7]),
+    .lnk_rx_credit    (rx_credit[7]),
+    .lnk_tx_valid     (link_tx_valid[7]),
+    .lnk_tx_data      (link_tx_data[7]),
+    .lnk_tx_credit    (tx_credit[7]),
+    .core_sum_valid   (sum_valid[7]),
+    .core_sum_data    (sum_data[7]),
+    .core_sum_ready   (sum_ready[7]),
+    .core_opd_valid   (operand_valid[7]),
+    .core_opd_data    (operand_data[7]),
+    .core_opd_ready   (operand_ready[7]),
+    .core_tx_valid    (tx_valid[7]),
+    .core_tx_data     (tx_data[7]),
+    .core_tx_hdr      (tx_header[7]),
+    .core_tx_ready    (tx_ready[7]),
+    .core_hdr_valid   (header_valid[7]),
+    .core_hdr_error   (header_error[7]),
+    .core_hdr_type    (header_type[7]),
+    .core_hdr_chunk   (header_chunk[7]),
+    .core_cfg_valid   (cfg_valid[7]),
+    .core_cfg_addr    (cfg_address[7]),
+    .core_cfg_data    (cfg_data[7]),
+    .core_cfg_ready   (cfg_ready[7]),
+    .core_ctl_valid   (ctl_valid[7]),
+    .core_ctl_type    (ctl_type[7]),
+    .core_ctl_chunk   (ctl_chunk[7]),
+    .core_ctl_count   (ctl_count[7]),
+    .core_ctl_add     (ctl_add[7]),
+    .core_ctl_ready   (ctl_ready[7]),
+    .core_ctl_discard (ctl_discard),
+    .core_stat_up     (port_up[7])
+  );
 
   // Chain slices
   // P0's sum is its own word, and each later port adds its word to the sum
@@ -494,18 +798,25 @@ module are_top (
       .WIDTH (256)
     ) slice (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (unit_rst_n[9]),
       .scan_en   (scan_en),
-      .flush     (draining),
+      .flush     (ctl_discard),
       .in_valid  (sum_valid[i]),
       .in_data   (sum_data[i]),
       .in_ready  (sum_ready[i]),
-      .out_valid (operand_valid[i+1]),
+      .out_valid (slice_valid[i+1]),
       .out_data  (operand_data[i+1]),
       .out_ready (operand_ready[i+1])
     );
   end
 
+  // No operand is offered while the ports discard, because a port under
+  // discard takes and drops every operand word.
+  for (genvar i = 1; i < 6; i++) begin : chain_operand
+    assign operand_valid[i] = slice_valid[i] & !ctl_discard;
+  end
+
+  assign operand_valid[6] = reduce_operand_valid & !ctl_discard;
   assign operand_valid[0] = 1'b0;
   assign operand_data[0] = '0;
   assign operand_valid[7] = 1'b0;
@@ -542,7 +853,7 @@ module are_top (
   // Configuration decoder
   are_config_decoder config_decoder (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (unit_rst_n[0]),
     .cfg_valid              (cfg_valid),
     .cfg_address            (cfg_address),
     .cfg_data               (cfg_data),
@@ -560,7 +871,7 @@ module are_top (
     .UNITS (UNITS)
   ) scheduler (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (unit_rst_n[1]),
     .run                    (run),
     .entries                (entries),
     .run_clear              (run_clear),
@@ -585,6 +896,7 @@ module are_top (
     .start                  (start),
     .abandon                (abandon),
     .draining               (draining),
+    .events_held            (events_held),
     .fetch_entry            (fetch_entry),
     .slot_chunk             (slot_chunk),
     .slot_last              (slot_last),
@@ -622,7 +934,7 @@ module are_top (
   // Local reduce
   are_local_writer local_writer (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (unit_rst_n[2]),
     .scan_en            (scan_en),
     .running            (running),
     .start              (start),
@@ -656,7 +968,7 @@ module are_top (
   // Reduce lap
   are_reduce_reader reduce_reader (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (unit_rst_n[3]),
     .scan_en          (scan_en),
     .running          (running),
     .start            (start),
@@ -674,7 +986,7 @@ module are_top (
     .entry            (unit_entry[1]),
     .release_valid    (reduce_release_valid),
     .release_bank     (reduce_release_bank),
-    .operand_valid    (operand_valid[6]),
+    .operand_valid    (reduce_operand_valid),
     .transmit_valid   (local_transmit_valid),
     .head_data        (local_head_data),
     .operand_ready    (operand_ready[6]),
@@ -685,7 +997,7 @@ module are_top (
 
   are_reduce_transmit reduce_transmit (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (unit_rst_n[4]),
     .scan_en           (scan_en),
     .running           (running),
     .start             (start),
@@ -725,7 +1037,7 @@ module are_top (
   // Gather lap
   are_gather_transmit gather_transmit (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (unit_rst_n[5]),
     .scan_en           (scan_en),
     .running           (running),
     .start             (start),
@@ -763,7 +1075,7 @@ module are_top (
 
   are_gather_reader gather_reader (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (unit_rst_n[6]),
     .scan_en          (scan_en),
     .running          (running),
     .start            (start),
@@ -790,7 +1102,7 @@ module are_top (
   // Multicast
   are_multicast multicast (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (unit_rst_n[7]),
     .scan_en           (scan_en),
     .running           (running),
     .start             (start),
@@ -851,11 +1163,15 @@ module are_top (
   );
 
   // Event queue
+  // Header pulses while the ports discard belong to no run, so they are
+  // ignored.
+  assign header_taken = header_valid & ~{8{ctl_discard}};
+
   are_event_queue event_queue (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (unit_rst_n[8]),
     .scan_en      (scan_en),
-    .done_valid   (done_valid),
+    .done_valid   (done_valid & !events_held),
     .done_data    (done_data),
     .done_ready   (done_ready),
     .final_valid  (final_valid),
@@ -863,7 +1179,7 @@ module are_top (
     .final_ready  (final_ready),
     .reset_valid  (reset_valid),
     .reset_data   (reset_data),
-    .header_valid (header_valid),
+    .header_valid (header_taken),
     .header_error (header_error),
     .header_chunk (header_chunk),
     .evt_valid    (evt_valid),
