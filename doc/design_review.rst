@@ -4,6 +4,7 @@ Design review
 The plan was reviewed before design work against the requirements alone, for faults in ordinary operation, at limits, on errors and at mode changes, and against its budgets.
 Every finding below was shown with a failing case, and its fix is now part of the Design plan or the Interface specification.
 Rows R1 to R10 come from the first review and rows S1 to S5 from a second review of the plan.
+Rows L1 to L4 were found later, by the protocol models and the workload run, and changed the plan in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +90,23 @@ Rows R1 to R10 come from the first review and rows S1 to S5 from a second review
      - medium
      - Every reset is asserted and released through a two-flop synchronizer in each clock that it reaches.
      - crossings check of the sign-off command (reset scheme), reset_link, reset_core
+   * - L1
+     - Each side of a port saw only its own synchronized reset. After a core reset the link side left reset, sampled a write pointer of 1 and only then saw the core side clear it to 0, so it sent the old entry 0 and then read entry 1, which was never written.
+     - high
+     - The two sides pass a reset as a toggled request and echo, and a side leaves reset only when its own input is released, its request is echoed and the other side is out of reset.
+     - ``make model`` (messages model, and its control run without the handshake), reset_core, reset_link
+   * - L2
+     - A controller that changed ``lnk_rate`` and back before the port sampled it waited for a fall of ``lnk_clk_ready`` that never came, and the link stopped with words queued.
+     - medium
+     - The controller holds ``lnk_rate`` until it sees ``lnk_clk_ready`` fall. If ``lnk_rate`` no longer selects the new clock when it starts, the port keeps ``lnk_clk_ready`` low and changes again.
+     - ``make model`` (messages model), rate_switch
+   * - L3
+     - A link reset that came during a rate change and ended before the clock stopped made the port come back on the old clock and then carry out the change, so ``lnk_clk_ready`` fell while the controller ran and a credit was lost.
+     - medium
+     - ``lnk_rst_n`` is held low until ``lnk_clk_ready`` is low and the clock has stopped, a rate change in progress is dropped by a link reset, and the link side is always clocked in reset on a running clock.
+     - ``make model`` (messages model), reset_link
+   * - L4
+     - As a MIDDLE package with back-to-back chunks, a chunk lives for about four chunk times plus the gather round trip, and the table held four chunks. Each new chunk waited for a slot, and the workload run measured ring_permille 952.
+     - high
+     - The entry table has eight rows, an entry is read once the one before it enters local reduce, result banks are handed out in schedule order and reduce banks are freed at their last read.
+     - workload (ring_permille 1000)

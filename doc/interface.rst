@@ -144,6 +144,8 @@ SCHEDULE_DONE follows the CHUNK_DONE of the last entry.
 The queue holds eight events.
 When it is full, the scheduler holds CHUNK_DONE and SCHEDULE_DONE back, and so stalls, while HEADER_ERROR and PORT_RESET events are dropped and counted by the ``lost`` bit of the next event that is queued.
 The queue takes at most one error event from each port a cycle, and a second one from the same port in that cycle is also counted as lost.
+Events raised in one cycle are queued in this order: PORT_RESET, then CHUNK_DONE or SCHEDULE_DONE, then HEADER_ERROR by port number.
+Malformed and unknown headers that arrive while ``run`` is 0 are discarded with no event, like every other header then.
 
 Registers
 ---------
@@ -164,7 +166,7 @@ A write to any other address is ignored.
 Writing CTRL with ``run`` 1 starts the schedule at entry 0.
 The engine clears ``run`` itself after SCHEDULE_DONE, or when it abandons the schedule after a port reset.
 Writing ``run`` 0 while the schedule runs abandons it at once, like a port reset but with no event.
-A CTRL write with ``run`` 1 while the schedule runs, or with ``entries`` of 0 or above 512, is ignored.
+A CTRL write with ``run`` 1 while the schedule runs, or with ``run`` 1 and ``entries`` of 0 or above 512, is ignored.
 After an abandon the engine drains for 32 core cycles, in which it takes and drops every sum word still in flight and keeps ``core_ctl_discard`` at 1.
 A write of ``run`` 1 during the drain takes effect when the drain ends.
 A CHUNK_DONE not yet queued when the schedule is abandoned is dropped.
@@ -188,7 +190,10 @@ Data flow and ordering
 ----------------------
 
 Every chunk passes through three phases, local reduce, ring and multicast, and the engine runs them on consecutive chunks at once.
-Up to four chunks are in flight: one in multicast, one on its gather lap, one on its reduce lap and one in local reduce.
+In steady state one chunk is in multicast, one on its gather lap, one on its reduce lap and one in local reduce, and chunks that wait between phases keep their place.
+The scheduler keeps up to eight chunks in flight, one row each in its entry table, and reads an entry no earlier than the entry before it enters local reduce (entry 0 when the run starts).
+Result banks are handed out strictly in schedule order: the oldest chunk that needs a bank gets the next free one, so younger chunks never hold all four banks while an older one waits.
+A reduce bank is freed once its last word has been read for the reduce lap, and a result bank after its last reader.
 
 Local reduce
 ~~~~~~~~~~~~
@@ -240,7 +245,8 @@ Two ports deliver configuration writes in the same     The decoder takes them ro
 cycle                                                  served. Writes to one address land in that order, and the last one
                                                        stays.
 A configuration write to SCHEDULE[n] while entry n     Allowed. The scheduler reads each entry once, when the entry
-is in flight                                           enters local reduce; a later write takes effect on the next run.
+is in flight                                           before enters local reduce (entry 0 when the run starts). A later
+                                                       write takes effect on the next run.
 Two writers into the result pool                       Each chunk gets its own bank of the four, so two writers never
                                                        share a bank. Banks are handed out in the order in which chunks
                                                        need them.
@@ -342,5 +348,5 @@ The sum words of a packet leave on ``core_sum_*`` in order, and with ``core_ctl_
 CONFIG packets are unpacked whatever ``core_ctl_*`` say.
 The partition's link pins are ``lnk_f_clk``, ``lnk_c_clk``, ``lnk_rate``, ``lnk_rst_n``, ``lnk_clk_ready``, ``lnk_rx_valid``, ``lnk_rx_data[255:0]``, ``lnk_rx_credit``, ``lnk_tx_valid``, ``lnk_tx_data[255:0]`` and ``lnk_tx_credit``, wired to the top's ``p<i>_`` pins of the same function (``p3_rx_data`` to ``lnk_rx_data`` of P3).
 Its other pins are ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``.
-The top drives a partition's ``core_rst_n`` from its own core reset synchronizer, so that pin is synchronous to ``core_clk``.
+The top drives each partition's ``core_rst_n`` from a register of its core reset tree, one core cycle behind the synchronizer, so that pin is synchronous to ``core_clk``.
 In scan shift the top's test mux puts ``scan_clk`` on every partition's ``core_clk`` pin, and each partition's own test mux puts its ``core_clk`` pin on the link tree.

@@ -17,7 +17,7 @@ Results
 
 The figures below come from one ``make model`` run on two threads, which took about twelve minutes.
 A run expected to fail is a control: a rule is taken out, and the check must catch it.
-The three ``link_written`` runs check the interface specification as written and fail, so ``make model`` fails until the specification takes up the wording proposed under Findings.
+The three runs ``link_no_reset_handshake``, ``link_no_rate_hold`` and ``link_no_reset_width`` each take out one rule that the models found missing and that the interface specification now states (see Findings).
 
 =============================  ======  ========  =========  =====  ===================================================
 Run                            Expect  Verdict   States     Time   First error
@@ -30,9 +30,9 @@ link_rx_mixed                  pass    pass      236,106    17 s
 link_tx_mixed                  pass    pass      296,111    24 s
 link_both_rates                pass    pass      556,801    48 s
 link_both_reset                pass    pass      3,109,911  219 s
-link_no_reset_handshake       pass    fail      5,821      1 s    transmit read of an empty entry
-link_no_rate_hold         pass    fail      14,817     1 s    liveness: credits never return
-link_no_reset_width       pass    fail      33,696     1 s    lnk_clk_ready fell without a rate change or reset
+link_no_reset_handshake        fail    fail      5,821      1 s    transmit read of an empty entry
+link_no_rate_hold              fail    fail      14,817     1 s    liveness: credits never return
+link_no_reset_width            fail    fail      33,696     1 s    lnk_clk_ready fell without a rate change or reset
 link_reset_edges               pass    pass      709,409    62 s
 link_no_reset_edges            fail    fail      6,969      1 s    lnk_clk_ready fell without a rate change or reset
 link_no_rate_quiet             fail    fail      5,466      1 s    flit while the controller ignores the port
@@ -67,7 +67,7 @@ From every state, a state is reachable in which both FIFOs are empty and every c
 
 The model leaves out the pointer code (a pointer is sampled whole), metastability, the synchronizers' second flop, header checking against descriptors, the events and the abandonment of the chunk in the top.
 The second flop delays the port's reaction to ``lnk_rst_n`` by one more edge than the controller's, so a short link reset leaves a wider window than the model shows in which the controller can sample ``lnk_clk_ready`` high from before the reset.
-The proposed minimum length of ``lnk_rst_n`` closes that window as well.
+The minimum length of ``lnk_rst_n`` that the interface specification now states closes that window as well.
 To stay within five minutes, a run allows two resets, two rate changes, or one of each, and the runs with two resets or with a reset and a rate change carry traffic in one direction only.
 Traffic in both directions with two resets and two rate changes ran past five minutes (more than 17 million states) and is not checked.
 ``link_both_reset`` takes about three quarters of its five minutes, so a busy machine can push it over.
@@ -108,8 +108,8 @@ Order of the two sides in a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run ``link_no_reset_handshake`` fails, with a core reset or with a link reset, depending on which error the two threads reach first.
-The interface specification requires that no port moves a flit while either side of it is in reset, but each side learns of a reset only through its own synchronizer of the reset pin.
-It orders the core side's release after the link side's for a link reset, and it states no order for a core reset and no way for the link side to know that the core side has acted.
+The interface specification as first written required that no port moves a flit while either side of it is in reset, but each side learned of a reset only through its own synchronizer of the reset pin.
+It ordered the core side's release after the link side's for a link reset, and it stated no order for a core reset and no way for the link side to know that the core side had acted.
 With a core reset the counterexample takes nine steps:
 
 1. The link is up and ``core_rst_n`` falls.
@@ -126,7 +126,7 @@ With a link reset the steps are the same in another order.
 ``lnk_rst_n`` falls, the top writes entry 0 in the core side's last cycle before the reset acts, the link side applies the reset and stops its clock, ``lnk_rst_n`` rises, and the link side leaves reset and samples the write pointer 1.
 Only then does the core side apply the reset, and the link side sends entry 0 and reads the unwritten entry 1 while the core side is still in reset.
 
-With the reset handshake proposed below (``HANDSHAKE``), ``link_rx_resets``, ``link_tx_resets`` and ``link_both_reset`` pass with resets of either kind at any edge.
+With the reset handshake that the interface specification now states (``HANDSHAKE``), ``link_rx_resets``, ``link_tx_resets`` and ``link_both_reset`` pass with resets of either kind at any edge.
 A first version of the handshake, in which the core side waited for an acknowledge level, failed when a second reset came before the first acknowledge had dropped, because the core side took the old acknowledge for the new reset.
 The handshake therefore uses a toggle that the link side echoes.
 
@@ -143,7 +143,7 @@ The link stops for good with words in the transmit FIFO.
 The specification's sentence on a change back before step 4 assumes that the port has taken up the first change.
 
 Bench test: the controller model changes ``lnk_rate`` and, one link cycle later, changes it back, with traffic in both directions.
-The test requires either that the controller model refuses the second change until ``lnk_clk_ready`` has fallen (proposed rule) or two full handshakes, and it fails if ``lnk_clk_ready`` has not fallen within 16 link cycles of a change.
+The test requires either that the controller model refuses the second change until ``lnk_clk_ready`` has fallen (the rule the interface specification now states) or two full handshakes, and it fails if ``lnk_clk_ready`` has not fallen within 16 link cycles of a change.
 
 Link reset during a rate change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -201,11 +201,11 @@ The test checks that P6 sends GATHER of A before GATHER of B without interleavin
 Decisions
 ---------
 
-These points are not stated by the interface specification, and the models take them as follows.
-The first three are needed for the models to pass.
+These points were not stated by the interface specification when the models were written, and the models take them as follows.
+The first three are needed for the models to pass, and the interface specification now states each of them.
 
 =====================================  ===================================================================================
-Point                                  Proposed wording
+Point                                  Wording
 =====================================  ===================================================================================
 Reset order between the two sides      "A reset of either side is passed to the other side of the port as a request. The
 of a port (``HANDSHAKE``)              side that receives it clears its FIFO pointers and echoes the request. A side leaves

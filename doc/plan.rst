@@ -13,8 +13,10 @@ Data flow
 
 A chunk holds up to 256 words of 256 bits, and each word carries sixteen BF16 lanes.
 Every chunk passes through local reduce, the ring and multicast, and the scheduler runs the three phases on consecutive chunks at the same time.
-With two chunks in the ring phase, one on each lap, four chunks are in flight.
+With two chunks in the ring phase, one on each lap, four chunks are busy in steady state.
 While chunk n is multicast, chunk n+1 is on its gather lap, chunk n+2 is on its reduce lap and chunk n+3 is in local reduce.
+A chunk in the middle of the ring lives for about four chunk times plus the gather round trip, so the scheduler's entry table has eight rows, which lets chunks wait between phases without holding the next one back.
+Result banks are handed out strictly in schedule order, so the four banks are never held by younger chunks while an older one waits.
 
 Local reduce
 ~~~~~~~~~~~~
@@ -395,6 +397,7 @@ A workload run at ``DEPTH`` 6 is kept as a run record.
 The link protocol and the scheduler are model-checked in Murphi before their RTL is written, and ``make model`` runs both models outside CI.
 The messages model covers flits, credits, resets and the rate change, and a message that a state does not expect is an error.
 The scheduler model follows the scheduler cycle by cycle with its tables, the reader counts and the four-bank pool, with four chunks in flight.
+The eight-row entry table of the RTL is not modelled yet.
 Both check ownership, data, order and deadlock, and each counterexample becomes a testbench case.
 What each model leaves out is stated in Protocol models.
 

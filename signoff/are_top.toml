@@ -123,7 +123,7 @@ reason = "each rate select goes straight to its partition's pin, and the partiti
 # test mux. The partitions' views are written for the functional modes and show their chain ends on the link clocks.
 [[crossing]]
 scheme = "other"
-from = ["scan_in", "port[*].west.partition.scan_out", "port[*].south.partition.scan_out"]
+from = ["scan_in", "u_port*.scan_out"]
 reason = "scan links between chains, used only in scan shift, where scan_clk clocks both ends"
 
 # Scan
