@@ -50,7 +50,7 @@
       "tests/cases"
     ],
     "seconds": 20,
-    "instance": "dut.port[6].south.partition",
+    "instance": "dut.u_port6",
     "plusargs": [
       "+test=workload",
       "+test=roles",

@@ -50,7 +50,7 @@
       "tests/cases"
     ],
     "seconds": 20,
-    "instance": "dut.port[1].west.partition",
+    "instance": "dut.u_port1",
     "plusargs": [
       "+test=workload",
       "+test=roles",

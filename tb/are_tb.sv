@@ -217,6 +217,9 @@ module are_tb;
           fail($sformatf("SCHEDULE_DONE names port %0d", port));
         if (event_phase < 0 || phase_abandoned || schedule_done_seen || done_next != phase_end(event_phase))
           fail("SCHEDULE_DONE before the CHUNK_DONE of the last entry, or twice");
+        if (chunk != chunk_of(done_next - 1) || index != done_next - 1 - phase_first(event_phase))
+          fail($sformatf("SCHEDULE_DONE names chunk %04h entry %0d, expected the last entry's chunk %04h entry %0d", chunk,
+                         index, chunk_of(done_next - 1), done_next - 1 - phase_first(event_phase)));
         schedule_done_seen = 1'b1;
       end
       EVENT_HEADER_ERROR: begin
@@ -228,6 +231,9 @@ module are_tb;
             matched = 1'b1;
           end
         if (!matched) begin
+          if (window_packet_done[6])
+            note($sformatf("port 6's CONFIG packet that started inside the core reset wrote chunk %04h into SCHEDULE[0]; it must have been discarded whole",
+                           chunk ^ 16'h0800));
           for (int entry = 0; entry < entries; entry++)
             if (chunk_of(entry) == chunk)
               note($sformatf("chunk %04h is the bench's entry %0d, written to SCHEDULE[%0d] for schedule run %0d", chunk,
@@ -240,9 +246,10 @@ module are_tb;
           fail($sformatf("unexpected PORT_RESET for port %0d", port));
         if (int'(port) != expected_reset_port)
           fail($sformatf("PORT_RESET names port %0d, expected %0d", port, expected_reset_port));
-        if (done_next >= phase_end(event_phase) || chunk != chunk_of(done_next))
-          fail($sformatf("PORT_RESET names chunk %04h, expected the oldest in flight %04h", chunk,
-                         done_next < entries ? chunk_of(done_next) : 16'h0));
+        if (done_next >= phase_end(event_phase) || chunk != chunk_of(done_next)
+            || index != done_next - phase_first(event_phase))
+          fail($sformatf("PORT_RESET names chunk %04h entry %0d, expected the oldest in flight, chunk %04h entry %0d", chunk,
+                         index, done_next < entries ? chunk_of(done_next) : 16'h0, done_next - phase_first(event_phase)));
         reset_event_seen = 1'b1;
         phase_abandoned = 1'b1;
       end
@@ -336,7 +343,6 @@ module are_tb;
       link_hold[port] = 1'b0;
     #30;
     core_reset_n = 1'b1;
-    core_in_reset = 1'b0;
     for (int step = 0; step < 3000 && !links_ready(); step++)
       #1;
     if (!links_ready()) begin
@@ -478,17 +484,36 @@ module are_tb;
     wait_phase(0);
   endtask
 
-  // After SCHEDULE_DONE the engine has cleared run, so a late DATA packet is discarded without an event
-  task automatic run_single();
+  // While run is 0 every DATA, REDUCE and GATHER packet is discarded with no event. Each of these names the
+  // next entry, with other words, so a packet that is kept instead shows up in the results or as a HEADER_ERROR.
+  function automatic void inject_early(int port, int entry);
     logic [255:0] flits [$];
-    int           entry;
-    run_plain();
-    entry = phase_first(0);
-    flits.push_back(header(TYPE_DATA, chunk_of(entry), words_of(entry)));
+    flits.push_back(header(receive_type(port), chunk_of(entry), words_of(entry)));
     for (int word = 0; word < words_of(entry); word++)
-      flits.push_back(input_word(entry, 2, word));
-    inject(2, flits);
+      flits.push_back(input_word(entry, (port + 3) % 8, word));
+    inject(port, flits);
+  endfunction
+
+  task automatic run_single();
+    inject_early(4, phase_first(0));
+    wait_config_taken(4);
+    note("DATA packet on P4 discarded before the first start");
+    run_plain();
+
+    // After SCHEDULE_DONE the engine has cleared run
+    inject_early(2, phase_first(1));
+    inject_early(6, phase_first(1));
+    inject_early(7, phase_first(1));
     wait_config_taken(2);
+    wait_config_taken(6);
+    wait_config_taken(7);
+    note("DATA, REDUCE and GATHER packets discarded after SCHEDULE_DONE");
+    start_phase(1, 0);
+    wait_phase(1);
+
+    // A schedule of 260 entries, so that the last four come from the second schedule macro
+    start_phase(2, 0);
+    wait_phase(2);
   endtask
 
   // CTRL written with run 0 abandons the schedule like a port reset, with no event
@@ -510,6 +535,48 @@ module are_tb;
     wait_phase(1);
   endtask
 
+  // The gather order case: A is MIDDLE, B right after it is LAST, B's REDUCE reaches P6 before A's GATHER reaches
+  // P7, and the upstream package holds back P6's transmit credits meanwhile
+  task automatic run_roles();
+    int first;
+    int chunk_a;
+    int chunk_b;
+    first = phase_first(0);
+    chunk_a = first + 3;
+    chunk_b = first + 4;
+    if (role_of(chunk_a) != ROLE_MIDDLE || role_of(chunk_b) != ROLE_LAST)
+      fail("roles vectors do not hold a MIDDLE entry followed by a LAST entry at entries 3 and 4");
+    start_phase(0, 0);
+    fork
+      begin
+        while (rx_headers_seen[6] == 0 || rx_packet_entry[6] < first + 2)
+          #1;
+        tx_hold[6] = 1'b1;
+        note("the upstream package holds back P6's transmit credits");
+        while (packet_start_time[7][chunk_a] < 0.0 || packet_end_time[6][chunk_b] < 0.0)
+          #1;
+        #100;
+        tx_hold[6] = 1'b0;
+        note("the upstream package returns P6's transmit credits");
+      end
+    join_none
+    wait_phase(0);
+    if (packet_end_time[6][chunk_b] < 0.0 || packet_start_time[7][chunk_a] < 0.0
+        || packet_end_time[6][chunk_b] >= packet_start_time[7][chunk_a])
+      fail("testbench timing: the REDUCE of the LAST entry did not reach P6 before the GATHER of the MIDDLE entry reached P7");
+    note($sformatf("REDUCE of chunk %04h ended on P6 at %0.1f ns, GATHER of chunk %04h started on P7 at %0.1f ns",
+                   chunk_of(chunk_b), packet_end_time[6][chunk_b], chunk_of(chunk_a), packet_start_time[7][chunk_a]));
+  endtask
+
+  // The event port stalls at first, so that the header errors of the first two entries queue up behind each other
+  task automatic run_header_error();
+    evt_ready_level = 1'b0;
+    start_phase(0, 0);
+    #400;
+    evt_ready_level = 1'b1;
+    wait_phase(0);
+  endtask
+
   task automatic run_workload();
     int     first;
     int     last;
@@ -519,7 +586,10 @@ module are_tb;
     start_phase(0, 0);
     start_cycles = core_cycles;
     wait_phase(0);
-    first = phase_first(0) + 1;
+
+    // The first two chunks fill the pipeline: the upstream package runs ahead into the second chunk's REDUCE
+    // before the engine has taken its descriptor, so steady state starts at the third chunk's header
+    first = phase_first(0) + 2;
     last = phase_end(0) - 1;
     flits = reduce_header_flits[last] - reduce_header_flits[first];
     cycles = reduce_header_cycle[last] - reduce_header_cycle[first];
@@ -532,8 +602,13 @@ module are_tb;
                cycles_at_header[last][port] - cycles_at_header[first][port]);
     for (int port = 0; port < PORTS; port++)
       if (loop_count[port] > 0)
-        $display("port %0d receive credit loop: %0.2f link cycles on average over the run from a flit's launch to the launch its credit allows",
-                 port, real'(loop_cycles[port]) / real'(loop_count[port]));
+        $display("port %0d receive credit loop: %0.2f link cycles on average (%0d at least) over the run, from a flit's launch to the launch its credit allows",
+                 port, real'(loop_cycles[port]) / real'(loop_count[port]), loop_min[port]);
+    for (int entry = phase_first(0); entry < last; entry++)
+      $display("P7 idle link cycles in chunk %04h: %0d of %0d", chunk_of(entry),
+               (reduce_header_cycle[entry + 1] - reduce_header_cycle[entry])
+               - (reduce_header_flits[entry + 1] - reduce_header_flits[entry]),
+               reduce_header_cycle[entry + 1] - reduce_header_cycle[entry]);
     $display("FIGURE ring_permille %0d", (1000 * flits) / cycles);
     $display("FIGURE ring_window_start_ns %0.1f", reduce_header_time[first]);
     $display("FIGURE ring_window_end_ns %0.1f", reduce_header_time[last]);
@@ -609,6 +684,9 @@ module are_tb;
     // P6 and P2 write entry 2 after P5 was served: P6 goes first, P2's value stays
     same_cycle_write(2, 6, entry_value(first + 2) ^ 64'h0C00, 2, entry_value(first + 2));
 
+    // P1 and P3 write entry 3 after P2 was served: P3 goes first, P1's value stays
+    same_cycle_write(3, 3, entry_value(first + 3) ^ 64'h0C00, 1, entry_value(first + 3));
+
     addresses.delete();
     values.delete();
     addresses.push_back(ADDR_CTRL);
@@ -672,37 +750,158 @@ module are_tb;
     wait_config_taken(port_b);
   endtask
 
+  // Schedule writes of a phase, with CTRL or without, as a packet for the end of the core reset
+  task automatic arm_release(int phase, int port, bit with_ctrl);
+    logic [15:0]  addresses [$];
+    logic [63:0]  values [$];
+    logic [255:0] flits [$];
+    for (int entry = phase_first(phase); entry < phase_end(phase); entry++) begin
+      addresses.push_back(16'(entry - phase_first(phase)));
+      values.push_back(entry_value(entry));
+    end
+    if (with_ctrl) begin
+      addresses.push_back(ADDR_CTRL);
+      values.push_back(ctrl_value(phase_count(phase)));
+    end
+    config_packet(flits, addresses, values);
+    release_flits[port] = flits;
+    release_access_done[port] = 1'b0;
+  endtask
+
+  // A CONFIG packet that starts inside the core reset and ends after it, so it must be discarded whole.
+  // Every write puts a wrong chunk into the next phase's entry 0.
+  task automatic arm_window(int phase, int port, int edge_count);
+    logic [15:0]  addresses [$];
+    logic [63:0]  values [$];
+    logic [255:0] flits [$];
+    for (int write = 0; write < 24; write++) begin
+      addresses.push_back(16'd0);
+      values.push_back(entry_value(phase_first(phase)) ^ 64'h0800);
+    end
+    config_packet(flits, addresses, values);
+    window_flits[port] = flits;
+    window_edge[port] = edge_count;
+    window_packet_done[port] = 1'b0;
+  endtask
+
+  task automatic wait_release(int port);
+    for (int step = 0; step < 500 && !release_access_done[port]; step++)
+      #1;
+    if (!release_access_done[port])
+      fail($sformatf("port %0d did not start its access after the core reset", port));
+  endtask
+
   task automatic run_reset_core();
-    int first;
-    start_phase(0, 0);
+    int   first;
+    int   phase;
+    int   base;
+    int   access;
+    real  fall_time;
+    real  last_word;
     first = phase_first(0);
+    start_phase(0, 0);
     while (result_words[0] < words_of(first) + 4)
       #1;
 
-    // P7 stops first, so that it holds credits for the access right after the release
+    // P7 stops first, so that it holds credits for the access at the end of the reset
     abandon[7] = 1'b1;
     #200;
     abandon_phase(0);
-    phase_abandoned = 1'b1;
-    core_reset_n = 1'b0;
-    core_in_reset = 1'b1;
-    note("core reset asserted in mid-traffic");
-    #150;
 
-    // P7's controller releases the core reset and sends this CONFIG packet at the same link edge.
-    // The dies finish their cut packets after the release, on the credits granted then.
-    prepare_phase(1, 1'b0);
-    queue_schedule(1, 7, -1);
-    inject_releases_core[7] = 1'b1;
-    while (!core_reset_n)
+    // P3's link reset stops its link clock, so the core side's reset request to P3 stays unanswered while
+    // core_rst_n falls, rises and falls again. P3's link reset ends while the core is still in reset.
+    expected_reset_port = 3;
+    link_hold[3] = 1'b1;
+    note("link reset of port 3 asserted in mid-traffic");
+    for (int step = 0; step < 3000 && !reset_event_seen; step++)
       #1;
+    if (!reset_event_seen)
+      fail("no PORT_RESET event for port 3");
+    #40;
+    @(negedge core_clk);
+    core_reset_n = 1'b0;
+    repeat (3)
+      @(negedge core_clk);
+    core_reset_n = 1'b1;
+    repeat (3)
+      @(negedge core_clk);
+    core_reset_n = 1'b0;
+    note("core reset asserted twice in mid-traffic, with port 3 in link reset");
+    #60;
+    link_hold[3] = 1'b0;
+    note("link reset of port 3 released while the core is in reset");
+    #90;
+
+    // P7 writes the next schedule and CTRL in a packet that starts in the first cycle after the reset ends.
+    // The dies' cut packets go on after the release and are discarded whole.
+    prepare_phase(1, 1'b0);
+    arm_release(1, 7, 1'b1);
+    core_reset_n = 1'b1;
+    release_time = $realtime;
     note("core reset released");
+    wait_release(7);
     wait_config_taken(7);
-    if (!first_access_done[7])
-      note("P7 held no credit at the release, so its CONFIG header went out with the first credit");
     wait_quiet();
     phase_go = 1;
     wait_phase(1);
+
+    // Pulses of three core cycles while P0 sends RESULT packets at full rate, each released close to P0's last
+    // transmit word. In the first, on SINGLE chunks, P6 starts a packet inside the reset that must be discarded
+    // whole. The second, on FIRST chunks of 256 words, also cuts P7's REDUCE packet, with P6 idle for the access.
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      phase = 2 + pulse;
+      access = pulse == 0 ? 7 : 6;
+      base = result_words[0];
+      start_phase(phase, 0);
+      while (result_words[0] < base + words_of(phase_first(phase)) + 40)
+        #1;
+      arm_release(phase + 1, access, 1'b0);
+      if (pulse == 0)
+        arm_window(phase + 1, 6, 12);
+      last_word = last_word_time[0];
+      wait (last_word_time[0] != last_word);
+      #(1.3 * pulse);
+      @(negedge core_clk);
+      abandon_phase(phase);
+      core_reset_n = 1'b0;
+      fall_time = $realtime;
+      repeat (3)
+        @(negedge core_clk);
+      core_reset_n = 1'b1;
+      release_time = $realtime;
+      phase_abandoned = 1'b1;
+      #10;
+      prepare_phase(phase + 1, 1'b0);
+      phase_abandoned = 1'b1;
+      note($sformatf("core_rst_n pulsed low for three core cycles, %0.3f ns after P0 took a transmit word", fall_time - last_word));
+      wait_release(access);
+      wait_config_taken(access);
+      if (pulse == 0) begin
+        wait_config_taken(6);
+        if (!window_packet_done[6])
+          fail("port 6 did not start its packet inside the core reset");
+      end
+      wait_quiet();
+      if (last_word_time[0] > release_time)
+        note($sformatf("P0's last word from before the reset left the port %0.3f ns after core_rst_n rose",
+                       last_word_time[0] - release_time));
+      else
+        note($sformatf("P0's last word from before the reset left the port %0.3f ns before core_rst_n rose",
+                       release_time - last_word_time[0]));
+      start_ctrl(phase + 1, 7);
+    end
+    wait_phase(4);
+  endtask
+
+  task automatic start_ctrl(int phase, int port);
+    logic [15:0] addresses [$];
+    logic [63:0] values [$];
+    addresses.push_back(ADDR_CTRL);
+    values.push_back(ctrl_value(phase_count(phase)));
+    prepare_phase(phase, 1'b1);
+    inject_config(port, addresses, values);
+    wait_config_taken(port);
+    phase_go = phase;
   endtask
 
   task automatic run_reset_link();
@@ -714,8 +913,26 @@ module are_tb;
         #1;
       abandon_phase(phase);
       expected_reset_port = phase;
-      link_hold[phase] = 1'b1;
-      note($sformatf("link reset of port %0d asserted in mid-traffic", phase));
+      if (phase == 0) begin
+        // P0 resets at the edge that takes one of its transmit data flits, held for the shortest time allowed
+        reset_at_flit[0] = 1'b1;
+        for (int step = 0; step < 500 && !link_hold[0]; step++)
+          #1;
+        if (!link_hold[0])
+          fail("port 0 took no transmit data flit to time its link reset against");
+        link_hold[0] = 1'b0;
+      end else if (phase == 6) begin
+        // P6 resets one link cycle into a change to compatibility rate
+        reset_in_rate[6] = 1'b1;
+        rate_request[6] = 1;
+        for (int step = 0; step < 500 && !link_hold[6]; step++)
+          #1;
+        if (!link_hold[6])
+          fail("port 6 did not start its rate change");
+      end else begin
+        link_hold[phase] = 1'b1;
+        note($sformatf("link reset of port %0d asserted in mid-traffic", phase));
+      end
       for (int step = 0; step < 3000 && !reset_event_seen; step++)
         #1;
       if (!reset_event_seen)
@@ -726,9 +943,13 @@ module are_tb;
       // The reset port carries the next CONFIG packet, sent on its first credit
       prepare_phase(phase + 1);
       queue_schedule(phase + 1, phase, -1);
+      if (phase != 0)
+        note($sformatf("link reset of port %0d released", phase));
       link_hold[phase] = 1'b0;
-      note($sformatf("link reset of port %0d released", phase));
       wait_config_taken(phase);
+      if (phase == 6 && (ready_rises[6] != 2 || link_rate[6] != 1'b1))
+        fail($sformatf("port 6 raised lnk_clk_ready %0d times since power-on, expected 2, with lnk_rate %0d", ready_rises[6],
+                       link_rate[6]));
       phase_go = phase + 1;
     end
     wait_phase(8);
@@ -803,7 +1024,9 @@ module are_tb;
     power_on();
     case (name)
       "workload": run_workload();
-      "roles", "compat", "header_error", "bf16": run_plain();
+      "compat", "bf16": run_plain();
+      "header_error": run_header_error();
+      "roles": run_roles();
       "single": run_single();
       "abandon": run_abandon();
       "backpressure": run_backpressure();

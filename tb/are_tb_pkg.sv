@@ -7,11 +7,19 @@ package are_tb_pkg;
   localparam int STREAM_UPSTREAM = 6;
   localparam int STREAM_DOWNSTREAM = 7;
   localparam int POOL_SIZE = 4096;
-  localparam int MAX_ENTRIES = 256;
+  localparam int MAX_ENTRIES = 512;
   localparam int MAX_PHASES = 14;
   localparam int LINE_ENTRIES = 32;
   localparam int MAX_WORDS = 8192;
   localparam int MAX_INPUTS = 4096;
+
+  // Link cycles of the interface specification, Resets and Rate change
+  localparam int CORE_RESET_END = 24;
+  localparam int RESET_HOLD = 16;
+  localparam int RATE_FALL_LIMIT = 16;
+
+  // Link cycles from a REDUCE header on P7 to the GATHER header back, for a LAST package downstream
+  localparam int GATHER_ROUND_TRIP = 31;
 
   // Every NaN result carries this pattern; the reference model holds the same constant
   localparam logic [15:0] CANONICAL_NAN = 16'h7FC0;
@@ -44,9 +52,15 @@ package are_tb_pkg;
   int           gather_delay [MAX_ENTRIES];
   logic [255:0] inject_flits [PORTS][$];
   int           inject_lengths [PORTS][$];
-  bit           inject_releases_core [PORTS];
   bit           core_reset_n = 1'b0;
-  bit           core_in_reset = 1'b1;
+  bit           tx_hold [PORTS];
+  bit           reset_in_rate [PORTS];
+  bit           reset_at_flit [PORTS];
+
+  // Packets started at a given link edge after core_rst_n rises
+  logic [255:0] release_flits [PORTS][$];
+  logic [255:0] window_flits [PORTS][$];
+  int           window_edge [PORTS];
 
   // Link models to sequencer
   int           rx_credits [PORTS];
@@ -61,7 +75,14 @@ package are_tb_pkg;
   int           rx_packet_words [PORTS];
   longint       activity = 0;
   int           padded_packets = 0;
-  bit           first_access_done [PORTS];
+  bit           release_access_done [PORTS];
+  bit           window_packet_done [PORTS];
+  real          release_time = 0.0;
+  real          last_word_time [PORTS];
+  int           ready_rises [PORTS];
+  real          packet_start_time [PORTS][MAX_ENTRIES];
+  real          packet_end_time [PORTS][MAX_ENTRIES];
+  longint       loop_min [PORTS];
   longint       reduce_header_cycle [MAX_ENTRIES];
   longint       reduce_header_flits [MAX_ENTRIES];
   real          reduce_header_time [MAX_ENTRIES];
@@ -225,12 +246,29 @@ package are_tb_pkg;
     inject_lengths[port].push_back(flits.size());
   endfunction
 
-  function automatic void inject_config(int port, logic [15:0] addresses [$], logic [63:0] values [$]);
-    logic [255:0] flits [$];
+  function automatic void config_packet(output logic [255:0] flits [$], input logic [15:0] addresses [$],
+                                        input logic [63:0] values [$]);
+    flits.delete();
     flits.push_back(header(TYPE_CONFIG, 16'h0, addresses.size()));
     foreach (addresses[index])
       flits.push_back(config_flit(addresses[index], values[index]));
-    inject(port, flits);
+  endfunction
+
+  // At most 256 writes go in one packet
+  function automatic void inject_config(int port, logic [15:0] addresses [$], logic [63:0] values [$]);
+    logic [255:0] flits [$];
+    logic [15:0]  part_addresses [$];
+    logic [63:0]  part_values [$];
+    foreach (addresses[index]) begin
+      part_addresses.push_back(addresses[index]);
+      part_values.push_back(values[index]);
+      if (part_addresses.size() == 256 || index == addresses.size() - 1) begin
+        config_packet(flits, part_addresses, part_values);
+        inject(port, flits);
+        part_addresses.delete();
+        part_values.delete();
+      end
+    end
   endfunction
 
   function automatic logic [63:0] ctrl_value(int count);
@@ -291,7 +329,17 @@ package are_tb_pkg;
       rate_bounce[port] = 1'b0;
       tx_credit_limit[port] = DEPTH;
       tx_drain_gap[port] = 0;
-      inject_releases_core[port] = 1'b0;
+      tx_hold[port] = 1'b0;
+      reset_in_rate[port] = 1'b0;
+      reset_at_flit[port] = 1'b0;
+      release_flits[port].delete();
+      window_flits[port].delete();
+      window_edge[port] = -1;
+      release_access_done[port] = 1'b0;
+      window_packet_done[port] = 1'b0;
+      last_word_time[port] = 0.0;
+      ready_rises[port] = 0;
+      loop_min[port] = 1000000;
       rx_credits[port] = 0;
       link_up[port] = 1'b0;
       rate_busy[port] = 1'b0;
@@ -302,15 +350,19 @@ package are_tb_pkg;
       rx_headers_seen[port] = 0;
       rx_packet_entry[port] = 0;
       rx_packet_words[port] = 0;
-      first_access_done[port] = 1'b0;
       flits_sent[port] = 0;
       flits_taken[port] = 0;
       loop_cycles[port] = 0;
       loop_count[port] = 0;
       link_cycles[port] = 0;
     end
-    for (int entry = 0; entry < MAX_ENTRIES; entry++)
-      gather_delay[entry] = 16;
+    for (int entry = 0; entry < MAX_ENTRIES; entry++) begin
+      gather_delay[entry] = GATHER_ROUND_TRIP;
+      for (int port = 0; port < PORTS; port++) begin
+        packet_start_time[port][entry] = -1.0;
+        packet_end_time[port][entry] = -1.0;
+      end
+    end
   endfunction
 
 endpackage

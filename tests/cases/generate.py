@@ -34,8 +34,10 @@ MODE_EXPLICIT = 1
 TESTS = {
     "workload": (1, [[(256, M)] * 8]),
     "roles": (2, [[(32, r) for r in (F, F, L, M, L, F, L, M, M, L)]]),
-    "single": (3, [[(16, S), (64, S), (1, S), (33, S), (48, S), (64, S)]]),
-    "reset_core": (4, [[(32, r) for r in (M, L, F, M, L, M)], [(32, r) for r in (M, F, L, M)]]),
+    "single": (3, [[(16, S), (64, S), (1, S), (33, S), (48, S), (64, S)], [(24, S), (40, S)],
+                   [(1, S)] * 256 + [(20, S)] * 4]),
+    "reset_core": (4, [[(32, r) for r in (M, L, F, M, L, M)], [(32, r) for r in (M, F, L, M)], [(128, S)] * 3,
+                       [(256, F)] * 2, [(32, r) for r in (M, L, S)]]),
     "reset_link": (5, [[(24, r) for r in (M, M, L)] for _ in range(8)] + [[(24, r) for r in (M, F, L)]]),
     "rate_switch": (6, [[(48, M)] * 16]),
     "compat": (7, [[(32, r) for r in (M, F, L, M, S, M)]]),
@@ -172,9 +174,9 @@ def build(name, salt, phases, pool, rng):
     for phase, listed in enumerate(phases):
         phase_table.append((len(entries), len(listed)))
         for index, (words, role) in enumerate(listed):
-            chunk = (salt << 10) | (phase << 6) | index
+            chunk = (salt << 10) | (phase << 6) | index if len(listed) <= 64 else 0x8000 | (phase << 9) | index
             entries.append((chunk, words, role))
-    assert len(phases) <= MAX_PHASES and len(entries) <= 256
+    assert len(phases) <= MAX_PHASES and len(entries) <= 512
 
     explicit = name == "bf16"
     inputs = bf16_inputs([(words, role) for _, words, role in entries], rng) if explicit else None
