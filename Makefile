@@ -50,16 +50,18 @@ $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.hash
 	$$($(1)_ENV) $(OPENROAD) flow/floorplan.tcl > $$($(1)_DIR)/2_floorplan.log 2>&1
 
 $$($(1)_DIR)/3_place.hash: $$($(1)_DIR)/2_floorplan.odb FORCE
-	$$(call hash,$$< $(PORT_SDC) flow/common.tcl flow/place.tcl flow/report_place.tcl flow/scan.tcl flow/picture.py flow/$(2).tcl $(PORT_SETTINGS))
+	$$(call hash,$$< $(PORT_SDC) flow/common.tcl flow/place.tcl flow/report_place.tcl flow/scan.tcl flow/$(2).tcl $(PORT_SETTINGS))
 
 $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.hash
 	$$($(1)_ENV) $(OPENROAD) flow/place.tcl > $$($(1)_DIR)/3_place.log 2>&1
-	$(PYTHON_EXE) flow/picture.py $$($(1)_DIR)/3_place.def $$($(1)_DIR)/3_place.png 480
+
+$$($(1)_DIR)/3_place.png: $$($(1)_DIR)/3_place.odb flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $$($(1)_DIR)/3_place.def $$@ 480
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-check
 $(1)-synth: $$($(1)_DIR)/1_synth.v
 $(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
-$(1)-place: $$($(1)_DIR)/3_place.odb
+$(1)-place: $$($(1)_DIR)/3_place.odb $$($(1)_DIR)/3_place.png
 $(1)-check: $$($(1)_DIR)/3_place.odb
 	$$($(1)_ENV) $(OPENROAD) -python flow/check_floorplan.py $$($(1)_DIR)/3_place.odb flow/$(2).tcl
 
@@ -79,7 +81,7 @@ $$($(1)_DIR)/4_views.check.txt: $$(foreach corner,$(VIEW_CORNERS),$$($(1)_DIR)/$
 .PHONY: $(1)-views
 $(1)-views: $$($(1)_DIR)/4_views.check.txt
 
-RESULTS += $(1)-place
+RESULTS += $(1)-place $(1)-views
 endef
 
 $(eval $(call partition,port_w,are_port_w))
@@ -103,13 +105,15 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.hash
 	$(OPENROAD) flow/top_floorplan.tcl > $(TOP_DIR)/2_floorplan.log 2>&1
 
 $(TOP_DIR)/3_place.hash: $(TOP_DIR)/2_floorplan.odb $(TOP_PARTITION_LIBS) FORCE
-	$(call hash,$< $(TOP_PARTITION_LIBS) $(wildcard constraints/are_top/*.sdc) flow/top_place.tcl flow/picture.py \
-	  $(TOP_SETTINGS))
+	$(call hash,$< $(TOP_PARTITION_LIBS) $(wildcard constraints/are_top/*.sdc) flow/top_place.tcl $(TOP_SETTINGS))
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.hash
 	$(OPENROAD) flow/top_place.tcl > $(TOP_DIR)/3_place.log 2>&1
-	MACRO_LEFS="$(TOP_SRAM_LEFS) $(TOP_PARTITION_LEFS)" $(PYTHON_EXE) flow/picture.py $(TOP_DIR)/3_place.def \
-	  $(TOP_DIR)/3_place.png 480
+
+# klayout finds a LEF from the DEF's folder, so the paths are absolute.
+$(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb flow/picture.py
+	MACRO_LEFS="$(abspath $(TOP_SRAM_LEFS) $(TOP_PARTITION_LEFS))" $(PYTHON_EXE) flow/picture.py $(TOP_DIR)/3_place.def \
+	  $@ 480 outlines
 
 $(TOP_DIR)/3_corner_route.txt: $(TOP_DIR)/3_place.odb flow/top_corner_route.tcl
 	$(OPENROAD) flow/top_corner_route.tcl > $(TOP_DIR)/3_corner_route.log 2>&1
@@ -117,13 +121,68 @@ $(TOP_DIR)/3_corner_route.txt: $(TOP_DIR)/3_place.odb flow/top_corner_route.tcl
 .PHONY: top-synth top-floorplan top-place
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
-top-place: $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_corner_route.txt
+top-place: $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.png $(TOP_DIR)/3_corner_route.txt
 
 RESULTS += top-place
 
 # Floorplan and scan check
 .PHONY: check
 check: port_w-check port_s-check
+
+# Placement checks for CI
+# The main partition from synthesis through placement, failing on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an unconnected supply.
+PLACE_CHECK_ENV = $(port_w_ENV) CHECK_SDC="constraints/are_port/func_full.sdc $(2)" CHECK_EDIT="$(3)" \
+  CHECK_DB=$(port_w_DIR)/3_place.odb CHECK_REPORT=$(1)
+
+.PHONY: ci-place
+ci-place: $(port_w_DIR)/3_place.odb
+	$(call PLACE_CHECK_ENV,$(port_w_DIR)/3_place.checks.txt) $(OPENROAD) flow/check_place.tcl \
+	  > $(port_w_DIR)/3_place.checks.log 2>&1 || { cat $(port_w_DIR)/3_place.checks.txt; \
+	  echo "ci-place: are_port_w failed its placement checks, see $(port_w_DIR)/3_place.checks.log"; exit 1; }
+	cat $(port_w_DIR)/3_place.checks.txt
+
+# Each bad input must fail the check named beside it, outside CI.
+PLACE_CHECK_CASES := unconstrained_endpoint:timing unmatched_object:constraints illegal_macro:macros \
+  unconnected_supply:supplies
+PLACE_CHECK_DIR := $(BUILD)/flow_checks
+
+$(PLACE_CHECK_DIR)/%.txt: $(port_w_DIR)/3_place.odb flow/check_place.tcl FORCE
+	@mkdir -p $(@D)
+	@check=$(patsubst $*:%,%,$(filter $*:%,$(PLACE_CHECK_CASES))); \
+	  if $(call PLACE_CHECK_ENV,$@.new,$(wildcard tests/cases/flow_checks/$*.sdc),$(wildcard tests/cases/flow_checks/$*.tcl)) \
+	    $(OPENROAD) flow/check_place.tcl > $(@D)/$*.log 2>&1; then \
+	    echo "$*: the placement checks passed a bad input"; exit 1; \
+	  elif ! grep -q "^FAIL $$check:" $@.new; then \
+	    echo "$*: no $$check failure, see $(@D)/$*.log"; exit 1; \
+	  fi; \
+	  grep "FAIL" $@.new | sed "s/^/$*: /"; mv -f $@.new $@
+
+.PHONY: ci-place-cases
+ci-place-cases: $(foreach case,$(PLACE_CHECK_CASES),$(PLACE_CHECK_DIR)/$(firstword $(subst :, ,$(case))).txt)
+
+# Early sign-off on every level
+# are_port_w on its placed database, the others on their netlists. Each must give SIGNOFF PARTIAL
+# with no failed check.
+define early
+.PHONY: early-$(1)
+early-$(1): $(2)
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(1).toml -j $(THREADS) --early $(2) --out $(BUILD)/signoff/$(1).early \
+	  > $(BUILD)/signoff/$(1).early.log 2>&1; status=$$$$?; cat $(BUILD)/signoff/$(1).early.log; \
+	  if [ $$$$status -ne 0 ] || grep -q '^FAIL' $(BUILD)/signoff/$(1).early.log \
+	      || ! grep -q '^SIGNOFF PARTIAL' $(BUILD)/signoff/$(1).early.log; then \
+	    echo "early: $(1) did not give SIGNOFF PARTIAL with every check passed"; exit 1; fi
+
+EARLY += early-$(1)
+endef
+
+$(eval $(call early,are_port_w,$(port_w_DIR)/3_place.odb))
+$(eval $(call early,are_port_s,$(port_s_DIR)/1_synth.v))
+$(eval $(call early,are_top,$(TOP_DIR)/1_synth.v))
+
+.PHONY: early
+early: $(EARLY)
 
 .PHONY: results
 results: $(RESULTS)

@@ -45,6 +45,9 @@ export TOP_M6_M7_CUT_PITCH_UM = 0.078
 # Placement
 export TOP_SDC = constraints/are_top/func_full.sdc
 export TOP_PLACE_DENSITY = 0.55
+# The partitions' views give their pins no slew limit, so repair sees no fault on a bus that runs
+# along an arm into them. Wires are cut at this length instead.
+export TOP_MAX_WIRE_UM = 150
 export TOP_MAX_LAYER = M7
 
 # Corner route check

@@ -22,6 +22,7 @@ export SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS),$(call liberty,$(vt),SS))
 export SYNTH_DFF_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 export SLOW_LIBS := $(foreach vt,$(ALL_VTS),$(call liberty,$(vt),SS))
 export FAST_LIBS := $(foreach vt,$(ALL_VTS),$(call liberty,$(vt),FF))
+export TYPICAL_LIBS := $(foreach vt,$(ALL_VTS),$(call liberty,$(vt),TT))
 export CELL_LEFS := $(foreach vt,$(ALL_VTS),$(call cell_lef,$(vt)))
 export TECH_LEF SITE PLATFORM_DIR
 

@@ -4,12 +4,13 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-definition, picture = sys.argv[1], sys.argv[2]
+definition, picture, size = sys.argv[1], sys.argv[2], int(sys.argv[3])
+outlines_only = sys.argv[4:] == ["outlines"]
 
 # Views
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
-config.lef_files = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split()
+config.lef_files = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ.get("MACRO_LEFS", "").split()
 config.macro_resolution_mode = 1
 
 view = lay.LayoutView()
@@ -20,8 +21,9 @@ view.set_config("text-visible", "false")
 layout = view.cellview(0).layout()
 top = layout.top_cell()
 
-# Cell outlines by kind: flops, buffers, clock cells, other logic
+# Cell outlines by kind: partitions and SRAMs, flops, buffers, clock cells, other logic
 kinds = [
+    (("are_port", "fakeram"), 204, 0xe8e0c8),
     (("SDF", "DFF"), 201, 0x1f5fa8),
     (("BUF",), 202, 0x8fbf5a),
     (("ICG", "DLL", "AO22x2", "OR2x2"), 203, 0xd62728),
@@ -40,7 +42,9 @@ top.flatten(-1, True)
 # Outlines, straps and pins
 view.clear_layers()
 layers = [(number, color, 0) for prefixes, number, color in reversed(kinds)]
-layers += [(20, 0xd9a441, 5), (22, 0x2ca02c, 5), (18, 0xd62728, 0), (20, 0xd62728, 0)]
+# Straps and pins are left out at the top, where they would hide the cells at this size.
+if not outlines_only:
+    layers += [(20, 0xd9a441, 5), (22, 0x2ca02c, 5), (18, 0xd62728, 0), (20, 0xd62728, 0)]
 for index, (number, color, pattern) in enumerate(layers):
     node = lay.LayerPropertiesNode()
     datatype = 2 if index >= len(kinds) + 2 else 0
@@ -52,4 +56,4 @@ for index, (number, color, pattern) in enumerate(layers):
 
 view.max_hier()
 view.zoom_fit()
-view.save_image(picture, 1200, 1200)
+view.save_image(picture, size, size)

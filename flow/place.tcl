@@ -85,6 +85,9 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
+# Supplies of the cells added since the floorplan
+global_connect
+
 write_db $level_dir/3_place.odb
 write_def $level_dir/3_place.def
 source $::env(FLOW_DIR)/report_place.tcl

@@ -19,6 +19,25 @@ global_placement -density $::env(TOP_PLACE_DENSITY)
 puts "global placement [expr {[clock seconds] - $start}] s"
 write_db $build/3_1_global_place.odb
 
+# Port buffers
+# Repair leaves a net that a port drives as it is, so each port gets a buffer first. A link pin
+# stands on the die edge straight in front of its partition's pin, whose own port buffer serves
+# it, and a buffer between them would only be pushed off the partition, so link nets are held
+# apart. buffer_ports also leaves out inputs under case analysis (test_mode, scan_en).
+set link_nets {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^p[0-9]+_} [$bterm getName]]} {
+    lappend link_nets [$bterm getNet]
+  }
+}
+foreach net $link_nets {
+  $net setDoNotTouch 1
+}
+buffer_ports
+foreach net $link_nets {
+  $net setDoNotTouch 0
+}
+
 # Cells off the blocks and the notch
 # Repair puts buffers on the nets' Steiner points, and some of those lie over a partition, an
 # SRAM or the notch, where the legalizer would search outwards cell by cell. They move to the
@@ -72,7 +91,7 @@ proc clear_blocks {block} {
 # Electrical repair
 set start [clock seconds]
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $::env(TOP_MAX_WIRE_UM)
 puts "repair_design [expr {[clock seconds] - $start}] s"
 clear_blocks $block
 detailed_placement
@@ -110,7 +129,7 @@ puts $summary "constraints $::env(TOP_SDC)"
 puts $summary [format "%-16s %5s %10s %10s %8s %9s" group check wns_ps tns_ps failing endpoints]
 foreach group [lsort [sta::path_group_names]] {
   foreach {check delay} {setup max hold min} {
-    set paths [find_timing_paths -path_group $group -path_delay $delay -group_path_count 100000 \
+    set paths [find_timing_paths -path_group [list $group] -path_delay $delay -group_path_count 100000 \
       -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
     if {[llength $paths] == 0} {
       continue

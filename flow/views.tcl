@@ -1,0 +1,18 @@
+source $::env(FLOW_DIR)/common.tcl
+read_db $level_dir/$::env(VIEW_STAGE).odb
+
+# One corner a session
+# With several corners loaded, write_timing_model gives every view the slow
+# corner's clock-to-output, which would hide hold misses at the top.
+set corner $::env(VIEW_CORNER)
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+
+# The view's own SDC has no set_driving_cell, because write_timing_model
+# would count the clock pin's driver into every arc.
+read_sdc constraints/are_port/timing_view.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $level_dir/${design}_$corner.lib
