@@ -106,7 +106,7 @@ Rows L1 to L4 were found later, by the protocol models and the workload run, and
      - ``lnk_rst_n`` is held low until ``lnk_clk_ready`` is low and the clock has stopped, a rate change in progress is dropped by a link reset, and the link side is always clocked in reset on a running clock.
      - ``make model`` (messages model), reset_link
    * - L4
-     - As a MIDDLE package with back-to-back chunks, a chunk lives for about four chunk times plus the gather round trip, and the table held four chunks. Each new chunk waited for a slot, and the workload run measured ring_permille 952.
+     - In a ring of real engines a FIRST package's chunk lives for about five chunk times, because the LAST package waits for its whole reduce lap before it starts the gather lap, and the scheduler's table held four chunks. Each new chunk waited for a slot, and a three-engine ring sent 872 flits per thousand.
      - high
      - The entry table has eight rows, an entry is read once the one before it enters local reduce, result banks are handed out in schedule order and reduce banks are freed at their last read.
-     - workload (ring_permille 1000)
+     - workload (1000, though it does not show the case), a three-engine ring simulation outside the repository (999). The bench has no ring of real engines yet.

@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is one flow run that decided something, at the SS corner with 5% OCV and ideal clocks, on the func_full constraints.
+WNS, TNS and hold are core_clk's, in ps.
+Overflow is that of a trial global route, and DRC is not counted before routing.
+The records beside this table give the cause and the fix.
+
+===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
+Run  Commit   Level       Stage       WNS       TNS        Hold   Overflow  DRC  Area            Record
+===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
+1    54537ba  are_port_w  placement   -61.6     -1,923.7   +5.2   0         -    5,406.5 um2     port_place.rst
+2    54537ba  are_port_s  placement   -47.6     -1,517.2   +4.3   0         -    -               port_place.rst
+3    1e74da0  are_top     floorplan   -         -          -      804       -    -               top_corner_route.rst
+4    1e74da0  are_top     floorplan   -         -          -      0         -    -               top_corner_route.rst
+5    1e74da0  are_top     placement   -319.2    -25,482    +57.6  -         -    -               top_place.rst
+6    66664a7  are_port_w  placement   +22.0     0          +4.8   -         -    5,590.5 um2     port_place.rst
+7    66664a7  are_port_s  placement   +1.1      0          +5.2   -         -    5,590.1 um2     port_place.rst
+8    896d4f3  are_top     placement   -88.5     -5,470.6   +50.0  0         -    51.7% of the L  top_place.rst
+===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
+
+Run 5 used a constraint file with core_clk alone, since the partitions had no timing views yet.
+Runs 3 and 4 route the partitions' nets of the floorplan only (design review R8).
+Run 8 is the last of four top placements on the real constraints with the partition views; the earlier three are in its record.
