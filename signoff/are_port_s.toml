@@ -125,8 +125,10 @@ reason = "FIFO pointers in a cyclic one-bit-change code, each bit into a two-flo
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*.reset_control.core_request_reg", "core_stat_up_reg", "*.link_up_reg", "*.mux_c_started_sync.d_reg"]
-reason = "reset handshake flags between the core side and the link side, each held until the other side answers"
+from = ["*.reset_control.core_request_reg", "*.reset_control.core_echo_reg", "*.reset_control.core_ready_reg",
+        "*.reset_control.core_request_sync.d_reg", "*.reset_control.core_echo_sync.d_reg",
+        "*.reset_control.core_ready_sync.d_reg", "*.mux_c_started_sync.d_reg"]
+reason = "reset handshake toggles and ready flags between the core side and the link side, each held until the other side answers"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -41,7 +41,7 @@ Open, in the order of the work:
 
 - The top misses core_clk at placement by 88.5 ps, on control-logic depth in the scheduler, event queue and configuration decoder.
 - Clock trees, routing, GDS and every check of `signoff run` beyond lock, design, bench, mutants and `--early` have not run. Their items are not yet in `signoff/pending`, because no whole run has been made.
-- The crossing list in the sign-off configurations still names some flops of the port's earlier reset handshake, and must be matched to the netlist at the first whole run.
+- The crossings check has run on the placed are_port_w only (11 of 11 items pass, runs/port_crossings.rst), not on are_port_s or the top.
 - The scheduler's Murphi model has four entry slots, while the RTL has eight.
 - Mutant survivors: P4's add flag stuck at 1 (every port but P0 always adds at the top, so only a partition-level test reaches it), the port's test mux in scan shift, a clock-mux request visible only as a short pulse in the netlist, and two reset-handshake faults with no effect at the pins for resets of two cycles or more.
 
