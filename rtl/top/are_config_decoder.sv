@@ -28,9 +28,15 @@ module are_config_decoder
 
   logic [7:0]  take;
   logic [7:0]  valid_seen;
-  logic [2:0]  last_served;
-  logic [2:0]  base;
+  logic        granted;
+  logic [7:0]  served_above;
+  logic [7:0]  granted_above;
+  logic [7:0]  above;
+  logic [7:0]  upper;
+  logic [7:0]  upper_below;
+  logic [7:0]  valid_below;
   logic [7:0]  grant_next;
+  logic [7:0]  grant_above;
   logic [15:0] taken_address;
   logic [63:0] taken_data;
   logic        write_valid;
@@ -45,17 +51,25 @@ module are_config_decoder
   // Round-robin grant for the next cycle
   // The port granted now counts as served and has the lowest priority next,
   // since its next valid is not known yet. A grant to a port whose valid has
-  // dropped simply goes unused.
+  // dropped simply goes unused. The ports above the last one served are kept
+  // as a registered mask, so the grant is a masked pick of the lowest valid
+  // port, and only the whole valid set is searched when none is above it.
+  assign above = granted ? granted_above : served_above;
+  assign upper = valid_seen & above;
+
   always_comb begin
-    base = last_served;
-    for (int i = 0; i < 8; i++) begin
-      if (cfg_ready[i])
-        base = 3'(i);
+    upper_below[0] = 1'b0;
+    valid_below[0] = 1'b0;
+    for (int i = 1; i < 8; i++) begin
+      upper_below[i] = upper_below[i-1] | upper[i-1];
+      valid_below[i] = valid_below[i-1] | valid_seen[i-1];
     end
-    grant_next = '0;
-    for (int offset = 8; offset >= 1; offset--) begin
-      if (valid_seen[3'(base + 3'(offset))])
-        grant_next = 8'b1 << (3'(base + 3'(offset)));
+    if (upper != 8'd0) begin
+      grant_next = upper & ~upper_below;
+      grant_above = upper_below;
+    end else begin
+      grant_next = valid_seen & ~valid_below;
+      grant_above = valid_below;
     end
   end
 
@@ -63,11 +77,15 @@ module are_config_decoder
     if (!rst_n) begin
       valid_seen <= '0;
       cfg_ready <= '0;
-      last_served <= 3'd7;
+      granted <= 1'b0;
+      granted_above <= '0;
+      served_above <= '0;
     end else begin
       valid_seen <= cfg_valid;
       cfg_ready <= grant_next;
-      last_served <= base;
+      granted <= (valid_seen != 8'd0);
+      granted_above <= grant_above;
+      served_above <= above;
     end
   end
 

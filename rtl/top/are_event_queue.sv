@@ -46,8 +46,9 @@ module are_event_queue
   logic [7:0]        error_valid;
   logic [7:0][15:0]  error_chunk;
   logic [7:0]        error_arrival;
+  logic [7:0][3:0]   error_before;
+  logic [3:0]        error_total;
 
-  logic [3:0]        count;
   logic [3:0]        room;
   logic              lost;
 
@@ -59,6 +60,7 @@ module are_event_queue
   logic [SOURCES-1:0][3:0] position;
   logic [SOURCES-1:0] accept;
   logic [SOURCES-1:0][2:0] target;
+  logic [3:0]        early_total;
   logic [3:0]        pushes;
   logic              drop;
   logic              first_push;
@@ -75,16 +77,31 @@ module are_event_queue
   logic              head_load;
   logic              unused_reserved;
 
+  function automatic logic [3:0] error_count(logic [7:0] arrival, int ports);
+    logic [3:0] sum;
+    sum = 4'd0;
+    for (int j = 0; j < ports; j++)
+      sum = sum + 4'(arrival[j]);
+    return sum;
+  endfunction
+
   // Error stage
-  // Each port's error is registered before the queue takes it, which keeps
-  // the far header pins out of the push logic.
+  // Each port's error is registered before the queue takes it, together with
+  // the number of errors from lower ports, which keeps the far header pins
+  // and the error count out of the push logic.
   assign error_arrival = header_valid & header_error;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       error_valid <= '0;
-    else
+      error_before <= '0;
+      error_total <= 4'd0;
+    end else begin
       error_valid <= error_arrival;
+      for (int i = 0; i < 8; i++)
+        error_before[i] <= error_count(error_arrival, i);
+      error_total <= error_count(error_arrival, 8);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -115,29 +132,35 @@ module are_event_queue
   // Admission
   // A source is queued when the sources ahead of it leave room. Admission is
   // in order, so once one source misses every later one misses as well.
-  assign room = 4'(STORE) - count;
-
+  // Only the scheduler's source arrives late in the cycle, so every count is
+  // formed from flops for both of its values and picked at the end.
   always_comb begin
     logic [3:0] ahead;
-    ahead = 4'd0;
-    for (int k = 0; k < SOURCES; k++) begin
-      position[k] = ahead;
-      accept[k] = source_valid[k] & (ahead < room);
-      target[k] = write_slot + ahead[2:0];
-      ahead = ahead + 4'(source_valid[k]);
+    logic [3:0] total;
+    position[0] = 4'd0;
+    accept[0] = reset_valid & (room != 4'd0);
+    target[0] = write_slot;
+    position[1] = 4'(reset_valid);
+    accept[1] = scheduler_valid & (position[1] < room);
+    target[1] = write_slot + 3'(reset_valid);
+    for (int i = 0; i < 8; i++) begin
+      ahead = 4'(reset_valid) + error_before[i];
+      position[2+i] = scheduler_valid ? (ahead + 4'd1) : ahead;
+      accept[2+i] = error_valid[i] & (scheduler_valid ? ((ahead + 4'd1) < room) : (ahead < room));
+      target[2+i] = scheduler_valid ? (write_slot + ahead[2:0] + 3'd1) : (write_slot + ahead[2:0]);
     end
-  end
-
-  always_comb begin
-    pushes = 4'd0;
-    for (int k = 0; k < SOURCES; k++)
-      pushes = pushes + 4'(accept[k]);
+    early_total = 4'(reset_valid) + error_total;
+    total = early_total + 4'd1;
+    if (scheduler_valid)
+      pushes = (total < room) ? total : room;
+    else
+      pushes = (early_total < room) ? early_total : room;
   end
 
   assign done_ready = accept[1] & done_valid;
   assign final_ready = accept[1] & !done_valid;
   assign drop = |(source_valid & ~accept & DROPPABLE);
-  assign first_push = |accept;
+  assign first_push = (pushes != 4'd0);
 
   // Store writes
   // The first event queued in a cycle carries the lost bit.
@@ -178,14 +201,14 @@ module are_event_queue
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= 4'd0;
+      room <= 4'(STORE);
       store_count <= 4'd0;
       write_slot <= 3'd0;
       read_slot <= 3'd0;
       evt_valid <= 1'b0;
       lost <= 1'b0;
     end else begin
-      count <= count + pushes - 4'(pop);
+      room <= room - pushes + 4'(pop);
       store_count <= store_count + pushes - 4'(store_read);
       write_slot <= write_slot + pushes[2:0];
       if (store_read)

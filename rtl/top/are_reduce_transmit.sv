@@ -24,6 +24,9 @@ module are_reduce_transmit
   input  logic [7:0][1:0]  slot_pool_bank,
   input  logic [7:0]       slot_pool_valid,
   input  logic [7:0]       slot_local_done,
+  input  logic             table_write,
+  input  logic [7:0]       table_write_last,
+  input  logic [1:0]       table_write_role,
 
   // P6 sum
   input  logic             sum_valid,
@@ -97,20 +100,58 @@ module are_reduce_transmit
   logic         tx_load;
   logic [255:0] tx_next;
   logic [255:0] header;
+  logic [7:0][9:0] slot_entry;
+  logic         transmit_step;
+  logic         sum_step;
+  logic [7:0]   sum_last;
 
   assign out_free = !tx_valid | tx_ready;
   assign dropping = !running | abandon;
 
+  // Entry fields from flops
+  // Both positions read role and length through a registered lookup, which
+  // keeps the eight-way slot select out of the word and entry counters.
+  for (genvar s = 0; s < 8; s++) begin : field
+    assign slot_entry[s] = {slot_role[s], slot_last[s]};
+  end
+
+  are_slot_lookup #(
+    .WIDTH (10)
+  ) transmit_lookup (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .slot        (transmit_slot),
+    .step        (transmit_step),
+    .restart     (start),
+    .table_data  (slot_entry),
+    .write_valid (table_write),
+    .write_slot  (fetch_entry[2:0]),
+    .write_data  ({table_write_role, table_write_last}),
+    .value       ({transmit_role, transmit_last})
+  );
+
+  are_slot_lookup #(
+    .WIDTH (10)
+  ) sum_lookup (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .slot        (sum_slot),
+    .step        (sum_step),
+    .restart     (start),
+    .table_data  (slot_entry),
+    .write_valid (table_write),
+    .write_slot  (fetch_entry[2:0]),
+    .write_data  ({table_write_role, table_write_last}),
+    .value       ({sum_role, sum_last})
+  );
+
   // Sender position
   assign transmit_slot = transmit_entry[2:0];
   assign transmit_present = running & !abandon & (transmit_entry != fetch_entry);
-  assign transmit_role = slot_role[transmit_slot];
-  assign transmit_last = slot_last[transmit_slot];
 
   // Router position
   assign sum_slot = sum_entry[2:0];
   assign sum_present = running & !abandon & (sum_entry != fetch_entry);
-  assign sum_role = slot_role[sum_slot];
 
   // P6 word, from the hold register or straight from the pins
   assign direct_take = sum_valid & sum_ready;
@@ -121,7 +162,7 @@ module are_reduce_transmit
   assign middle_move = word_valid & sum_present & (sum_role == ROLE_MIDDLE) & (send_state == SEND_DATA) & (transmit_role == ROLE_MIDDLE) & out_free;
   assign last_move = word_valid & sum_present & (sum_role == ROLE_LAST) & slot_pool_valid[sum_slot];
   assign consume = middle_move | last_move | (word_valid & dropping);
-  assign sum_end = (middle_move | last_move) & (sum_word == slot_last[sum_slot]);
+  assign sum_end = (middle_move | last_move) & (sum_word == sum_last);
   assign pool_request = sum_present & (sum_role == ROLE_LAST) & !slot_pool_valid[sum_slot];
 
   // Hold register
@@ -158,6 +199,8 @@ module are_reduce_transmit
   );
 
   // Router sequence
+  assign sum_step = !start & !dropping & ((sum_present & (sum_role == ROLE_SINGLE || sum_role == ROLE_FIRST)) | sum_end);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum_entry <= 10'd0;
@@ -220,6 +263,9 @@ module are_reduce_transmit
   assign transmit_end = load_word & (transmit_word == transmit_last);
   assign local_take = load_local;
   assign reduce_started_valid = load_header;
+
+  assign transmit_step = ((send_state == SEND_SEEK) & transmit_present & (transmit_role == ROLE_SINGLE || transmit_role == ROLE_LAST))
+                       | ((send_state == SEND_DATA) & running & !abandon & transmit_end);
 
   always_comb begin
     header = '0;

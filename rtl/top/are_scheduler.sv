@@ -60,6 +60,9 @@ module are_scheduler
   output logic [7:0]            slot_local_done,
   output logic [7:0]            slot_global_done,
   output logic [7:0]            slot_reduce_started,
+  output logic                  table_write,
+  output logic [7:0]            table_write_last,
+  output logic [1:0]            table_write_role,
 
   // Unit positions
   input  logic [UNITS-1:0][9:0] unit_entry,
@@ -117,8 +120,8 @@ module are_scheduler
   logic          abandon_request;
 
   logic [7:0]    port_up_now;
-  logic [7:0]    port_up_before;
   logic [7:0]    port_fall;
+  logic          port_fall_any;
   logic [2:0]    fall_port;
   logic [2:0]    reset_port;
   logic          reduce_release_seen;
@@ -170,17 +173,20 @@ module are_scheduler
   logic          oldest_present;
 
   // Port reset detection
+  // The fall is registered straight from the sampled port state, so the
+  // abandon and the event hold start at flops. It comes in the same cycle
+  // as a compare of two sampled copies would give.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_up_now <= '0;
-      port_up_before <= '0;
+      port_fall <= '0;
+      port_fall_any <= 1'b0;
     end else begin
       port_up_now <= port_up;
-      port_up_before <= port_up_now;
+      port_fall <= port_up_now & ~port_up;
+      port_fall_any <= |(port_up_now & ~port_up);
     end
   end
-
-  assign port_fall = port_up_before & ~port_up_now;
 
   always_comb begin
     fall_port = 3'd0;
@@ -197,7 +203,7 @@ module are_scheduler
 
   // The abandon is registered, so its wide fan-out starts at a flop. The run
   // simply lasts one cycle longer, and no done event is queued in that cycle.
-  assign abandon_request = running & !abandon & ((|port_fall) | !run);
+  assign abandon_request = running & !abandon & (port_fall_any | !run);
   assign events_held = abandon_request | abandon;
 
   always_ff @(posedge clk) begin
@@ -305,7 +311,7 @@ module are_scheduler
       reset_valid <= 1'b0;
       reset_port <= 3'd0;
     end else begin
-      reset_valid <= running & !abandon & (|port_fall);
+      reset_valid <= running & !abandon & port_fall_any;
       reset_port <= fall_port;
     end
   end
@@ -459,8 +465,12 @@ module are_scheduler
   end
 
   // Entry table
+  assign table_write = running & (fetch_state == FETCH_CAPTURE);
+  assign table_write_last = fetch_word[23:16];
+  assign table_write_role = fetch_word[25:24];
+
   always_ff @(posedge clk) begin
-    if (running && fetch_state == FETCH_CAPTURE) begin
+    if (table_write) begin
       slot_chunk[fetch_slot] <= fetch_word[15:0];
       slot_last[fetch_slot] <= fetch_word[23:16];
       slot_role[fetch_slot] <= fetch_word[25:24];

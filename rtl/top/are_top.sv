@@ -191,6 +191,9 @@ module are_top (
   logic [7:0]            slot_local_done;
   logic [7:0]            slot_global_done;
   logic [7:0]            slot_reduce_started;
+  logic                  table_write;
+  logic [7:0]            table_write_last;
+  logic [1:0]            table_write_role;
   logic [UNITS-1:0][9:0] unit_entry;
 
   // Progress and banks
@@ -907,6 +910,9 @@ module are_top (
     .slot_local_done        (slot_local_done),
     .slot_global_done       (slot_global_done),
     .slot_reduce_started       (slot_reduce_started),
+    .table_write               (table_write),
+    .table_write_last          (table_write_last),
+    .table_write_role          (table_write_role),
     .unit_entry             (unit_entry),
     .local_done_valid       (local_done_valid),
     .local_done_slot        (global_done_slot[2]),
@@ -1009,6 +1015,9 @@ module are_top (
     .slot_pool_bank    (slot_pool_bank),
     .slot_pool_valid   (slot_pool_valid),
     .slot_local_done   (slot_local_done),
+    .table_write       (table_write),
+    .table_write_last  (table_write_last),
+    .table_write_role  (table_write_role),
     .sum_valid         (sum_valid[6]),
     .sum_data          (sum_data[6]),
     .sum_ready         (sum_ready[6]),
