@@ -258,7 +258,7 @@ Channels at the full 12 um would need S of 462 um with this partition aspect, an
 The first synthesis and placement replaced these estimates.
 A partition synthesized to 35,286 cells (4,900 um² before scan, 5,590 um² placed with scan flops, taps and repair), so its core was sized for 58% with a tenth added for the tree and repair.
 The placed partitions are 107.35 by 100.44 um (are_port_w) and 100.33 by 107.46 um (are_port_s), at 54.1%.
-The top's own logic synthesized to 38,449 cells, about 4,650 um², and the floorplan reserves about 660 um² for hold buffers on the SRAM inputs.
+The top's own logic synthesized to 38,926 cells, about 4,700 um², and the floorplan reserves about 660 um² for hold buffers on the SRAM inputs.
 The floorplan script then gives the figures below, with a core inset e of 1.08 um added to the formula (S = 2e + d + g + 4a + 3c).
 
 ===============================================  ==============================================================
@@ -268,7 +268,7 @@ Partition footprint                              a = 100.3 um along the edge, d 
 Outline S                                        535.68 um on the 4.32 um grid
 Notch                                            the northeast quarter, about 268 by 268 um
 Channels and corner gap                          c = 6.26 um, g = 6.32 um
-Top utilization over the L                       51.7% after placement
+Top utilization over the L                       51.8% after placement
 ===============================================  ==============================================================
 
 Macro placement
@@ -370,7 +370,7 @@ Total                                                 about 218,000 before ``DEP
                                                       238,000 with them
 ====================================================  ==========================================================
 
-The first synthesis gave 35,286 cells for each partition and 38,449 for the top's own logic, so the whole engine comes to about 320,700 cells before the clock trees and hold padding.
+The first synthesis gave 35,286 cells for each partition and 38,926 for the top's own logic, so the whole engine comes to about 321,200 cells before the clock trees and hold padding.
 The partitions are 41% over the estimate, mostly in the sixteen add lanes (about 700 cells each) and the two 8 by 257-bit FIFOs, and the top is 2.1 times its estimate, mostly in its ten 256-bit chain and transmit registers, the eight-row entry table and the event queue.
 Both stay within the locked ceilings of 50,000 and 36,000 cells with the 1.5 allowance for synthesis, and no function was added or removed for size.
 

@@ -17,6 +17,7 @@ Run  Commit   Level       Stage       WNS       TNS        Hold   Overflow  DRC 
 6    66664a7  are_port_w  placement   +22.0     0          +4.8   -         -    5,590.5 um2     port_place.rst
 7    66664a7  are_port_s  placement   +1.1      0          +5.2   -         -    5,590.1 um2     port_place.rst
 8    896d4f3  are_top     placement   -88.5     -5,470.6   +50.0  0         -    51.7% of the L  top_place.rst
+9    b04a857  are_top     placement   +2.5      0          +52.2  0         -    51.8% of the L  top_place.rst
 ===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
 
 Run 5 used a constraint file with core_clk alone, since the partitions had no timing views yet.

@@ -35,3 +35,17 @@ The remaining misses of run 4 are control paths of 20 to 26 cells::
 
 Placement repair with LVT and RVT cells cannot recover these, so they are pipelined in the RTL.
 The partition views come from the placed partitions with ideal clocks, and they carry no slew limit on the partition pins, so a maximum transition in the top's constraints is still needed.
+
+The four paths were then pipelined without changing the behaviour cycle by cycle (commit b04a857): the event queue works out each source's slot for both values of the scheduler's late valid and picks at the end, a port's fall is a flop, the transmit side reads a slot's role and length from a lookup registered a cycle ahead, and the configuration decoder's round robin is a registered mask.
+The workload run gave the same 2,830 cycles and ring_permille 1000, and the top met the clock::
+
+    group            check     wns_ps     tns_ps  failing endpoints
+    core_clk         setup        2.5        0.0        0     13885
+    core_clk          hold       52.2        0.0        0     13885
+    path delay       setup       70.1        0.0        0        81
+
+The margin is thin.
+A further try that gave the gather side the same slot lookup placed at -136.3 ps, because the discard register, which synthesis merged with the chain slice's flush flop, then fed all eight ports, the chain and the event queue across the L through about 740 ps of buffers.
+That try was reverted, and the placement of the kept RTL reproduced +2.5 ps exactly.
+Local copies of the discard register, kept apart in synthesis, are the next fix.
+The top has 62,517 cells placed, taps and buffers included, with no SLVT cell.

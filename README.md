@@ -7,7 +7,7 @@ Two link-rate modes (`func_full`, `func_compat`) and scan shift (`scan_shift`) a
 
 <img src="runs/are_top_place.png" width="320" alt="Placed top level: the L outline with P0 to P3 in the west column, P4 to P7 in the south row, and the staging banks in the south arm">
 
-The picture is the placed top level, drawn by `flow/picture.py` from the placement of commit 896d4f3.
+The picture is the placed top level, drawn by `flow/picture.py` from the placement of commit b04a857.
 
 ## Status
 
@@ -18,18 +18,18 @@ The table gives the targets of the specification against what has been measured,
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV, placed | 943.4 ps, met | are_port_w +22.0 ps, are_port_s +1.1 ps, are_top -88.5 ps (ideal clocks) | placement, commit 896d4f3 (runs/port_place.rst, runs/top_place.rst) |
-| Link clocks, setup at SS, placed | 1,000 / 1,333.3 ps, met | link tree +40.3 ps (are_port_w), top link groups +81.6 ps | placement, commit 896d4f3 |
+| Core clock, setup at SS with 5% OCV, placed | 943.4 ps, met | are_port_w +22.0 ps, are_port_s +1.1 ps, are_top +2.5 ps (ideal clocks) | placement, commits 66664a7 and b04a857 (runs/port_place.rst, runs/top_place.rst) |
+| Link clocks, setup at SS, placed | 1,000 / 1,333.3 ps, met | link tree +40.3 ps (are_port_w), top link groups +81.6 ps | placement, commits 66664a7 and b04a857 |
 | Ring throughput (`ring_permille`) | 1000 | 1000 | bench workload, commit 883d3e0 (runs/ring_throughput.rst) |
 | Ring cut-through | 10 core cycles at most | 8 by design (FIFO read, three add stages, port output, one top register, P7 input, FIFO write) | port and top RTL, not yet measured by the bench |
-| Utilization | 58% partitions, 52% top | 54.1% partitions, 51.7% of the L at the top | placement, commit 896d4f3 |
+| Utilization | 58% partitions, 52% top | 54.1% partitions, 51.8% of the L at the top | placement, commits 66664a7 and b04a857 |
 | Channels between partitions | 12 um at most | 6.26 um | top floorplan |
 | SLVT share | 25% of cells at most | 0% | placement |
 | Link tree insertion and skew | 420 ps, 80 ps | not measured (no clock tree yet) | |
 | core_clk insertion and skew | 595 ps, 100 ps | not measured (no clock tree yet) | |
 | Static IR drop | 1% partition, 2% top | not measured | |
 | Link clock mux pulses | none under 450 ps | no pulse under 500 ps in RTL unit simulation; netlist switch test not run | |
-| Cells | 25,000 a partition, 18,000 top logic, 218,000 in all | 35,286 a partition and 38,449 top logic synthesized, 320,737 in all (estimate from synthesis) | synthesis, commits 66664a7 and 4fae086 |
+| Cells | 25,000 a partition, 18,000 top logic, 218,000 in all | 35,286 a partition and 38,926 top logic synthesized, 321,214 in all (estimate from synthesis) | synthesis, commits 66664a7 and b04a857 |
 
 The cell counts are well above the plan's estimates, mostly in the partitions' sixteen add lanes and two FIFOs and in the top's chain, staging and transmit registers; the plan's figures are corrected in the Design plan.
 Figures that rest on the fakeram macros rest on their typical-only timing model and are estimates.
@@ -39,7 +39,7 @@ Figures that rest on the fakeram macros rest on their typical-only timing model 
 The interface specification, the plan, the design review, the bench (twelve runs, all passing, mutants 27 of 30 and 18 of 20 caught) and the protocol models (`make model`, nineteen configurations, all as expected) are in place.
 Open, in the order of the work:
 
-- The top misses core_clk at placement by 88.5 ps, on control-logic depth in the scheduler, event queue and configuration decoder.
+- Every level meets core_clk at placement, but the top's margin is 2.5 ps and rests on one discard register that fans out to all eight ports across the L; local copies of it are the next fix.
 - Clock trees, routing, GDS and every check of `signoff run` beyond lock, design, bench, mutants and `--early` have not run. Their items are not yet in `signoff/pending`, because no whole run has been made.
 - The crossings check has run on the placed are_port_w only (11 of 11 items pass, runs/port_crossings.rst), not on are_port_s or the top.
 - The scheduler's Murphi model has four entry slots, while the RTL has eight.
