@@ -18,8 +18,10 @@ Run  Commit   Level       Stage       WNS       TNS        Hold   Overflow  DRC 
 7    66664a7  are_port_s  placement   +1.1      0          +5.2   -         -    5,590.1 um2     port_place.rst
 8    896d4f3  are_top     placement   -88.5     -5,470.6   +50.0  0         -    51.7% of the L  top_place.rst
 9    b04a857  are_top     placement   +2.5      0          +52.2  0         -    51.8% of the L  top_place.rst
+10   ba0ca0d  are_top     placement   +1.0      0          +49.4  0         -    51.8% of the L  top_place.rst
 ===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
 
 Run 5 used a constraint file with core_clk alone, since the partitions had no timing views yet.
 Runs 3 and 4 route the partitions' nets of the floorplan only (design review R8).
 Run 8 is the last of four top placements on the real constraints with the partition views; the earlier three are in its record.
+Run 10 tried copies of the discard register, which were not kept.

@@ -47,5 +47,7 @@ The workload run gave the same 2,830 cycles and ring_permille 1000, and the top 
 The margin is thin.
 A further try that gave the gather side the same slot lookup placed at -136.3 ps, because the discard register, which synthesis merged with the chain slice's flush flop, then fed all eight ports, the chain and the event queue across the L through about 740 ps of buffers.
 That try was reverted, and the placement of the kept RTL reproduced +2.5 ps exactly.
-Local copies of the discard register, kept apart in synthesis, are the next fix.
+Eight copies of the discard register, one for each port with its chain slice and header pulses, were then tried on top of commit ba0ca0d.
+The bench passed unchanged (2,830 cycles, ring_permille 1000), but the placement gave +1.0 ps against +2.5 ps, since repair stops once the slack is positive and the copies moved no path far enough to show.
+The change was not kept, and a wider margin is left to the clock tree stage, where the real latencies replace the ideal clocks.
 The top has 62,517 cells placed, taps and buffers included, with no SLVT cell.

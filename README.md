@@ -39,7 +39,7 @@ Figures that rest on the fakeram macros rest on their typical-only timing model 
 The interface specification, the plan, the design review, the bench (twelve runs, all passing, mutants 27 of 30 and 18 of 20 caught) and the protocol models (`make model`, nineteen configurations, all as expected) are in place.
 Open, in the order of the work:
 
-- Every level meets core_clk at placement, but the top's margin is 2.5 ps and rests on one discard register that fans out to all eight ports across the L; local copies of it are the next fix.
+- Every level meets core_clk at placement, but the top's margin is 2.5 ps, and its worst paths run from one discard register that fans out to all eight ports across the L (copies of it were tried and not kept, runs/top_place.rst).
 - The top's own flops are not yet swapped to scan flops, and the partitions' chains, joined from P0 to P7 in the RTL, do not yet reach `scan_out`, which stays tied low until the flow stitches the top's segments. The partitions' eight chains each are stitched and checked.
 - Clock trees, routing, GDS and every check of `signoff run` beyond lock, design, bench, mutants and `--early` have not run. Their items are not yet in `signoff/pending`, because no whole run has been made.
 - The crossings check has run on the placed are_port_w only (11 of 11 items pass, runs/port_crossings.rst), not on are_port_s or the top.
