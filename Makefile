@@ -20,14 +20,26 @@ define hash
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 endef
 
+# GDS from the final DEF and the cells' GDS. KLayout finds the LEFs from the
+# DEF's folder, so the technology file is written there.
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+define stream
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --reference-dir $(1) --lef-files $(TECH_LEF) $(CELL_LEFS) $(4)
+	QT_QPA_PLATFORM=offscreen GDS_ALLOW_EMPTY="$(5)" klayout -zz -rd design_name=$(2) -rd in_def=$(1)/6_final.def -rd in_files="$(3)" \
+	  -rd seal_file="" -rd out_file=$(1)/6_final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/6_final.gds.log 2>&1 \
+	  || { tail -20 $(1)/6_final.gds.log; rm -f $(1)/6_final.gds; exit 1; }
+endef
+
 # Partition flow
 PORT_RTL := rtl/are_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/port/*.sv))
 PORT_SDC := $(sort $(wildcard constraints/are_port/*.sdc))
 PORT_SETTINGS := flow/config.mk flow/port.tcl
 OPENROAD := stdbuf -oL -eL openroad -no_init -no_splash -exit -threads $(THREADS)
 
-# Timing views, written from the placed database until the partitions are routed
-VIEW_STAGE := 3_place
+# Timing views, written from the routed database with extracted parasitics
+VIEW_STAGE := 6_final
 VIEW_CORNERS := SS TT FF
 VIEW_LIBS_SS := $(SLOW_LIBS)
 VIEW_LIBS_TT := $(TYPICAL_LIBS)
@@ -54,6 +66,32 @@ $$($(1)_DIR)/3_place.hash: $$($(1)_DIR)/2_floorplan.odb FORCE
 
 $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.hash
 	$$($(1)_ENV) $(OPENROAD) flow/place.tcl > $$($(1)_DIR)/3_place.log 2>&1
+
+$$($(1)_DIR)/4_cts.hash: $$($(1)_DIR)/3_place.odb FORCE
+	$$(call hash,$$< $(PORT_SDC) flow/common.tcl flow/stages.tcl flow/port_route.tcl flow/cts.tcl flow/$(2).tcl $(PORT_SETTINGS))
+
+$$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.hash
+	$$($(1)_ENV) $(OPENROAD) flow/cts.tcl > $$($(1)_DIR)/4_cts.log 2>&1
+
+$$($(1)_DIR)/5_route.hash: $$($(1)_DIR)/4_cts.odb FORCE
+	$$(call hash,$$< $(PORT_SDC) flow/common.tcl flow/stages.tcl flow/port_route.tcl flow/route.tcl flow/$(2).tcl $(PORT_SETTINGS))
+
+$$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.hash
+	$$($(1)_ENV) $(OPENROAD) flow/route.tcl > $$($(1)_DIR)/5_route.log 2>&1
+
+$$($(1)_DIR)/6_final.hash: $$($(1)_DIR)/5_route.odb FORCE
+	$$(call hash,$$< $(PORT_SDC) flow/common.tcl flow/stages.tcl flow/port_route.tcl flow/final.tcl flow/$(2).tcl $(PORT_SETTINGS))
+
+$$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.hash
+	$$($(1)_ENV) $(OPENROAD) flow/final.tcl > $$($(1)_DIR)/6_final.log 2>&1
+
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb
+	$$(call stream,$$($(1)_DIR),$(2),$(CELL_GDS),)
+
+.PHONY: $(1)-cts $(1)-route $(1)-final
+$(1)-cts: $$($(1)_DIR)/4_cts.odb
+$(1)-route: $$($(1)_DIR)/5_route.odb
+$(1)-final: $$($(1)_DIR)/6_final.gds
 
 $$($(1)_DIR)/3_place.png: $$($(1)_DIR)/3_place.odb flow/picture.py
 	$(PYTHON_EXE) flow/picture.py $$($(1)_DIR)/3_place.def $$@ 480
@@ -105,7 +143,7 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.hash
 	$(OPENROAD) flow/top_floorplan.tcl > $(TOP_DIR)/2_floorplan.log 2>&1
 
 $(TOP_DIR)/3_place.hash: $(TOP_DIR)/2_floorplan.odb $(TOP_PARTITION_LIBS) FORCE
-	$(call hash,$< $(TOP_PARTITION_LIBS) $(wildcard constraints/are_top/*.sdc) flow/top_place.tcl $(TOP_SETTINGS))
+	$(call hash,$< $(TOP_PARTITION_LIBS) $(wildcard constraints/are_top/*.sdc) flow/scan.tcl flow/top_scan.tcl flow/top_place.tcl $(TOP_SETTINGS))
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.hash
 	$(OPENROAD) flow/top_place.tcl > $(TOP_DIR)/3_place.log 2>&1
@@ -117,6 +155,35 @@ $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb flow/picture.py
 
 $(TOP_DIR)/3_corner_route.txt: $(TOP_DIR)/3_place.odb flow/top_corner_route.tcl
 	$(OPENROAD) flow/top_corner_route.tcl > $(TOP_DIR)/3_corner_route.log 2>&1
+
+TOP_STAGE_SETTINGS := $(TOP_SETTINGS) flow/stages.tcl flow/top_stages.tcl
+
+$(TOP_DIR)/4_cts.hash: $(TOP_DIR)/3_place.odb $(TOP_FAST_PARTITION_LIBS) FORCE
+	$(call hash,$< $(TOP_PARTITION_LIBS) $(TOP_FAST_PARTITION_LIBS) $(port_w_DIR)/6_final.insertion.txt \
+	  $(port_s_DIR)/6_final.insertion.txt $(wildcard constraints/are_top/*.sdc) flow/top_cts.tcl $(TOP_STAGE_SETTINGS))
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.hash
+	$(OPENROAD) flow/top_cts.tcl > $(TOP_DIR)/4_cts.log 2>&1
+
+$(TOP_DIR)/5_route.hash: $(TOP_DIR)/4_cts.odb FORCE
+	$(call hash,$< $(wildcard constraints/are_top/*.sdc) flow/top_route.tcl $(TOP_STAGE_SETTINGS))
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.hash
+	$(OPENROAD) flow/top_route.tcl > $(TOP_DIR)/5_route.log 2>&1
+
+$(TOP_DIR)/6_final.hash: $(TOP_DIR)/5_route.odb FORCE
+	$(call hash,$< $(wildcard constraints/are_top/*.sdc) flow/top_final.tcl $(TOP_STAGE_SETTINGS))
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.hash
+	$(OPENROAD) flow/top_final.tcl > $(TOP_DIR)/6_final.log 2>&1
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_PARTITION_GDS)
+	$(call stream,$(abspath $(TOP_DIR)),are_top,$(CELL_GDS) $(abspath $(TOP_PARTITION_GDS)),$(abspath $(TOP_SRAM_LEFS) $(TOP_PARTITION_LEFS)),fakeram.*)
+
+.PHONY: top-cts top-route top-final
+top-cts: $(TOP_DIR)/4_cts.odb
+top-route: $(TOP_DIR)/5_route.odb
+top-final: $(TOP_DIR)/6_final.gds
 
 .PHONY: top-synth top-floorplan top-place
 top-synth: $(TOP_DIR)/1_synth.v
@@ -186,6 +253,26 @@ early: $(EARLY)
 
 .PHONY: results
 results: $(RESULTS)
+
+# Whole sign-off
+# Every level to GDS, then the whole signoff run of each, partitions first,
+# since the top's levels check reads their runs. A run that ends in SIGNOFF
+# OPEN has only pending items failing; the target fails on FAIL or ERROR.
+SIGNOFF_LEVELS := are_port_w are_port_s are_top
+
+$(BUILD)/signoff/%.verdict: FORCE
+	@mkdir -p $(@D)
+	signoff run signoff/$*.toml -j $(THREADS) > $(BUILD)/signoff/$*.log 2>&1; echo "exit $$?" >> $(BUILD)/signoff/$*.log
+	@grep -E '^(FAIL|SIGNOFF)' $(BUILD)/signoff/$*.log | tee $@
+	@grep -q '^SIGNOFF \(PASS\|OPEN\)' $@ || { echo "signoff: $* did not pass or stand open"; exit 1; }
+
+$(BUILD)/signoff/are_top.verdict: $(BUILD)/signoff/are_port_w.verdict $(BUILD)/signoff/are_port_s.verdict
+
+.PHONY: signoff signoff-levels
+signoff-levels: port_w-final port_s-final port_w-views port_s-views top-final
+signoff: signoff-levels
+	$(MAKE) $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level).verdict)
+	$(MAKE) measure netlist-sims switch
 
 # Protocol models, outside CI
 include mk/model.mk

@@ -52,3 +52,13 @@ export TOP_MAX_LAYER = M7
 
 # Corner route check
 export TOP_ROUTE_CHECK_ITERATIONS = 5
+
+# Clock tree
+export TOP_ROOT_BUFFER = BUFx24_ASAP7_75t_R
+export TOP_TREE_BUFFERS = BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+export TOP_DELAY_BUFFER = BUFx4_ASAP7_75t_R
+
+# Routing
+export TOP_ROUTE_ADJUSTMENT = 0.25
+export TOP_FAST_PARTITION_LIBS = build/are_port_w/are_port_w_FF.lib build/are_port_s/are_port_s_FF.lib
+export TOP_PARTITION_GDS = build/are_port_w/6_final.gds build/are_port_s/6_final.gds

@@ -3,6 +3,9 @@ read_db $build/2_floorplan.odb
 read_top_libraries
 read_partition_views
 read_sdc $::env(TOP_SDC)
+# The shift enable stays free in the flow, so that its net is buffered and the
+# shift paths are timed and repaired. The modes of sign-off hold it.
+unset_case_analysis [get_ports scan_en]
 set_top_parasitics
 set_dont_use $::env(PLACE_DONT_USE)
 set block [ord::get_db_block]
@@ -14,9 +17,17 @@ foreach inst [$block getInsts] {
     error "[$inst getName] is not fixed in the floorplan"
   }
 }
+# Scan flops
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/top_scan.tcl
+top_scan_swap $build/3_place.scan_swap.txt
+
 set start [clock seconds]
 global_placement -density $::env(TOP_PLACE_DENSITY)
 puts "global placement [expr {[clock seconds] - $start}] s"
+
+# Scan chains, after P0 to P7
+top_scan_stitch 8 5.4 10.0 u_port7 $build/3_place.scan.txt
 write_db $build/3_1_global_place.odb
 
 # Port buffers

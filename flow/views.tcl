@@ -12,7 +12,15 @@ foreach lib $::env(VIEW_LIBS) {
 # The view's own SDC has no set_driving_cell, because write_timing_model
 # would count the clock pin's driver into every arc.
 read_sdc constraints/are_port/timing_view.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# Extracted parasitics from the routed database, placement estimates before it
+if {[string match 6_* $::env(VIEW_STAGE)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $level_dir/${design}_$corner.lib

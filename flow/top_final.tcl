@@ -1,0 +1,26 @@
+source flow/top_setup.tcl
+source flow/top_stages.tcl
+read_db $build/5_route.odb
+read_top_corners
+read_top_constraints
+
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build/6_final.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef -corner SS $build/6_final.spef
+read_spef -corner FF $build/6_final.spef
+timing_summary $build/6_final.summary.txt "final, extracted parasitics"
+cell_summary $build/6_final.cells.txt
+report_clock_latency -include_internal_latency -digits 1 > $build/6_final.latency.txt
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 -corner SS \
+  > $build/6_final.timing.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 -corner FF \
+  >> $build/6_final.timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/6_final.timing.rpt
