@@ -458,6 +458,30 @@ module are_tb;
       abandon[port] = 1'b1;
   endtask
 
+  // The controller stops returning transmit credits a few words into the port's next packet of the phase, and
+  // waits until the port has used up the credits it holds
+  task automatic hold_inside_packet(int port, int phase);
+    longint taken;
+    int     step;
+    for (step = 0; step < 3000; step++) begin
+      if (!receive_idle[port] && rx_packet_entry[port] >= phase_first(phase) && rx_packet_words[port] >= 1
+          && rx_packet_words[port] <= 4)
+        break;
+      #1;
+    end
+    if (step == 3000)
+      fail($sformatf("port %0d started no transmit packet of phase %0d to hold (testbench timing)", port, phase));
+    tx_hold[port] = 1'b1;
+    do begin
+      taken = flits_taken[port];
+      #50;
+    end while (flits_taken[port] != taken);
+    if (receive_idle[port])
+      fail($sformatf("port %0d finished its packet while its transmit credits were held (testbench timing)", port));
+    note($sformatf("port %0d stopped after word %0d of %0d of chunk %04h, its transmit credits held", port,
+                   rx_packet_words[port], words_of(rx_packet_entry[port]), chunk_of(rx_packet_entry[port])));
+  endtask
+
   task automatic finish_run();
     #300;
     for (int port = 0; port < PORTS; port++) begin
@@ -523,14 +547,26 @@ module are_tb;
     start_phase(0, 0);
     while (result_words[0] < words_of(phase_first(0)) + 4)
       #1;
+
+    // The downstream package holds P7 inside a REDUCE packet, and the upstream one then holds P6 inside the
+    // GATHER packet of the same chunk, which stops where the held REDUCE words stop. The engine completes both
+    // with zero words. The downstream GATHER packet waits for the REDUCE words, so CTRL goes through P0.
+    hold_inside_packet(7, 0);
+    tx_hold[6] = 1'b1;
     abandon_phase(0);
     addresses.push_back(ADDR_CTRL);
     values.push_back(64'h0);
-    inject_config(7, addresses, values);
+    inject_config(0, addresses, values);
     note("CTRL written with run 0 in mid-traffic");
-    wait_config_taken(7);
+    wait_config_taken(0);
     phase_abandoned = 1'b1;
+    #200;
+    tx_hold[6] = 1'b0;
+    tx_hold[7] = 1'b0;
     wait_quiet();
+    if (padded_on[6] == 0 || padded_on[7] == 0)
+      fail($sformatf("%0d GATHER packets on P6 and %0d REDUCE packets on P7 were completed with zero words after the abandon, expected one or more of each",
+                     padded_on[6], padded_on[7]));
     start_phase(1, 7);
     wait_phase(1);
   endtask
@@ -909,8 +945,13 @@ module are_tb;
     start_phase(0, 0);
     for (int phase = 0; phase < 8; phase++) begin
       base = result_words[0];
-      while (result_words[0] < base + words_of(phase_first(phase)) + 6)
-        #1;
+      if (phase == 7) begin
+        // P7 resets while its downstream package holds it inside a REDUCE packet
+        hold_inside_packet(7, 7);
+      end else begin
+        while (result_words[0] < base + words_of(phase_first(phase)) + 6)
+          #1;
+      end
       abandon_phase(phase);
       expected_reset_port = phase;
       if (phase == 0) begin
@@ -937,6 +978,7 @@ module are_tb;
         #1;
       if (!reset_event_seen)
         fail($sformatf("no PORT_RESET event for port %0d", phase));
+      tx_hold[phase] = 1'b0;
       #100;
       wait_quiet();
 
@@ -1017,6 +1059,12 @@ module are_tb;
       for (int port = 0; port < 6; port++) begin
         tx_credit_limit[port] = 2;
         tx_drain_gap[port] = 2 + port;
+      end
+    // The ring neighbours return transmit credits slowly, so REDUCE and GATHER headers wait for room
+    if (name == "compat")
+      for (int port = 6; port < PORTS; port++) begin
+        tx_credit_limit[port] = 2;
+        tx_drain_gap[port] = 6;
       end
     setup_done = 1'b1;
     note($sformatf("run %s, core clock period %0.4f ns", name, period_ns));

@@ -327,8 +327,10 @@ module are_tb_link #(
       in_packet = 1'b0;
       receive_idle[PORT] = 1'b1;
       rx_next[PORT] = packet_entry + 1;
-      if (packet_padded || packet_cut)
+      if (packet_padded || packet_cut) begin
         padded_packets++;
+        padded_on[PORT]++;
+      end
     end
   endfunction
 
