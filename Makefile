@@ -143,7 +143,9 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.hash
 	$(OPENROAD) flow/top_floorplan.tcl > $(TOP_DIR)/2_floorplan.log 2>&1
 
 $(TOP_DIR)/3_place.hash: $(TOP_DIR)/2_floorplan.odb $(TOP_PARTITION_LIBS) FORCE
-	$(call hash,$< $(TOP_PARTITION_LIBS) $(wildcard constraints/are_top/*.sdc) flow/scan.tcl flow/top_scan.tcl flow/top_place.tcl $(TOP_SETTINGS))
+	$(call hash,$< $(TOP_PARTITION_LIBS) $(wildcard constraints/are_top/*.sdc) \
+	  $(port_w_DIR)/6_final.insertion.txt $(port_s_DIR)/6_final.insertion.txt flow/scan.tcl flow/top_scan.tcl flow/top_place.tcl \
+	  $(TOP_SETTINGS))
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.hash
 	$(OPENROAD) flow/top_place.tcl > $(TOP_DIR)/3_place.log 2>&1
@@ -156,11 +158,11 @@ $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb flow/picture.py
 $(TOP_DIR)/3_corner_route.txt: $(TOP_DIR)/3_place.odb flow/top_corner_route.tcl
 	$(OPENROAD) flow/top_corner_route.tcl > $(TOP_DIR)/3_corner_route.log 2>&1
 
-TOP_STAGE_SETTINGS := $(TOP_SETTINGS) flow/stages.tcl flow/top_stages.tcl
+TOP_STAGE_SETTINGS := $(TOP_SETTINGS) flow/stages.tcl flow/top_stages.tcl flow/scan.tcl
 
 $(TOP_DIR)/4_cts.hash: $(TOP_DIR)/3_place.odb $(TOP_FAST_PARTITION_LIBS) FORCE
-	$(call hash,$< $(TOP_PARTITION_LIBS) $(TOP_FAST_PARTITION_LIBS) $(port_w_DIR)/6_final.insertion.txt \
-	  $(port_s_DIR)/6_final.insertion.txt $(wildcard constraints/are_top/*.sdc) flow/top_cts.tcl $(TOP_STAGE_SETTINGS))
+	$(call hash,$< $(TOP_PARTITION_LIBS) $(TOP_FAST_PARTITION_LIBS) $(wildcard constraints/are_top/*.sdc) \
+	  flow/top_cts.tcl $(TOP_STAGE_SETTINGS))
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.hash
 	$(OPENROAD) flow/top_cts.tcl > $(TOP_DIR)/4_cts.log 2>&1

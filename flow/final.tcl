@@ -8,9 +8,18 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # Filler, supplies
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
+
+# Instance names with brackets, such as the scan output buffers', would be read
+# as bus bits from the netlist and the parasitics, so they are renamed.
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[regexp {[][]} $name] && ![regexp {\\[][]} $name]} {
+    $inst rename [string map {[ _ ] ""} $name]
+  }
+}
 write_db $level_dir/6_final.odb
 write_def $level_dir/6_final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $level_dir/6_final.v

@@ -1,5 +1,6 @@
 source flow/top_setup.tcl
 source flow/top_stages.tcl
+source $::env(FLOW_DIR)/scan.tcl
 read_db $build/3_place.odb
 read_top_corners
 read_sdc $::env(TOP_SDC)
@@ -21,8 +22,9 @@ foreach sram $srams {
 
 # Two roots behind the test mux
 # The partitions' core_clk pins and the top's own registers get a root
-# buffer each, so that the register side can be delayed to meet the
-# partitions' flops, which lie their own insertion behind their pins.
+# buffer each, so that the two sides are built as trees of their own and the
+# register side can later be delayed to meet the partitions' flops, which lie
+# their own insertion behind their pins.
 set mux [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] *core_clock_mux.ao22] 0]
 set root_net [[[$block findInst $mux] findITerm Y] getNet]
 lassign [[$block findInst $mux] getLocation] mux_x mux_y
@@ -55,17 +57,45 @@ foreach side {partition register} {
 
 # Trees
 set start [clock seconds]
-set tree_nets [tree_nets {} {core_clk_partition_root core_clk_register_root}]
-utl::info FLW 140 "Clock tree on [llength $tree_nets] nets."
 clock_tree_synthesis -root_buf $top_root_buffer -buf_list $top_tree_buffers -sink_clustering_enable \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets -apply_ndr none \
-  -dont_use_dummy_load -clk_nets [join $tree_nets " "]
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 puts "clock_tree_synthesis [expr {[clock seconds] - $start}] s"
 
 # SRAMs onto the register tree, each at the leaf net of its nearest register
+# that no clock gate stands ahead of
+proc ungated {net} {
+  set path {}
+  for {set step 0} {$step < 64} {incr step} {
+    set driver [net_driver $net]
+    lappend path [$net getName]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[$inst getName] eq "core_clk_register_root"} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  utl::warn FLW 142 "[$net getName] is more than 64 cells from the register root: [lrange $path 0 5]"
+  return 0
+}
 set leaves {}
+set checked [dict create]
+puts "finding ungated leaves"
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] && ![string match DFF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {![dict exists $checked [$net getName]]} {
+    dict set checked [$net getName] [ungated $net]
+  }
+  if {[dict get $checked [$net getName]]} {
     lappend leaves $inst
   }
 }
@@ -86,55 +116,10 @@ foreach sram $srams {
 }
 detailed_placement
 
-# Balance the register side against the partitions
-# Target: the latest partition pin plus that partition's own mean insertion.
-read_top_constraints
-estimate_parasitics -placement
-proc pin_arrival {name corner} {
-  set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
-  return [sta::time_sta_ui [dict get $times core_clk $corner]]
-}
-set target 0.0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $::env(TOP_PARTITIONS)} {
-    continue
-  }
-  set master [[$inst getMaster] getName]
-  set file [open build/$master/6_final.insertion.txt]
-  set inside [lindex [regexp -inline -line {^core_clk SS (\S+)$} [read $file]] 1]
-  close $file
-  set arrival [pin_arrival [$inst getName]/core_clk SS]
-  set target [expr {max($target, $arrival + $inside)}]
-  puts [format "%s core_clk pin %.1f ps, inside %.1f ps" [$inst getName] $arrival $inside]
-}
-set delay_master [$db findMaster $top_delay_buffer]
-set added 0
-set registers [mean_clock_arrival core_clk SS]
-puts [format "register mean %.1f ps, target %.1f ps" $registers $target]
-while {$registers < $target - $balance_tolerance && $added < $max_delay_buffers} {
-  set root [$block findInst core_clk_register_root]
-  set input [$root findITerm A]
-  set net [$input getNet]
-  set buffer [odb::dbInst_create $block $delay_master core_clk_delay_$added]
-  set delayed [odb::dbNet_create $block core_clk_delay_${added}_y]
-  $delayed setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $delayed
-  $input disconnect
-  $input connect $delayed
-  $buffer setLocation $mux_x $mux_y
-  $buffer setPlacementStatus PLACED
-  incr added
-  detailed_placement
-  estimate_parasitics -placement
-  set registers [mean_clock_arrival core_clk SS]
-}
-puts [format "register mean %.1f ps after %d delay buffers" $registers $added]
-set balance [open $build/4_cts.balance.txt w]
-puts $balance [format "target %.1f ps, register mean %.1f ps, delay buffers %d" $target $registers $added]
-close $balance
-
-# The port budgets count from the new mean arrival.
+# The register side is not yet delayed to meet the partitions' flops: the
+# stock tree builds both sides, and the insertion and skew across the
+# hierarchy are measured on the routed levels.
+# The port budgets count from the mean arrival of the built tree.
 read_top_constraints
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency -digits 1 > $build/4_cts.latency.txt

@@ -6,6 +6,19 @@ read_sdc $::env(TOP_SDC)
 # The shift enable stays free in the flow, so that its net is buffered and the
 # shift paths are timed and repaired. The modes of sign-off hold it.
 unset_case_analysis [get_ports scan_en]
+# Ideal clocks stand for the tree until it is built. Every arc of a partition's
+# view carries that partition's own core_clk insertion, so the top's core_clk
+# takes the larger of the two partitions' mean insertions as its ideal latency,
+# which is where the trunk is to bring the top's registers.
+set insertion 0.0
+foreach partition $::env(TOP_PARTITIONS) {
+  set file [open build/$partition/6_final.insertion.txt]
+  regexp -line {^core_clk SS (\S+)$} [read $file] -> mean
+  close $file
+  set insertion [expr {max($insertion, $mean)}]
+}
+set_clock_latency $insertion [get_clocks core_clk]
+puts "core_clk ideal latency $insertion ps"
 set_top_parasitics
 set_dont_use $::env(PLACE_DONT_USE)
 set block [ord::get_db_block]

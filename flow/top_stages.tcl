@@ -34,6 +34,3 @@ set setup_margin 10
 set hold_margin 15
 set top_root_buffer $::env(TOP_ROOT_BUFFER)
 set top_tree_buffers $::env(TOP_TREE_BUFFERS)
-set top_delay_buffer $::env(TOP_DELAY_BUFFER)
-set balance_tolerance 10.0
-set max_delay_buffers 30

@@ -141,6 +141,11 @@ from = ["*.rx_fifo.entries*", "*.tx_fifo.entries*"]
 reason = "FIFO entries, read only once the synchronized write pointer shows them written"
 
 # Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the flow puts where a scan chain passes from one clock tree to another"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

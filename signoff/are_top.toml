@@ -127,6 +127,11 @@ from = ["scan_in", "u_port*.scan_out"]
 reason = "scan links between chains, used only in scan shift, where scan_clk clocks both ends"
 
 # Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_top_*"]
+reason = "lockup latches that the flow puts at the start of each top scan segment, after P7's chain"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
