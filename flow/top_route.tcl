@@ -7,36 +7,40 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(TOP_MAX_LAY
 set_dont_use $tree_dont_use
 unset_dont_use $hold_cells
 
+# Bounds of the first routing pass
+set route_iterations 10
+set detailed_iterations 20
+
 # Global route
 set start [clock seconds]
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/5_route.congestion.rpt -verbose
+# The first pass is bounded: overflow left after these iterations goes on to
+# the detailed router, and is counted.
+global_route -congestion_iterations $route_iterations -allow_congestion \
+  -congestion_report_file $build/5_route.congestion.rpt -verbose
 puts "global_route [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 timing_summary $build/5_global.summary.txt "after global route, before repair"
 
 # Repair on global route parasitics
+# Electrical repair only in the first pass, since timing repair at the top's
+# global route did not fit the pass's time.
 set start [clock seconds]
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/5_route.congestion_repair.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/5_route.congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/5_route.congestion_repair.rpt
 puts "repair at global route [expr {[clock seconds] - $start}] s"
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
-timing_summary $build/5_global.repaired.txt "after global route and repair, global route parasitics"
+timing_summary $build/5_global.repaired.txt "after global route and electrical repair, global route parasitics"
 write_db $build/5_global.odb
 
 # Detailed route
 set start [clock seconds]
-detailed_route -output_drc $build/5_route.drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $build/5_route.drc.rpt -drc_report_iter_step 5 -verbose 1 \
+  -droute_end_iter $detailed_iterations
 puts "detailed_route [expr {[clock seconds] - $start}] s"
 check_antennas -report_file $build/5_route.antenna.rpt
 write_db $build/5_route.odb
