@@ -279,6 +279,11 @@ signoff: signoff-levels
 # Protocol models, outside CI
 include mk/model.mk
 
+# Netlist switch test of the link clock mux, outside CI
+include mk/switch.mk
+.PHONY: switch
+switch: switch-port_w switch-port_s
+
 # Landing checks, as CI runs them
 .PHONY: test
 test:

@@ -1,8 +1,9 @@
 Runs
 ====
 
-Each row is one flow run that decided something, at the SS corner with 5% OCV and ideal clocks, on the func_full constraints.
-WNS, TNS and hold are core_clk's, in ps.
+Each row is one flow run that decided something, at the SS corner with 5% OCV, on the func_full constraints.
+Placement rows have ideal clocks; routed rows have the built trees and extracted parasitics, with setup at SS and hold at FF.
+WNS, TNS and hold are core_clk's in placement rows and the worst of every clock in routed rows, in ps, by the flow's own report.
 Overflow is that of a trial global route, and DRC is not counted before routing.
 The records beside this table give the cause and the fix.
 
@@ -19,9 +20,12 @@ Run  Commit   Level       Stage       WNS       TNS        Hold   Overflow  DRC 
 8    896d4f3  are_top     placement   -88.5     -5,470.6   +50.0  0         -    51.7% of the L  top_place.rst
 9    b04a857  are_top     placement   +2.5      0          +52.2  0         -    51.8% of the L  top_place.rst
 10   ba0ca0d  are_top     placement   +1.0      0          +49.4  0         -    51.8% of the L  top_place.rst
+11   082d521  are_port_w  GDS         -700.6    -46,615.7  -0.1   0         0    6,381.8 um2     port_route.rst
+12   082d521  are_port_s  GDS         -658.0    -69,097.1  -0.3   0         0    6,417.4 um2     port_route.rst
 ===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
 
 Run 5 used a constraint file with core_clk alone, since the partitions had no timing views yet.
 Runs 3 and 4 route the partitions' nets of the floorplan only (design review R8).
 Run 8 is the last of four top placements on the real constraints with the partition views; the earlier three are in its record.
 Run 10 tried copies of the discard register, which were not kept.
+Runs 11 and 12 are the first routed partitions; their TNS adds core_clk's and lnk_tree's, and signoff's own figures for them are in Sign-off runs, first pass.
