@@ -274,10 +274,15 @@ $(BUILD)/signoff/are_top.verdict: $(BUILD)/signoff/are_port_w.verdict $(BUILD)/s
 signoff-levels: port_w-final port_s-final port_w-views port_s-views top-final
 signoff: signoff-levels
 	$(MAKE) $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level).verdict)
-	$(MAKE) measure netlist-sims switch
+	$(MAKE) -k measure netlist-sims switch
 
 # Protocol models, outside CI
 include mk/model.mk
+
+# Scan flush and four-state reset simulations of the netlists, outside CI
+include mk/netlist_sims.mk
+.PHONY: netlist-sims
+netlist-sims: scan-flush-port_w scan-flush-port_s scan-flush-top reset-x-port_w reset-x-port_s reset-x-top
 
 # Netlist switch test of the link clock mux, outside CI
 include mk/switch.mk
