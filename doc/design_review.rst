@@ -49,7 +49,7 @@ Rows L1 to L4 were found later, by the protocol models and the workload run, and
      - A rate change stops the link clock for 2 to 4 ns. Outputs frozen high (``lnk_tx_valid``, ``lnk_rx_credit``) are counted several times by the controller, and a flit sent in the gap is lost. The mux's enable flops had no working reset.
      - high
      - The port handshakes the change on ``lnk_clk_ready`` (in its final form from S1). The mux's enable flops take ``lnk_rst_n`` through a synchronizer in each raw clock and stay out of the scan chains.
-     - rate_switch on RTL and on the netlist (no mux pulse under 450 ps, no word lost or duplicated)
+     - rate_switch on RTL, and the switch test on the routed partitions at SS and FF (Switch test, first run): no mux pulse under 450 ps, shortest 486.0 ps; words are lost at SS through the link input setup misses and not through the mux, so the word check is open
    * - R8
      - With P3 in the southwest corner, 76 um of its 100 um inner edge faces P4 across a 12 um channel. The channel holds about 580 usable tracks, and P3 has about 870 core pins.
      - high
@@ -64,7 +64,7 @@ Rows L1 to L4 were found later, by the protocol models and the workload run, and
      - The cell counts had no hold padding. Link inputs valid from 80 ps after the pin edge need about three buffers each against a tree of about 100 ps at FF (258 inputs a port), and the 1,804 SRAM inputs with 50 ps of hold could take up to 11,000 buffers if the SRAMs were clocked early.
      - medium
      - Hold padding is a size line of its own, and the SRAMs are clocked from the register tree.
-     - first placed and routed runs, with hold buffers by class in the run records
+     - first routed partitions (Port partitions to GDS, first pass): 774 link input delay cells and 4,598 and 4,874 hold buffers, far above the estimate, since the link tree came out 250 to 500 ps deep at SS; the SRAMs hang on the register tree's ungated leaves at the top
    * - S1
      - Under traffic the controller ignored the port's outputs as soon as it changed ``lnk_rate``, while the port saw the change only after its synchronizer and went on launching for two or more cycles. Flits were lost, the receive credits lost with them never came back, and nothing said that ``lnk_clk_ready`` falls.
      - high
