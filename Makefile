@@ -88,10 +88,13 @@ $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.hash
 $$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb
 	$$(call stream,$$($(1)_DIR),$(2),$(CELL_GDS),)
 
+$$($(1)_DIR)/6_final.png: $$($(1)_DIR)/6_final.odb flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $$($(1)_DIR)/6_final.def $$@ 480
+
 .PHONY: $(1)-cts $(1)-route $(1)-final
 $(1)-cts: $$($(1)_DIR)/4_cts.odb
 $(1)-route: $$($(1)_DIR)/5_route.odb
-$(1)-final: $$($(1)_DIR)/6_final.gds
+$(1)-final: $$($(1)_DIR)/6_final.gds $$($(1)_DIR)/6_final.png
 
 $$($(1)_DIR)/3_place.png: $$($(1)_DIR)/3_place.odb flow/picture.py
 	$(PYTHON_EXE) flow/picture.py $$($(1)_DIR)/3_place.def $$@ 480
@@ -179,13 +182,17 @@ $(TOP_DIR)/6_final.hash: $(TOP_DIR)/5_route.odb FORCE
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.hash
 	$(OPENROAD) flow/top_final.tcl > $(TOP_DIR)/6_final.log 2>&1
 
+$(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.odb flow/picture.py
+	MACRO_LEFS="$(abspath $(TOP_SRAM_LEFS) $(TOP_PARTITION_LEFS))" $(PYTHON_EXE) flow/picture.py $(TOP_DIR)/6_final.def \
+	  $@ 480 outlines
+
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_PARTITION_GDS)
 	$(call stream,$(abspath $(TOP_DIR)),are_top,$(CELL_GDS) $(abspath $(TOP_PARTITION_GDS)),$(abspath $(TOP_SRAM_LEFS) $(TOP_PARTITION_LEFS)),fakeram.*)
 
 .PHONY: top-cts top-route top-final
 top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_route.odb
-top-final: $(TOP_DIR)/6_final.gds
+top-final: $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.png
 
 .PHONY: top-synth top-floorplan top-place
 top-synth: $(TOP_DIR)/1_synth.v
@@ -278,6 +285,9 @@ signoff: signoff-levels
 
 # Protocol models, outside CI
 include mk/model.mk
+
+# The project's own measurements: clock trees, area and cells, flat timing, outside CI
+include mk/measure.mk
 
 # Scan flush and four-state reset simulations of the netlists, outside CI
 include mk/netlist_sims.mk

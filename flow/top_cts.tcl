@@ -62,6 +62,32 @@ clock_tree_synthesis -root_buf $top_root_buffer -buf_list $top_tree_buffers -sin
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 puts "clock_tree_synthesis [expr {[clock seconds] - $start}] s"
 
+# The tree builder takes the two root buffers as the sinks of the test mux's
+# net and builds a small tree to them, and in the first pass it left one root
+# buffer's input unconnected, with its leaf net driving nothing, so that no
+# top register was clocked. Each root buffer with an open input takes the
+# leaf net of that small tree that drives nothing.
+foreach side {partition register} {
+  set input [[$block findInst core_clk_${side}_root] findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    continue
+  }
+  set leaf ""
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[string match clknet_* $name] && [string range $name end-[string length [$root_net getName]] end] eq "_[$root_net getName]"
+        && [string first leaf_ $name] >= 0 && [llength [$net getITerms]] == 1} {
+      set leaf $net
+      break
+    }
+  }
+  if {$leaf eq ""} {
+    utl::error FLW 143 "core_clk_${side}_root has an open input and no leaf net of the mux's tree is free."
+  }
+  $input connect $leaf
+  utl::warn FLW 144 "core_clk_${side}_root had an open input after the tree, now on [$leaf getName]."
+}
+
 # SRAMs onto the register tree, each at the leaf net of its nearest register
 # that no clock gate stands ahead of
 proc ungated {net} {
@@ -122,6 +148,10 @@ detailed_placement
 # The port budgets count from the mean arrival of the built tree.
 read_top_constraints
 estimate_parasitics -placement
+if {[mean_clock_arrival core_clk SS] <= 0.0} {
+  utl::error FLW 145 "core_clk reaches no top register after the tree."
+}
+puts [format "core_clk mean arrival at the top's registers %.1f ps" [mean_clock_arrival core_clk SS]]
 report_clock_latency -include_internal_latency -digits 1 > $build/4_cts.latency.txt
 timing_summary $build/4_cts.tree.txt "after the tree, before repair"
 write_db $build/4_cts_tree.odb

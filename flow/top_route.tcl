@@ -8,7 +8,7 @@ set_dont_use $tree_dont_use
 unset_dont_use $hold_cells
 
 # Bounds of the first routing pass
-set route_iterations 10
+set route_iterations 5
 set detailed_iterations 20
 
 # Global route
@@ -22,19 +22,9 @@ puts "global_route [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 timing_summary $build/5_global.summary.txt "after global route, before repair"
 
-# Repair on global route parasitics
-# Electrical repair only in the first pass, since timing repair at the top's
-# global route did not fit the pass's time.
-set start [clock seconds]
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/5_route.congestion_repair.rpt
-puts "repair at global route [expr {[clock seconds] - $start}] s"
-check_placement -verbose
-global_connect
-estimate_parasitics -global_routing
-timing_summary $build/5_global.repaired.txt "after global route and electrical repair, global route parasitics"
+# No repair on global route parasitics in the first pass: repair_design there
+# stood at its first iteration after 25 minutes, against 13 minutes for the
+# same repair at placement, so the tree stage's repair is the last one.
 write_db $build/5_global.odb
 
 # Detailed route
