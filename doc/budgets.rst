@@ -9,8 +9,8 @@ Times are in picoseconds, as in the SDC.
 Reading a budget
 ----------------
 
-An input delay is the time after the launching edge at which the data is valid at our pin.
-It stands for a register outside the die, and is that register's clock-to-output plus the wire to our pin, less any clock skew (Definition of Clock setup slack, the first reply and its worked example).
+An input delay is the time after the launching edge at which the data is valid at the block's pin.
+It stands for a register outside the die, and is that register's clock-to-output plus the wire to the block's pin, less any clock skew (Definition of Clock setup slack, the first reply and its worked example).
 A neighbour's figure of "valid N ps after the edge" is therefore the input delay itself, -max at the latest time and -min at the earliest (Timequest...need expert, the first reply, which turns a data sheet's 2 to 5 ns into -min 2 and -max 5 and adds the board delays to both).
 
 An output delay -max is the receiver's setup time plus everything else that eats into the window, each term added with the sign by which it hurts setup (Timequest & Output delay problem, the replies that correct the cookbook's sign).

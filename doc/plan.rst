@@ -321,7 +321,7 @@ Total                                                             about 6 to 7
 With ``DEPTH`` credits a port carries ``DEPTH`` flits per loop.
 ``DEPTH`` 8 covers the loop's long end of 6.8 cycles with more than a cycle to spare, and its sixteen pointer states are a plain Gray count.
 ``DEPTH`` 6 gives 6 / 6.8, about 0.9 of full rate, and ``DEPTH`` 5 about 0.74, which matches the three words in four expected below 6.
-We set 8 because ``DEPTH`` 7 would only just cover the long end.
+``DEPTH`` is 8 because 7 would only just cover the long end.
 The transmit refill loop is about 5 to 6 link cycles and is covered by ``DEPTH`` 8 as well.
 The extra two entries in each FIFO cost about 1,000 flops a partition.
 

@@ -11,7 +11,7 @@ The path was the 650 ps input budget, the port buffer and five gates of descript
     lnk_tree   setup       34.9        0.0          0       4803
 
 The interface specification already required every core-side pin to be sampled into a flop at the partition edge, and this one was not.
-We registered ``core_ctl_*`` in a register slice, gave each add lane its own copy of the add flag (the single flag had fanned out to sixteen lanes through three buffer levels), and moved the alignment shift into the first add stage and the leading-zero count into the second.
+The next netlist registers ``core_ctl_*`` in a register slice, gives each add lane its own copy of the add flag (the single flag had fanned out to sixteen lanes through three buffer levels), and moves the alignment shift into the first add stage and the leading-zero count into the second.
 The sum latency stayed at five core cycles from the FIFO read.
 The second run (commit 66664a7) met the clock with 22 ps to spare::
 

@@ -1,0 +1,47 @@
+Top level to GDS, first pass
+============================
+
+The top was placed again on the routed partitions' views, with its own flops swapped to scan flops and stitched, then taken into the clock tree stage and routing by the stages of commits 082d521 to 3530f4d.
+
+Scan
+----
+
+8,172 of the top's 8,173 flops became scan flops; the one left plain is the core reset synchronizer's first stage.
+Each of the eight top segments starts at P7's ``scan_out`` through a lockup latch on P7's clock pin and takes an equal share of the top's flops, walked in bands by location::
+
+    chain  flops  lockups  buffers  roots
+        0   1021        1        4  u_port7 core_clock_mux.ao22
+        5   1022        1       40  u_port7 core_clock_mux.ao22
+
+The scan flush passed on the stitched top with the routed partitions: eight chains of 9,141 to 9,158 flops, 17 lockup latches each, every bit of 1,100 a chain compared (``make scan-flush-top`` on the globally placed netlist).
+
+Placement
+---------
+
+The partitions' views from their routed layouts carry each partition's own core_clk insertion in every arc, so with ideal clocks the top's paths into and out of the partitions read 670 ps short.
+The placement now gives core_clk the partitions' larger mean insertion (307.0 ps at SS) as ideal latency, which is where the trunk is to bring the top's registers.
+Placement then met core_clk at -118.0 ps over 111 endpoints and utilization was 52.1% of the L, against the plan's 52%.
+The link groups missed by 572.8 ps, since each partition's link inputs now carry the hold delay of Port partitions to GDS, first pass.
+``repair_design`` took 791 s, against 44 s before scan, and ``repair_timing`` 1,046 s.
+
+Clock tree
+----------
+
+The stage puts the partitions' core_clk pins and the top's own clock sinks behind a root buffer each, takes the fourteen SRAMs' clock pins off before the tree and hangs each on the leaf net of its nearest register that no clock gate stands ahead of, and builds the rest with the stock tree builder.
+
+Three tries failed before the tree held:
+
+- With every clock net named to the builder (``-clk_nets``), the register side came out as a loop: the buffer that drives ``core_clk_registers_regs`` took its input from a leaf of that same tree, so tracing any register's clock reached no root.
+- With ``-macro_clustering_size 1`` the builder crashed (``Signal 11`` in ``cts::TritonCTS::checkUpstreamConnections``) while writing the partitions' tree.
+- With the stock options the builder took the two root buffers as sinks of the test mux's net, built a two-leaf tree to them and left the register root buffer's input open. No top register was clocked, which showed only as a core_clk path group with no paths; the first routing pass on that tree was stopped.
+
+The stage now connects an open root buffer input to the free leaf of that small tree, and stops if core_clk reaches no top register.
+After the tree, before repair, core_clk's mean arrival at the top's registers was 672.8 ps at SS, and the partitions' pins were reached at 200 to 312 ps.
+The balance of the register side against the partitions is not yet designed, and the 595 ps limit is missed already at the top's own registers.
+
+Routing
+-------
+
+The first routing pass, on the tree that left the registers unclocked, was bounded to ten global route iterations and left 1,101 overflow, 1,022 of it on M6, in 67 small spots beside the south arm's staging banks (around x = 300 to 375 um, y = 100 to 140 um), at 14% use of the routing resources.
+``repair_design`` on its global route parasitics stood at its first iteration after 25 minutes, so the routing stage now goes from global to detailed routing without repair.
+Routing on the mended tree had not finished when this record was written.
