@@ -39,9 +39,13 @@ The stage now connects an open root buffer input to the free leaf of that small 
 After the tree, before repair, core_clk's mean arrival at the top's registers was 672.8 ps at SS, and the partitions' pins were reached at 200 to 312 ps.
 The balance of the register side against the partitions is not yet designed, and the 595 ps limit is missed already at the top's own registers.
 
+Before repair core_clk missed setup by 483.3 ps and hold by 522.0 ps at SS (3,145 endpoints) and 361.6 ps at FF (5,034).
+Repair then met hold at both corners (+21.6 ps at SS, +8.5 ps at FF) with 11,898 hold buffers, and left setup at -1,656.6 ps over 3,661 endpoints: with setup violations allowed, the hold padding took the setup paths through the same cells.
+The hold misses come from the spread between the top's registers (672.8 ps mean), the SRAMs on their leaves, and the partitions' flops behind pins reached at 200 to 312 ps, so the trunk's balance is the first fix here too.
+
 Routing
 -------
 
 The first routing pass, on the tree that left the registers unclocked, was bounded to ten global route iterations and left 1,101 overflow, 1,022 of it on M6, in 67 small spots beside the south arm's staging banks (around x = 300 to 375 um, y = 100 to 140 um), at 14% use of the routing resources.
 ``repair_design`` on its global route parasitics stood at its first iteration after 25 minutes, so the routing stage now goes from global to detailed routing without repair.
-Routing on the mended tree had not finished when this record was written.
+On the mended tree, five global route iterations took 612 s and left 2,072 overflow; detailed routing had not finished when this record was written.

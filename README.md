@@ -14,7 +14,7 @@ The picture is the routed are_port_w partition, drawn by `flow/picture.py` from 
 The design is **not signed off**, and RTL freeze is **not declared**.
 Both port partitions have been taken through clock trees, routing and GDS, and `signoff run` has run whole on each, in all three modes and at SS, TT and FF: 23 checks pass on each (lvs, drc, routing, equivalence, crossings, bench, coverage, mutants, power, clocks and the constraint checks among them), and slack, ir, gatesim and record fail.
 Every failing item is listed in `signoff/pending` with its figure and cause.
-The top level has been placed again on the routed partitions' views with its scan segments stitched, and was in its clock tree stage when this README was written: its routing, GDS and whole `signoff run` are not yet made (runs/top_route.rst).
+The top level has been placed again on the routed partitions' views with its scan segments stitched, and has been taken through its clock tree stage; it was in detailed routing when this README was written, and its GDS and whole `signoff run` are not yet made (runs/top_route.rst).
 The netlist switch test, the scan flush and the four-state reset simulation have run on the routed partitions.
 Two faults in the port's reset logic came out of these runs and need an RTL change and a new implementation before RTL freeze (runs/reset_findings.rst).
 
@@ -22,7 +22,7 @@ The table gives the targets of the specification against what has been measured,
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943.4 ps, met | partitions: signoff's worst setup item at SS is a link input path (-644 ps and -600 ps); the flow's own core_clk figure is -123.3 and -101.5 ps. Top: -118.0 ps over 111 endpoints at placement (ideal clocks at the partitions' 307 ps insertion); -483.3 ps after the tree, before repair. | signoff whole runs on commit 082d521 (runs/signoff_first.rst); flow report (runs/port_route.rst) |
+| Core clock, setup at SS with 5% OCV | 943.4 ps, met | partitions: signoff's worst setup item at SS is a link input path (-644 ps and -600 ps); the flow's own core_clk figure is -123.3 and -101.5 ps. Top: -118.0 ps over 111 endpoints at placement (ideal clocks at the partitions' 307 ps insertion); -483.3 ps after the tree, and -1,656.6 ps after hold repair put 11,898 buffers on the same paths. | signoff whole runs on commit 082d521 (runs/signoff_first.rst); flow report (runs/port_route.rst) |
 | Link clocks, setup at SS | 1,000 / 1,333.3 ps, met | link outputs +41.4 and +44.3 ps; link inputs -644 and -600 ps (full rate), -463 and -419 ps (compatibility rate) | signoff whole runs on commit 082d521 |
 | Hold, every corner and mode | met | func_full -0.1 and -0.3 ps at FF; func_compat -209 ps at SS; scan_shift -465 ps at SS | signoff whole runs on commit 082d521 |
 | Ring throughput (`ring_permille`) | 1000 | 1000 | bench workload in signoff's bench check, commit 082d521 |
@@ -48,7 +48,7 @@ Open, in the order of the work:
 - Hold repair runs in func_full alone, so func_compat (-209 ps, one synchronizer path) and scan_shift (-465 ps, up to 2,325 endpoints) miss hold.
 - The partitions' static IR drop is about twice the 1% limit; the straps stand 10.8 um apart.
 - The port's reset logic: a power-up from an arbitrary state can deadlock the link reset, and the reset handshake toggles have no reset (runs/reset_findings.rst). Both need an RTL change; RTL freeze waits for it.
-- The top level: the clock tree stage and routing are in progress. Its GDS, whole `signoff run`, flat timing, insertion and skew across the hierarchy, and the scan flush and four-state run on its final netlist are not yet made. A first bounded global route, on a tree that left the top's registers unclocked and was stopped, left 1,101 overflow, most of it on M6 beside the staging banks.
+- The top level: detailed routing is in progress, after a global route of five iterations that left 2,072 overflow. Its GDS, whole `signoff run`, flat timing, insertion and skew across the hierarchy, and the scan flush and four-state run on its final netlist are not yet made. A first bounded global route, on a tree that left the top's registers unclocked and was stopped, left 1,101 overflow, most of it on M6 beside the staging banks.
 - The top's core_clk trunk is not yet designed: the stock tree builds the partitions' pins and the top's registers as two trees of their own, and the balance across the hierarchy is not yet measured.
 - record: `runs/signoff.csv` holds only the size figures of each partition, since a whole run with `--record` has not been made.
 - Mutant survivors noted by signoff: six in are_port_w and five in are_port_s (runs/signoff_first.rst), and from the earlier runs P4's add flag stuck at 1, the port's test mux in scan shift, and two reset-handshake faults.
