@@ -48,4 +48,5 @@ Routing
 
 The first routing pass, on the tree that left the registers unclocked, was bounded to ten global route iterations and left 1,101 overflow, 1,022 of it on M6, in 67 small spots beside the south arm's staging banks (around x = 300 to 375 um, y = 100 to 140 um), at 14% use of the routing resources.
 ``repair_design`` on its global route parasitics stood at its first iteration after 25 minutes, so the routing stage now goes from global to detailed routing without repair.
-On the mended tree, five global route iterations took 612 s and left 2,072 overflow; detailed routing had not finished when this record was written.
+On the mended tree, five global route iterations took 612 s and left 2,072 overflow.
+Detailed routing, bounded to 20 iterations on 12 threads, showed 22,564 violations 80% through its first iteration, 20 minutes in, and had not finished when this record was written.
