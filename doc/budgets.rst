@@ -123,14 +123,15 @@ Crossings
 Each crossing inside a partition is bounded by set_max_delay, with the clock latency ignored, to the shorter period of its two clocks, and has no hold check.
 That keeps the bits of a pointer, and the FIFO entries that the pointer qualifies, within one cycle of each other.
 
-=================================================  ==========================================  =====================
-Crossing                                           Clocks                                      Bound
-=================================================  ==========================================  =====================
-pointers, reset handshake, FIFO entries            core_clk and lnk_tree                       943.4
-select and enables of the glitch-free mux          lnk_tree and the unselected raw clock       1,000
-enables between the two raw clocks                 lnk_f and lnk_c                             1,000
-same, in scan shift                                scan_clk and each raw clock                 1,000 or 1,333.3
-=================================================  ==========================================  =====================
+=================================================  ===========================================  =====================
+Crossing                                           Clocks                                       Bound
+=================================================  ===========================================  =====================
+pointers, reset handshake, FIFO entries            core_clk and lnk_tree                        943.4
+select and enables of the glitch-free mux          lnk_tree and the unselected raw clock        1,000
+enables between the two raw clocks                 lnk_f and lnk_c                              1,000
+same, in scan shift                                scan_clk and each raw clock                  1,000 or 1,333.3
+the mux's hold of the core side in a link reset    lnk_f and core_clk (scan_clk in scan shift)  943.4 (1,000)
+=================================================  ===========================================  =====================
 
 lnk_tree is the clock behind the mux, defined on the test mux output as the selected raw clock.
 Between the tree and the selected raw clock itself the synchronizers' paths are timed as ordinary paths of that clock, since the tree is the same clock delayed by its insertion, so a few hold buffers cover them.

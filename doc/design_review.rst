@@ -81,10 +81,10 @@ Rows L1 to L4 were found later, by the protocol models and the workload run, and
      - GATHER packets leave P6 in schedule order. A finished global sum waits in its result bank, and P6 transmit reads it there as a counted reader.
      - roles, ``make model`` (scheduler model)
    * - S4
-     - A link reset could stop the link clock before the synchronous reset had acted, which left ``tx_valid`` and ``rx_credit`` high.
+     - A link reset could stop the link clock before the synchronous reset had acted, which left ``tx_valid`` and ``rx_credit`` high. At power-up the mux's count of reset edges can start full, and the same happened to ``lnk_clk_ready``.
      - high
-     - The selected clock runs eight more edges after ``lnk_rst_n`` falls. The core side is released only after the link side has been clocked in reset.
-     - reset_link
+     - The selected clock runs eight more edges after ``lnk_rst_n`` falls, and it stops only once the link side is seen in reset with ``lnk_clk_ready``, ``rx_credit`` and ``tx_valid`` low, through a synchronizer in each raw clock. The core side is released only after the link side has been clocked in reset.
+     - reset_link, and every bench run from all ones and from random starts (Reset faults found by the netlist runs)
    * - S5
      - An asynchronous reset assertion into flops with a synchronous reset, beside logic that keeps running, can reset some flops one cycle before others.
      - medium
@@ -93,8 +93,8 @@ Rows L1 to L4 were found later, by the protocol models and the workload run, and
    * - L1
      - Each side of a port saw only its own synchronized reset. After a core reset the link side left reset, sampled a write pointer of 1 and only then saw the core side clear it to 0, so it sent the old entry 0 and then read entry 1, which was never written.
      - high
-     - The two sides pass a reset as a toggled request and echo, and a side leaves reset only when its own input is released, its request is echoed and the other side is out of reset.
-     - ``make model`` (messages model, and its control run without the handshake), reset_core, reset_link
+     - The core side passes a core reset as a toggled request that the link side echoes, and a side leaves reset only when its own input is released, the request is echoed and the other side is out of reset. A link reset reaches the core side as a level that holds it in reset and clears both toggles, so the toggles need no reset of their own.
+     - ``make model`` (messages model, and its control run without the handshake), reset_core, reset_link, the four-state reset simulation of each partition
    * - L2
      - A controller that changed ``lnk_rate`` and back before the port sampled it waited for a fall of ``lnk_clk_ready`` that never came, and the link stopped with words queued.
      - medium

@@ -265,16 +265,23 @@ There are nine reset domains: the core (``core_rst_n``) and the link side of eac
 Each reset is asserted and released through a two-flop synchronizer in every clock that it reaches, because every flop behind it has a synchronous reset.
 No port takes or sends a flit, nor grants a credit, while either side of it is in reset.
 
-The two sides of a port pass a reset to each other as a request.
-The side that receives a request clears its FIFO pointers and echoes the request back.
-A side leaves reset only when its own reset input is released, the other side has echoed its latest request, and the other side is out of reset.
-Requests and echoes are toggles, so a second reset that arrives before the first is answered is not lost.
+The core side of a port passes a core reset to the link side as a request.
+The link side clears its FIFO pointers and echoes the request back.
+A side leaves reset only when its own reset input is released, the link side has echoed the core side's latest request, and the other side is out of reset.
+The request and the echo are toggles, so a second core reset that arrives before the first is answered is not lost.
+A link reset clears the whole port, so it reaches the core side as a level instead.
+The level holds the core side in reset, with its FIFO pointers cleared and both toggles at 0, until the link clock runs again after the release.
+The toggles therefore need no other reset, and a core reset alone leaves the link side's state as it is.
 ``core_rst_n`` is held low for at least two ``core_clk`` cycles.
+
+At power-up both resets are low while the clocks start, and the flops may start in any state.
+The power-up reset counts as a fall of every ``lnk_rst_n`` and of ``core_rst_n``, and the resets may then be released in any order.
 
 Link reset of one port alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After ``p<i>_lnk_rst_n`` falls, the port's selected link clock keeps running for eight edges, so that the reset reaches every link flop, and ``rx_credit``, ``tx_valid`` and ``lnk_clk_ready`` are low before the clock stops.
+At power-up these three outputs are low within eight edges of the clock that ``lnk_rate`` selects, whatever state the port starts in, and the port stops its link clock only after the link side has been seen in reset with the three outputs low.
 The reset clears the link side of the port, both FIFOs on both sides, the receive credits that the controller holds, the transmit credits that the port holds and the packet framing.
 Once ``lnk_rst_n`` is high again, the gate of the clock chosen by ``lnk_rate`` opens, the link side leaves reset, ``lnk_clk_ready`` rises, and the port starts to grant receive credits.
 The core side of the port leaves reset only after the link side has been clocked in reset.

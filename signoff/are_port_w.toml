@@ -1,10 +1,14 @@
 include = "signoff/are_port_w.limits.toml"
 design = "designs/are_port_w.json"
 
+# Build folder of the layouts, so that a second pass can be judged beside the first (-D build=...)
+[vars]
+build = "build"
+
 [files]
-synth = "build/are_port_w/1_synth.v"
-odb = "build/are_port_w/6_final.odb"
-gds = "build/are_port_w/6_final.gds"
+synth = "$build/are_port_w/1_synth.v"
+odb = "$build/are_port_w/6_final.odb"
+gds = "$build/are_port_w/6_final.gds"
 
 # Modes
 [[mode]]
@@ -125,10 +129,19 @@ reason = "FIFO pointers in a cyclic one-bit-change code, each bit into a two-flo
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*.reset_control.core_request_reg", "*.reset_control.core_echo_reg", "*.reset_control.core_ready_reg",
-        "*.reset_control.core_request_sync.d_reg", "*.reset_control.core_echo_sync.d_reg",
+from = ["*.reset_control.core_request_reg", "*.reset_control.core_ready_reg", "*.reset_control.core_echo_sync.d_reg",
         "*.reset_control.core_ready_sync.d_reg", "*.mux_c_started_sync.d_reg"]
 reason = "reset handshake toggles and ready flags between the core side and the link side, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.link_clock.mux_f_reset_hold_reg"]
+reason = "the link clock mux's hold of the core side, a level from the full stop delay of a link reset until the link clock runs again"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.link_alive_reg", "lnk_clk_ready_reg", "lnk_rx_credit_reg", "lnk_tx_valid_reg"]
+reason = "the link side's reset flag and its three link outputs, which the link clock mux reads only to stop its clock in a link reset, when each of them falls and stays low"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,10 +1,14 @@
 include = "signoff/are_top.limits.toml"
 design = "designs/are_top.json"
 
+# Build folder of the layouts, so that a second pass can be judged beside the first (-D build=...)
+[vars]
+build = "build"
+
 [files]
-synth = "build/are_top/1_synth.v"
-odb = "build/are_top/6_final.odb"
-gds = "build/are_top/6_final.gds"
+synth = "$build/are_top/1_synth.v"
+odb = "$build/are_top/6_final.odb"
+gds = "$build/are_top/6_final.gds"
 
 # Modes
 [[mode]]
@@ -35,15 +39,15 @@ model = ["tb/models/fakeram_256x64.sv"]
 # Port partitions, hardened
 [[macro]]
 name = "are_port_w"
-lef = "build/are_port_w/are_port_w.lef"
-gds = "build/are_port_w/6_final.gds"
-lib = { slow = "build/are_port_w/are_port_w_SS.lib", typical = "build/are_port_w/are_port_w_TT.lib", fast = "build/are_port_w/are_port_w_FF.lib" }
+lef = "$build/are_port_w/are_port_w.lef"
+gds = "$build/are_port_w/6_final.gds"
+lib = { slow = "$build/are_port_w/are_port_w_SS.lib", typical = "$build/are_port_w/are_port_w_TT.lib", fast = "$build/are_port_w/are_port_w_FF.lib" }
 
 [[macro]]
 name = "are_port_s"
-lef = "build/are_port_s/are_port_s.lef"
-gds = "build/are_port_s/6_final.gds"
-lib = { slow = "build/are_port_s/are_port_s_SS.lib", typical = "build/are_port_s/are_port_s_TT.lib", fast = "build/are_port_s/are_port_s_FF.lib" }
+lef = "$build/are_port_s/are_port_s.lef"
+gds = "$build/are_port_s/6_final.gds"
+lib = { slow = "$build/are_port_s/are_port_s_SS.lib", typical = "$build/are_port_s/are_port_s_TT.lib", fast = "$build/are_port_s/are_port_s_FF.lib" }
 
 # lnk_clk_ready, which the specification's limits leave out, with the link outputs' figures
 [[timing.port]]

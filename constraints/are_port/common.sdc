@@ -53,3 +53,4 @@ set raw_f_first [get_pins *link_clock.mux_f_*_sync.stage1*_reg/D]
 set raw_c_first [get_pins *link_clock.mux_c_*_sync.stage1*_reg/D]
 set tree_first  [get_pins {*rate_control.*_sync.stage1*_reg/D *reset_control.link_*_sync.stage1*_reg/D
                            *rx_fifo.read_pointer_sync.stage1*_reg/D *tx_fifo.write_pointer_sync.stage1*_reg/D}]
+set core_first  [get_pins *reset_control.core_hold_sync.stage1*_reg/D]

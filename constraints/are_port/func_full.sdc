@@ -50,7 +50,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lnk_tree]
 set_max_delay 943.4 -ignore_clock_latency -from [get_clocks lnk_tree] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks lnk_tree] -to [get_clocks core_clk]
 
-# mux enables to rate sequencer
+# mux enables to rate sequencer and the mux's hold to the core side
 # The raw clocks' enable registers and the rate sequencer exchange the select and the enables through two-flop
 # synchronizers only. Those between the tree and the unselected lnk_c, and between the two raw clocks, are
 # bounded to the shorter period and have no hold check. Those with lnk_f itself are timed as ordinary paths of
@@ -60,6 +60,7 @@ foreach {launch first_stages bound} [list \
   lnk_c    $tree_first  1000.0 \
   lnk_f    $raw_c_first 1000.0 \
   lnk_c    $raw_f_first 1000.0 \
+  lnk_f    $core_first  943.4 \
 ] {
   set_max_delay $bound -ignore_clock_latency -from [get_clocks $launch] -to $first_stages
   set_false_path -hold -from [get_clocks $launch] -to $first_stages

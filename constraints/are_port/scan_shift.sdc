@@ -31,7 +31,7 @@ set_input_delay {*}$core_arrival -min 0.0 $link_inputs
 set_output_delay {*}$core_arrival -max 2000.0 $link_outputs
 set_output_delay {*}$core_arrival -min 0.0 $link_outputs
 
-# mux enables to rate sequencer
+# mux enables to rate sequencer and the mux's hold to the core side
 # The mux's enable registers stay on the raw link clocks, which run apart from scan_clk, and they exchange the
 # select and the enables with the rate sequencer through two-flop synchronizers only. Each such wire is bounded
 # to the shorter period and has no hold check.
@@ -42,6 +42,7 @@ foreach {launch first_stages bound} [list \
   lnk_c    $tree_first  1333.3 \
   lnk_f    $raw_c_first 1000.0 \
   lnk_c    $raw_f_first 1000.0 \
+  lnk_f    $core_first  1000.0 \
 ] {
   set_max_delay $bound -ignore_clock_latency -from [get_clocks $launch] -to $first_stages
   set_false_path -hold -from [get_clocks $launch] -to $first_stages

@@ -55,6 +55,7 @@ module are_port #(
   logic         enable_f;
   logic         enable_c;
   logic         mux_started;
+  logic         mux_reset_hold;
   logic         select;
   logic         launch_allowed;
   logic         core_up;
@@ -89,16 +90,18 @@ module are_port #(
 
   // Link clock
   are_port_clock link_clock (
-    .lnk_f_clk (lnk_f_clk),
-    .lnk_c_clk (lnk_c_clk),
-    .core_clk  (core_clk),
-    .test_mode (test_mode),
-    .lnk_rst_n (lnk_rst_n),
-    .select    (select),
-    .link_clk  (link_clk),
-    .enable_f  (enable_f),
-    .enable_c  (enable_c),
-    .started   (mux_started)
+    .lnk_f_clk   (lnk_f_clk),
+    .lnk_c_clk   (lnk_c_clk),
+    .core_clk    (core_clk),
+    .test_mode   (test_mode),
+    .lnk_rst_n   (lnk_rst_n),
+    .select      (select),
+    .link_active ({link_alive, lnk_clk_ready, lnk_rx_credit, lnk_tx_valid}),
+    .link_clk    (link_clk),
+    .enable_f    (enable_f),
+    .enable_c    (enable_c),
+    .started     (mux_started),
+    .reset_hold  (mux_reset_hold)
   );
 
   // Resets
@@ -108,6 +111,7 @@ module are_port #(
     .link_clk        (link_clk),
     .lnk_rst_n       (lnk_rst_n),
     .mux_started     (mux_started),
+    .mux_reset_hold  (mux_reset_hold),
     .core_up         (core_up),
     .core_reset      (core_reset),
     .core_fifo_reset (core_fifo_reset),

@@ -3,7 +3,8 @@
 // enable, synchronized into this clock, has been seen low, so the two gated clocks never overlap and every output
 // pulse is a whole phase of one raw clock. The select comes from the link side, which quiesces before it changes.
 // After reset the full-rate clock always starts first, because the link side's select is unknown until that side
-// has been clocked in reset. Every flop here runs on a raw clock and stays out of the scan chains (names mux_*).
+// has been clocked in reset. A clock stops in reset only once the link side is seen in reset with its three link
+// outputs low. Every flop here runs on a raw clock and stays out of the scan chains (names mux_*).
 module are_port_clock (
   input  logic lnk_f_clk,
   input  logic lnk_c_clk,
@@ -11,10 +12,12 @@ module are_port_clock (
   input  logic test_mode,
   input  logic lnk_rst_n,
   input  logic select,
+  input  logic [3:0] link_active,
   output logic link_clk,
   output logic enable_f,
   output logic enable_c,
-  output logic started
+  output logic started,
+  output logic reset_hold
 );
 
   // Reset held for this many extra raw edges, so the selected clock runs at least eight edges after lnk_rst_n falls
@@ -26,6 +29,8 @@ module are_port_clock (
   logic                   c_reset_n;
   logic [HOLD_STAGES-1:0] mux_f_reset_delay;
   logic [HOLD_STAGES-1:0] mux_c_reset_delay;
+  logic [3:0]             f_active;
+  logic [3:0]             c_active;
   logic                   f_stop;
   logic                   c_stop;
   logic                   f_select;
@@ -39,6 +44,7 @@ module are_port_clock (
   logic                   mux_c_enable;
   logic [2:0]             mux_f_start_count;
   logic                   mux_f_started;
+  logic                   mux_f_reset_hold;
   logic                   f_gated_clk;
   logic                   c_gated_clk;
   logic                   selected_clk;
@@ -65,8 +71,29 @@ module are_port_clock (
     mux_c_reset_delay <= {mux_c_reset_delay[HOLD_STAGES-2:0], ~c_reset_n};
   end
 
-  assign f_stop = mux_f_reset_delay[HOLD_STAGES-1];
-  assign c_stop = mux_c_reset_delay[HOLD_STAGES-1];
+  // Link side in each raw clock
+  // The four bits are the link side's reset flag and its three link outputs, which all fall in a link reset and
+  // stay low, so bits sampled one cycle apart only delay the stop.
+  are_sync #(.WIDTH(4)) mux_f_active_sync (
+    .clk (lnk_f_clk),
+    .d   (link_active),
+    .q   (f_active)
+  );
+
+  are_sync #(.WIDTH(4)) mux_c_active_sync (
+    .clk (lnk_c_clk),
+    .d   (link_active),
+    .q   (c_active)
+  );
+
+  // Stop
+  // At power-up the delay can read full before the link side has been clocked at all, and a gate closed then would
+  // hold lnk_clk_ready high for as long as lnk_rst_n is low. The stop therefore waits in reset until the link side
+  // is seen quiet, and an enable that it cleared too early on a stale sample rises again, because enables only rise
+  // in reset. In the extra edges after the release the stop acts whatever the link side shows, so the mux restarts
+  // from both gates closed even where the link side's state is unknown, as in a four-state simulation of power-up.
+  assign f_stop = mux_f_reset_delay[HOLD_STAGES-1] & (~|f_active | f_reset_n);
+  assign c_stop = mux_c_reset_delay[HOLD_STAGES-1] & (~|c_active | c_reset_n);
 
   // Select and other enable in each raw clock
   are_sync mux_f_select_sync (
@@ -136,6 +163,13 @@ module are_port_clock (
     end
   end
 
+  // Hold of the core side
+  // High from the full stop delay in a link reset until the full-rate clock has run its start edges after the
+  // release, so the core side samples the link side only once that side runs again from its reset.
+  always_ff @(posedge lnk_f_clk) begin
+    mux_f_reset_hold <= mux_f_reset_delay[HOLD_STAGES-1] | ~mux_f_started;
+  end
+
   // Gates and the OR
   are_clock_gate mux_f_gate (
     .clk         (lnk_f_clk),
@@ -168,5 +202,6 @@ module are_port_clock (
   assign enable_f = mux_f_enable;
   assign enable_c = mux_c_enable;
   assign started = mux_f_started;
+  assign reset_hold = mux_f_reset_hold;
 
 endmodule

@@ -1,15 +1,16 @@
 // Reset handshake between the core side and the link side of a port.
-// A side that enters reset drops its ready flag, then toggles its request and clears its own FIFO pointers. The
-// other side goes down when it sees the flag low, clears its pointers and echoes the request from the cycle after
-// the clear. A side comes up when its own reset is released, its latest request has been echoed and the other side
-// is ready. A reset that arrives while a request is still unanswered joins that request, because the other side
-// stays down with its pointers cleared until this side is ready again.
+// A core reset drops the core side's ready flag, toggles its request and clears the core-side FIFO pointers, and the
+// link side goes down when it sees the flag low or the request, clears its pointers and echoes the request. A second
+// core reset before the echo joins the first, because the link side stays down until the core side is ready again. A
+// link reset clears the whole port, so it reaches the core side as a level, the link clock mux's hold, which clears
+// both toggles and keeps the core side down until the link side runs again.
 module are_port_reset (
   input  logic core_clk,
   input  logic core_rst_n,
   input  logic link_clk,
   input  logic lnk_rst_n,
   input  logic mux_started,
+  input  logic mux_reset_hold,
   output logic core_up,
   output logic core_reset,
   output logic core_fifo_reset,
@@ -19,28 +20,22 @@ module are_port_reset (
 );
 
   logic core_reset_n;
+  logic core_link_hold;
   logic core_held;
   logic core_held_last;
   logic core_request;
-  logic core_echo;
   logic core_request_echo;
-  logic core_link_request;
   logic core_link_ready;
   logic core_pending;
   logic core_ready;
   logic core_up_next;
-  logic core_fifo_up;
   logic core_fifo_up_next;
   logic link_reset_n;
   logic link_started;
   logic link_held;
-  logic link_held_last;
-  logic link_request;
   logic link_echo;
-  logic link_request_echo;
   logic link_core_request;
   logic link_core_ready;
-  logic link_pending;
   logic link_ready;
   logic link_up_next;
   logic link_run_ready;
@@ -53,16 +48,16 @@ module are_port_reset (
     .q   (core_reset_n)
   );
 
+  are_sync core_hold_sync (
+    .clk (core_clk),
+    .d   (mux_reset_hold),
+    .q   (core_link_hold)
+  );
+
   are_sync core_echo_sync (
     .clk (core_clk),
     .d   (link_echo),
     .q   (core_request_echo)
-  );
-
-  are_sync core_request_sync (
-    .clk (core_clk),
-    .d   (link_request),
-    .q   (core_link_request)
   );
 
   are_sync core_ready_sync (
@@ -73,24 +68,23 @@ module are_port_reset (
 
   assign core_pending = core_request != core_request_echo;
 
-  // The core side clears its pointers two cycles after its ready flag drops, which is more than one link period, so
-  // the link side sees the flag before any pointer change. A cycle with core_fifo_up low has its pointers cleared
-  // already. The rest of the core-side logic is reset at once from the next state of core_up, so its valid outputs
-  // drop in the same cycle as core_stat_up.
-  assign core_fifo_up_next = ~core_held_last & ~core_pending & core_link_ready & core_link_request == core_echo;
+  // In a core reset the core side clears its pointers two cycles after its ready flag drops, which is more than one
+  // link period, so the link side sees the flag before any pointer change. The rest of the core-side logic is reset
+  // at once from the next state of core_up, so its valid outputs drop in the same cycle as core_stat_up.
+  assign core_fifo_up_next = ~core_held_last & ~core_pending & ~core_link_hold & core_link_ready;
   assign core_fifo_reset = ~core_fifo_up_next;
   assign core_up_next = core_reset_n & ~core_held & core_fifo_up_next;
   assign core_reset = ~core_up_next;
 
+  // The link hold clears the request along with the link side's echo, so the toggles start known and equal.
   always_ff @(posedge core_clk) begin
     core_held <= ~core_reset_n;
     core_held_last <= core_held;
-    if (core_held && !core_held_last && !core_pending)
+    if (core_link_hold)
+      core_request <= 1'b0;
+    else if (core_held && !core_held_last && !core_pending)
       core_request <= ~core_request;
-    if (!core_fifo_up)
-      core_echo <= core_link_request;
-    core_ready <= core_reset_n & ~core_held & ~core_pending;
-    core_fifo_up <= core_fifo_up_next;
+    core_ready <= core_reset_n & ~core_held & ~core_pending & ~core_link_hold;
     core_up <= core_up_next;
   end
 
@@ -107,12 +101,6 @@ module are_port_reset (
     .q   (link_started)
   );
 
-  are_sync link_echo_sync (
-    .clk (link_clk),
-    .d   (core_echo),
-    .q   (link_request_echo)
-  );
-
   are_sync link_request_sync (
     .clk (link_clk),
     .d   (core_request),
@@ -125,11 +113,9 @@ module are_port_reset (
     .q   (link_core_ready)
   );
 
-  assign link_pending = link_request != link_request_echo;
-
   // The link side clears its pointers one cycle after its ready flag drops, which is more than one core period.
   // Its own reset stops its credits and flits at once.
-  assign link_run_ready = ~link_held & ~link_pending & link_core_ready & link_core_request == link_echo;
+  assign link_run_ready = ~link_held & link_core_ready & link_core_request == link_echo;
 
   // Settling delay
   // The link side comes up a fixed seven cycles after both sides are ready. After a core reset this puts the
@@ -143,12 +129,11 @@ module are_port_reset (
   always_ff @(posedge link_clk) begin
     link_alive <= link_reset_n & link_started;
     link_held <= ~link_alive;
-    link_held_last <= link_held;
-    if (link_held && !link_held_last && !link_pending)
-      link_request <= ~link_request;
-    if (!link_up)
+    if (!link_alive)
+      link_echo <= 1'b0;
+    else if (!link_up)
       link_echo <= link_core_request;
-    link_ready <= link_alive & ~link_held & ~link_pending;
+    link_ready <= link_alive & ~link_held;
     link_up <= link_up_next;
     if (!link_run_ready)
       link_settle <= '0;
