@@ -185,6 +185,8 @@ While either side of a port is in reset, the port takes no flit, sends no flit a
 
 After ``lnk_rst_n`` falls, the port keeps its selected link clock running for eight more edges.
 Two of them carry the reset through its synchronizer and the next one applies it, and the rest are margin, so that ``rx_credit``, ``tx_valid`` and ``lnk_clk_ready`` are low before the gate closes.
+The gate closes only once the link side is seen in reset with those three outputs low, through a synchronizer in each raw clock, since at power-up the count of edges may start full.
+The link reset reaches the core side as a level from the mux, which holds the core side in reset and clears the reset handshake's toggles until the link clock runs again, so the toggles need no reset of their own and the resets may be released in any order.
 The link reset also clears the receive credits that the controller holds, the transmit credits that the port holds and the packet framing.
 When ``lnk_rst_n`` rises, the gate of the clock chosen by ``lnk_rate`` opens, the link side leaves reset and ``lnk_clk_ready`` rises.
 The core side of the port leaves reset only after the link side has been clocked in reset.

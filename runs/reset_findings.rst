@@ -39,3 +39,32 @@ At the top a second cause shows: the link clock does not run during the power-up
 With the toggles forced and ``core_rst_n`` released 80 ns after the link resets, the top passed.
 The Interface specification does not say in which order the resets end at power-up.
 Either the toggles get a reset that only the link reset drives, or the specification orders the power-up release (link resets first, ``core_rst_n`` once every ``lnk_clk_ready`` has risen).
+
+Fix
+---
+
+Both faults are fixed in the RTL of commit 6882f4e, in the port's clock mux and reset handshake:
+
+- The stop of each raw clock in a link reset acts only once the link side's reset flag, ``lnk_clk_ready``, ``lnk_rx_credit`` and ``lnk_tx_valid`` are seen low through a four-bit synchronizer in that raw clock. In the extra edges after the release the stop acts whatever the link side shows, so the mux restarts from both gates closed even where the link side's state is unknown.
+- A link reset reaches the core side as a level, the mux's hold, synchronized into ``core_clk``. The level holds the core side in reset and clears the core side's request toggle, and the link side clears its echo while it is in reset, so both toggles start known. The link side's own request toggle and the core side's echo of it had no purpose left and were removed.
+- The Interface specification, section Resets, now says that both resets are low at power-up, that the power-up reset counts as a fall of every reset from any state, and that the resets may be released in any order.
+
+Each port gains 19 flops and loses 8.
+The new crossing, the mux's hold into ``core_clk``, is bounded in every mode like the other synchronizer paths (Timing budgets, Crossings), and has its own ``[[crossing]]`` entry in each partition's configuration, as has the link side's state into the raw clocks.
+
+Checks run on the new RTL:
+
+===========================================================  ===============================================================================================================
+Check                                                        Result
+===========================================================  ===============================================================================================================
+RTL bench (Verilator), from zeros, all ones and six seeds    96 of 96 runs pass (the old RTL: 36 of 60)
+Bench with the core reset released before the link resets    60 of 60
+Power-up runs of the port alone, 2,006 random starts         2,005 pass; the one miss, a FIFO pointer assertion at 2 ns before the core reset acts, fails on the old RTL too
+``signoff run --only lock,design,bench,coverage``            pass at every level; lines 99.5% and branches 97.7% in each partition, 98.8% and 97.6% at the top
+Four-state reset simulation, synthesized partition netlists  pass: are_port_w up 23.4 ns and are_port_s 34.7 ns after release
+Four-state reset simulation, top with those partitions       pass, every link up 34.7 ns after a joint release
+signoff's gatesim on a synthesized are_port_w netlist        12 of 12 items, 48 runs, from all ones and three seeds
+===========================================================  ===============================================================================================================
+
+These ran on netlists synthesized for the check, outside the flow's stages; the partitions' second implementation carries the fix into the layouts.
+Mutants of the new stop terms were not run: from a zero start they behave like the old logic, so gatesim from all ones and the four-state run are what catch them.
