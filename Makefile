@@ -68,10 +68,13 @@ $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.hash
 	$$($(1)_ENV) $(OPENROAD) flow/place.tcl > $$($(1)_DIR)/3_place.log 2>&1
 
 $$($(1)_DIR)/4_cts.hash: $$($(1)_DIR)/3_place.odb FORCE
-	$$(call hash,$$< $(PORT_SDC) flow/common.tcl flow/stages.tcl flow/port_route.tcl flow/cts.tcl flow/$(2).tcl $(PORT_SETTINGS))
+	$$(call hash,$$< $(PORT_SDC) flow/common.tcl flow/stages.tcl flow/port_route.tcl flow/clock_gates.tcl flow/cts.tcl flow/hold_modes.tcl flow/$(2).tcl $(PORT_SETTINGS))
 
+# The tree and repair in func_full, then hold in scan shift and at the compatibility rate
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.hash
 	$$($(1)_ENV) $(OPENROAD) flow/cts.tcl > $$($(1)_DIR)/4_cts.log 2>&1
+	$$($(1)_ENV) HOLD_MODE=scan_shift HOLD_IN=4_cts_func HOLD_OUT=4_cts_scan $(OPENROAD) flow/hold_modes.tcl > $$($(1)_DIR)/4_cts.scan_shift.log 2>&1
+	$$($(1)_ENV) HOLD_MODE=func_compat HOLD_IN=4_cts_scan HOLD_OUT=4_cts $(OPENROAD) flow/hold_modes.tcl > $$($(1)_DIR)/4_cts.func_compat.log 2>&1
 
 $$($(1)_DIR)/5_route.hash: $$($(1)_DIR)/4_cts.odb FORCE
 	$$(call hash,$$< $(PORT_SDC) flow/common.tcl flow/stages.tcl flow/port_route.tcl flow/route.tcl flow/$(2).tcl $(PORT_SETTINGS))

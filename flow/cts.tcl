@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/port_route.tcl
+source $::env(FLOW_DIR)/clock_gates.tcl
 read_db $level_dir/3_place.odb
 read_corners
 read_sdc $sdc_file
@@ -10,6 +11,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(PLACE_DONT_USE)
+
+# Clock gates split by location, each copy beside its flops
+clone_clock_gates $gate_max_flops $gate_cell $level_dir/4_cts.gates.txt
+detailed_placement
 
 # Clock trees
 # core_clk from its pin through the clock gates, and the link tree from the test
@@ -32,6 +37,7 @@ if {[llength $raw_buffers]} {
   remove_buffers {*}$raw_buffers
 }
 utl::info FLW 131 "Removed [llength $raw_buffers] buffers from the raw link clocks."
+direct_test_clock *link_clock.test_mux.ao22 core_clk
 # Port budgets count from the clocks' mean arrival once the tree is built, so
 # the constraints are read again.
 set ::clock_tree_built 1
@@ -75,4 +81,4 @@ timing_summary $level_dir/4_cts.summary.txt "after the tree and repair, placemen
 cell_summary $level_dir/4_cts.cells.txt
 report_clock_skew -setup -digits 1 > $level_dir/4_cts.skew.txt
 report_clock_min_period >> $level_dir/4_cts.skew.txt
-write_db $level_dir/4_cts.odb
+write_db $level_dir/4_cts_func.odb

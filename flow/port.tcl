@@ -9,7 +9,7 @@ set core_margin 1.08
 set pin_corner_keepout 2.0
 
 # Power grid
-set strap_pitch 10.8
+set strap_pitch 5.4
 
 # Scan. Registers on the raw link clocks, ahead of the link clock mux, stay
 # out of the chains.

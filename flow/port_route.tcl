@@ -13,6 +13,9 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set setup_margin 10
 set hold_margin 5
 set input_pad_cell HB4xp67_ASAP7_75t_R
+# Clock gate copies, each driving its group of flops with no buffer
+set gate_max_flops 32
+set gate_cell ICGx4_ASAP7_75t_R
 
 # Routing
 set route_adjustment 0.25

@@ -126,7 +126,15 @@ proc input_hold_slack {ports} {
   return $worst
 }
 
-# A chain of delay cells after each input's port buffer, ahead of its fanout.
+# A flop's data pin, where an input is captured with no logic before it
+proc flop_data_pin {iterm} {
+  return [expr {[string match {S[DE]F*} [[[$iterm getInst] getMaster] getName]]
+                && [[$iterm getMTerm] getName] eq "D"}]
+}
+
+# A chain of delay cells after each input's port buffer, ahead of its fanout
+# to the flops that capture it directly. Loads through logic stay ahead of the
+# chain, since their paths need the setup time that the chain would take.
 # One cell on every input first measures what a cell gives, and the chains
 # then grow to the count that the worst input needs.
 proc pad_link_inputs {patterns cell margin report} {
@@ -153,7 +161,15 @@ proc pad_link_inputs {patterns cell margin report} {
     if {$buffer eq ""} {
       utl::error FLW 133 "Input $name has no port buffer."
     }
-    dict set chains $name [list $buffer [[$buffer findITerm Y] getNet] 0]
+    set captured 0
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[flop_data_pin $iterm]} {
+        set captured 1
+      }
+    }
+    if {$captured} {
+      dict set chains $name [list $buffer [[$buffer findITerm Y] getNet] 0]
+    }
   }
   set ports [dict keys $chains]
   estimate_parasitics -placement
@@ -166,7 +182,7 @@ proc pad_link_inputs {patterns cell margin report} {
       set pad [odb::dbInst_create $block $master "input_pad_[string map {[ _ ] _} $name]_$added"]
       set net [odb::dbNet_create $block "input_pad_[string map {[ _ ] _} $name]_${added}_y"]
       foreach iterm [$tail getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && ($added > 0 || [flop_data_pin $iterm])} {
           $iterm disconnect
           $iterm connect $net
         }

@@ -1,6 +1,8 @@
 source flow/top_setup.tcl
 source flow/top_stages.tcl
 source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/clock_gates.tcl
+source $::env(FLOW_DIR)/top_tree.tcl
 read_db $build/3_place.odb
 read_top_corners
 read_sdc $::env(TOP_SDC)
@@ -11,147 +13,126 @@ set_dont_use $::env(PLACE_DONT_USE)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# SRAM clock pins
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well ahead of the registers beside them. Their clock pins leave the net
-# here and join the register tree's nearest leaf after it is built (R10).
-set srams [instances_of $::env(TOP_SRAMS)]
-foreach sram $srams {
-  [$sram findITerm clk] disconnect
-}
+# Clock gates split by location, each copy beside its flops
+clone_clock_gates $top_gate_max_flops $top_gate_cell $build/4_cts.gates.txt
 
-# Two roots behind the test mux
-# The partitions' core_clk pins and the top's own registers get a root
-# buffer each, so that the two sides are built as trees of their own and the
-# register side can later be delayed to meet the partitions' flops, which lie
-# their own insertion behind their pins.
+# Roots beside the test mux
+# The partitions' pins and the top's own sinks each get a root buffer, so that
+# the register side can be delayed on its own to meet the partitions' flops.
 set mux [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] *core_clock_mux.ao22] 0]
 set root_net [[[$block findInst $mux] findITerm Y] getNet]
 lassign [[$block findInst $mux] getLocation] mux_x mux_y
-set root_master [$db findMaster $top_root_buffer]
-foreach side {partition register} {
-  set buffer [odb::dbInst_create $block $root_master core_clk_${side}_root]
-  set net [odb::dbNet_create $block core_clk_${side}s]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation $mux_x $mux_y
-  $buffer setPlacementStatus PLACED
-  set root_nets($side) $net
-}
+set partition_root [tree_buffer clkbuf_core_partition_root $top_root_buffer $mux_x $mux_y]
+set register_root [tree_buffer clkbuf_core_register_root $top_root_buffer $mux_x $mux_y]
+set partition_pins {}
+set sinks {}
+set gates {}
 foreach iterm [$root_net getITerms] {
   if {![$iterm isInputSignal]} {
     continue
   }
   set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
-    $iterm disconnect
-    $iterm connect $root_nets(partition)
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] in $::env(TOP_PARTITIONS)} {
+    lappend partition_pins $iterm
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    lassign [tree_pin_xy $iterm] x y
+    lappend gates [list $iterm $x $y]
   } else {
-    $iterm disconnect
-    $iterm connect $root_nets(register)
+    lassign [tree_pin_xy $iterm] x y
+    lappend sinks [list $iterm $x $y]
   }
 }
-foreach side {partition register} {
-  [[$block findInst core_clk_${side}_root] findITerm A] connect $root_net
+[$partition_root findITerm A] connect $root_net
+[$register_root findITerm A] connect $root_net
+
+# A repeated branch to each partition's pin
+foreach iterm $partition_pins {
+  set name [[$iterm getInst] getName]
+  set head [build_branch clkbuf_core_branch_$name $iterm $mux_x $mux_y $top_branch_buffer [dbu $top_branch_step]]
+  $head connect [[$partition_root findITerm Y] getNet]
 }
 
-# Trees
-set start [clock seconds]
-clock_tree_synthesis -root_buf $top_root_buffer -buf_list $top_tree_buffers -sink_clustering_enable \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -repair_clock_nets -apply_ndr none -dont_use_dummy_load
-puts "clock_tree_synthesis [expr {[clock seconds] - $start}] s"
-
-# The tree builder takes the two root buffers as the sinks of the test mux's
-# net and builds a small tree to them, and in the first pass it left one root
-# buffer's input unconnected, with its leaf net driving nothing, so that no
-# top register was clocked. Each root buffer with an open input takes the
-# leaf net of that small tree that drives nothing.
-foreach side {partition register} {
-  set input [[$block findInst core_clk_${side}_root] findITerm A]
-  if {[$input getNet] ne "NULL"} {
-    continue
-  }
-  set leaf ""
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[string match clknet_* $name] && [string range $name end-[string length [$root_net getName]] end] eq "_[$root_net getName]"
-        && [string first leaf_ $name] >= 0 && [llength [$net getITerms]] == 1} {
-      set leaf $net
-      break
-    }
-  }
-  if {$leaf eq ""} {
-    utl::error FLW 143 "core_clk_${side}_root has an open input and no leaf net of the mux's tree is free."
-  }
-  $input connect $leaf
-  utl::warn FLW 144 "core_clk_${side}_root had an open input after the tree, now on [$leaf getName]."
+# The register tree: the top's flops, the lockup latches and the SRAMs' clock
+# pins (R10) on leaves, and the clock gate copies beside the leaves, grouped
+# bottom up by location
+lassign [build_tree_levels $sinks $gates $top_tree_sizes $top_tree_spans $top_tree_buffers clkbuf_core_tree] \
+  levels built tops
+# The top level's buffers lie up to 400 um from the root: each is reached by a
+# repeated branch like the partitions' pins. Without the repeaters one such
+# net took 315 ps.
+set index 0
+foreach top $tops {
+  set head [build_branch clkbuf_core_trunk_$index [lindex $top 0] $mux_x $mux_y $top_branch_buffer \
+    [dbu $top_branch_step]]
+  $head connect [[$register_root findITerm Y] getNet]
+  incr index
 }
-
-# SRAMs onto the register tree, each at the leaf net of its nearest register
-# that no clock gate stands ahead of
-proc ungated {net} {
-  set path {}
-  for {set step 0} {$step < 64} {incr step} {
-    set driver [net_driver $net]
-    lappend path [$net getName]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set inst [$driver getInst]
-    if {[$inst getName] eq "core_clk_register_root"} {
-      return 1
-    }
-    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
-      return 0
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  utl::warn FLW 142 "[$net getName] is more than 64 cells from the register root: [lrange $path 0 5]"
-  return 0
-}
-set leaves {}
-set checked [dict create]
-puts "finding ungated leaves"
-foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]] && ![string match DFF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  if {![dict exists $checked [$net getName]]} {
-    dict set checked [$net getName] [ungated $net]
-  }
-  if {[dict get $checked [$net getName]]} {
-    lappend leaves $inst
-  }
-}
-foreach sram $srams {
-  set pin [[$sram findITerm clk] getBBox]
-  set best ""
-  foreach inst $leaves {
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set nearest $inst
-    }
-  }
-  set leaf [[$nearest findITerm CLK] getNet]
-  [$sram findITerm clk] connect $leaf
-  utl::info FLW 141 "[$sram getName] clocked from [$leaf getName], [format %.1f [um $best]] um away."
-}
+utl::info FLW 164 "Register tree: [llength $sinks] sinks and [llength $gates] clock gates, $levels levels, $built buffers."
 detailed_placement
-
-# The register side is not yet delayed to meet the partitions' flops: the
-# stock tree builds both sides, and the insertion and skew across the
-# hierarchy are measured on the routed levels.
-# The port budgets count from the mean arrival of the built tree.
 read_top_constraints
 estimate_parasitics -placement
-if {[mean_clock_arrival core_clk SS] <= 0.0} {
-  utl::error FLW 145 "core_clk reaches no top register after the tree."
+
+# Balance
+# The partitions' pins first meet the latest of them. The leaves then meet the
+# late end of the register side, and the register side as a whole is delayed
+# until its mean arrival meets the mean of the partitions' flops, each its own
+# insertion behind its pin.
+proc partition_arrivals {} {
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::env(TOP_PARTITIONS)} {
+      dict set found [$inst getName] [tree_arrival [$inst getName]/core_clk SS]
+    }
+  }
+  return $found
 }
-puts [format "core_clk mean arrival at the top's registers %.1f ps" [mean_clock_arrival core_clk SS]]
+for {set round 0} {$round < 2} {incr round} {
+  set pins [partition_arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $pins]]
+  dict for {name arrival} $pins {
+    set count [expr {int(round(($latest - $arrival) / $top_pad_step))}]
+    if {$count > 0} {
+      pad_input clkbuf_core_branch_${name}_pad$round [[$block findInst clkbuf_core_branch_${name}_1] findITerm A] \
+        $count $top_pad_buffer
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+for {set round 0} {$round < 2} {incr round} {
+  balance_leaves clkbuf_core_tree_0_* $top_pad_buffer $top_pad_step $top_leaf_tolerance
+  detailed_placement
+  estimate_parasitics -placement
+}
+set pins [partition_arrivals]
+set flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $::env(TOP_PARTITIONS)} {
+    lappend flops [expr {[dict get $pins [$inst getName]] + [partition_insertion $master]}]
+  }
+}
+set target [expr {[::tcl::mathop::+ {*}$flops] / [llength $flops]}]
+for {set round 0} {$round < 2} {incr round} {
+  set mean [mean_register_arrival]
+  set count [expr {int(round(($target - $mean) / $top_pad_step))}]
+  utl::info FLW 165 [format "Partition flops' mean arrival %.1f ps, top registers' %.1f ps, %d pads at the register root." \
+    $target $mean [expr {max($count, 0)}]]
+  if {$count > 0} {
+    pad_input clkbuf_core_register_root_pad$round [$register_root findITerm A] $count $top_pad_buffer
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+set tree_report [open $build/4_cts.tree_design.txt w]
+puts $tree_report "core_clk at SS, placement parasitics, ps"
+dict for {name arrival} [partition_arrivals] {
+  set master [[[$block findInst $name] getMaster] getName]
+  puts $tree_report [format "%-8s pin %6.1f  own insertion %6.1f  flops %6.1f" $name $arrival [partition_insertion $master] \
+    [expr {$arrival + [partition_insertion $master]}]]
+}
+puts $tree_report [format "partition flops' mean %.1f, top registers' mean %.1f" $target [mean_register_arrival]]
+close $tree_report
 report_clock_latency -include_internal_latency -digits 1 > $build/4_cts.latency.txt
 timing_summary $build/4_cts.tree.txt "after the tree, before repair"
 write_db $build/4_cts_tree.odb

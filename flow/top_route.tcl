@@ -4,11 +4,17 @@ read_db $build/4_cts.odb
 read_top_corners
 read_top_constraints
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(TOP_MAX_LAYER) $::env(TOP_ROUTE_ADJUSTMENT)
+# The first pass overflowed on M6 between the reduce banks and the south
+# partitions (x 300 to 375 um, y 100 to 175 um), where the SRAMs leave M6 the
+# only horizontal layer above them, while M7 stood at 4.5% use. The upper
+# layers keep less in reserve for the detailed router.
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
 set_dont_use $tree_dont_use
 unset_dont_use $hold_cells
 
 # Bounds of the first routing pass
-set route_iterations 5
+set route_iterations 15
 set detailed_iterations 20
 
 # Global route

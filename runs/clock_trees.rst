@@ -1,0 +1,103 @@
+Clock trees, second pass
+========================
+
+The first pass left two faults in the trees (Port partitions to GDS, first pass; Top level to GDS, first pass).
+In the partitions the tree builder put the link tree's test mux behind a delay chain on core_clk, and in scan shift the link flops were clocked a whole link tree after the core flops.
+At the top the register tree reached its flops at 672.8 ps mean, and up to 1,058.9 ps, over the 595 ps limit before any partition flop was counted.
+This record gives the tries that followed, with the tool's figures, and the trees that the stages now build.
+Figures are at SS with placement parasitics and the clock wires estimated on M5.
+
+Clock gates
+-----------
+
+Every clock gate of the RTL serves a whole register.
+The top has 35 gates, each of 32 or 256 flops, for 6,944 of its 8,181 clock sinks, and a partition has 78, of 16 to 258 flops, for 96% of its flops.
+The placer puts a gate beside its enable logic, which may lie 100 um from its flops, and the tree builder then builds a tree of its own behind each gate::
+
+    clkbuf_leaf_4_core_clk_registers  BUFx16f  fanout 4    at 314.1 233.8
+    reduce_transmit.write_register.gate.icg  ICGx1  fanout 2  at 324.2 233.8
+    clkbuf_0_reduce_transmit.write_register.gate.gated_clk  BUFx24  fanout 3  at 388.9 172.8
+    clkbuf_1_1__f_reduce_transmit.write_register.gate.gated_clk  BUFx24  fanout 8  at 388.9 202.5
+    clkbuf_leaf_12_reduce_transmit.write_register.gate.gated_clk  BUFx16f  fanout 20  at 322.1 118.3
+
+This chain put ``reduce_transmit.write_data[18]_reg`` at 1,058.9 ps.
+The tree stages now split every gate with more than 32 flops into copies by location (``flow/clock_gates.tcl``), each of at most 32 flops within 30 um, placed at its group's centre and driving its flops with no buffer.
+Each copy is an ICGx4 with the gate's own clock, enable and test enable.
+A first grouping by count alone left copies whose flops lay along a data path: one drove 64.9 fF with a 273.9 ps slew.
+The span bound cured that.
+The top now has 299 gates, are_port_w 406 and are_port_s 400.
+
+Partitions
+----------
+
+Two more changes came from the paths of the first pass.
+
+- The link tree's test mux takes core_clk straight from the pin's net (``direct_test_clock``). The tree builder had put ten delay buffers ahead of it, and the first pass's worst scan-shift hold path ran from a core flop clocked at 287 ps to a link flop clocked at 817 ps (-464.7 ps).
+- Link inputs are padded only ahead of the flops that capture them directly; paths through logic keep their setup time, and hold repair covers them.
+
+Hold is then repaired in scan shift and at the compatibility rate, each in a session of its own (``flow/hold_modes.tcl``), since a session holds one set of constraints.
+
+A trial on the first pass's placement of are_port_w gave these figures after the tree:
+
+==================================  ==================  ==================
+Figure                              first pass          trial
+==================================  ==================  ==================
+core_clk arrival at the flops       288.1 to 363.2 ps   300.9 to 326.7 ps
+lnk_tree arrival at the flops       324.9 to 372.2 ps   320.8 to 394.6 ps
+Hold buffers after repair           3,559 + 774 pads    1,416 + 1,536 pads
+scan_shift hold, before its repair  -464.7 ps           -37.5 ps (11 endpoints)
+scan_shift hold, after its repair   not repaired        +27.3 ps
+func_compat hold, after its repair  not repaired        +25.5 ps
+core_clk setup after repair         -123.3 ps (final)   -89.6 ps
+lnk_tree setup after repair         -700.6 ps (final)   -280.3 ps
+==================================  ==================  ==================
+
+The lnk_tree miss that remains is one path kind: a link input through the FIFO's write enable into a clock gate copy's enable, which hold repair delays at the port for the other loads of the same input.
+
+Top: the stock tree builder
+---------------------------
+
+Six runs of the stock builder on the top's placement, each with the gates split, gave no usable tree.
+With its latency balancing on (the default), the builder balanced the registers against the partitions' flops, but from a slow start: the partitions' pins at 444.8 to 516.4 ps and the registers at 671.7 to 950.6 ps.
+Without it, the registers spread from 374.7 to 654.2 ps and the pins from 466.8 to 595.6 ps.
+A wider buffer distance or ``-balance_levels`` made it later still (registers 718 to 993 ps).
+With the partitions and the registers behind separate roots, the registers spread from 476.2 to 961.5 ps.
+The paths showed why: the builder laid an H-tree of pairs of BUFx16f over the whole square, eleven levels of about 40 ps each from the root to a leaf::
+
+     2   16.4   23.5   41.9  255.9 ^ clkbuf_0_core_clk_registers_regs/Y (BUFx24_ASAP7_75t_R)
+     1   10.2   18.4   39.2  295.1 ^ clkbuf_1_0_0_core_clk_registers_regs/Y (BUFx16f_ASAP7_75t_R)
+     2   11.0   19.9   39.8  335.0 ^ clkbuf_1_0_1_core_clk_registers_regs/Y (BUFx16f_ASAP7_75t_R)
+     1   10.2   18.4   39.8  374.8 ^ clkbuf_2_1_0_core_clk_registers_regs/Y (BUFx16f_ASAP7_75t_R)
+     2   12.7   22.3   40.3  415.1 ^ clkbuf_2_1_1_core_clk_registers_regs/Y (BUFx16f_ASAP7_75t_R)
+     9   53.2   58.5   43.6  458.7 ^ clkbuf_3_3_0_core_clk_registers_regs/Y (BUFx16f_ASAP7_75t_R)
+    20   12.1   26.2  127.3  586.0 ^ clkbuf_leaf_16_core_clk_registers_regs/Y (BUFx16f_ASAP7_75t_R)
+
+Top: the designed tree
+----------------------
+
+The top's tree stage now builds core_clk itself (``flow/top_tree.tcl``):
+
+- Two root buffers beside the test mux, one for the partitions and one for the top's own sinks.
+- A branch to each partition's pin, a BUFx24 every 100 um along the Manhattan path.
+- The top's flops, lockup latches and SRAM clock pins on leaves of at most 16 sinks within 40 um, the clock gate copies beside the leaves, and upper levels of at most 8 (the first within 150 um), each buffer at the centre of what it drives.
+- Balance: BUFx4 pads ahead of the early partition branches until the pins meet the latest, then ahead of the early leaves and gate copies until each meets the late end of the register side, then ahead of the register root until the registers' mean meets the mean of the partitions' flops, each partition's own insertion (from its timing view) behind its pin.
+- Each of the register side's top-level buffers, which lie up to 400 um from the root, is reached by a repeated branch like a partition's pin. Without the repeaters one such net took 315.1 ps.
+
+Four tries of the designed tree led to the stage's settings:
+
+==========================================  ==================  ==================  ==================  ===================
+Try                                         partition pins      partition flops     top registers       leaf and root pads
+==========================================  ==================  ==================  ==================  ===================
+Leaves of 16 by count, no balance           248.0 to 398.8 ps   478 to 629 ps       270.7 to 699.0 ps   none
+Balanced, leaves and gates by count         441.7 to 489.6 ps   671.5 to 719.4 ps   mean 732.0 ps       454
+Gates and leaves bounded in span            439.8 to 487.5 ps   669.6 to 717.3 ps   mean 728.0 ps       1,739
+Repeated trunk to the register side         408.5 to 436.4 ps   637.4 to 665.1 ps   mean 652.1 ps       1,555
+==========================================  ==================  ==================  ==================  ===================
+
+The partitions' flops are their pins' arrival plus their own insertion from the timing views, 228.7 ps (are_port_s) and 229.8 ps (are_port_w), the mean of the shortest and longest paths of a rising edge.
+The second try's hold repair met hold with 6,684 buffers and left setup at -445.9 ps over 497 endpoints; its worst hold path before repair, -264.4 ps, ran from P6 into a register behind a gate copy that drove 64.9 fF, which the span bounds then removed.
+
+The balance holds across the hierarchy: the partitions' pins lie within 27.9 ps of each other and the registers' mean within 4.5 ps of the partitions' flops.
+The specification's 595 ps is missed by about 60 ps.
+The partition branches set the level: from the root a BUFx24 stage every 100 um takes about 70 ps at SS on the M5 estimate, the far pins lie about 400 um from the inner corner, and the test mux and the root take another 110 ps.
+A faster trunk (wider or higher wires than the M5 estimate, or a root buffer nearer each arm) and a shorter insertion inside the partitions are the two levers left.
