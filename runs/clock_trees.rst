@@ -101,3 +101,7 @@ The balance holds across the hierarchy: the partitions' pins lie within 27.9 ps 
 The specification's 595 ps is missed by about 60 ps.
 The partition branches set the level: from the root a BUFx24 stage every 100 um takes about 70 ps at SS on the M5 estimate, the far pins lie about 400 um from the inner corner, and the test mux and the root take another 110 ps.
 A faster trunk (wider or higher wires than the M5 estimate, or a root buffer nearer each arm) and a shorter insertion inside the partitions are the two levers left.
+
+With the fourth tree, repair met hold at both corners (+14.0 ps at SS, +12.5 ps at FF) with 5,088 hold buffers and left core_clk setup at -189.9 ps over 1,274 endpoints, against 11,898 buffers and -1,656.6 ps on the first pass's tree.
+Before repair, setup missed by 405.3 ps on a path from P7's ``core_sum_valid`` (420.8 ps after its pin in the view) into a clock gate copy's enable, whose net now fans out to the copies (40 loads, 545 ps slew); repair buffers such nets.
+Hold is repaired in func_full only at the top; scan shift and the compatibility rate are not yet repaired there.

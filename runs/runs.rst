@@ -22,6 +22,10 @@ Run  Commit   Level       Stage       WNS       TNS        Hold   Overflow  DRC 
 10   ba0ca0d  are_top     placement   +1.0      0          +49.4  0         -    51.8% of the L  top_place.rst
 11   082d521  are_port_w  GDS         -700.6    -46,615.7  -0.1   0         0    6,381.8 um2     port_route.rst
 12   082d521  are_port_s  GDS         -658.0    -69,097.1  -0.3   0         0    6,417.4 um2     port_route.rst
+13   0665fdd  are_port_w  GDS         -482.1    -47,529.1  +0.8   0         0    6,711.1 um2     port_route2.rst
+14   0665fdd  are_port_s  GDS         -960.6    -59,336.1  +1.3   0         0    6,704.8 um2     port_route2.rst
+15   0665fdd  are_top     tree        -189.9    -71,033.3  +12.5  -         -    -               clock_trees.rst
+16   0665fdd  are_top     global      -270.3    -137,110   -22.1  0         -    -               clock_trees.rst
 ===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
 
 Run 5 used a constraint file with core_clk alone, since the partitions had no timing views yet.
@@ -29,3 +33,5 @@ Runs 3 and 4 route the partitions' nets of the floorplan only (design review R8)
 Run 8 is the last of four top placements on the real constraints with the partition views; the earlier three are in its record.
 Run 10 tried copies of the discard register, which were not kept.
 Runs 11 and 12 are the first routed partitions; their TNS adds core_clk's and lnk_tree's, and signoff's own figures for them are in Sign-off runs, first pass.
+Runs 13 and 14 are the second implementation of the partitions, on the RTL with the reset fixes; the top's runs 15 and 16 still stand on the first pass's partitions (runs 11 and 12).
+Run 15's figures use placement parasitics, and run 16's those of the global route (stage global), before any repair there.

@@ -28,3 +28,21 @@ What the simulation leaves out, as written by its generator ``tb/switch/annotate
 Every flop is loaded with 0 before the clocks start, since the reset handshake's toggle flops have no reset.
 One seed and the nominal clock ratio were run, with no jitter.
 The FF runs used the bench before two later edits to its unknown-value check and its report, which cannot turn a failure into a pass.
+
+Second pass
+-----------
+
+The same test ran on the second-pass layouts (Port partitions to GDS, second pass), ten switches each way, seed 1:
+
+==========  ======  ================  ================  ================  =======
+Partition   Corner  Shortest pulse    Words received    Words sent        Result
+==========  ======  ================  ================  ================  =======
+are_port_w  SS      485.5 ps          17 of 1,091       1,172 of 1,172    FAIL
+are_port_w  FF      495.2 ps          1,253 of 1,253    1,357 of 1,357    PASS
+are_port_s  SS      485.0 ps          6 of 1,214        1,302 of 1,302    FAIL
+are_port_s  FF      495.0 ps          1,124 of 1,124    1,204 of 1,204    PASS
+==========  ======  ================  ================  ================  =======
+
+No pulse under 450 ps appeared.
+At SS almost every received word is lost, against about one in twenty on the first pass: the link input paths of the second pass miss setup by up to 907 ps at SS (signoff), more than the first pass's 644 ps, and the harness drives the inputs 300 ps after the edge.
+The word half of the test waits on those paths.

@@ -1,5 +1,7 @@
 include = "signoff/are_top.limits.toml"
 design = "designs/are_top.json"
+# The top holds eight partitions and fourteen SRAMs: every tool gets four times its time-out.
+patience = 4
 
 # Build folder of the layouts, so that a second pass can be judged beside the first (-D build=...)
 [vars]
