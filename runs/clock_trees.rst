@@ -105,3 +105,22 @@ A faster trunk (wider or higher wires than the M5 estimate, or a root buffer nea
 With the fourth tree, repair met hold at both corners (+14.0 ps at SS, +12.5 ps at FF) with 5,088 hold buffers and left core_clk setup at -189.9 ps over 1,274 endpoints, against 11,898 buffers and -1,656.6 ps on the first pass's tree.
 Before repair, setup missed by 405.3 ps on a path from P7's ``core_sum_valid`` (420.8 ps after its pin in the view) into a clock gate copy's enable, whose net now fans out to the copies (40 loads, 545 ps slew); repair buffers such nets.
 Hold is repaired in func_full only at the top; scan shift and the compatibility rate are not yet repaired there.
+
+Measured on the routed top
+--------------------------
+
+``make measure-clocks`` on the routed and extracted top (with the first pass's partitions, whose own trees it reads from their layouts) shows that the balance made on the placement estimate did not survive routing:
+
+=====================  ===================  ===================
+Sinks                  earliest             latest
+=====================  ===================  ===================
+partitions' pins       356.5 ps (P6)        460.0 ps (P0)
+partitions' flops      628.6 ps (P6)        795.9 ps (P0)
+top registers          not separated        734.4 ps
+SRAM clock pins        547.4 ps             726.8 ps
+=====================  ===================  ===================
+
+The pins spread over 103.5 ps, against 27.9 ps on the estimate, and the partitions' flops and the SRAMs alone span 248.5 ps, against the 100 ps limit; the partitions' flops all lie over the 595 ps limit.
+The branches were balanced with every clock wire estimated on M5, and routed on M4 to M7 with other lengths; the far branch to P0 came out 104 ps slower than the one to P6.
+The script's register row also counts the partitions' pins among the top's registers, since their timing views model them as registers, so its earliest top register (356.5 ps) is P6's pin; the top's own earliest register was not separated in this run.
+The next pass balances on global route parasitics, or on routed clock nets, before the rest is routed.

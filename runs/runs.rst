@@ -26,6 +26,7 @@ Run  Commit   Level       Stage       WNS       TNS        Hold   Overflow  DRC 
 14   0665fdd  are_port_s  GDS         -960.6    -59,336.1  +1.3   0         0    6,704.8 um2     port_route2.rst
 15   0665fdd  are_top     tree        -189.9    -71,033.3  +12.5  -         -    -               clock_trees.rst
 16   0665fdd  are_top     global      -270.3    -137,110   -22.1  0         -    -               clock_trees.rst
+17   0665fdd  are_top     GDS         -476.5    -220,800   -27.8  0         0    -               top_route.rst
 ===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
 
 Run 5 used a constraint file with core_clk alone, since the partitions had no timing views yet.
@@ -35,3 +36,4 @@ Run 10 tried copies of the discard register, which were not kept.
 Runs 11 and 12 are the first routed partitions; their TNS adds core_clk's and lnk_tree's, and signoff's own figures for them are in Sign-off runs, first pass.
 Runs 13 and 14 are the second implementation of the partitions, on the RTL with the reset fixes; the top's runs 15 and 16 still stand on the first pass's partitions (runs 11 and 12).
 Run 15's figures use placement parasitics, and run 16's those of the global route (stage global), before any repair there.
+Run 17's WNS is a link clock's, at a partition's link input on the first pass's views; core_clk's is -323.9 ps, and its TNS adds core_clk's and the eight link clocks'.

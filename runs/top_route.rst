@@ -50,3 +50,42 @@ The first routing pass, on the tree that left the registers unclocked, was bound
 ``repair_design`` on its global route parasitics stood at its first iteration after 25 minutes, so the routing stage now goes from global to detailed routing without repair.
 On the mended tree, five global route iterations took 612 s and left 2,072 overflow.
 Detailed routing, bounded to 20 iterations on 12 threads, showed 22,564 violations 80% through its first iteration, 20 minutes in, and had not finished when this record was written.
+
+Second pass: designed tree to GDS
+---------------------------------
+
+The top was taken again from the same placement (the first pass's partitions, the same netlist) through the designed tree of Clock trees, second pass, and routed by the stages of commit 0665fdd.
+The stages ran outside make, since the port RTL that the top's synthesis hash reads had changed for the partitions' second pass while the top still stands on the first; the top's own netlist is the same.
+
+Global route, with M6 and M7 keeping 10% in reserve against 25% on the other layers and fifteen congestion iterations, ended with no overflow in 833 s (12.7% of the routing resources used, M7 at 4.8%).
+Detailed routing on 7 threads took 5,569 s and ended clean::
+
+    [INFO DRT-0199]   Number of violations = 26413.
+    [INFO DRT-0199]   Number of violations = 5591.
+    [INFO DRT-0199]   Number of violations = 4722.
+    [INFO DRT-0199]   Number of violations = 284.
+    [INFO DRT-0199]   Number of violations = 42.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Antenna check: no net or pin violation.
+The final stage placed filler, extracted the parasitics and wrote the GDS with the partitions' and cells' GDS merged (445 MB).
+
+==================================  ==========================
+Figure                              are_top
+==================================  ==========================
+core_clk setup WNS, SS              -323.9 ps (2,532 endpoints)
+core_clk setup TNS, SS              -195,088.1 ps
+core_clk hold WNS, SS / FF          -24.9 / -27.8 ps (790 endpoints at FF)
+Link clocks setup WNS, SS           -476.5 ps (P0 to P3), -400.6 ps (P4 to P7) on the first pass's views
+Global route overflow               0
+Router violations                   0
+Wire length                         1,343,742 um
+Cells (no filler or tap)            52,516
+Hold buffers                        5,088
+==================================  ==========================
+
+Setup went from -189.9 ps after the tree to -270.3 ps on global route parasitics and -323.9 ps extracted; hold, met at the tree stage, is missed by up to 27.8 ps at FF once routed.
+Neither was repaired after routing in this pass: the route stage goes from global to detailed routing without repair, and the ECO that repairs the last violations on the routed database is not yet written.
+The link clock misses are the partitions' own link input paths as their first-pass views give them.

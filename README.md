@@ -5,9 +5,10 @@ It sums the gradient chunks of six compute dies in BF16, reduces the sum around 
 It is built in ASAP7 at 1,060 MHz as an L-shaped top level with eight hardened port partitions (four west-facing `are_port_w`, four south-facing `are_port_s`), the crossbar, scheduler, multicast and configuration logic, and fourteen SRAMs.
 Two link-rate modes (`func_full`, `func_compat`) and scan shift (`scan_shift`) are to close on one layout.
 
-<img src="runs/are_port_w_final.png" width="320" alt="Routed are_port_w: the port partition's cells and power grid after routing, with the link pins on the west edge">
+<img src="runs/are_top_final.png" width="320" alt="Routed are_top: the L-shaped top with the four west and four south partitions, the staging banks and the scheduler SRAMs, and the top's cells">
 
-The picture is the routed are_port_w partition, drawn by `flow/picture.py` from its second-pass final layout (commit 0665fdd's stages).
+The picture is the routed top level, drawn by `flow/picture.py` from its final layout (commit 0665fdd's stages, on the first pass's partitions): the partitions and SRAMs drawn as plain blocks, the top's cells in blue.
+The routed partitions' own pictures are `runs/are_port_w_final.png` and `runs/are_port_s_final.png` (second pass).
 
 ## Status
 
@@ -16,23 +17,23 @@ The design is **not signed off**.
 
 Both port partitions have been implemented a second time, on the frozen RTL, with clock gates split by location, hold repaired in all three modes and a denser power grid (runs/port_route2.rst, runs/clock_trees.rst).
 `signoff run` has run whole on each second-pass layout: lvs, drc, routing, crossings, equivalence, bench, coverage, power, ir and the constraint checks pass, and hold is met in every mode and corner; setup is still missed on link input paths, which are listed in `signoff/pending` (the rest of this README's figures for them name their runs).
-The top level stands on the first pass's partitions. Its core_clk tree is now built by design, balanced across the hierarchy; after the tree and repair it met hold at both corners, its global route has no overflow, and it was in detailed routing when this README was written, so its GDS and whole `signoff run` are not yet made.
+The top level stands on the first pass's partitions. Its core_clk tree is now built by design and balanced across the hierarchy on the placement estimate (routing spread it again, to about 250 ps), and the top has been routed with no overflow and no router violation and written to GDS (runs/top_route.rst); setup and hold after routing are not yet repaired, and its whole `signoff run` is not yet made.
 
 The table gives the targets of the specification against what has been measured, with the run that measured each figure.
 The partitions' figures come from their second-pass layouts (commit 0665fdd's stages on the RTL of commit 6882f4e, built with `BUILD=build/pass2`) and the top's from the stages of commit 0665fdd.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943.4 ps, met | partitions: core_clk -90.7 and -88.4 ps (flow report); signoff's worst setup item is a link input path (below). Top: -189.9 ps over 1,274 endpoints after the tree and repair, -270.3 ps on global route parasitics | runs 13 to 16 (runs/runs.rst) |
+| Core clock, setup at SS with 5% OCV | 943.4 ps, met | partitions: core_clk -90.7 and -88.4 ps (flow report); signoff's worst setup item is a link input path (below). Top: -189.9 ps over 1,274 endpoints after the tree and repair, -323.9 ps over 2,532 routed and extracted | runs 13 to 17 (runs/runs.rst) |
 | Link clocks, setup at SS | 1,000 / 1,333.3 ps, met | link inputs through the receive FIFO's count logic: -427 and -907 ps at full rate, -245 and -724 ps at compatibility rate (are_port_w, are_port_s); are_port_s also misses by 102 ps at FF | signoff whole runs on the second pass |
-| Hold, every corner and mode | met | met in all three modes at SS, TT and FF on both partitions; top: met in func_full at placement parasitics, -22.1 ps at FF on global route parasitics, other modes not yet repaired | signoff whole runs on the second pass; top tree and route stages |
+| Hold, every corner and mode | met | met in all three modes at SS, TT and FF on both partitions; top: met in func_full at placement parasitics, -27.8 ps at FF once routed (790 endpoints), other modes not yet repaired | signoff whole runs on the second pass; top final stage |
 | Ring throughput (`ring_permille`) | 1000 | 1000 | bench workload in signoff's bench check |
 | Ring cut-through | 10 core cycles at most | 8 by design (FIFO read, three add stages, port output, one top register, P7 input, FIFO write) | port and top RTL, not yet measured by the bench |
 | Utilization | 58% partitions, 52% top | partitions 65.0% (second pass, more clock gate copies, pads and tree buffers than the outline allowed for); top 52.1% of the L at placement | `make measure-cells` on the second pass; top placement |
 | Channels between partitions | 12 um at most | 6.26 um | top floorplan |
 | SLVT share | 25% of cells at most | 3.5% and 3.8% | `make measure-cells` on the second pass |
 | Link tree insertion and skew | 420 ps, 80 ps | 362.5 to 391.8 ps with 28.6 ps of skew (are_port_w), 372.8 to 407.0 ps with 33.7 ps (are_port_s), at both rates | `make measure-clocks` on the second pass |
-| core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | partitions 323.2 to 352.0 ps (are_port_w) and 319.7 to 344.7 ps (are_port_s), skew 28.8 and 25.1 ps, counted from behind the pin; top (on the first pass's partitions): partitions' pins within 27.9 ps of each other, partitions' flops 637.4 to 665.1 ps, top registers' mean 652.1 ps, so balanced but about 60 ps over 595 | `make measure-clocks` on the second pass; top tree stage (runs/clock_trees.rst) |
+| core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | partitions 323.2 to 352.0 ps (are_port_w) and 319.7 to 344.7 ps (are_port_s), skew 28.8 and 25.1 ps, counted from behind the pin; top, routed, on the first pass's partitions: pins 356.5 to 460.0 ps, partitions' flops 628.6 to 795.9 ps, SRAMs 547.4 to 726.8 ps, top registers up to 734.4 ps, so the hierarchy spans about 250 ps and the partitions' flops all lie over 595 (balanced within 28 ps on the placement estimate, which routing did not keep) | `make measure-clocks` on the second-pass partitions and on the routed top (runs/clock_trees.rst) |
 | Static IR drop | 1% partition, 2% top | partitions pass signoff's ir check with straps 5.4 um apart (the first pass dropped 1.7 to 2.0%); top not yet run | signoff whole runs on the second pass |
 | Link clock mux pulses | none under 450 ps | shortest 485.0 ps at SS and 495.0 ps at FF on the second pass, 10 switches each way; words lost at SS through the link input setup misses (6 and 17 received of about 1,100) | switch test on the second pass (runs/switch_test.rst) |
 | Scan chains | eight a level, flushed | partitions 8 chains of 1,014 to 1,016 flops, flushed clean on the second pass; top 8 chains of 9,141 to 9,158 flops with the first pass's partitions, flushed clean on the placed netlist | `make scan-flush-port_w`, `scan-flush-port_s` on the second pass |
@@ -49,8 +50,8 @@ Open, in the order of the work:
 
 - Link input setup in the partitions. The hold repair at global route pads the receive FIFO's count logic for the other loads of each link input, and the link tree carries five delay buffers that the tree builder added behind the test mux (runs/port_route2.rst).
 - Partition utilization: 65.0% against 58%; the outline needs the room that the gate copies, pads and tree take.
-- The top level: detailed routing of the designed tree's layout, then its GDS, whole `signoff run`, flat timing, insertion and skew across the hierarchy by `make measure`, and the scan flush and four-state run on its final netlist. It then moves onto the second-pass partitions, whose views change its placement.
-- core_clk's 595 ps: the top's balanced tree puts every flop about 60 ps over it, set by the branches to the far partitions and the partitions' own 229 ps.
+- The top level: the ECO that repairs setup and hold on the routed database, its whole `signoff run`, flat timing, insertion and skew across the hierarchy by `make measure`, and the scan flush and four-state run on its final netlist. It then moves onto the second-pass partitions, whose views change its placement.
+- core_clk's 595 ps and 100 ps: the top's tree was balanced on the placement estimate, and routed it spans about 250 ps with the partitions' flops over 595; the branches to the far partitions and the partitions' own 229 ps set the level. The next pass balances on routed clock nets.
 - The top's hold in scan shift and at the compatibility rate, and its setup paths from the partitions' outputs into the clock gate copies' enables.
 - Mutant survivors noted by signoff (runs/signoff_first.rst), and the new stop terms of the reset fix, which only gatesim from all ones and the four-state run exercise.
 - The scheduler's Murphi model has four entry slots, while the RTL has eight.
