@@ -138,6 +138,15 @@ what = "latch"
 names = ["scan_lockup_top_*"]
 reason = "lockup latches that the flow puts at the start of each top scan segment, after P7's chain"
 
+[[allow]]
+what = "constant_output"
+names = ["evt_data[3]", "evt_data[7]", "evt_data[8]", "evt_data[9]", "evt_data[10]", "evt_data[11]", "evt_data[12]",
+         "evt_data[13]", "evt_data[14]", "evt_data[15]", "evt_data[16]", "evt_data[17]", "evt_data[18]",
+         "evt_data[19]", "evt_data[20]", "evt_data[21]", "evt_data[22]", "evt_data[23]", "evt_data[49]",
+         "evt_data[50]", "evt_data[51]", "evt_data[52]", "evt_data[53]", "evt_data[54]", "evt_data[55]",
+         "evt_data[56]", "evt_data[57]", "evt_data[58]", "evt_data[59]", "evt_data[60]", "evt_data[61]", "evt_data[62]"]
+reason = "event word bits that the Interface specification, section Events, holds at 0: the reserved fields 23:8 and 62:49, bit 3 of the code (codes 1 to 4) and bit 7 of the port (ports 0 to 7)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
