@@ -53,3 +53,24 @@ Other checks on the final netlists
 
 - Four-state reset simulation: pass on both (no control output unknown in the window; are_port_w up 23.4 ns and are_port_s 34.7 ns after release).
 - Scan flush: pass on both, eight chains of 1,014 to 1,016 flops, 8,816 bits compared with no mismatch.
+
+Sign-off
+--------
+
+``signoff run`` ran whole on each second-pass layout (``-D build=build/pass2 -j 3 --record``), about 70 minutes each.
+On each partition these checks passed: lock, design, size, structure, placement, lvs, grid, crossings (13 of 13, the reset fix's entries among them), routing, bench, coverage, power, equiv, parasitics, electrical, corners, drc, rtl, mutants, clocks, sdc, constrained and exceptions, and gatesim passed all 24 of its run items.
+Every hold item passed in all three modes at SS, TT and FF, and ir passed with the straps 5.4 um apart.
+The runs failed only on the link input setup items and on pending rows of the first pass that no longer had a failure under them (hold, ir and gatesim), which were then removed; the open items are the rows of ``signoff/pending``.
+
+==================  ============  ============
+Setup item          are_port_w    are_port_s
+==================  ============  ============
+func_full, SS       -427.3 ps     -906.9 ps
+func_full, TT       -76.6 ps      -384.5 ps
+func_full, FF       met           -102.4 ps
+func_compat, SS     -244.9 ps     -724.3 ps
+func_compat, TT     met           -201.9 ps
+==================  ============  ============
+
+Each worst path runs from ``lnk_rx_data[32]`` into ``rx_fifo.remaining``.
+signoff's mutants check noted six survivors on each partition, among them one on the reset fix's new stop term (``'~|f_active' stuck at 0`` in ``are_port_clock.sv``), which from a zero start behaves like the old logic; the others are in the header parser (three on are_port_w, two on are_port_s), the reset handshake's ``link_started`` (are_port_s), the adder's leading-zero count and the rate sequencer's count.
