@@ -89,3 +89,11 @@ Hold buffers                        5,088
 Setup went from -189.9 ps after the tree to -270.3 ps on global route parasitics and -323.9 ps extracted; hold, met at the tree stage, is missed by up to 27.8 ps at FF once routed.
 Neither was repaired after routing in this pass: the route stage goes from global to detailed routing without repair, and the ECO that repairs the last violations on the routed database is not yet written.
 The link clock misses are the partitions' own link input paths as their first-pass views give them.
+
+Sign-off, partial
+-----------------
+
+A ``signoff run`` of the routed top without drc, bench, coverage, mutants and gatesim (``--only`` the layout, equivalence and timing checks, ``-j 6``, four times each tool's time-out) started at 07:21 and had not finished at the session's stop, 80 minutes later, in its timing sessions (one corner and mode at a time).
+By then lock, design, size, equiv (6 of 6), rtl (6 of 6), placement (4 of 4) and grid (7 of 7) had passed, and structure had failed on 32 constant outputs of the event word, the bits that the Interface specification, section Events, holds at 0.
+Those bits are now listed under ``[[allow]]`` in the top's configuration, and structure then passed 7 of 7 in a run of its own.
+No slack, lvs, drc, routing, ir or crossings verdict exists yet for the top, and the whole run waits for the next session, which also moves the top onto the second-pass partitions.

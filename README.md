@@ -17,7 +17,7 @@ The design is **not signed off**.
 
 Both port partitions have been implemented a second time, on the frozen RTL, with clock gates split by location, hold repaired in all three modes and a denser power grid (runs/port_route2.rst, runs/clock_trees.rst).
 `signoff run` has run whole on each second-pass layout: lvs, drc, routing, crossings, equivalence, bench, coverage, power, ir and the constraint checks pass, and hold is met in every mode and corner; setup is still missed on link input paths, which are listed in `signoff/pending` (the rest of this README's figures for them name their runs).
-The top level stands on the first pass's partitions. Its core_clk tree is now built by design and balanced across the hierarchy on the placement estimate (routing spread it again, to about 250 ps), and the top has been routed with no overflow and no router violation and written to GDS (runs/top_route.rst); setup and hold after routing are not yet repaired, and its whole `signoff run` is not yet made.
+The top level stands on the first pass's partitions. Its core_clk tree is now built by design and balanced across the hierarchy on the placement estimate (routing spread it again, to about 250 ps), and the top has been routed with no overflow and no router violation and written to GDS (runs/top_route.rst); setup and hold after routing are not yet repaired, and its whole `signoff run` is not yet made (a partial run passed lock, design, size, equivalence, rtl, placement and grid, and structure once the event word's reserved bits were listed, before it was stopped in its timing sessions).
 
 The table gives the targets of the specification against what has been measured, with the run that measured each figure.
 The partitions' figures come from their second-pass layouts (commit 0665fdd's stages on the RTL of commit 6882f4e, built with `BUILD=build/pass2`) and the top's from the stages of commit 0665fdd.
