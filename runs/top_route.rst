@@ -93,7 +93,7 @@ The link clock misses are the partitions' own link input paths as their first-pa
 Sign-off, partial
 -----------------
 
-A ``signoff run`` of the routed top without drc, bench, coverage, mutants and gatesim (``--only`` the layout, equivalence and timing checks, ``-j 6``, four times each tool's time-out) started at 07:21 and had not finished at the session's stop, 80 minutes later, in its timing sessions (one corner and mode at a time).
+A ``signoff run`` of the routed top without drc, bench, coverage, mutants and gatesim (``--only`` the layout, equivalence and timing checks, ``-j 6``, four times each tool's time-out) started at 07:21 and was stopped 75 minutes later, before the session's end, still in its timing sessions (one corner and mode at a time).
 By then lock, design, size, equiv (6 of 6), rtl (6 of 6), placement (4 of 4) and grid (7 of 7) had passed, and structure had failed on 32 constant outputs of the event word, the bits that the Interface specification, section Events, holds at 0.
 Those bits are now listed under ``[[allow]]`` in the top's configuration, and structure then passed 7 of 7 in a run of its own.
 No slack, lvs, drc, routing, ir or crossings verdict exists yet for the top, and the whole run waits for the next session, which also moves the top onto the second-pass partitions.
