@@ -50,10 +50,10 @@ Open, in the order of the work:
 
 - Link input setup in the partitions. The hold repair at global route pads the receive FIFO's count logic for the other loads of each link input, and the link tree carries five delay buffers that the tree builder added behind the test mux (runs/port_route2.rst).
 - Partition utilization: 65.0% against 58%; the outline needs the room that the gate copies, pads and tree take.
-- The top level: the ECO that repairs setup and hold on the routed database, its whole `signoff run`, flat timing, insertion and skew across the hierarchy by `make measure`, and the scan flush and four-state run on its final netlist. It then moves onto the second-pass partitions, whose views change its placement.
+- The top level: the ECO that repairs setup and hold on the routed database, its whole `signoff run`, flat timing by `make measure-flat`, and the scan flush and four-state run on its final netlist. It then moves onto the second-pass partitions, whose views change its placement.
 - core_clk's 595 ps and 100 ps: the top's tree was balanced on the placement estimate, and routed it spans about 250 ps with the partitions' flops over 595; the branches to the far partitions and the partitions' own 229 ps set the level. The next pass balances on routed clock nets.
 - The top's hold in scan shift and at the compatibility rate, and its setup paths from the partitions' outputs into the clock gate copies' enables.
-- Mutant survivors noted by signoff (runs/signoff_first.rst), and the new stop terms of the reset fix, which only gatesim from all ones and the four-state run exercise.
+- Mutant survivors noted by signoff: six on each second-pass partition (runs/port_route2.rst), among them the reset fix's new stop term, which only gatesim from all ones and the four-state run exercise.
 - The scheduler's Murphi model has four entry slots, while the RTL has eight.
 
 ## Tools
