@@ -67,6 +67,12 @@ unset_dont_use $hold_cells
 set start [clock seconds]
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+# Hold first where setup allows, then on the branches of short paths, and only
+# then at the cost of setup.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30} message]} {
+  utl::warn FLW 132 "Hold repair stopped: $message"
+}
+pad_hold_legs $leg_cells $hold_margin 8 {estimate_parasitics -placement} $level_dir/4_cts.legs.txt
 if {[catch {repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 30} message]} {
   utl::warn FLW 132 "Hold repair stopped: $message"
 }

@@ -1,10 +1,11 @@
 # Clock
 set clock_period_ps 943.4
 
-# Outline from the synthesized area
+# Outline from the synthesized area. Cells grew 24% from the floorplan to the
+# routed layout in the second pass (gate copies, tree, hold cells and repair).
 set utilization 58
 set edge_aspect [expr {84.0 / 90.0}]
-set area_growth 0.10
+set area_growth 0.28
 set core_margin 1.08
 set pin_corner_keepout 2.0
 

@@ -13,6 +13,15 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set setup_margin 10
 set hold_margin 5
 set input_pad_cell HB4xp67_ASAP7_75t_R
+# Cells for the branches of short paths, largest first, with their delay at SS
+# and at FF in ps, driving one gate input (are_port_s, second pass)
+set leg_cells {
+  {HB4xp67_ASAP7_75t_R 115 48}
+  {HB3xp67_ASAP7_75t_R 95 39}
+  {HB2xp67_ASAP7_75t_R 76 30}
+  {HB1xp67_ASAP7_75t_R 60 23}
+  {BUFx2_ASAP7_75t_R 37 15}
+}
 # Clock gate copies, each driving its group of flops with no buffer
 set gate_max_flops 32
 set gate_cell ICGx4_ASAP7_75t_R

@@ -215,3 +215,111 @@ proc pad_link_inputs {patterns cell margin report} {
   puts $out [format "worst input hold slack %.1f ps before, %.1f ps after" $before $final]
   close $out
 }
+
+# Delay cells on the branch of a short path that has setup slack to spare.
+# Hold repair buffers a driver for all its failing loads, and where a short
+# leg from a link input meets the long path of the framing logic in one gate
+# it pads the shared segment, so the long path takes the delay (second pass,
+# -907 ps of setup at SS). Here each failing path is walked from its start,
+# and a cell goes ahead of the first load pin whose worst setup slack can take
+# one, driving that pin alone. The cell is the smallest of the list whose fast
+# delay covers the miss, or else the largest that the pin's slack takes; each
+# entry gives a cell, its delay at SS and its delay at FF in ps. Paths through
+# a pin padded in one round wait for the next. The refresh script updates
+# placement and parasitics between rounds.
+proc pad_hold_legs {cells margin rounds refresh report} {
+  set block [ord::get_db_block]
+  set added_total 0
+  set unplaced 0
+  set out [open $report w]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    uplevel #0 $refresh
+    set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin]
+    if {[llength $paths] == 0} {
+      break
+    }
+    # Pins are read for every path before the netlist changes, since a change
+    # leaves the found paths stale.
+    set candidates {}
+    foreach path $paths {
+      set loads {}
+      # The first point is the start, a port or the launching clock pin.
+      foreach point [lrange [get_property $path points] 1 end] {
+        set pin [get_property $point pin]
+        if {[sta::Pin_is_top_level_port $pin] || [get_property $pin direction] ne "input"} {
+          continue
+        }
+        lappend loads [get_full_name $pin]
+      }
+      lappend candidates [list [get_property $path slack] $loads]
+    }
+    # Slack queries come after, since they can leave the found paths stale.
+    set pin_setup [dict create]
+    foreach candidate $candidates {
+      foreach name [lindex $candidate 1] {
+        if {![dict exists $pin_setup $name]} {
+          dict set pin_setup $name [get_property [sta::find_pin $name] slack_max]
+        }
+      }
+    }
+    set smallest [lindex $cells end 1]
+    set touched [dict create]
+    set added 0
+    set unplaced 0
+    foreach candidate $candidates {
+      lassign $candidate slack loads
+      set blocked 0
+      set chosen ""
+      foreach name $loads {
+        if {[dict exists $touched $name]} {
+          set blocked 1
+          break
+        }
+        if {$chosen eq "" && [dict get $pin_setup $name] >= $smallest + $::setup_margin} {
+          set chosen $name
+        }
+      }
+      if {$blocked} {
+        continue
+      }
+      if {$chosen eq ""} {
+        incr unplaced
+        continue
+      }
+      set need [expr {$margin - $slack}]
+      set room [expr {[dict get $pin_setup $chosen] - $::setup_margin}]
+      set cell ""
+      foreach entry $cells {
+        lassign $entry name slow fast
+        if {$slow <= $room && ($cell eq "" || $fast >= $need)} {
+          set cell $name
+        }
+      }
+      set iterm [sta::sta_to_db_pin [sta::find_pin $chosen]]
+      set inst [$iterm getInst]
+      set net [$iterm getNet]
+      set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "hold_leg_$added_total"]
+      set pad_net [odb::dbNet_create $block "hold_leg_${added_total}_y"]
+      $iterm disconnect
+      $iterm connect $pad_net
+      [$pad findITerm A] connect $net
+      [$pad findITerm Y] connect $pad_net
+      $pad setLocation {*}[$inst getLocation]
+      $pad setPlacementStatus PLACED
+      dict set touched $chosen 1
+      incr added
+      incr added_total
+    }
+    puts $out [format "round %d: %d failing paths, %d cells added, %d paths with no pin to spare" \
+      $round [llength $paths] $added $unplaced]
+    detailed_placement
+    if {$added == 0} {
+      break
+    }
+  }
+  uplevel #0 $refresh
+  set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin]
+  puts $out [format "cells %d in all, %d paths still under the margin" $added_total [llength $paths]]
+  close $out
+  utl::info FLW 136 "Hold legs: $added_total cells, [llength $paths] paths still under the margin."
+}
