@@ -67,15 +67,13 @@ unset_dont_use $hold_cells
 set start [clock seconds]
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-# Hold first where setup allows, then on the branches of short paths, and only
-# then at the cost of setup.
+# Hold first where setup allows, then on the branches of short paths. Repair at
+# the cost of setup is left out: with one path left to it, it put four delay
+# cells on the framing logic's long path (-349.1 ps, third pass).
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30} message]} {
   utl::warn FLW 132 "Hold repair stopped: $message"
 }
-pad_hold_legs $leg_cells $hold_margin 8 {estimate_parasitics -placement} $level_dir/4_cts.legs.txt
-if {[catch {repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 30} message]} {
-  utl::warn FLW 132 "Hold repair stopped: $message"
-}
+pad_hold_legs $leg_cells $hold_margin $leg_rounds {estimate_parasitics -placement} $level_dir/4_cts.legs.txt
 puts "repair_timing [expr {[clock seconds] - $start}] s"
 detailed_placement
 optimize_mirroring

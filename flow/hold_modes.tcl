@@ -21,6 +21,7 @@ unset_dont_use $hold_cells
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
   utl::warn FLW 155 "Hold repair in $mode stopped: $message"
 }
+pad_hold_legs $leg_cells $hold_margin $leg_rounds {estimate_parasitics -placement} $level_dir/4_cts.$mode.legs.txt
 detailed_placement
 check_placement -verbose
 global_connect

@@ -22,6 +22,7 @@ set leg_cells {
   {HB1xp67_ASAP7_75t_R 60 23}
   {BUFx2_ASAP7_75t_R 37 15}
 }
+set leg_rounds 20
 # Clock gate copies, each driving its group of flops with no buffer
 set gate_max_flops 32
 set gate_cell ICGx4_ASAP7_75t_R

@@ -31,20 +31,16 @@ estimate_parasitics -global_routing
 # Setup repair keeps the hold cells of the tree stage: removed on a link input
 # path, they came back between the gates of the framing logic (second pass).
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffer_removal
-# Hold first where setup allows, then on the branches of short paths, and only
-# then at the cost of setup.
+# Hold first where setup allows, then on the branches of short paths.
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
   utl::warn FLW 132 "Hold repair stopped: $message"
 }
 global_route -start_incremental
-pad_hold_legs $leg_cells $hold_margin 6 \
+pad_hold_legs $leg_cells $hold_margin $leg_rounds \
   {global_route -end_incremental; estimate_parasitics -global_routing; global_route -start_incremental} \
   $level_dir/5_route.legs.txt
 global_route -end_incremental
 estimate_parasitics -global_routing
-if {[catch {repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 10} message]} {
-  utl::warn FLW 132 "Hold repair stopped: $message"
-}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/5_route.congestion_timing.rpt
