@@ -123,4 +123,43 @@ SRAM clock pins        547.4 ps             726.8 ps
 The pins spread over 103.5 ps, against 27.9 ps on the estimate, and the partitions' flops and the SRAMs alone span 248.5 ps, against the 100 ps limit; the partitions' flops all lie over the 595 ps limit.
 The branches were balanced with every clock wire estimated on M5, and routed on M4 to M7 with other lengths; the far branch to P0 came out 104 ps slower than the one to P6.
 The script's register row also counts the partitions' pins among the top's registers, since their timing views model them as registers, so its earliest top register (356.5 ps) is P6's pin; the top's own earliest register was not separated in this run.
-The next pass balances on global route parasitics, or on routed clock nets, before the rest is routed.
+
+Why the balance did not hold
+----------------------------
+
+The routed top (run 17) was read against its tree stage branch by branch: arrivals at SS on the placement estimate of ``4_cts.odb`` and on the extracted parasitics of ``6_final.spef``, the clock nets' wire by layer from the final DEF, and R and C by net from the SPEF.
+Two more estimates were made on copies of the tree stage: a global route of the clock nets alone with clock layers M5 to M7, and the placement estimate with a clock wire of 0.0192 ohm and 0.075 fF a um.
+
+=======  ==========  ==========  ========  ============  ===========  ===============  ===============
+Branch   Tree stage  Routed      Change    C estimated   C to ground  C to clock nets  C to signal nets
+=======  ==========  ==========  ========  ============  ===========  ===============  ===============
+P0       420.5 ps    460.0 ps    +39.5     67.6 fF       30.0 fF      19.5 fF          35.9 fF
+P1       411.3 ps    418.4 ps    +7.1      49.1 fF       19.3 fF      19.5 fF          11.1 fF
+P2       405.4 ps    405.8 ps    +0.4      31.1 fF       12.4 fF      16.2 fF          0.6 fF
+P3       405.7 ps    394.9 ps    -10.8     47.3 fF       24.0 fF      11.3 fF          14.1 fF
+P4       407.1 ps    387.3 ps    -19.8     47.5 fF       20.3 fF      10.3 fF          4.2 fF
+P5       415.7 ps    390.8 ps    -24.9     33.2 fF       18.8 fF      0.1 fF           7.3 fF
+P6       406.8 ps    356.5 ps    -50.3     47.4 fF       25.3 fF      1.1 fF           2.6 fF
+P7       434.3 ps    372.0 ps    -62.3     61.7 fF       28.0 fF      1.3 fF           0.6 fF
+=======  ==========  ==========  ========  ============  ===========  ===============  ===============
+
+The estimate prices every clock wire at M5's 0.172 fF a um; extracted, the branches' wires lie between 0.077 and 0.241 fF a um, and the difference is coupling.
+The west branches leave the root on neighbouring M4 tracks (P0, P1 and P2 at y 266.844, 266.892 and 266.940 um), so P0's first net couples 10.4 fF to P1's and 8.2 fF to a trunk net; its delay went from 17.5 to 34.1 ps, and the slew it passed on (106 ps) added 12.2 ps in the next buffer.
+P6 and P7 run alone, at 29 to 30 fF against 47 to 62 fF estimated, and came out 50 and 62 ps early.
+Resistance matches the platform's per-layer figures within 11%, and the routed length is within 2% of the Steiner length except on a few M7 legs; 45% of the 3,801 um of branch and trunk wire is on M4, which extracts as fast as M5.
+No clock net carried a non-default rule, and the eight nets into the partitions' pins were routed and estimated as leaf nets: ``set_wire_rc -clock`` did not reach them.
+
+=============================================  ================  ================================
+Parasitics the eight pins were timed on        Spread of pins    Routed minus this, across pins
+=============================================  ================  ================================
+placement estimate, clock wire of M5            28.8 ps           -62.3 to +39.5 ps
+the flow's global route                         51.3 ps           -69.9 to +35.1 ps
+global route of clock nets alone, M5 to M7      25.8 ps           -33.6 to +50.9 ps
+estimate with 0.075 fF a um, against routed     28.6 ps           -38.5 to -27.4 ps
+with coupling left out
+=============================================  ================  ================================
+
+Balancing on global route parasitics, or restricting the clock's layers, would not have held the balance.
+Coupling would: the estimate at the isolated wire's figures tracks the routed branches within an 11 ps band once coupling is left out.
+The next top pass therefore keeps the branch and trunk nets apart (a spacing rule on them, and branches that leave the root in different rows), estimates clock wire at the isolated figures, treats the eight pin nets as clock nets, and trims the branch pads once more on extracted parasitics after routing.
+The SRAMs' spread (547.4 to 726.8 ps) was already there at the tree stage (535.6 to 749.9 ps): the leaf balance skips macros, and the two scheduler SRAMs sit behind one unrepeated 309 um net.
