@@ -230,6 +230,7 @@ proc pad_link_inputs {patterns cell margin report} {
 proc pad_hold_legs {cells margin rounds refresh report} {
   set block [ord::get_db_block]
   set added_total 0
+  set index 0
   set unplaced 0
   set out [open $report w]
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -298,8 +299,12 @@ proc pad_hold_legs {cells margin rounds refresh report} {
       set iterm [sta::sta_to_db_pin [sta::find_pin $chosen]]
       set inst [$iterm getInst]
       set net [$iterm getNet]
-      set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "hold_leg_$added_total"]
-      set pad_net [odb::dbNet_create $block "hold_leg_${added_total}_y"]
+      # Names continue after those of earlier stages and modes.
+      while {[$block findInst "hold_leg_$index"] ne "NULL" || [$block findNet "hold_leg_${index}_y"] ne "NULL"} {
+        incr index
+      }
+      set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "hold_leg_$index"]
+      set pad_net [odb::dbNet_create $block "hold_leg_${index}_y"]
       $iterm disconnect
       $iterm connect $pad_net
       [$pad findITerm A] connect $net
