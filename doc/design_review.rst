@@ -109,4 +109,4 @@ Rows L1 to L4 were found later, by the protocol models and the workload run, and
      - In a ring of real engines a FIRST package's chunk lives for about five chunk times, because the LAST package waits for its whole reduce lap before it starts the gather lap, and the scheduler's table held four chunks. Each new chunk waited for a slot, and a three-engine ring sent 872 flits per thousand.
      - high
      - The entry table has eight rows, an entry is read once the one before it enters local reduce, result banks are handed out in schedule order and reduce banks are freed at their last read.
-     - workload (1000, though it does not show the case), a three-engine ring simulation outside the repository (999). The bench has no ring of real engines yet.
+     - workload (1000, though it does not show the case), a three-engine ring simulation outside the repository (999), and ``make model``: ``sched_full_table`` fills the eight-row table and reuses a slot, and ``sched_no_pool_order`` deadlocks without the schedule order of result banks. The bench has no ring of real engines yet.

@@ -15,32 +15,35 @@ Each model takes its rules as constants, and a run overrides them, so one file s
 Results
 -------
 
-The figures below come from one ``make model`` run on two threads, which took about twelve minutes.
+The figures below come from one ``make model`` run on two threads (commit 4c86e08 with the eight-slot scheduler model), which took 13 minutes while layout runs shared the machine.
 A run expected to fail is a control: a rule is taken out, and the check must catch it.
 The three runs ``link_no_reset_handshake``, ``link_no_rate_hold`` and ``link_no_reset_width`` each take out one rule that the models found missing and that the interface specification now states (see Findings).
 
 =============================  ======  ========  =========  =====  ===================================================
 Run                            Expect  Verdict   States     Time   First error
 =============================  ======  ========  =========  =====  ===================================================
-link_rx_resets                 pass    pass      540,320    46 s
-link_tx_resets                 pass    pass      624,491    41 s
+link_rx_resets                 pass    pass      540,320    44 s
+link_tx_resets                 pass    pass      624,491    35 s
 link_rx_rates                  pass    pass      8,633      1 s
 link_tx_rates                  pass    pass      12,209     1 s
-link_rx_mixed                  pass    pass      236,106    17 s
-link_tx_mixed                  pass    pass      296,111    24 s
-link_both_rates                pass    pass      556,801    48 s
-link_both_reset                pass    pass      3,109,911  219 s
-link_no_reset_handshake        fail    fail      5,821      1 s    transmit read of an empty entry
-link_no_rate_hold              fail    fail      14,817     1 s    liveness: credits never return
-link_no_reset_width            fail    fail      33,696     1 s    lnk_clk_ready fell without a rate change or reset
+link_rx_mixed                  pass    pass      236,106    15 s
+link_tx_mixed                  pass    pass      296,111    20 s
+link_both_rates                pass    pass      556,801    44 s
+link_both_reset                pass    pass      3,109,911  223 s
+link_no_reset_handshake        fail    fail      16,626     0 s    transmit read of an empty entry
+link_no_rate_hold              fail    fail      14,817     2 s    liveness: credits never return
+link_no_reset_width            fail    fail      39,708     0 s    lnk_clk_ready fell without a rate change or reset
+link_no_reset_edges            fail    fail      3,929      0 s    lnk_clk_ready fell without a rate change or reset
 link_reset_edges               pass    pass      709,409    62 s
-link_no_reset_edges            fail    fail      6,969      1 s    lnk_clk_ready fell without a rate change or reset
-link_no_rate_quiet             fail    fail      5,466      1 s    flit while the controller ignores the port
-ring                           pass    pass      26,404     1 s
-ring_no_pool_check             fail    fail      6,333      1 s    no result bank beyond the pool
-sched                          pass    pass      1,363,754  103 s
-sched_no_gather_order          fail    fail      3,612      1 s    GATHER packets leave P6 out of schedule order
-sched_no_p6_reader             fail    fail      3,913      1 s    bank read by a chunk that does not own it
+link_no_rate_quiet             fail    fail      4,531      0 s    flit while the controller ignores the port
+ring                           pass    pass      26,404     0 s
+ring_no_pool_check             fail    fail      6,460      0 s    no result bank beyond the pool
+sched                          pass    pass      363,886    35 s
+sched_full_table               pass    pass      1,368,530  118 s
+sched_no_gather_order          fail    fail      3,622      0 s    GATHER packets leave P6 out of schedule order
+sched_no_p6_reader             fail    fail      3,435      0 s    bank read by a chunk that does not own it
+sched_no_pool_order            fail    fail      423,459    30 s   deadlock
+sched_table_fills              fail    fail      58,302     3 s    the table holds eight chunks
 =============================  ======  ========  =========  =====  ===================================================
 
 State counts of a failing run vary a little between runs, because two threads race to the first error.
@@ -87,19 +90,63 @@ It leaves out resets, rate changes, roles other than FIRST and LAST, the second 
 Scheduler model
 ---------------
 
-The scheduler model (``sched.m``) runs a schedule of five chunks of two words, one rule a core cycle.
+The scheduler model (``sched.m``) follows the scheduler one rule a core cycle, with the eight chunk slots of the RTL.
 Each schedule entry's role is chosen when the entry is read, from SINGLE, FIRST, MIDDLE and LAST, so every mix of roles is covered.
-The model keeps the scheduler's tables: four chunk slots, one pointer each for entry read, local reduce, reduce lap, gather lap, multicast and retirement, the reduce set of two banks and the result pool of four banks, each bank with its owner, its reader count and the chunk and kind of sum in each word.
+The model keeps the scheduler's tables: eight chunk slots, one pointer each for entry read, local reduce, reduce lap, gather lap, multicast and retirement, the reduce set of two banks and the result pool of four banks, each bank with its owner, its reader count and the chunk and kind of sum in each word.
+An entry is read once the entry before it has left local reduce and fewer than eight chunks are in flight, and a chunk gives up its slot when the multicast and the gather lap have both passed it.
+The RTL fetches an entry while the one before it is still in local reduce, and the model reads it when local reduce moves on, which is the first time the RTL uses it.
+Result banks go out in schedule order, one a cycle, and the lowest free bank goes to the oldest chunk in flight that has none.
+A SINGLE chunk asks for its bank in local reduce and a LAST chunk on its reduce lap.
+A FIRST or MIDDLE chunk asks once its reduce lap has sent the first word, because the model does not separate the REDUCE header, after which the RTL asks, from that word.
 Every cycle takes five free inputs: a word from the dies' chain, a step of the reduce lap (the upstream REDUCE word together with P7's credit), a GATHER word on P7, P6's credit, and the six dies taking a multicast word.
 A GATHER word of a chunk arrives only after this package has sent the REDUCE word of the same index.
-The stalls are the ones the plan states: local reduce waits for a reduce bank, a chunk waits for a free result bank, and a phase waits for its input word or its transmit credit.
+The stalls are the ones the plan states: an entry waits for a free slot, local reduce waits for a reduce bank, a chunk waits for its turn and a free result bank, and a phase waits for its input word or its transmit credit.
 The only bypass is word-by-word cut-through between phases of one chunk.
 
-The model checks that a bank is claimed only when free, written only by the chunk that owns it and only once per word, read only after the word was written and by its owner, and freed only by its last counted reader.
+The model checks that no entry is read into a slot that a chunk still holds, and that a bank is claimed only when free, written only by the chunk that owns it and only once per word, read only after the word was written and by its owner, and freed only by its last counted reader.
 Each multicast word must hold the global sum of the chunk and word expected next, so every chunk reaches the multicast exactly once and in schedule order.
 GATHER packets leaving P6 must come in schedule order over the chunks whose role is MIDDLE or LAST, without interleaving.
 Pointers and word counts only grow, so the check for deadlock (a state in which no input changes anything) also shows that every schedule completes.
 The model leaves out packet headers, descriptors, configuration writes, the event queue and resets, and it lets the multicast start before a chunk's sum is complete, which covers the specified behaviour as one of its timings.
+It also frees banks in the cycle of their last read, while the RTL takes releases one cycle late, which only makes a bank free later.
+
+Sizes
+~~~~~
+
+A full table of eight chunks with every role does not fit in five minutes, even at one word a chunk, so the scheduler is checked in two passing runs.
+
+=====================  ======  =====  ===========================  ==========================================
+Run                    Chunks  Words  Roles                        Reaches
+=====================  ======  =====  ===========================  ==========================================
+``sched``              5       2      SINGLE, FIRST, MIDDLE, LAST  more chunks in flight than result banks
+``sched_full_table``   9       1      SINGLE, FIRST, LAST          a full table and the reuse of a slot
+=====================  ======  =====  ===========================  ==========================================
+
+In ``sched``, five chunks are one more than the pool has banks, so chunks wait for banks and the order of hand-out decides whether the schedule completes, but the table never fills.
+Nine chunks are the fewest with which an entry waits for a slot and then takes it over.
+``sched_table_fills`` claims that the table never holds eight chunks and fails, which shows that ``sched_full_table`` does reach a full table.
+In its counterexample entry 0 is SINGLE and entries 1 to 7 are FIRST, and GATHER of chunk 1 does not arrive.
+Chunk 0 retires and entry 8 is read into slot 0, so eight chunks are in flight.
+Chunk 1 holds a result bank and waits for its GATHER, chunks 2 to 5 have finished their reduce lap and wait for the gather lap without a bank, chunks 6 and 7 hold the two reduce banks, and chunk 8 waits for its turn at the pool.
+This is the case of row L4 of the design review.
+
+The two cuts in ``sched_full_table`` keep every way in which chunks use slots and banks.
+A chunk claims and frees its slot and each of its banks once, whatever its length, so the word count matters only within a chunk and between two chunks on P6 (cut-through between phases, word order, and GATHER packets that must not interleave).
+``sched`` covers those with two words.
+With the order rule in force, a MIDDLE chunk acts on the tables like a FIRST chunk.
+Its gather lap also needs P6's credit, but that free input only adds stalls that the GATHER input already gives, and P6's own state is read by the checks alone.
+Leaving MIDDLE out therefore drops only the P6 checks on MIDDLE chunks, which ``sched`` makes.
+
+Two further measures make every scheduler run smaller or faster without changing what it checks.
+The banks of a set are identical, so a state is stored with its banks renumbered in the schedule order of their owners, which cuts the state count about three times for five chunks and more than nine times for nine.
+Counterexample traces show the renumbered banks, so a chunk's bank number can change from one step to the next.
+An input that no phase can take in a state is held low, because setting it gives the same next state.
+This halves the rules fired, and the state count stays the same.
+
+Not covered are eight chunks in flight with two words a chunk or with MIDDLE entries, and schedules longer than nine entries.
+Nine chunks of one word with every role had explored 4.8 million states after five minutes, with about half a million still queued, and the run was stopped.
+Six chunks of two words with every role pass (1,356,891 states in 156 s), but the run is not part of ``make model``, because the two runs above already cover its slot and bank cases.
+Only slot 0 is reused, by the ninth entry, and the reuse of the other slots under the same rule is not run.
 
 Findings
 --------
@@ -198,6 +245,23 @@ The multicast's last read frees the bank while P6 has not sent the whole GATHER,
 Bench test: the engine as package 1 with chunk A MIDDLE and chunk B LAST, B's REDUCE delivered on P6 before A's GATHER arrives on P7, P6's transmit credits held back and the dies fast.
 The test checks that P6 sends GATHER of A before GATHER of B without interleaving, and that the words of B match the reference model, so B's bank was not reused.
 
+Result banks in schedule order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sched_no_pool_order`` gives a free result bank to whichever chunk asks for one, and the model finds a deadlock in 14 core cycles.
+
+1. Entry 0 is read as FIRST, and its local sum is written into a reduce bank.
+2. P7 has no credit, so the reduce lap of chunk 0 does not start, and chunk 0 does not yet ask for a result bank.
+3. Entries 1 to 4 are read as SINGLE. Local reduce gives each of them a result bank and writes its sum, so the pool is full.
+4. P7's credit comes and chunk 0's reduce lap runs, but no bank is left for its GATHER.
+5. The multicast waits for chunk 0, and only the multicast frees the banks of chunks 1 to 4.
+
+The case needs five chunks in flight, so the model with four slots could not show it.
+With the rule of the interface specification (the oldest chunk that needs a bank gets the next free one), chunk 1 waits in local reduce until chunk 0 has its bank, and ``sched`` passes.
+
+The bench has no case for this yet.
+The case would read entry 0 as FIRST and entries 1 to 4 as SINGLE, hold back P7's transmit credits for longer than the dies take to send chunks 1 to 4, and check that every chunk reaches the dies in schedule order.
+
 Decisions
 ---------
 
@@ -235,5 +299,4 @@ Reset assertion                        The interface specification asserts a res
                                        the plan asserts it asynchronously. The models follow the interface specification.
 =====================================  ===================================================================================
 
-Note that with four chunk slots and four result banks a chunk never waits for a result bank, because each chunk in flight holds at most one.
-The stall on a full pool is modelled all the same.
+With eight slots, up to eight chunks are in flight against four result banks, so chunks do wait for a bank, and the order of hand-out decides whether the schedule completes (see Result banks in schedule order).

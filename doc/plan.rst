@@ -418,8 +418,7 @@ A workload run at ``DEPTH`` 6 is kept as a run record.
 
 The link protocol and the scheduler are model-checked in Murphi before their RTL is written, and ``make model`` runs both models outside CI.
 The messages model covers flits, credits, resets and the rate change, and a message that a state does not expect is an error.
-The scheduler model follows the scheduler cycle by cycle with its tables, the reader counts and the four-bank pool, with four chunks in flight.
-The eight-row entry table of the RTL is not modelled yet.
+The scheduler model follows the scheduler cycle by cycle with its eight-row entry table, the reader counts and the four-bank pool, in two sizes that together fill the table and reuse a slot (Protocol models, Sizes).
 Both check ownership, data, order and deadlock, and each counterexample becomes a testbench case.
 What each model leaves out is stated in Protocol models.
 

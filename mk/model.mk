@@ -17,7 +17,8 @@ MODEL_RUNS += link_both_rates link_both_reset
 MODEL_RUNS += link_no_reset_handshake link_no_rate_hold link_no_reset_width
 MODEL_RUNS += link_no_reset_edges link_reset_edges link_no_rate_quiet
 MODEL_RUNS += ring ring_no_pool_check
-MODEL_RUNS += sched sched_no_gather_order sched_no_p6_reader
+MODEL_RUNS += sched sched_full_table
+MODEL_RUNS += sched_no_gather_order sched_no_p6_reader sched_no_pool_order sched_table_fills
 
 # link, with every rule of the interface
 model_link_rx_resets := link.m stuck pass $(MODEL_LINK_RULES) TX_TRAFFIC=0 RATES=0
@@ -42,9 +43,14 @@ model_link_no_rate_quiet := link.m stuck fail $(MODEL_LINK_RULES) RESETS=0 RATE_
 model_ring := ring.m stuck pass
 model_ring_no_pool_check := ring.m stuck fail POOL_CHECK=0
 
+# scheduler with eight slots. The nine-chunk runs fill the table and reuse a
+# slot, with one word a chunk and no MIDDLE entries to stay within the limit.
 model_sched := sched.m stuttering pass
+model_sched_full_table := sched.m stuttering pass N=9 W=1 MIDDLE_ENTRIES=0
 model_sched_no_gather_order := sched.m stuttering fail GATHER_ORDER=0
 model_sched_no_p6_reader := sched.m stuttering fail P6_READER=0
+model_sched_no_pool_order := sched.m stuttering fail POOL_ORDER=0
+model_sched_table_fills := sched.m stuttering fail N=9 W=1 MIDDLE_ENTRIES=0 NEVER_FULL=1
 
 # one run: generate, compile, check the verdict against the expected one
 define model_run

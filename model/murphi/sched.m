@@ -3,7 +3,7 @@
 const
   N: 5;
   W: 2;
-  SLOTS: 4;
+  SLOTS: 8;
   REDUCE_BANKS: 2;
   RESULT_BANKS: 4;
 
@@ -11,6 +11,13 @@ const
   GATHER_ORDER: 1;
   -- 1 counts P6 transmit as a reader of a LAST chunk's result bank
   P6_READER: 1;
+  -- 1 hands out result banks in schedule order, 0 to any chunk that asks
+  POOL_ORDER: 1;
+  -- 1 lets an entry be MIDDLE, 0 reads only SINGLE, FIRST and LAST
+  MIDDLE_ENTRIES: 1;
+  -- 1 adds the claim that the table never holds SLOTS chunks, which a run
+  -- expected to fail uses to show that the table fills
+  NEVER_FULL: 0;
 
 type
   chunk_t: 0..N-1;
@@ -106,13 +113,141 @@ begin
 end;
 
 function written(c: count_t; w: word_t): boolean;
-var e: entry_t;
 begin
-  e := entry[slot(c)];
-  if !e.has_xbank then
+  if !entry[slot(c)].has_xbank then
     return false;
   end;
-  return !isundefined(result_bank[e.xbank].data[w].chunk);
+  return !isundefined(result_bank[entry[slot(c)].xbank].data[w].chunk);
+end;
+
+-- the oldest chunk in flight that has no result bank yet
+function pool_turn(): count_t;
+begin
+  for k: chunk_t do
+    if k >= retired & k < read_next then
+      if !entry[slot(k)].has_xbank then
+        return k;
+      end;
+    end;
+  end;
+  return read_next;
+end;
+
+-- the lowest free result bank to the chunk whose turn it is, one grant a cycle
+procedure claim_result(c: chunk_t; readers: 0..2; var granted: boolean);
+var
+  found: boolean;
+  xb: xbank_t;
+begin
+  if !granted & (POOL_ORDER = 0 | c = pool_turn()) then
+    found := false;
+    for b: xbank_t do
+      if !found & bank_free(result_bank[b]) then
+        found := true;
+        xb := b;
+      end;
+    end;
+    if found then
+      claim(result_bank[xb], c, readers);
+      entry[slot(c)].xbank := xb;
+      entry[slot(c)].has_xbank := true;
+      granted := true;
+    end;
+  end;
+end;
+
+-- Banks of a set are identical, so a cycle that claims, frees or retires ends
+-- with the banks renumbered in the schedule order of their owners, and states
+-- that differ only in bank numbers are stored once. A freed bank that an entry
+-- still names comes next, so the renumbering stays a permutation.
+procedure renumber_banks();
+var
+  result_map: array [xbank_t] of xbank_t;
+  result_copy: array [xbank_t] of bank_t;
+  reduce_map: array [rbank_t] of rbank_t;
+  reduce_copy: array [rbank_t] of bank_t;
+  next_result: 0..RESULT_BANKS;
+  next_reduce: 0..REDUCE_BANKS;
+  s: slot_t;
+begin
+  undefine result_map;
+  undefine reduce_map;
+  next_result := 0;
+  next_reduce := 0;
+
+  -- banks held, oldest owner first
+  for k: chunk_t do
+    if k >= retired & k < read_next then
+      s := slot(k);
+      if entry[s].has_xbank then
+        if !isundefined(result_bank[entry[s].xbank].owner) then
+          if result_bank[entry[s].xbank].owner = k then
+            result_map[entry[s].xbank] := next_result;
+            next_result := next_result + 1;
+          end;
+        end;
+      end;
+      if !isundefined(entry[s].rbank) then
+        reduce_map[entry[s].rbank] := next_reduce;
+        next_reduce := next_reduce + 1;
+      end;
+    end;
+  end;
+
+  -- freed banks that an entry still names, then the rest
+  for k: chunk_t do
+    if k >= retired & k < read_next then
+      s := slot(k);
+      if entry[s].has_xbank then
+        if isundefined(result_map[entry[s].xbank]) then
+          result_map[entry[s].xbank] := next_result;
+          next_result := next_result + 1;
+        end;
+      end;
+    end;
+  end;
+  for b: xbank_t do
+    if isundefined(result_map[b]) then
+      result_map[b] := next_result;
+      next_result := next_result + 1;
+    end;
+  end;
+  for b: rbank_t do
+    if isundefined(reduce_map[b]) then
+      reduce_map[b] := next_reduce;
+      next_reduce := next_reduce + 1;
+    end;
+  end;
+
+  -- move the banks and the entries' bank numbers
+  for b: xbank_t do
+    result_copy[result_map[b]] := result_bank[b];
+  end;
+  result_bank := result_copy;
+  for b: rbank_t do
+    reduce_copy[reduce_map[b]] := reduce_bank[b];
+  end;
+  reduce_bank := reduce_copy;
+  for k: chunk_t do
+    if k >= retired & k < read_next then
+      s := slot(k);
+      if entry[s].has_xbank then
+        entry[s].xbank := result_map[entry[s].xbank];
+      end;
+      if !isundefined(entry[s].rbank) then
+        entry[s].rbank := reduce_map[entry[s].rbank];
+      end;
+    end;
+  end;
+end;
+
+-- whether chunk c is in flight with role r
+function role_is(c: count_t; r: role_t): boolean;
+begin
+  if c >= read_next then
+    return false;
+  end;
+  return entry[slot(c)].role = r;
 end;
 
 function uses_p6_gather(r: role_t): boolean;
@@ -189,8 +324,10 @@ end;
 ruleset r: role_t do
   rule "read schedule entry"
     read_next < N & read_next = local_at & read_next - retired < SLOTS
+    & (r != MIDDLE | MIDDLE_ENTRIES = 1)
   ==>
   begin
+    assert isundefined(entry[slot(read_next)].role) "entry read into a slot still in use";
     entry[slot(read_next)].role := r;
     entry[slot(read_next)].local := 0;
     entry[slot(read_next)].reduce := 0;
@@ -203,10 +340,17 @@ end;
 
 -- one core cycle
 -- ring_step stands for the upstream REDUCE word and P7's credit that the reduce
--- lap's one chunk needs, since only one chunk is on that lap at a time
+-- lap's one chunk needs, since only one chunk is on that lap at a time.
+-- An input that no phase can take in this state is held low, because setting
+-- it would only repeat the next state that the input low gives.
 ruleset die: boolean; ring_step: boolean; down: boolean; p6_ready: boolean; cast_ready: boolean do
   rule "core cycle"
     retired < N
+    & (!die | local_at < read_next)
+    & (!ring_step | (reduce_at < read_next & !role_is(reduce_at, SINGLE)))
+    & (!down | role_is(gather_at, FIRST) | role_is(gather_at, MIDDLE))
+    & (!p6_ready | GATHER_ORDER = 0 | role_is(gather_at, MIDDLE) | role_is(gather_at, LAST))
+    & (!cast_ready | cast_at < read_next)
   ==>
   var
     c: count_t;
@@ -214,10 +358,13 @@ ruleset die: boolean; ring_step: boolean; down: boolean; p6_ready: boolean; cast
     w: word_t;
     p6_used: boolean;
     found: boolean;
-    xb: xbank_t;
     rb: rbank_t;
+    granted: boolean;
+    banks_changed: boolean;
   begin
     p6_used := false;
+    granted := false;
+    banks_changed := false;
 
     -- multicast reads the result bank
     c := cast_at;
@@ -227,6 +374,7 @@ ruleset die: boolean; ring_step: boolean; down: boolean; p6_ready: boolean; cast
         w := entry[s].cast;
         if cast_ready & written(c, w) then
           read_word(result_bank[entry[s].xbank], c, w, true, w = W - 1);
+          banks_changed := banks_changed | (w = W - 1);
           entry[s].cast := w + 1;
           if w = W - 1 then
             cast_at := cast_at + 1;
@@ -243,19 +391,8 @@ ruleset die: boolean; ring_step: boolean; down: boolean; p6_ready: boolean; cast
       case SINGLE:
         gather_at := gather_at + 1;
       case FIRST, MIDDLE:
-        if !entry[s].has_xbank then
-          found := false;
-          for b: xbank_t do
-            if !found & bank_free(result_bank[b]) then
-              found := true;
-              xb := b;
-            end;
-          end;
-          if found then
-            claim(result_bank[xb], c, 1);
-            entry[s].xbank := xb;
-            entry[s].has_xbank := true;
-          end;
+        if !entry[s].has_xbank & (c < reduce_at | entry[s].reduce > 0) then
+          claim_result(c, 1, granted);
         end;
         w := entry[s].gather;
         if entry[s].has_xbank & down & entry[s].reduce > w
@@ -275,6 +412,7 @@ ruleset die: boolean; ring_step: boolean; down: boolean; p6_ready: boolean; cast
           w := entry[s].gather;
           if entry[s].has_xbank & p6_ready & !p6_used & written(c, w) then
             read_word(result_bank[entry[s].xbank], c, w, true, P6_READER = 1 & w = W - 1);
+            banks_changed := banks_changed | (w = W - 1);
             p6_send(c, w);
             p6_used := true;
             entry[s].gather := w + 1;
@@ -294,6 +432,7 @@ ruleset die: boolean; ring_step: boolean; down: boolean; p6_ready: boolean; cast
         w := entry[s].gather;
         if written(c, w) then
           read_word(result_bank[entry[s].xbank], c, w, true, P6_READER = 1 & w = W - 1);
+          banks_changed := banks_changed | (w = W - 1);
           p6_send(c, w);
           p6_used := true;
           entry[s].gather := w + 1;
@@ -314,6 +453,7 @@ ruleset die: boolean; ring_step: boolean; down: boolean; p6_ready: boolean; cast
       case FIRST, MIDDLE:
         if entry[s].local > w & ring_step then
           read_word(reduce_bank[entry[s].rbank], c, w, false, w = W - 1);
+          banks_changed := banks_changed | (w = W - 1);
           if w = W - 1 then
             undefine entry[s].rbank;
             reduce_at := reduce_at + 1;
@@ -322,21 +462,11 @@ ruleset die: boolean; ring_step: boolean; down: boolean; p6_ready: boolean; cast
         end;
       case LAST:
         if !entry[s].has_xbank then
-          found := false;
-          for b: xbank_t do
-            if !found & bank_free(result_bank[b]) then
-              found := true;
-              xb := b;
-            end;
-          end;
-          if found then
-            claim(result_bank[xb], c, 1 + P6_READER);
-            entry[s].xbank := xb;
-            entry[s].has_xbank := true;
-          end;
+          claim_result(c, 1 + P6_READER, granted);
         end;
         if entry[s].has_xbank & entry[s].local > w & ring_step then
           read_word(reduce_bank[entry[s].rbank], c, w, false, w = W - 1);
+          banks_changed := banks_changed | (w = W - 1);
           write_word(result_bank[entry[s].xbank], c, w, true);
           if w = W - 1 then
             undefine entry[s].rbank;
@@ -353,18 +483,7 @@ ruleset die: boolean; ring_step: boolean; down: boolean; p6_ready: boolean; cast
       s := slot(c);
       if entry[s].role = SINGLE then
         if !entry[s].has_xbank then
-          found := false;
-          for b: xbank_t do
-            if !found & bank_free(result_bank[b]) then
-              found := true;
-              xb := b;
-            end;
-          end;
-          if found then
-            claim(result_bank[xb], c, 1);
-            entry[s].xbank := xb;
-            entry[s].has_xbank := true;
-          end;
+          claim_result(c, 1, granted);
         end;
         if entry[s].has_xbank & die then
           w := entry[s].local;
@@ -385,6 +504,7 @@ ruleset die: boolean; ring_step: boolean; down: boolean; p6_ready: boolean; cast
           end;
           if found then
             claim(reduce_bank[rb], c, 1);
+            banks_changed := true;
             entry[s].rbank := rb;
           end;
         end;
@@ -406,7 +526,12 @@ ruleset die: boolean; ring_step: boolean; down: boolean; p6_ready: boolean; cast
       if entry[s].cast = W then
         undefine entry[s];
         retired := retired + 1;
+        banks_changed := true;
       end;
+    end;
+
+    if banks_changed | granted then
+      renumber_banks();
     end;
   end;
 end;
@@ -423,3 +548,6 @@ end;
 invariant "phases stay in schedule order"
   retired <= cast_at & cast_at <= read_next & gather_at <= reduce_at
   & reduce_at <= local_at & local_at <= read_next & read_next - retired <= SLOTS;
+
+invariant "entry table never full"
+  NEVER_FULL = 0 | read_next - retired < SLOTS;
