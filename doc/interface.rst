@@ -284,6 +284,7 @@ After ``p<i>_lnk_rst_n`` falls, the port's selected link clock keeps running for
 At power-up these three outputs are low within eight edges of the clock that ``lnk_rate`` selects, whatever state the port starts in, and the port stops its link clock only after the link side has been seen in reset with the three outputs low.
 The reset clears the link side of the port, both FIFOs on both sides, the receive credits that the controller holds, the transmit credits that the port holds and the packet framing.
 Once ``lnk_rst_n`` is high again, the gate of the clock chosen by ``lnk_rate`` opens, the link side leaves reset, ``lnk_clk_ready`` rises, and the port starts to grant receive credits.
+At full rate, the first edge of ``lnk_f_clk`` that samples ``lnk_clk_ready`` high is the 24th after the release: two edges synchronize the release, six are the stop delay, one opens the gate, seven are start edges, two bring the start into the link side, one sets its reset flag, and the last of four settling edges raises ``lnk_clk_ready``.
 The core side of the port leaves reset only after the link side has been clocked in reset.
 ``lnk_rst_n`` is held low until ``lnk_clk_ready`` is low and the port has stopped its link clock.
 If the clock is stopped for a rate change when ``lnk_rst_n`` falls, the port runs the clock that ``lnk_rate`` selects until the link side has been clocked in reset.
@@ -350,6 +351,7 @@ When a DATA, REDUCE or GATHER header reaches the head of the receive FIFO, the p
 While it holds no descriptor, such a header waits at the head of the FIFO, unless ``core_ctl_discard`` is 1.
 ``core_ctl_discard`` is a level, and while it is 1 the port also drops every descriptor it holds, drops the operand words it holds, and takes and drops every word offered on ``core_opd_*``.
 A header discarded while ``core_ctl_discard`` is 1 gives no ``core_hdr_valid`` pulse.
+After any reset of the core side, ``core_hdr_error``, ``core_hdr_type`` and ``core_hdr_chunk`` are 0 until the next header.
 Every ``core_ctl_*`` input is sampled into a flop at the partition edge like the other core-side pins, so a descriptor is taken at the earliest two cycles after it is offered.
 The sum words of a packet leave on ``core_sum_*`` in order, and with ``core_ctl_add`` at 1 each one waits for its operand word on ``core_opd_*``.
 CONFIG packets are unpacked whatever ``core_ctl_*`` say.

@@ -10,6 +10,14 @@ synth = "$build/are_port_s/1_synth.v"
 odb = "$build/are_port_s/6_final.odb"
 gds = "$build/are_port_s/6_final.gds"
 
+# The partition alone, for the core-side pins that the top's bench drives only as the top does
+[[extra_bench]]
+top = "are_port_tb"
+files = ["tb/are_port_tb.sv"]
+defines = ["PORT_SOUTH"]
+plusargs = ["+test=headers", "+test=lanes", "+test=link_reset"]
+timescale = "1ns/100fs"
+
 # Modes
 [[mode]]
 name = "func_full"

@@ -10,6 +10,13 @@ synth = "$build/are_port_w/1_synth.v"
 odb = "$build/are_port_w/6_final.odb"
 gds = "$build/are_port_w/6_final.gds"
 
+# The partition alone, for the core-side pins that the top's bench drives only as the top does
+[[extra_bench]]
+top = "are_port_tb"
+files = ["tb/are_port_tb.sv"]
+plusargs = ["+test=headers", "+test=lanes", "+test=link_reset"]
+timescale = "1ns/100fs"
+
 # Modes
 [[mode]]
 name = "func_full"

@@ -1,0 +1,642 @@
+// Testbench of one port partition alone, between a link controller and the top's side, one run for each +test=NAME
+module are_port_tb;
+
+  import are_pkg::*;
+
+  localparam int DEPTH = 8;
+  localparam int RESET_HOLD = 16;
+
+  // Link cycles after core_rst_n rises before a packet is taken whole (interface specification, Core reset alone)
+  localparam int CORE_RESET_END = 24;
+
+  // Full-rate edges from the release of lnk_rst_n to the first edge that samples lnk_clk_ready high: 2 to
+  // synchronize the release, 6 of stop delay, 1 to open the gate, 7 start edges, 2 to bring the start into the link
+  // side, 1 for its reset flag, 4 of the rate sequencer's settling wait, the last of which raises lnk_clk_ready, and
+  // the sampling edge
+  localparam int READY_EDGES = 24;
+
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         test_mode;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+  logic         lnk_f_clk;
+  logic         lnk_c_clk;
+  logic         lnk_rate;
+  logic         lnk_rst_n;
+  logic         lnk_clk_ready;
+  logic         lnk_rx_valid;
+  logic [255:0] lnk_rx_data;
+  logic         lnk_rx_credit;
+  logic         lnk_tx_valid;
+  logic [255:0] lnk_tx_data;
+  logic         lnk_tx_credit;
+  logic         core_sum_valid;
+  logic [255:0] core_sum_data;
+  logic         core_sum_ready;
+  logic         core_opd_valid;
+  logic [255:0] core_opd_data;
+  logic         core_opd_ready;
+  logic         core_tx_valid;
+  logic [255:0] core_tx_data;
+  logic         core_tx_hdr;
+  logic         core_tx_ready;
+  logic         core_hdr_valid;
+  logic         core_hdr_error;
+  logic [3:0]   core_hdr_type;
+  logic [15:0]  core_hdr_chunk;
+  logic         core_cfg_valid;
+  logic [15:0]  core_cfg_addr;
+  logic [63:0]  core_cfg_data;
+  logic         core_cfg_ready;
+  logic         core_ctl_valid;
+  logic [3:0]   core_ctl_type;
+  logic [15:0]  core_ctl_chunk;
+  logic [8:0]   core_ctl_count;
+  logic         core_ctl_add;
+  logic         core_ctl_ready;
+  logic         core_ctl_discard;
+  logic         core_stat_up;
+
+`ifdef PORT_SOUTH
+  are_port_s dut (
+`else
+  are_port_w dut (
+`endif
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .lnk_f_clk        (lnk_f_clk),
+    .lnk_c_clk        (lnk_c_clk),
+    .lnk_rate         (lnk_rate),
+    .lnk_rst_n        (lnk_rst_n),
+    .lnk_clk_ready    (lnk_clk_ready),
+    .lnk_rx_valid     (lnk_rx_valid),
+    .lnk_rx_data      (lnk_rx_data),
+    .lnk_rx_credit    (lnk_rx_credit),
+    .lnk_tx_valid     (lnk_tx_valid),
+    .lnk_tx_data      (lnk_tx_data),
+    .lnk_tx_credit    (lnk_tx_credit),
+    .core_sum_valid   (core_sum_valid),
+    .core_sum_data    (core_sum_data),
+    .core_sum_ready   (core_sum_ready),
+    .core_opd_valid   (core_opd_valid),
+    .core_opd_data    (core_opd_data),
+    .core_opd_ready   (core_opd_ready),
+    .core_tx_valid    (core_tx_valid),
+    .core_tx_data     (core_tx_data),
+    .core_tx_hdr      (core_tx_hdr),
+    .core_tx_ready    (core_tx_ready),
+    .core_hdr_valid   (core_hdr_valid),
+    .core_hdr_error   (core_hdr_error),
+    .core_hdr_type    (core_hdr_type),
+    .core_hdr_chunk   (core_hdr_chunk),
+    .core_cfg_valid   (core_cfg_valid),
+    .core_cfg_addr    (core_cfg_addr),
+    .core_cfg_data    (core_cfg_data),
+    .core_cfg_ready   (core_cfg_ready),
+    .core_ctl_valid   (core_ctl_valid),
+    .core_ctl_type    (core_ctl_type),
+    .core_ctl_chunk   (core_ctl_chunk),
+    .core_ctl_count   (core_ctl_count),
+    .core_ctl_add     (core_ctl_add),
+    .core_ctl_ready   (core_ctl_ready),
+    .core_ctl_discard (core_ctl_discard),
+    .core_stat_up     (core_stat_up)
+  );
+
+  assign test_mode = 1'b0;
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+  assign lnk_rate = 1'b0;
+
+  // Checks
+  string name;
+  bit    setup_done = 1'b0;
+  bit    failed = 1'b0;
+
+  function automatic void fail(string reason);
+    if (failed)
+      return;
+    failed = 1'b1;
+    $display("first failing check at %0.3f ns: %s", $realtime, reason);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0.3f ns] %s", $realtime, text);
+  endfunction
+
+  function automatic logic [255:0] header(logic [3:0] kind, logic [15:0] chunk, int count);
+    logic [255:0] flit;
+    flit = '0;
+    flit[3:0] = kind;
+    flit[31:16] = chunk;
+    flit[40:32] = 9'(count);
+    return flit;
+  endfunction
+
+  function automatic logic [255:0] spread(int unsigned seed);
+    logic [255:0] value;
+    for (int part = 0; part < 8; part++)
+      value[32 * part +: 32] = (seed + 32'(part)) * 32'h9E37_79B9 ^ 32'h5A5A_0F0F;
+    return value;
+  endfunction
+
+  // Clocks
+  real    period_ns = 0.9434;
+  longint core_cycles = 0;
+
+  initial begin
+    core_clk = 1'b0;
+    wait (setup_done);
+    #0.3;
+    forever begin
+      core_clk = 1'b1;
+      core_cycles++;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    lnk_f_clk = 1'b0;
+    wait (setup_done);
+    #0.05;
+    forever begin
+      lnk_f_clk = 1'b1;
+      #0.5;
+      lnk_f_clk = 1'b0;
+      #0.5;
+    end
+  end
+
+  initial begin
+    lnk_c_clk = 1'b0;
+    wait (setup_done);
+    #0.11;
+    forever begin
+      lnk_c_clk = 1'b1;
+      #0.6667;
+      lnk_c_clk = 1'b0;
+      #0.6666;
+    end
+  end
+
+  // Link controller on the full-rate clock
+  bit           link_hold = 1'b1;
+  bit           link_up = 1'b0;
+  int           link_resets = 0;
+  int           reset_edges = 0;
+  int           ready_low_edges = 0;
+  int           release_edges = 0;
+  int           rx_credits = 0;
+  int           tx_credits = 0;
+  int           tx_grants = 0;
+  longint       link_edges = 0;
+  int           core_low_edges = 0;
+  logic [255:0] rx_queue [$];
+  logic [255:0] tx_expected [$];
+
+  task automatic link_step(logic ready, logic credit, logic valid, logic [255:0] data);
+    logic         drive_reset_n;
+    logic         drive_valid;
+    logic [255:0] drive_data;
+    logic         drive_credit;
+
+    link_edges++;
+    drive_reset_n = lnk_rst_n;
+    drive_valid = 1'b0;
+    drive_data = spread(32'(link_edges) ^ 32'hC0DE_0000);
+    drive_credit = 1'b0;
+    core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
+
+    if (link_hold && lnk_rst_n) begin
+      drive_reset_n = 1'b0;
+      link_up = 1'b0;
+      reset_edges = 0;
+      ready_low_edges = 0;
+      rx_credits = 0;
+      tx_credits = 0;
+      note("link reset asserted");
+    end else if (!lnk_rst_n) begin
+      // The port's outputs are low eight edges into the reset, and the reset ends once lnk_clk_ready has been low
+      // long enough for the clock to stop
+      reset_edges++;
+      if (reset_edges > 8 && (ready || credit || valid))
+        fail($sformatf("lnk_clk_ready %b rx_credit %b tx_valid %b eight link edges into the link reset", ready, credit,
+                       valid));
+      ready_low_edges = ready ? 0 : ready_low_edges + 1;
+      if (!link_hold && ready_low_edges > RESET_HOLD) begin
+        drive_reset_n = 1'b1;
+        release_edges = 0;
+        link_resets++;
+      end
+    end else if (!link_up) begin
+      release_edges++;
+      if (ready) begin
+        link_up = 1'b1;
+        tx_grants = DEPTH;
+        note($sformatf("lnk_clk_ready sampled high %0d full-rate edges after the release", release_edges));
+        if (release_edges < READY_EDGES)
+          fail($sformatf("lnk_clk_ready rose %0d full-rate edges after lnk_rst_n, before the port's start sequence of %0d edges had run",
+                         release_edges, READY_EDGES));
+      end else begin
+        if (credit || valid)
+          fail("rx_credit or tx_valid before lnk_clk_ready rose");
+        if (release_edges > 200)
+          fail("lnk_clk_ready did not rise within 200 link cycles of the release");
+      end
+    end else begin
+      if (!ready)
+        fail("lnk_clk_ready fell with no rate change or link reset");
+      if (credit) begin
+        rx_credits++;
+        if (rx_credits > DEPTH)
+          fail($sformatf("receive credit beyond DEPTH (%0d)", DEPTH));
+        if (core_low_edges > 8)
+          fail("receive credit granted while the core was in reset");
+      end
+      if (valid) begin
+        if (tx_credits <= 0)
+          fail("transmit flit without a transmit credit");
+        tx_credits--;
+        if (tx_expected.size() == 0)
+          fail($sformatf("transmit flit %h that the top did not send", data[63:0]));
+        else if (data != tx_expected[0])
+          fail($sformatf("transmit flit %h, expected %h", data, tx_expected[0]));
+        else
+          void'(tx_expected.pop_front());
+      end
+      if (rx_credits > 0 && rx_queue.size() > 0) begin
+        drive_valid = 1'b1;
+        drive_data = rx_queue.pop_front();
+        rx_credits--;
+      end
+      if (tx_grants > 0) begin
+        drive_credit = 1'b1;
+        tx_grants--;
+        tx_credits++;
+      end
+    end
+
+    #0.1;
+    lnk_rst_n = drive_reset_n;
+    lnk_rx_valid = drive_valid;
+    lnk_rx_data = drive_data;
+    lnk_tx_credit = drive_credit;
+  endtask
+
+  initial begin
+    logic [258:0] sampled;
+    lnk_rst_n = 1'b0;
+    lnk_rx_valid = 1'b0;
+    lnk_rx_data = '0;
+    lnk_tx_credit = 1'b0;
+    wait (setup_done);
+    forever begin
+      @(negedge lnk_f_clk);
+      sampled = {lnk_clk_ready, lnk_rx_credit, lnk_tx_valid, lnk_tx_data};
+      @(posedge lnk_f_clk);
+      link_step(sampled[258], sampled[257], sampled[256], sampled[255:0]);
+    end
+  end
+
+  // Top side
+  // Between transfers every bus carries other values than its last word, so that logic reading a bus out of turn fails.
+  bit           watch = 1'b0;
+  bit           status_clear = 1'b0;
+  bit           discard_level = 1'b0;
+  logic [29:0]  descriptors [$];
+  logic [255:0] operands [$];
+  logic [256:0] transmit [$];
+  logic [255:0] sums_expected [$];
+  logic [79:0]  writes_expected [$];
+  logic [20:0]  reports_expected [$];
+  int           reports_seen = 0;
+
+  task automatic core_observe();
+    logic [20:0] report;
+    if (!watch)
+      return;
+
+    // Header status
+    // A reset of the core side clears the header status, which then holds 0 until the next header.
+    report = {core_hdr_error, core_hdr_type, core_hdr_chunk};
+    if (!core_stat_up)
+      status_clear = 1'b1;
+    if (core_hdr_valid) begin
+      status_clear = 1'b0;
+      reports_seen++;
+      if (!core_stat_up)
+        fail("core_hdr_valid with the core side in reset");
+      else if (reports_expected.size() == 0)
+        fail($sformatf("header status error %b type %0d chunk %04h that no header asked for", core_hdr_error,
+                       core_hdr_type, core_hdr_chunk));
+      else if (report != reports_expected[0])
+        fail($sformatf("header status error %b type %0d chunk %04h, expected error %b type %0d chunk %04h",
+                       core_hdr_error, core_hdr_type, core_hdr_chunk, reports_expected[0][20],
+                       reports_expected[0][19:16], reports_expected[0][15:0]));
+      else
+        void'(reports_expected.pop_front());
+    end else if (status_clear && report != '0) begin
+      fail($sformatf("header status error %b type %0d chunk %04h after a reset of the core side, before any header",
+                     core_hdr_error, core_hdr_type, core_hdr_chunk));
+    end
+
+    // Transfers at the next edge
+    if (core_sum_valid && core_sum_ready) begin
+      if (sums_expected.size() == 0)
+        fail($sformatf("sum word %h that no packet asked for", core_sum_data[63:0]));
+      else if (core_sum_data != sums_expected[0])
+        fail($sformatf("sum word %h, expected %h", core_sum_data, sums_expected[0]));
+      else
+        void'(sums_expected.pop_front());
+    end
+    if (core_cfg_valid && core_cfg_ready) begin
+      if (writes_expected.size() == 0)
+        fail($sformatf("configuration write %04h %h that no packet asked for", core_cfg_addr, core_cfg_data));
+      else if ({core_cfg_addr, core_cfg_data} != writes_expected[0])
+        fail($sformatf("configuration write %04h %h, expected %04h %h", core_cfg_addr, core_cfg_data,
+                       writes_expected[0][79:64], writes_expected[0][63:0]));
+      else
+        void'(writes_expected.pop_front());
+    end
+    if (core_ctl_valid && core_ctl_ready)
+      void'(descriptors.pop_front());
+    if (core_opd_valid && core_opd_ready)
+      void'(operands.pop_front());
+    if (core_tx_valid && core_tx_ready)
+      void'(transmit.pop_front());
+  endtask
+
+  task automatic core_drive();
+    logic [255:0] other;
+    other = spread(32'(core_cycles));
+    core_ctl_discard = discard_level;
+    core_sum_ready = 1'b1;
+    core_cfg_ready = 1'b1;
+
+    core_ctl_valid = descriptors.size() > 0;
+    {core_ctl_type, core_ctl_chunk, core_ctl_count, core_ctl_add} = core_ctl_valid ? descriptors[0] : other[29:0];
+    core_opd_valid = operands.size() > 0;
+    core_opd_data = core_opd_valid ? operands[0] : ~other;
+    core_tx_valid = transmit.size() > 0;
+    {core_tx_hdr, core_tx_data} = core_tx_valid ? transmit[0] : {other[7], other ^ 256'hFF};
+  endtask
+
+  initial begin
+    core_ctl_discard = 1'b0;
+    core_sum_ready = 1'b0;
+    core_cfg_ready = 1'b0;
+    core_ctl_valid = 1'b0;
+    {core_ctl_type, core_ctl_chunk, core_ctl_count, core_ctl_add} = '0;
+    core_opd_valid = 1'b0;
+    core_opd_data = '0;
+    core_tx_valid = 1'b0;
+    core_tx_hdr = 1'b0;
+    core_tx_data = '0;
+    wait (setup_done);
+    forever begin
+      @(negedge core_clk);
+      core_observe();
+      @(posedge core_clk);
+      #0.1;
+      core_drive();
+    end
+  end
+
+  // Watchdog
+  initial begin
+    wait (setup_done);
+    #20000;
+    fail("watchdog: the run took more than 20 us");
+  end
+
+  // Sequencing
+  task automatic wait_up(string what);
+    int step;
+    for (step = 0; step < 3000; step++) begin
+      if (link_up && core_stat_up && rx_credits == DEPTH)
+        break;
+      #1;
+    end
+    if (step == 3000)
+      fail($sformatf("port did not come up with DEPTH receive credits after %s", what));
+  endtask
+
+  task automatic wait_drained(string what);
+    int step;
+    for (step = 0; step < 3000; step++) begin
+      if (rx_queue.size() == 0 && reports_expected.size() == 0 && sums_expected.size() == 0
+          && writes_expected.size() == 0 && tx_expected.size() == 0 && descriptors.size() == 0
+          && operands.size() == 0 && transmit.size() == 0)
+        break;
+      #1;
+    end
+    if (step == 3000)
+      fail($sformatf("%s: %0d flits unsent, %0d header reports, %0d sums, %0d writes and %0d transmit flits outstanding",
+                     what, rx_queue.size(), reports_expected.size(), sums_expected.size(), writes_expected.size(),
+                     tx_expected.size()));
+    #20;
+    note($sformatf("%s done", what));
+  endtask
+
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    #40;
+    watch = 1'b1;
+    link_hold = 1'b0;
+    #30;
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b1;
+    wait_up("power-on");
+  endtask
+
+  task automatic core_reset(int cycles);
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b0;
+    repeat (cycles)
+      @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b1;
+    note($sformatf("core_rst_n low for %0d core cycles", cycles));
+    repeat (CORE_RESET_END)
+      @(posedge lnk_f_clk);
+    wait_up("a core reset");
+  endtask
+
+  task automatic link_reset();
+    int resets;
+    resets = link_resets;
+    link_hold = 1'b1;
+    #40;
+    link_hold = 1'b0;
+    while (link_resets == resets)
+      #1;
+    note("link reset released");
+    wait_up("a link reset");
+  endtask
+
+  // A packet from the link, with the header status and sum words that it gives
+  function automatic void expect_report(bit error, logic [3:0] kind, logic [15:0] chunk);
+    reports_expected.push_back({error, kind, chunk});
+  endfunction
+
+  function automatic void send_packet(logic [3:0] kind, logic [15:0] chunk, logic [255:0] words [$]);
+    rx_queue.push_back(header(kind, chunk, words.size()));
+    foreach (words[index])
+      rx_queue.push_back(words[index]);
+  endfunction
+
+  function automatic void accepted_packet(logic [3:0] kind, logic [15:0] chunk, logic [255:0] words [$]);
+    descriptors.push_back({kind, chunk, 9'(words.size()), 1'b0});
+    send_packet(kind, chunk, words);
+    expect_report(1'b0, kind, chunk);
+    foreach (words[index])
+      sums_expected.push_back(words[index]);
+  endfunction
+
+  function automatic void added_packet(logic [3:0] kind, logic [15:0] chunk, logic [255:0] words [$],
+                                       logic [255:0] addends [$], logic [255:0] sums [$]);
+    descriptors.push_back({kind, chunk, 9'(words.size()), 1'b1});
+    send_packet(kind, chunk, words);
+    expect_report(1'b0, kind, chunk);
+    foreach (words[index]) begin
+      operands.push_back(addends[index]);
+      sums_expected.push_back(sums[index]);
+    end
+  endfunction
+
+  function automatic void config_packet(logic [15:0] chunk, int writes, int seed);
+    logic [255:0] words [$];
+    logic [255:0] flit;
+    for (int write = 0; write < writes; write++) begin
+      flit = spread(32'(seed + write));
+      words.push_back(flit);
+      writes_expected.push_back({flit[15:0], flit[127:64]});
+    end
+    send_packet(TYPE_CONFIG, chunk, words);
+    expect_report(1'b0, TYPE_CONFIG, chunk);
+  endfunction
+
+  function automatic void plain_words(output logic [255:0] words [$], input int count, input int seed);
+    words.delete();
+    for (int word = 0; word < count; word++)
+      words.push_back(spread(32'(seed + 16 * word)));
+  endfunction
+
+  // Runs
+  task automatic run_headers();
+    logic [255:0] words [$];
+
+    // With no descriptor held, malformed headers are dropped alone and the CONFIG packet behind them gets through
+    rx_queue.push_back(header(TYPE_DATA, 16'h0BAD, 300));
+    expect_report(1'b1, TYPE_DATA, 16'h0BAD);
+    rx_queue.push_back(header(TYPE_REDUCE, 16'h0BAE, 0));
+    expect_report(1'b1, TYPE_REDUCE, 16'h0BAE);
+    config_packet(16'h0C01, 3, 100);
+    wait_drained("malformed headers with no descriptor held");
+
+    // Three descriptors offered back to back, the third while the port holds two
+    plain_words(words, 3, 200);
+    accepted_packet(TYPE_DATA, 16'h0101, words);
+    plain_words(words, 2, 300);
+    accepted_packet(TYPE_REDUCE, 16'h0202, words);
+    plain_words(words, 4, 400);
+    accepted_packet(TYPE_GATHER, 16'h0303, words);
+    wait_drained("three packets on descriptors queued back to back");
+
+    // A RESULT packet out to the link, then a core reset while the header status holds the GATHER header
+    transmit.push_back({1'b1, header(TYPE_RESULT, 16'h0404, 2)});
+    tx_expected.push_back(header(TYPE_RESULT, 16'h0404, 2));
+    for (int word = 0; word < 2; word++) begin
+      transmit.push_back({1'b0, spread(32'(500 + word))});
+      tx_expected.push_back(spread(32'(500 + word)));
+    end
+    wait_drained("transmit packet");
+
+    core_reset(4);
+    config_packet(16'h0C02, 1, 600);
+    wait_drained("CONFIG packet after the core reset");
+
+    // While the top discards, a DATA packet is dropped with no report and a CONFIG packet is still unpacked
+    discard_level = 1'b1;
+    #10;
+    plain_words(words, 2, 700);
+    send_packet(TYPE_DATA, 16'h0505, words);
+    config_packet(16'h0C03, 1, 800);
+    wait_drained("DATA packet discarded with no report");
+    discard_level = 1'b0;
+  endtask
+
+  // Sums that cancel down to the guard bit: operands one exponent apart, the fifth pair with a subnormal result
+  localparam int CASES = 6;
+  localparam logic [15:0] LEFT [CASES] = '{16'h3F80, 16'hBF7F, 16'hBF80, 16'h4000, 16'h0100, 16'h7F00};
+  localparam logic [15:0] RIGHT [CASES] = '{16'hBF7F, 16'h3F80, 16'h3F7F, 16'hBFFF, 16'h80FF, 16'hFEFF};
+  localparam logic [15:0] SUM [CASES] = '{16'h3B80, 16'h3B80, 16'hBB80, 16'h3C00, 16'h0001, 16'h7B00};
+
+  task automatic run_lanes();
+    logic [255:0] words [$];
+    logic [255:0] addends [$];
+    logic [255:0] sums [$];
+    logic [255:0] word;
+    logic [255:0] addend;
+    logic [255:0] sum;
+    for (int index = 0; index < 2 * CASES; index++) begin
+      for (int lane = 0; lane < 16; lane++) begin
+        word[16 * lane +: 16] = LEFT[(lane + index) % CASES];
+        addend[16 * lane +: 16] = RIGHT[(lane + index) % CASES];
+        sum[16 * lane +: 16] = SUM[(lane + index) % CASES];
+      end
+      words.push_back(word);
+      addends.push_back(addend);
+      sums.push_back(sum);
+    end
+    added_packet(TYPE_DATA, 16'h0A0A, words, addends, sums);
+    wait_drained("sums with cancellation in every lane");
+  endtask
+
+  task automatic run_link_reset();
+    logic [255:0] words [$];
+    plain_words(words, 2, 900);
+    accepted_packet(TYPE_DATA, 16'h0606, words);
+    wait_drained("DATA packet before the link reset");
+    link_reset();
+    plain_words(words, 3, 1000);
+    accepted_packet(TYPE_DATA, 16'h0707, words);
+    config_packet(16'h0C04, 2, 1100);
+    wait_drained("packets after the link reset");
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", name))
+      name = "headers";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.9434;
+    core_rst_n = 1'b0;
+    setup_done = 1'b1;
+    note($sformatf("run %s, core clock period %0.4f ns", name, period_ns));
+
+    power_on();
+    case (name)
+      "headers": run_headers();
+      "lanes": run_lanes();
+      "link_reset": run_link_reset();
+      default: fail($sformatf("unknown run %s", name));
+    endcase
+    if (reports_seen == 0)
+      fail("no header status seen");
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
