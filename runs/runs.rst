@@ -27,6 +27,9 @@ Run  Commit   Level       Stage       WNS       TNS        Hold   Overflow  DRC 
 15   0665fdd  are_top     tree        -189.9    -71,033.3  +12.5  -         -    -               clock_trees.rst
 16   0665fdd  are_top     global      -270.3    -137,110   -22.1  0         -    -               clock_trees.rst
 17   0665fdd  are_top     GDS         -476.5    -220,800   -27.8  0         0    -               top_route.rst
+18   4c86e08  are_port_w  GDS         -25.4     -683.2     +1.3   0         0    6,658.6 um2     port_route3.rst
+19   4c86e08  are_port_s  GDS         -37.4     -747.6     -2.4   0         0    6,688.1 um2     port_route3.rst
+20   4c86e08  are_top     placement   -222.8    -61,191    +42.9  1,801     -    52.5% of the L  top_place.rst
 ===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
 
 Run 5 used a constraint file with core_clk alone, since the partitions had no timing views yet.
@@ -37,3 +40,5 @@ Runs 11 and 12 are the first routed partitions; their TNS adds core_clk's and ln
 Runs 13 and 14 are the second implementation of the partitions, on the RTL with the reset fixes; the top's runs 15 and 16 still stand on the first pass's partitions (runs 11 and 12).
 Run 15's figures use placement parasitics, and run 16's those of the global route (stage global), before any repair there.
 Run 17's WNS is a link clock's, at a partition's link input on the first pass's views; core_clk's is -323.9 ps, and its TNS adds core_clk's and the eight link clocks'.
+Runs 18 and 19 are the third implementation of the partitions, on an empty build folder; signoff's own figures for them are in Port partitions to GDS, third pass.
+Run 20 places the top on the third pass's views with the placement stages of commit 082d521, unchanged since; its overflow is that of the design review's corner check (R8), which fails on it.

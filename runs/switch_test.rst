@@ -46,3 +46,20 @@ are_port_s  FF      495.0 ps          1,124 of 1,124    1,204 of 1,204    PASS
 No pulse under 450 ps appeared.
 At SS almost every received word is lost, against about one in twenty on the first pass: the link input paths of the second pass miss setup by up to 907 ps at SS (signoff), more than the first pass's 644 ps, and the harness drives the inputs 300 ps after the edge.
 The word half of the test waits on those paths.
+
+Third pass
+----------
+
+On the third-pass layouts (Port partitions to GDS, third pass; ``make switch-port_w switch-port_s``), ten switches each way, seed 1, every word arrived at both corners:
+
+==========  ======  ================  ================  ================  =======
+Partition   Corner  Shortest pulse    Words received    Words sent        Result
+==========  ======  ================  ================  ================  =======
+are_port_w  SS      485.1 ps          1,111 of 1,111    1,190 of 1,190    PASS
+are_port_w  FF      494.9 ps          1,135 of 1,135    1,201 of 1,201    PASS
+are_port_s  SS      484.6 ps          1,130 of 1,130    1,218 of 1,218    PASS
+are_port_s  FF      494.8 ps          1,124 of 1,124    1,204 of 1,204    PASS
+==========  ======  ================  ================  ================  =======
+
+The link input paths now meet setup at SS in signoff, and with them the word check passes, with the harness still driving the inputs 300 ps after the edge.
+The mux's shortest pulse is 484.6 ps, above the 450 ps of design review R7, in both directions.

@@ -51,3 +51,34 @@ Eight copies of the discard register, one for each port with its chain slice and
 The bench passed unchanged (2,830 cycles, ring_permille 1000), but the placement gave +1.0 ps against +2.5 ps, since repair stops once the slack is positive and the copies moved no path far enough to show.
 The change was not kept, and a wider margin is left to the clock tree stage, where the real latencies replace the ideal clocks.
 The top has 62,517 cells placed, taps and buffers included, with no SLVT cell.
+
+On the third pass's partitions
+------------------------------
+
+The top was placed again, with the same placement stages, on the views of the third-pass partitions (Port partitions to GDS, third pass), whose outline is larger.
+The floorplan then takes a side of 565.92 um with channels of 3.67 um between the partitions, and utilization is 52.5% of the L.
+The link groups, which missed by 572.8 ps on the first pass's views, now read -1.6 ps (P0 to P3) and +8.2 ps (P4 to P7), since the partitions' link inputs no longer carry the old hold delay.
+core_clk misses by 222.8 ps over 1,200 endpoints with the ideal latency of 316.0 ps, against -118.0 ps on the first pass's views::
+
+    group            check     wns_ps     tns_ps  failing endpoints
+    core_clk         setup     -222.8   -61191.3     1200     22073
+    core_clk          hold       42.9        0.0        0     22065
+
+The failing endpoints were sorted by their worst path's startpoint (``find_timing_paths`` on the placed database, one path an endpoint):
+
+=========================================  =========
+Startpoint                                 Endpoints
+=========================================  =========
+``u_port7/core_tx_ready``                  298
+``multicast.capture_bank``                 273
+``gather_transmit.transmit_entry``         239
+``abandon_reg``                            167
+``gather_reader.capture_bank``             108
+``gather_reader.capture_valid_reg``        41
+``chain[*].slice.flush_reg``               13
+=========================================  =========
+
+The worst single path is the chain slice's flush register, which synthesis merges with the discard register, into ``u_port6/core_opd_valid`` through about 950 ps of wire buffers across the L.
+The others fan out from a few control registers and from P7's transmit ready to the transmit and gather data paths of every port.
+The design review's corner check (R8) fails on this placement: the pins-only global route leaves 1,801 overflow, 1,800 of it on M6, and one congested gcell at the top edge of P4, inside the corner window (``make top-place``, ``3_corner_route.txt``).
+The top has not been taken further on these partitions yet.

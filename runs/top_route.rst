@@ -97,3 +97,24 @@ A ``signoff run`` of the routed top without drc, bench, coverage, mutants and ga
 By then lock, design, size, equiv (6 of 6), rtl (6 of 6), placement (4 of 4) and grid (7 of 7) had passed, and structure had failed on 32 constant outputs of the event word, the bits that the Interface specification, section Events, holds at 0.
 Those bits are now listed under ``[[allow]]`` in the top's configuration, and structure then passed 7 of 7 in a run of its own.
 No slack, lvs, drc, routing, ir or crossings verdict exists yet for the top, and the whole run waits for the next session, which also moves the top onto the second-pass partitions.
+
+Whole sign-off attempts
+-----------------------
+
+The routed top of the second pass (on the first pass's partitions) was given the whole ``signoff run`` with the configuration of commit 4c86e08, ``-j 6``, on the previous build machine (48 GB).
+These checks passed before the run was ended: lock, design, bench (32 of 32), size, structure (7 of 7), coverage (3 of 3), equiv (6 of 6), gatesim (24 of 24), mutants (2 of 2) and rtl (6 of 6); antenna does not apply at the top.
+The run was then ended by the kernel's out-of-memory killer during drc, with signoff's own process at 38 GB.
+By then drc had finished 30 of its 584 windows in about 35 minutes, so the whole drc check would take about 6.5 hours at six jobs.
+The 42,397 markers in those windows were sorted by rule: every marker inside a window is of a rule that signoff does not judge (V*.M*.AUX.2, M4.S.5 and M5.S.5, M1.S.2 in its unnamed category, LIG, V0, V1 and GATE), and the markers of judged rules lie only in the windows' margins.
+V5.M6.AUX.2 markers were three times as many as elsewhere, because the partitions' and the top's via cells share names in the GDS merge; prefixing the partitions' via names would avoid that.
+
+A second run without drc got through placement (4 of 4) and grid (7 of 7) and was stopped at 28.5 GB in its routing and parasitics checks, to keep memory for the partitions' runs beside it.
+The top's whole run therefore needs the machine to itself, about 40 GB, and about seven hours, and is planned as a run of its own.
+No slack, lvs, drc, routing, ir or crossings verdict exists for the top yet.
+
+Netlist simulations
+-------------------
+
+The scan flush on the top's final netlist passed: eight chains of 9,141 to 9,158 flops, 10,258 shift cycles, 8,900 bits compared, no mismatch (``make scan-flush-top``, 3,749 s).
+The four-state reset simulation of the top failed with the first pass's partitions, which still hold the old reset fault (``rx_credit`` and ``evt_valid`` unknown until 334 ns, no credits returned), and passed with the second pass's partition netlists in their place: no control output unknown from 134.992 to 334.992 ns, links up 34.692 ns after release.
+Flat timing (``make measure-flat``) failed with the first pass's partitions, since the current constraints name ``core_hold_sync``, which the old RTL lacks; its run on the second pass's partitions was cut off with that machine and has not been repeated.
