@@ -81,4 +81,14 @@ Startpoint                                 Endpoints
 The worst single path is the chain slice's flush register, which synthesis merges with the discard register, into ``u_port6/core_opd_valid`` through about 950 ps of wire buffers across the L.
 The others fan out from a few control registers and from P7's transmit ready to the transmit and gather data paths of every port.
 The design review's corner check (R8) fails on this placement: the pins-only global route leaves 1,801 overflow, 1,800 of it on M6, and one congested gcell at the top edge of P4, inside the corner window (``make top-place``, ``3_corner_route.txt``).
+The paths from the capture and entry registers are select trees that synthesis built of BUFx2 cells with ten loads each, and placement repair left single gates on them with up to 305 ps of slew (an ``INVx1`` on 22 fF, an ``AO21x1`` on 19 fF), for example::
+
+    multicast.capture_bank[0]_reg/QN   110.1  426.1
+    _45172_/Y (BUFx2, 10 loads)         81.7  566.9
+    _45173_/Y (INVx1, 8 loads, 22.1 fF) 179.2  746.1   slew 296.8
+    _45662_/Y (AO21x1, 19.4 fF)         150.3 1036.3   slew 304.5
+    slack                               -89.2
+
+P7's transmit ready leaves the partition 184.8 ps after its pin's edge by the third pass's view and then passes eleven cells to the ring transmit register (-156.9 ps).
+The next placement of the top is to size these select trees and limit their fanout, and the transmit ready is a candidate for a register at the top.
 The top has not been taken further on these partitions yet.
