@@ -82,7 +82,20 @@ $$($(1)_DIR)/5_route.hash: $$($(1)_DIR)/4_cts.odb FORCE
 $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.hash
 	$$($(1)_ENV) $(OPENROAD) flow/route.tcl > $$($(1)_DIR)/5_route.log 2>&1
 
-$$($(1)_DIR)/6_final.hash: $$($(1)_DIR)/5_route.odb FORCE
+$$($(1)_DIR)/5_eco.hash: $$($(1)_DIR)/5_route.odb FORCE
+	$$(call hash,$$< $(PORT_SDC) flow/common.tcl flow/stages.tcl flow/port_route.tcl flow/eco.tcl flow/$(2).tcl $(PORT_SETTINGS))
+
+# Post-route ECO on extracted parasitics in all three modes: extraction, then swaps, trimmed hold cells,
+# short-path legs and their global route, then the detailed route of the changed nets, a new extraction and
+# swaps on the new wires. An extracted database is never routed or written again, so each step is a session.
+$$($(1)_DIR)/5_eco.odb: $$($(1)_DIR)/5_eco.hash
+	$$($(1)_ENV) ECO_STEP=extract ECO_IN=5_route $(OPENROAD) flow/eco.tcl > $$($(1)_DIR)/5_eco.extract.log 2>&1
+	$$($(1)_ENV) ECO_STEP=repair ECO_IN=5_route ECO_OUT=5_eco_edit $(OPENROAD) flow/eco.tcl > $$($(1)_DIR)/5_eco.repair.log 2>&1
+	$$($(1)_ENV) ECO_STEP=route ECO_IN=5_eco_edit ECO_OUT=5_eco_route $(OPENROAD) flow/eco.tcl > $$($(1)_DIR)/5_eco.route.log 2>&1
+	$$($(1)_ENV) ECO_STEP=extract ECO_IN=5_eco_route $(OPENROAD) flow/eco.tcl > $$($(1)_DIR)/5_eco.extract2.log 2>&1
+	$$($(1)_ENV) ECO_STEP=swap ECO_IN=5_eco_route ECO_OUT=5_eco $(OPENROAD) flow/eco.tcl > $$($(1)_DIR)/5_eco.swap.log 2>&1
+
+$$($(1)_DIR)/6_final.hash: $$($(1)_DIR)/5_eco.odb FORCE
 	$$(call hash,$$< $(PORT_SDC) flow/common.tcl flow/stages.tcl flow/port_route.tcl flow/final.tcl flow/$(2).tcl $(PORT_SETTINGS))
 
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.hash
@@ -94,9 +107,10 @@ $$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb
 $$($(1)_DIR)/6_final.png: $$($(1)_DIR)/6_final.odb flow/picture.py
 	$(PYTHON_EXE) flow/picture.py $$($(1)_DIR)/6_final.def $$@ 480
 
-.PHONY: $(1)-cts $(1)-route $(1)-final
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final
 $(1)-cts: $$($(1)_DIR)/4_cts.odb
 $(1)-route: $$($(1)_DIR)/5_route.odb
+$(1)-eco: $$($(1)_DIR)/5_eco.odb
 $(1)-final: $$($(1)_DIR)/6_final.gds $$($(1)_DIR)/6_final.png
 
 $$($(1)_DIR)/3_place.png: $$($(1)_DIR)/3_place.odb flow/picture.py

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/port_route.tcl
-read_db $level_dir/5_route.odb
+read_db $level_dir/5_eco.odb
 read_corners
 set ::clock_tree_built 1
 read_sdc $sdc_file
