@@ -163,3 +163,46 @@ Balancing on global route parasitics, or restricting the clock's layers, would n
 Coupling would: the estimate at the isolated wire's figures tracks the routed branches within an 11 ps band once coupling is left out.
 The next top pass therefore keeps the branch and trunk nets apart (a spacing rule on them, and branches that leave the root in different rows), estimates clock wire at the isolated figures, treats the eight pin nets as clock nets, and trims the branch pads once more on extracted parasitics after routing.
 The SRAMs' spread (547.4 to 726.8 ps) was already there at the tree stage (535.6 to 749.9 ps): the leaf balance skips macros, and the two scheduler SRAMs sit behind one unrepeated 309 um net.
+
+Third pass: the top's tree on the third pass's partitions
+---------------------------------------------------------
+
+The changes named above were made in the top's tree stage (commit bc31577).
+The test mux moves to the inner corner, and each partition's branch starts from a copy of it and leaves in a lane of its own, 2.16 um from the next.
+Branches are built for speed, with INVx13 repeaters every 150 um, which reached the far pins 54 ps sooner than BUFx24 every 100 um, and a last repeater stands 1 um short of each partition's pin, so the pin net is a stub.
+Every net above the leaves carries a rule of three times the spacing on M4 to M7, except the stubs, where the global router dropped the rule to reach the pins (GRT-0273).
+The estimate prices clock wire at the isolated figures (0.0192 ohm and 0.075 fF a um), the leaves are balanced with the SRAMs' clock pins among them, and any register-tree net over 100 um gets repeaters.
+
+The balance target changed as well.
+The partitions' views give their core_clk arcs 203 and 246 ps of clock tree delay at SS, while the partitions' own timing puts their registers 257.5 to 282.0 ps behind the pin (are_port_w under the view's constraints), 35 to 55 ps later.
+Balanced on the views, the top's registers came out about 80 ps early and the hierarchy spanned 114.8 ps, so the register side is now balanced on each partition's mean insertion from its final stage (311.5 and 316.0 ps at SS), which is within 4 ps of what ``make measure-clocks`` adds for are_port_w.
+Why the views' figures stop short of the registers has not been traced.
+
+The tree was built on a copy of the top placed on the third pass's final views, outside make, and judged on four sets of parasitics (late rising arrivals at SS in ps; partition flops are the pin's arrival plus the partition's own range behind its pin):
+
+=====================================  ==============  ================  ==============  ==============  =================
+Parasitics                             Partition pins  Partition flops   SRAMs           Top registers   Hierarchy (skew)
+=====================================  ==============  ================  ==============  ==============  =================
+tree estimate                          263.8 - 266.4   557.1 - 594.4     564.6 - 595.1   551.1 - 602.5   51.4
+global route of clock nets, platform   288.3 - 356.3   586.8 - 681.4     612.7 - 667.5   591.5 - 714.9   128.2
+same route, isolated capacitance       251.5 - 262.9   544.8 - 589.3     564.8 - 595.4   550.8 - 605.5   60.7
+clock nets routed alone, extracted     249.3 - 255.8   542.7 - 583.8     563.4 - 590.6   539.8 - 604.6   64.9
+=====================================  ==============  ================  ==============  ==============  =================
+
+With the clock nets routed alone and extracted, every pin came out 8.1 to 15.5 ps before the estimate, within a 7.4 ps band, and P0's branch, which coupled 19.5 fF to other clock nets in the second pass, now couples at most 0.21 fF to them.
+At FF the same route gives a hierarchy of 296.9 to 366.5 ps (69.6 ps).
+Skew across the hierarchy is within the 100 ps limit on every set of parasitics except the global route with the platform's per-layer capacitance, which prices every wire as coupled and is an upper bound under the spacing rule.
+Insertion is not: the partitions' flops are reached by 583.8 ps, but 23 of the top's registers lie over 595 ps (604.6 ps at the latest, ``port_reset[0].register.q_reg``), since the register side is matched to the partitions' mean and not to their latest flop.
+That extraction has no signal nets around the clock, its detailed route of the clock nets left one violation, and the stubs between each mux copy and its branch head were not routed.
+
+Setup and hold at the tree stage, placement parasitics, on the same copy:
+
+=====================================  ===============================  ========================  ==============  ============
+Balance target                         Before repair: setup / hold SS   After repair: setup       Hold SS / FF    Hold cells
+                                       / hold FF                        (endpoints)
+=====================================  ===============================  ========================  ==============  ============
+partitions' views                      -474.6 / -25.2 / -26.9 ps        -213.4 ps (1,464)         +16.2 / +12.5   3,953
+partitions' own insertion              -415.0 / -97.3 / -55.8 ps        -286.3 ps (392)           +14.7 / +12.5   5,457
+=====================================  ===============================  ========================  ==============  ============
+
+No full route with the signal nets has been made on this tree, and the branch pads have not been trimmed on extracted parasitics.

@@ -123,3 +123,31 @@ Every setup miss is a core-side input (``core_opd_data``, ``core_tx_data``, ``co
 The slack check also failed on the pending rows that the second pass had left and that no longer match a miss; ``signoff/pending`` now lists the third pass's misses in their place.
 The mutants check noted one survivor on each partition, ``'~|f_active' stuck at 0`` in the link clock's stop logic, which differs from the design only while ``lnk_rst_n`` is low and the link side quiet, and is equivalent at the partition's pins in legal use (the interface holds ``lnk_rst_n`` low until the port has stopped its clock).
 The header parser, adder, rate sequencer and reset handshake survivors of the second pass are killed by the partition bench.
+
+Post-route ECO
+--------------
+
+The stage ``5_eco`` (flow/eco.tcl, commit 6346ca5) repairs the routed database on extracted parasitics in all three modes at once, each in a slow and a fast scene.
+It swaps thresholds on failing setup paths, swaps cells on hold misses to slower thresholds, removes or shrinks hold cells on failing setup paths only where every mode's hold slack allows, and adds short-path cells where hold is still missed; the changed nets are then routed again and the swaps repeated on the new wires.
+Clock gates are left out of the swaps: a faster gate moves its registers' clock, and one of them is the reference register of the port budgets, so a swap that helped inside the session read -17.9 ps at 10 endpoints in a fresh one.
+
+The first incremental route of an earlier try exploded to 905,287 violations in its first iteration, and its cause was found here: ``extract_parasitics`` rewrites the wires of the database it runs on and drops the router's patches (64,014 patch shapes on are_port_s), and routing such a database again gave 461,839 violations at 30% of the first iteration, twice.
+The stage therefore runs as five sessions (extraction, repair with its global route, detailed route, extraction, swaps), and no database is routed or written after extraction in the session that extracted it.
+The detailed route stopped once with DRT-1231 on a pin of a net that was not touched (``port.tx_slice.skid_data[239]_reg/SE``); the stage then destroys that net's wires and routes again.
+
+On copies of the routed databases (the stage's last trial version, run outside make), each mode's figures in a fresh session:
+
+========================================  ==========================  ==========================
+Figure                                    are_port_w                  are_port_s
+========================================  ==========================  ==========================
+core_clk setup SS, before / after         -25.0 (31) / -15.3 (8)      -37.4 (65) / -19.2 (8)
+lnk_tree setup SS, before / after         -25.4 (26) / +0.4           -9.2 (3) / +2.9
+lnk_tree hold FF, before / after          +2.5 / +2.5                 -2.4 (1) / +1.0
+Edits                                     36 swaps                    71 swaps, one short-path cell
+Router violations after the ECO           routing unchanged           0 (50, 3, 0 by iteration)
+Run time                                  537 s                       about 1,700 s
+========================================  ==========================  ==========================
+
+The eight endpoints left on are_port_w are the output slice's clock gate enables, fed by ``core_sum_ready`` on its 650 ps input budget: the gates are clocked about 200 ps before the budget's reference register and take 75 ps of setup, and the cells on those paths are already SLVT.
+They need a change to that enable's timing or its budget, which the ECO cannot make; are_port_s's eight were not read.
+No hold cell on a failing path had slack to spare, so the trimming step made no edit on either partition.

@@ -32,7 +32,7 @@ The top's routed figures come from the stages of commit 0665fdd on the first pas
 | Hold, every corner and mode | met | are_port_w met in all three modes; are_port_s -2.8 ps at FF in func_full and func_compat (5 endpoints) and -2.4 ps in scan_shift (3); top routed on the first pass's partitions -27.8 ps at FF | signoff whole runs on the third pass; run 17 |
 | Ring throughput (`ring_permille`) | 1000 | 1000 | bench workload in signoff's bench check |
 | Ring cut-through | 10 core cycles at most | 8 by design (FIFO read, three add stages, port output, one top register, P7 input, FIFO write) | port and top RTL, not yet measured by the bench |
-| Utilization | 58% partitions, 52% top | partitions 55.6% and 55.9%; top 52.5% of the L placed on the third pass's partitions | `make measure-cells` on the third pass; run 20 |
+| Utilization | 58% partitions, 52% top | partitions 55.6% and 55.9%; top 52.5% of the L placed on the third pass's partitions, over the 52% by half a point | `make measure-cells` on the third pass; run 20 |
 | Channels between partitions | 12 um at most | 3.67 um | top floorplan on the third pass's partitions |
 | SLVT share | 25% of cells at most | 1.5% and 1.9% | `make measure-cells` on the third pass |
 | Link tree insertion and skew | 420 ps, 80 ps | 378.7 to 406.3 ps with 25.3 ps of skew (are_port_w), 371.0 to 401.9 ps with 30.6 ps (are_port_s), at both rates | `make measure-clocks` on the third pass |
@@ -52,7 +52,9 @@ Open, in the order of the work:
 
 - The partitions' last misses (signoff/pending): a post-route ECO stage on the routed database, which the flow does not have yet.
 - The top on the third pass's partitions: core_clk misses by 222.8 ps at placement, from a few control registers (the chain slice's flush register that synthesis merges with the discard register, the multicast and gather capture banks, the abandon register) and P7's transmit ready fanned out across the L, and the design review's corner check (R8) fails on that placement with one congested gcell at P4's edge.
-- The top's core_clk tree: balanced on the placement estimate, routing spread it to about 250 ps with the partitions' flops over 595 ps (runs/clock_trees.rst gives the changes planned for the next pass).
+- The top's core_clk tree: on the first pass's partitions routing spread it to about 250 ps with the partitions' flops over 595 ps.
+  The tree stage is now rebuilt for the third pass's partitions (commit bc31577: lanes, a spacing rule, the isolated-wire estimate, the SRAMs in the leaf balance); with its clock nets routed alone and extracted on a copy it spans 64.9 ps across the hierarchy, and 23 top registers lie up to 9.6 ps over 595 ps (runs/clock_trees.rst, Third pass).
+- The top's utilization, 52.5% of the L against 52%, wants one more step of the outline.
 - The top's whole `signoff run`: the attempt on the first pass's partitions passed ten checks and was ended by the out-of-memory killer in drc, which alone would take about 6.5 hours; the run needs the machine to itself (about 40 GB) and about seven hours (runs/top_route.rst).
 - Flat timing across the hierarchy (`make measure-flat`) has not run on the current partitions.
 - One mutant survives on each partition, `'~|f_active' stuck at 0` in the link clock's stop logic, which is equivalent at the partition's pins in legal use (runs/port_route3.rst).
