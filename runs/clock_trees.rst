@@ -205,4 +205,6 @@ partitions' views                      -474.6 / -25.2 / -26.9 ps        -213.4 p
 partitions' own insertion              -415.0 / -97.3 / -55.8 ps        -286.3 ps (392)           +14.7 / +12.5   5,457
 =====================================  ===============================  ========================  ==============  ============
 
+The stage was then run by make on the top's own placement (run 21, ``make top-cts``) and gave the second row's figures to the tenth of a ps: -415.0 ps of setup before repair and -286.3 ps after it over 392 endpoints, hold +14.7 ps at SS and +12.5 ps at FF, 5,457 hold cells, and every link group met.
+Which paths the 392 endpoints lie on has not been read yet.
 No full route with the signal nets has been made on this tree, and the branch pads have not been trimmed on extracted parasitics.

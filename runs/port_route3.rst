@@ -96,7 +96,7 @@ On are_port_s the worst is ``core_opd_data[189]`` into ``port.operand[189]_reg``
      -37.4   slack (VIOLATED)
 
 The one hold miss of are_port_s (-2.4 ps at FF) is on the link tree.
-Both are what the post-route ECO stage is for, which the flow does not have yet.
+Both are left to the post-route ECO stage (section Post-route ECO).
 
 The link trees measured within their limits at both rates (``make measure-clocks``, extracted from the final databases): are_port_w 381.0 to 406.3 ps at full rate with 25.3 ps of skew and 378.7 to 404.1 ps with 25.3 ps at compatibility rate, are_port_s 371.3 to 401.9 ps with 30.6 ps at full rate and 371.0 to 401.6 ps with 30.6 ps at compatibility rate.
 The core trees span 323.8 to 352.6 ps (are_port_w) and 327.5 to 356.0 ps (are_port_s) from the pin.
@@ -151,3 +151,12 @@ Run time                                  537 s                       about 1,70
 The eight endpoints left on are_port_w are the output slice's clock gate enables, fed by ``core_sum_ready`` on its 650 ps input budget: the gates are clocked about 200 ps before the budget's reference register and take 75 ps of setup, and the cells on those paths are already SLVT.
 They need a change to that enable's timing or its budget, which the ECO cannot make; are_port_s's eight were not read.
 No hold cell on a failing path had slack to spare, so the trimming step made no edit on either partition.
+
+Run by make in the flow (``make port_w-final port_w-views``), the stage gave are_port_w the same figures as its trial, and final's own report matched them (core_clk -15.3 ps over 8 endpoints, lnk_tree +0.4 ps, hold +1.3 ps at FF).
+``signoff run --only slack,lvs,routing,equiv`` on that layout passed lvs, routing and equiv and left slack open, with only the pending items failing::
+
+    OPEN  slack        43 of 45 items passed, 583 s
+          fail setup/func_full/SS: -0.015097 ns (at least 0), core_sum_ready to port.sum.output_slice.out_gate.icg_copy1/ENA; 8 of 16703 endpoints miss
+    figures: wire_length_um=2.1324e+05 period_ns=0.9434 setup_slack_ns=-0.015097 hold_slack_ns=0.001258
+
+The whole run has not been repeated on the ECO layouts.

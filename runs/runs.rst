@@ -30,6 +30,7 @@ Run  Commit   Level       Stage       WNS       TNS        Hold   Overflow  DRC 
 18   4c86e08  are_port_w  GDS         -25.4     -683.2     +1.3   0         0    6,658.6 um2     port_route3.rst
 19   4c86e08  are_port_s  GDS         -37.4     -747.6     -2.4   0         0    6,688.1 um2     port_route3.rst
 20   4c86e08  are_top     placement   -222.8    -61,191    +42.9  1,801     -    52.5% of the L  top_place.rst
+21   bc31577  are_top     tree        -286.3    -13,399.3  +12.5  -         -    -               clock_trees.rst
 ===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
 
 Run 5 used a constraint file with core_clk alone, since the partitions had no timing views yet.
@@ -42,3 +43,4 @@ Run 15's figures use placement parasitics, and run 16's those of the global rout
 Run 17's WNS is a link clock's, at a partition's link input on the first pass's views; core_clk's is -323.9 ps, and its TNS adds core_clk's and the eight link clocks'.
 Runs 18 and 19 are the third implementation of the partitions, on an empty build folder; signoff's own figures for them are in Port partitions to GDS, third pass.
 Run 20 places the top on the third pass's views with the placement stages of commit 082d521, unchanged since; its overflow is that of the design review's corner check (R8), which fails on it.
+Run 21 is the reworked tree on run 20's placement, with placement parasitics; every link group meets setup and hold.
