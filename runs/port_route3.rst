@@ -159,4 +159,7 @@ Run by make in the flow (``make port_w-final port_w-views``), the stage gave are
           fail setup/func_full/SS: -0.015097 ns (at least 0), core_sum_ready to port.sum.output_slice.out_gate.icg_copy1/ENA; 8 of 16703 endpoints miss
     figures: wire_length_um=2.1324e+05 period_ns=0.9434 setup_slack_ns=-0.015097 hold_slack_ns=0.001258
 
+On are_port_s the stage, run by make, made 71 threshold swaps and one short-path cell, rerouted the changed nets from 50 violations to none in three iterations after one retry on DRT-1231 (``net554`` again), and gave the trial's figures: core_clk -19.2 ps over 8 endpoints, lnk_tree +2.9 ps, hold +1.0 ps at FF in every mode.
+The same partial sign-off on are_port_s passed lvs, routing and equiv and left slack open: setup -11.9 ps over 5 clock gate enables behind ``core_sum_ready`` in func_full and func_compat, and hold at FF -2.8 ps over 4 endpoints (``core_tx_data[33]`` into the transmit FIFO's write data) and -2.3 ps over 2 in scan shift.
+The ECO's own timing reads that input hold as met (+1.0 ps), so its view of input hold differs from signoff's by about 4 ps, which has not been traced.
 The whole run has not been repeated on the ECO layouts.

@@ -19,7 +19,8 @@ Both port partitions have been implemented a third time (runs/port_route3.rst): 
 Their whole `signoff run` passes 25 checks on each (lvs, drc, routing, crossings, equivalence, bench, coverage, gatesim, mutants, power, ir and the constraint checks among them) and fails only slack: setup at SS by 24.8 ps (are_port_w, 31 endpoints) and 30.0 ps (are_port_s, 36), all core-side inputs, and on are_port_s hold at FF by 2.8 ps (5 endpoints) and 2.4 ps in scan shift (3).
 The link input paths, which missed by up to 907 ps in the second pass, now meet setup at every corner, and the switch test delivers every word.
 A post-route ECO stage now repairs the routed database on extracted parasitics in every mode (commit 6346ca5).
-On are_port_w it took setup to -15.1 ps over 8 endpoints, all of them `core_sum_ready` into the output slice's clock gate enables, with hold met, and a `signoff run` of slack, lvs, routing and equiv on that layout leaves slack open with only the pending items failing; the whole run has not been repeated on it.
+On are_port_w it took setup to -15.1 ps over 8 endpoints, all of them `core_sum_ready` into the output slice's clock gate enables, with hold met, and on are_port_s to -11.9 ps over 5 of the same enables, with hold at FF still missed by 2.8 ps on 4 inputs.
+A `signoff run` of slack, lvs, routing and equiv on each ECO layout passes lvs, routing and equiv and leaves slack open with only the pending items failing; the whole run has not been repeated on them.
 The top level has been routed to GDS on the first pass's partitions (runs/top_route.rst), and placed on the third pass's (runs/top_place.rst), where core_clk misses by 222.8 ps at placement; its whole `signoff run` has not completed.
 
 The table gives the targets of the specification against what has been measured, with the run that measured each figure.
@@ -28,7 +29,7 @@ The top's routed figures come from the stages of commit 0665fdd on the first pas
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943.4 ps, met | partitions: -24.8 ps (31 endpoints) and -30.0 ps (36), core-side inputs; are_port_w -15.1 ps (8) after the ECO. Top: -222.8 ps over 1,200 endpoints placed on the third pass's partitions with ideal clocks; -323.9 ps routed and extracted on the first pass's | signoff whole runs on the third pass, and slack on are_port_w after the ECO; runs 17 and 20 (runs/runs.rst) |
+| Core clock, setup at SS with 5% OCV | 943.4 ps, met | partitions: -24.8 ps (31 endpoints) and -30.0 ps (36), core-side inputs; -15.1 ps (8) and -11.9 ps (5) after the ECO, clock gate enables behind `core_sum_ready`. Top: -222.8 ps over 1,200 endpoints placed on the third pass's partitions with ideal clocks; -323.9 ps routed and extracted on the first pass's | signoff whole runs on the third pass, and slack after the ECO; runs 17 and 20 (runs/runs.rst) |
 | Link clocks, setup at SS | 1,000 / 1,333.3 ps, met | met on both partitions at both rates and every corner | signoff whole runs on the third pass |
 | Hold, every corner and mode | met | are_port_w met in all three modes; are_port_s -2.8 ps at FF in func_full and func_compat (5 endpoints) and -2.4 ps in scan_shift (3); top routed on the first pass's partitions -27.8 ps at FF | signoff whole runs on the third pass; run 17 |
 | Ring throughput (`ring_permille`) | 1000 | 1000 | bench workload in signoff's bench check |
@@ -51,8 +52,8 @@ Figures that rest on the fakeram macros rest on their typical-only timing model 
 In place: the interface specification, the plan, the design review, the bench (twelve runs, all passing, and a partition bench of three runs in each partition's configuration; signoff's coverage check passes and runs in CI), the protocol models (`make model`, the scheduler now with the RTL's eight slots), the flow from synthesis to GDS at every level with content-hashed stages, the designed clock trees, hold repair in every mode in the partitions, the partitions' views from their routed layouts, the switch test, the scan flush and four-state simulations, and the measurement scripts of `flow/measure`.
 Open, in the order of the work:
 
-- The partitions' last misses (signoff/pending): after the ECO, are_port_w's eight clock gate enables behind `core_sum_ready`, which its 650 ps budget and the gates' early clock leave 15 ps short and which no threshold swap can mend; are_port_s through its ECO and both partitions' whole runs on the ECO layouts.
-- The top on the third pass's partitions: core_clk misses by 222.8 ps at placement, from a few control registers (the chain slice's flush register that synthesis merges with the discard register, the multicast and gather capture banks, the abandon register) and P7's transmit ready fanned out across the L, and the design review's corner check (R8) fails on that placement with one congested gcell at P4's edge.
+- The partitions' last misses (signoff/pending): after the ECO, the clock gate enables behind `core_sum_ready` (8 on are_port_w, 5 on are_port_s), which its 650 ps budget and the gates' early clock leave up to 15 ps short and which no threshold swap can mend; are_port_s's input hold at FF (-2.8 ps on 4 inputs), which the ECO's own timing reads as met; and both partitions' whole runs on the ECO layouts.
+- The top on the third pass's partitions (runs 20 and 21 used their views from before the ECO, which the ECO has since rewritten, so make places the top again): core_clk misses by 222.8 ps at placement, from a few control registers (the chain slice's flush register that synthesis merges with the discard register, the multicast and gather capture banks, the abandon register) and P7's transmit ready fanned out across the L, and the design review's corner check (R8) fails on that placement with one congested gcell at P4's edge.
 - The top's core_clk tree: on the first pass's partitions routing spread it to about 250 ps with the partitions' flops over 595 ps.
   The tree stage is now rebuilt for the third pass's partitions (commit bc31577: lanes, a spacing rule, the isolated-wire estimate, the SRAMs in the leaf balance); with its clock nets routed alone and extracted on a copy it spans 64.9 ps across the hierarchy, and 23 top registers lie up to 9.6 ps over 595 ps (runs/clock_trees.rst, Third pass).
 - The top's utilization, 52.5% of the L against 52%, wants one more step of the outline.
