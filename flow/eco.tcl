@@ -477,12 +477,15 @@ foreach inst [$block getInsts] {
     lappend legs_before [$inst getName]
   }
 }
-# Legs only on the paths that miss hold, since each one takes two nets off
-# their wires, so the margin here is zero. Every cell already placed is
-# locked, so that the legalizer moves only the new cells and the routed
+# Legs only on the paths under the hold margin, since each one takes two nets
+# off their wires. The margin is not zero: this session chooses each clock's
+# budget reference register over all its scenes, where sign-off chooses it
+# with one corner loaded, and on the third pass's are_port_s an input's hold
+# at FF read +1.0 ps here and -2.8 ps in sign-off. Every cell already placed
+# is locked, so that the legalizer moves only the new cells and the routed
 # neighbours keep their wires.
 set worst_hold [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
-if {$worst_hold < 0} {
+if {$worst_hold < $::hold_margin} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -490,7 +493,7 @@ if {$worst_hold < 0} {
       lappend locked $inst
     }
   }
-  pad_hold_legs $leg_cells 0 $leg_rounds {} $level_dir/5_eco.legs.txt
+  pad_hold_legs $leg_cells $::hold_margin $leg_rounds {} $level_dir/5_eco.legs.txt
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

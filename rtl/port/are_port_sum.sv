@@ -55,7 +55,7 @@ module are_port_sum (
   end
 
   // Output
-  are_port_slice #(.WIDTH(256)) output_slice (
+  are_port_slice #(.WIDTH(256), .READY_FROM_PIN(1'b1)) output_slice (
     .clk         (clk),
     .scan_enable (scan_enable),
     .reset       (reset),
