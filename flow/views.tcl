@@ -16,8 +16,13 @@ set_propagated_clock [all_clocks]
 
 # Extracted parasitics from the routed database, placement estimates before it
 if {[string match 6_* $::env(VIEW_STAGE)]} {
+  # extract_parasitics alone leaves the timer without wires, which put every
+  # register of are_port_w 33 ps early and its data paths short, so the
+  # parasitics are read back as at the final stage.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $level_dir/4_views_$corner.spef
+  read_spef $level_dir/4_views_$corner.spef
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
