@@ -107,7 +107,7 @@ Sign-off
 --------
 
 ``signoff run`` ran whole on each layout (``-j 3 --record``, about 75 minutes each).
-On each partition 25 checks passed: lock, design, size, structure, equiv, crossings (13 of 13), placement, lvs, grid, power, parasitics, electrical, corners, bench (17 of 17, the partition bench's three runs among them), coverage (99.5% of lines and 97.7% of branches), routing, ir, gatesim (24 of 24), drc (36 of 132 windows, as the command draws them), rtl, mutants, clocks, sdc, constrained and exceptions.
+On each partition 25 checks passed: lock, design, size, structure, equiv, crossings (13 of 13), placement, lvs, grid, power, parasitics, electrical, corners, bench (17 of 17), coverage (99.5% of lines and 97.7% of branches, with the partition bench's three runs), routing, ir, gatesim (24 of 24), drc (36 of 132 windows, as the command draws them), rtl, mutants, clocks, sdc, constrained and exceptions.
 The slack check failed, and with it the verdict (``SIGNOFF FAIL``, 25 passed, failed: slack):
 
 ====================================  ==============================  ==============================
@@ -121,7 +121,7 @@ setup at TT and FF                    met                             met
 
 Every setup miss is a core-side input (``core_opd_data``, ``core_tx_data``, ``core_sum_ready``) into its skid or operand register or a clock gate's enable; the link inputs, which missed by up to 907 ps in the second pass, meet setup at every corner.
 The slack check also failed on the pending rows that the second pass had left and that no longer match a miss; ``signoff/pending`` now lists the third pass's misses in their place.
-The mutants check noted one survivor on each partition, ``'~|f_active' stuck at 0`` in the link clock's stop logic, which differs from the design only while ``lnk_rst_n`` is low and the link side quiet, and is equivalent at the partition's pins in legal use (the interface holds ``lnk_rst_n`` low until the port has stopped its clock).
+The mutants check noted one survivor on each partition, ``'~|f_active' stuck at 0`` in the link clock's stop logic, which differs from the design only while ``lnk_rst_n`` is low and the link side quiet, and which no zero-delay simulation can show at the partition's pins (the run record "Port partitions to GDS, fourth pass" gives the reasoning and the timed case that would).
 The header parser, adder, rate sequencer and reset handshake survivors of the second pass are killed by the partition bench.
 
 Post-route ECO

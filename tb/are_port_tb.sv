@@ -441,9 +441,9 @@ module are_port_tb;
       #1;
     end
     if (step == 3000)
-      fail($sformatf("%s: %0d flits unsent, %0d header reports, %0d sums, %0d writes and %0d transmit flits outstanding",
+      fail($sformatf("%s: %0d flits unsent, %0d header reports, %0d sums, %0d writes and %0d transmit flits outstanding, %0d descriptors, %0d operands and %0d transmit words not taken",
                      what, rx_queue.size(), reports_expected.size(), sums_expected.size(), writes_expected.size(),
-                     tx_expected.size()));
+                     tx_expected.size(), descriptors.size(), operands.size(), transmit.size()));
     #20;
     note($sformatf("%s done", what));
   endtask
@@ -495,6 +495,12 @@ module are_port_tb;
     rx_queue.push_back(header(kind, chunk, words.size()));
     foreach (words[index])
       rx_queue.push_back(words[index]);
+  endfunction
+
+  // A header dropped with no report still counts as the next header after a reset, so the status may change from then on
+  function automatic void silent_packet(logic [3:0] kind, logic [15:0] chunk, logic [255:0] words [$]);
+    send_packet(kind, chunk, words);
+    status_clear = 1'b0;
   endfunction
 
   function automatic void accepted_packet(logic [3:0] kind, logic [15:0] chunk, logic [255:0] words [$]);
@@ -617,6 +623,102 @@ module are_port_tb;
     wait_drained("packets after the link reset");
   endtask
 
+  // Data flits shaped as malformed headers, so that a flit read as a header gives a report that no packet asked for
+  function automatic void header_like_words(output logic [255:0] words [$], input int count, input logic [15:0] chunk);
+    words.delete();
+    for (int word = 0; word < count; word++)
+      words.push_back(header(TYPE_DATA, chunk + 16'(word), 0));
+  endfunction
+
+  task automatic wait_credits(string what);
+    int step;
+    for (step = 0; step < 200 && rx_credits != DEPTH; step++)
+      #1;
+    if (rx_credits != DEPTH)
+      fail($sformatf("%s: the controller holds %0d receive credits, expected %0d", what, rx_credits, DEPTH));
+  endtask
+
+  task automatic run_discard();
+    logic [255:0] words [$];
+    logic [255:0] addends [$];
+    logic [255:0] sums [$];
+    logic [255:0] word;
+    logic [255:0] addend;
+    logic [255:0] sum;
+    int           sent;
+
+    discard_level = 1'b1;
+    #10;
+
+    // A matching descriptor and operand words are offered as well, and the port takes and drops them
+    descriptors.push_back({TYPE_DATA, 16'h0D01, 9'd2, 1'b1});
+    for (int index = 0; index < 3; index++)
+      operands.push_back(spread(32'(1200 + index)));
+
+    // DATA, REDUCE and GATHER packets are dropped with no report
+    header_like_words(words, 2, 16'h0E00);
+    silent_packet(TYPE_DATA, 16'h0D01, words);
+    header_like_words(words, 3, 16'h0E10);
+    silent_packet(TYPE_REDUCE, 16'h0D02, words);
+    header_like_words(words, 1, 16'h0E20);
+    silent_packet(TYPE_GATHER, 16'h0D03, words);
+
+    // Malformed headers go alone, RESULT and unknown types with their data flits, and each gives an error report
+    rx_queue.push_back(header(TYPE_DATA, 16'h0D04, 0));
+    expect_report(1'b1, TYPE_DATA, 16'h0D04);
+    rx_queue.push_back(header(TYPE_GATHER, 16'h0D05, 300));
+    expect_report(1'b1, TYPE_GATHER, 16'h0D05);
+    header_like_words(words, 3, 16'h0E30);
+    send_packet(TYPE_RESULT, 16'h0D06, words);
+    expect_report(1'b1, TYPE_RESULT, 16'h0D06);
+    header_like_words(words, 2, 16'h0E40);
+    send_packet(4'd9, 16'h0D07, words);
+    expect_report(1'b1, 4'd9, 16'h0D07);
+    header_like_words(words, 1, 16'h0E50);
+    send_packet(4'd0, 16'h0D08, words);
+    expect_report(1'b1, 4'd0, 16'h0D08);
+    header_like_words(words, 2, 16'h0E60);
+    send_packet(4'd15, 16'h0D09, words);
+    expect_report(1'b1, 4'd15, 16'h0D09);
+
+    // A CONFIG packet is still unpacked, and a DATA packet behind it dropped
+    config_packet(16'h0C05, 2, 1300);
+    header_like_words(words, 4, 16'h0E70);
+    silent_packet(TYPE_DATA, 16'h0D0A, words);
+    sent = rx_queue.size();
+    wait_drained("headers of every kind while the top discards");
+    wait_credits("after the discarded packets");
+    note($sformatf("%0d flits sent while the top discards, %0d receive credits back with the controller", sent,
+                   rx_credits));
+
+    // Once the discard ends, no descriptor or operand from before is left: a kept descriptor fails the REDUCE header
+    // below, and a kept operand word the first sum
+    discard_level = 1'b0;
+    #10;
+    words.delete();
+    for (int index = 0; index < CASES; index++) begin
+      for (int lane = 0; lane < 16; lane++) begin
+        word[16 * lane +: 16] = LEFT[(lane + index) % CASES];
+        addend[16 * lane +: 16] = RIGHT[(lane + index) % CASES];
+        sum[16 * lane +: 16] = SUM[(lane + index) % CASES];
+      end
+      words.push_back(word);
+      addends.push_back(addend);
+      sums.push_back(sum);
+    end
+    added_packet(TYPE_REDUCE, 16'h0D11, words, addends, sums);
+    rx_queue.push_back(header(TYPE_DATA, 16'h0D12, 0));
+    expect_report(1'b1, TYPE_DATA, 16'h0D12);
+    header_like_words(words, 2, 16'h0E80);
+    send_packet(TYPE_RESULT, 16'h0D13, words);
+    expect_report(1'b1, TYPE_RESULT, 16'h0D13);
+    plain_words(words, 3, 1500);
+    accepted_packet(TYPE_GATHER, 16'h0D14, words);
+    config_packet(16'h0C06, 1, 1600);
+    wait_drained("packets after the discard ends");
+    wait_credits("after the discard ends");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", name))
       name = "headers";
@@ -631,6 +733,7 @@ module are_port_tb;
       "headers": run_headers();
       "lanes": run_lanes();
       "link_reset": run_link_reset();
+      "discard": run_discard();
       default: fail($sformatf("unknown run %s", name));
     endcase
     if (reports_seen == 0)

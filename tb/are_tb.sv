@@ -518,20 +518,47 @@ module are_tb;
     inject(port, flits);
   endfunction
 
+  // Headers that give HEADER_ERROR while run is 1 and no event while it is 0: a malformed one, which goes alone,
+  // then RESULT and an unknown type with their data flits, then one with a count above 256
+  function automatic void inject_stray(int port, int entry);
+    logic [255:0] flits [$];
+    flits.push_back(header(receive_type(port), chunk_of(entry), 0));
+    flits.push_back(header(TYPE_RESULT, chunk_of(entry), 3));
+    for (int word = 0; word < 3; word++)
+      flits.push_back(input_word(entry, (port + 5) % 8, word));
+    flits.push_back(header(4'(6 + port), chunk_of(entry), 2));
+    for (int word = 0; word < 2; word++)
+      flits.push_back(input_word(entry, (port + 6) % 8, word));
+    flits.push_back(header(receive_type(port), chunk_of(entry), 300));
+    inject(port, flits);
+  endfunction
+
   task automatic run_single();
     inject_early(4, phase_first(0));
+    inject_stray(1, phase_first(0));
+    inject_stray(3, phase_first(0));
+    inject_stray(6, phase_first(0));
+    inject_stray(7, phase_first(0));
     wait_config_taken(4);
-    note("DATA packet on P4 discarded before the first start");
+    wait_config_taken(1);
+    wait_config_taken(3);
+    wait_config_taken(6);
+    wait_config_taken(7);
+    note("DATA packet on P4, and malformed, RESULT and unknown headers on P1, P3, P6 and P7, discarded before the first start");
     run_plain();
 
     // After SCHEDULE_DONE the engine has cleared run
     inject_early(2, phase_first(1));
     inject_early(6, phase_first(1));
     inject_early(7, phase_first(1));
+    inject_stray(0, phase_first(1));
+    inject_stray(5, phase_first(1));
     wait_config_taken(2);
     wait_config_taken(6);
     wait_config_taken(7);
-    note("DATA, REDUCE and GATHER packets discarded after SCHEDULE_DONE");
+    wait_config_taken(0);
+    wait_config_taken(5);
+    note("DATA, REDUCE and GATHER packets, and malformed, RESULT and unknown headers, discarded after SCHEDULE_DONE");
     start_phase(1, 0);
     wait_phase(1);
 
@@ -558,6 +585,17 @@ module are_tb;
     values.push_back(64'h0);
     inject_config(0, addresses, values);
     note("CTRL written with run 0 in mid-traffic");
+
+    // Twelve writes to an unused address put the stray headers behind them about a dozen link cycles after the CTRL
+    // write, inside the drain
+    addresses.delete();
+    values.delete();
+    for (int write = 0; write < 12; write++) begin
+      addresses.push_back(16'h2000);
+      values.push_back(64'(write));
+    end
+    inject_config(0, addresses, values);
+    inject_stray(0, phase_first(1));
     wait_config_taken(0);
     phase_abandoned = 1'b1;
     #200;
@@ -567,6 +605,13 @@ module are_tb;
     if (padded_on[6] == 0 || padded_on[7] == 0)
       fail($sformatf("%0d GATHER packets on P6 and %0d REDUCE packets on P7 were completed with zero words after the abandon, expected one or more of each",
                      padded_on[6], padded_on[7]));
+
+    // After the drain run is still 0
+    inject_stray(2, phase_first(1));
+    inject_stray(5, phase_first(1));
+    wait_config_taken(2);
+    wait_config_taken(5);
+    note("malformed, RESULT and unknown headers discarded in the drain after the abandon and after it");
     start_phase(1, 7);
     wait_phase(1);
   endtask

@@ -29,8 +29,8 @@ step model_roles python3 model/test_model.py
 step vectors bash -c 'python3 tests/cases/generate.py && git diff --exit-code --stat -- tests/cases'
 
 step signoff_top signoff run signoff/are_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
-step signoff_port_w signoff run signoff/are_port_w.toml --only lock,design,bench --out build/ci/signoff_port_w
-step signoff_port_s signoff run signoff/are_port_s.toml --only lock,design,bench --out build/ci/signoff_port_s
+step signoff_port_w signoff run signoff/are_port_w.toml --only lock,design,bench,coverage --out build/ci/signoff_port_w
+step signoff_port_s signoff run signoff/are_port_s.toml --only lock,design,bench,coverage --out build/ci/signoff_port_s
 
 step place_port_w make ci-place
 step floorplan_check make port_w-check
