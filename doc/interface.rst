@@ -255,6 +255,10 @@ one the port expects next                              returned, and a HEADER_ER
                                                        chunk. The port then waits for the expected packet.
 A header that arrives before the engine expects it     The port holds it in its FIFO until the scheduler reaches it, so
                                                        the link backs up.
+A malformed, RESULT or unknown header that reaches     Either outcome. A header is judged by ``run`` about five link
+a port within eight link cycles after the CTRL flit    cycles after it reaches the port's pins, and ``run`` changes
+that sets or clears ``run``                            about eight link cycles after the CTRL flit, so in that window
+                                                       the header may raise HEADER_ERROR or be discarded with no event.
 Link reset of port i in the middle of a chunk          See Resets.
 =====================================================  ==================================================================
 
