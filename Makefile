@@ -164,7 +164,7 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.hash
 
 $(TOP_DIR)/3_place.hash: $(TOP_DIR)/2_floorplan.odb $(TOP_PARTITION_LIBS) FORCE
 	$(call hash,$< $(TOP_PARTITION_LIBS) $(wildcard constraints/are_top/*.sdc) \
-	  $(port_w_DIR)/6_final.insertion.txt $(port_s_DIR)/6_final.insertion.txt flow/scan.tcl flow/top_scan.tcl flow/top_place.tcl \
+	  $(TOP_PARTITION_INSERTIONS) flow/scan.tcl flow/top_scan.tcl flow/top_place.tcl \
 	  $(TOP_SETTINGS))
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.hash

@@ -15,6 +15,7 @@ export TOP_SRAM_LIBS = $(foreach sram,$(TOP_SRAMS),$(LIB_DIR)/$(sram).lib)
 export TOP_PARTITIONS = are_port_w are_port_s
 export TOP_PARTITION_LEFS = build/are_port_w/are_port_w.lef build/are_port_s/are_port_s.lef
 export TOP_PARTITION_LIBS = build/are_port_w/are_port_w_SS.lib build/are_port_s/are_port_s_SS.lib
+export TOP_PARTITION_INSERTIONS = build/are_port_w/6_final.insertion.txt build/are_port_s/6_final.insertion.txt
 
 # Synthesis
 # The partitions stay black boxes, and the top's clock gate is the smallest ICG.
@@ -26,7 +27,10 @@ export TOP_NETLIST ?= $(TOP_BUILD)/1_synth.v
 
 # Floorplan
 # Utilization counts the top's cells, the SRAMs and the partitions' footprints over the L.
-export TOP_UTILIZATION = 0.52
+# Placement repair adds about 2,500 um2 of buffers to the synthesized cells, a point of the L, and
+# the tree and hold repair add more, so the outline is sized for 51% to stay under the
+# specification's 52%.
+export TOP_UTILIZATION = 0.51
 export TOP_CHANNEL_MAX_UM = 12
 export TOP_EDGE_MARGIN_UM = 1.08
 export TOP_HOLD_BUFFERS_PER_INPUT = 5
@@ -48,6 +52,9 @@ export TOP_PLACE_DENSITY = 0.55
 # The partitions' views give their pins no slew limit, so repair sees no fault on a bus that runs
 # along an arm into them. Wires are cut at this length instead.
 export TOP_MAX_WIRE_UM = 150
+# The kit's own limit of 320 ps leaves single small gates on select trees of 256 loads with about
+# 300 ps of slew, which costs each of them 100 to 150 ps. Repair holds data nets to this instead.
+export TOP_MAX_TRANSITION_PS = 150
 export TOP_MAX_LAYER = M7
 
 # Corner route check

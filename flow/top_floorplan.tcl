@@ -91,7 +91,7 @@ foreach channel_out [list stdout $report] {
   puts $channel_out [format "  SRAMs             %6d macros %9.1f um2" [llength $srams] $sram_area]
   puts $channel_out [format "  partitions        %6d blocks %9.1f um2 (a %.2f along the edge, d %.2f deep)" \
     8 $partition_area $along $deep]
-  puts $channel_out [format "  S for %.0f%%        %10.2f um = sqrt(%.1f / (0.75 x %.2f))" \
+  puts $channel_out [format "  S for %.1f%%      %10.2f um = sqrt(%.1f / (0.75 x %.3f))" \
     [expr {100 * $::env(TOP_UTILIZATION)}] $side_for_utilization $filled $::env(TOP_UTILIZATION)]
   puts $channel_out [format "  S                 %10.2f um (on a 4.32 um grid, at least 2e + d + 4a = %.2f)" $side \
     $side_minimum]

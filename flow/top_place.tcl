@@ -11,8 +11,8 @@ unset_case_analysis [get_ports scan_en]
 # takes the larger of the two partitions' mean insertions as its ideal latency,
 # which is where the trunk is to bring the top's registers.
 set insertion 0.0
-foreach partition $::env(TOP_PARTITIONS) {
-  set file [open build/$partition/6_final.insertion.txt]
+foreach insertion_file $::env(TOP_PARTITION_INSERTIONS) {
+  set file [open $insertion_file]
   regexp -line {^core_clk SS (\S+)$} [read $file] -> mean
   close $file
   set insertion [expr {max($insertion, $mean)}]
@@ -35,8 +35,36 @@ source $::env(FLOW_DIR)/scan.tcl
 source $::env(FLOW_DIR)/top_scan.tcl
 top_scan_swap $build/3_place.scan_swap.txt
 
+# Synthesis buffers
+# Synthesis builds its wide selects and control nets as trees of BUFx2 with ten loads each, with
+# no knowledge of where the loads lie, so the trees go before placement and repair builds them
+# again by location. Buffers on a port's net stay: without them the tied scan_out pins would share
+# one net, which the scan stitch then drives from a flop.
+set synthesis_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]] || ![regexp {^_[0-9]+_$} [$inst getName]]} {
+    continue
+  }
+  set port_net 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] > 0} {
+      set port_net 1
+    }
+  }
+  if {!$port_net} {
+    lappend synthesis_buffers [$inst getName]
+  }
+}
+if {[llength $synthesis_buffers] == 0} {
+  error "no synthesis buffer found"
+}
+remove_buffers {*}$synthesis_buffers
+
+# Timing-driven, so that the control logic that joins pins across the L moves towards its far
+# ends instead of the middle of its loads.
 set start [clock seconds]
-global_placement -density $::env(TOP_PLACE_DENSITY)
+global_placement -density $::env(TOP_PLACE_DENSITY) -timing_driven
 puts "global placement [expr {[clock seconds] - $start}] s"
 
 # Scan chains, after P0 to P7
@@ -113,6 +141,8 @@ proc clear_blocks {block} {
 }
 
 # Electrical repair
+# The slew limit applies to every pin, the partitions' pins included, and holds only for this stage.
+set_max_transition $::env(TOP_MAX_TRANSITION_PS) [current_design]
 set start [clock seconds]
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(TOP_MAX_WIRE_UM)

@@ -74,6 +74,9 @@ module are_gather_transmit
   logic [7:0]   pad_last;
   logic         transmit_ready;
   logic         out_free;
+  logic         header_select;
+  logic         stored_select;
+  logic         pad_select;
   logic         load_header;
   logic         load_stored;
   logic         load_pad;
@@ -221,9 +224,12 @@ module are_gather_transmit
   // sum is in its bank. A started packet is completed with zero words after
   // an abandon.
   assign transmit_ready = (transmit_role == ROLE_MIDDLE) ? slot_reduce_started[transmit_slot] : slot_global_done[transmit_slot];
-  assign load_header = transmit_present & (send_state == SEND_HEADER) & out_free;
-  assign load_stored = transmit_present & (send_state == SEND_DATA) & (transmit_role == ROLE_LAST) & stored_valid & out_free;
-  assign load_pad = (send_state == SEND_PAD) & out_free;
+  assign header_select = transmit_present & (send_state == SEND_HEADER);
+  assign stored_select = transmit_present & (send_state == SEND_DATA) & (transmit_role == ROLE_LAST) & stored_valid;
+  assign pad_select = (send_state == SEND_PAD);
+  assign load_header = header_select & out_free;
+  assign load_stored = stored_select & out_free;
+  assign load_pad = pad_select & out_free;
   assign load_word = load_stored | middle_move;
   assign transmit_end = load_word & (transmit_word == transmit_last);
   assign stored_take = load_stored;
@@ -301,12 +307,16 @@ module are_gather_transmit
 
   assign tx_load = out_free & (load_header | load_word | load_pad);
 
+  // The word is picked without out_free, which only opens the load, so P6's
+  // late ready reaches the clock gate's enable and none of the 256 data
+  // inputs. Whenever the register loads, out_free is 1 and the pick is the
+  // same.
   always_comb begin
-    if (load_header)
+    if (header_select)
       tx_next = header;
-    else if (load_pad)
+    else if (pad_select)
       tx_next = '0;
-    else if (load_stored)
+    else if (stored_select)
       tx_next = stored_data;
     else
       tx_next = word_data;

@@ -76,6 +76,9 @@ module are_reduce_transmit
   logic [7:0]   transmit_last;
   logic [7:0]   pad_last;
   logic         out_free;
+  logic         header_select;
+  logic         local_select;
+  logic         pad_select;
   logic         load_header;
   logic         load_local;
   logic         load_pad;
@@ -256,9 +259,12 @@ module are_reduce_transmit
   // link framing restarts with the reset.
   // After an abandon, a packet whose header has gone out is completed with
   // zero words, so the downstream package keeps its framing.
-  assign load_header = transmit_present & (send_state == SEND_HEADER) & out_free;
-  assign load_local = transmit_present & (send_state == SEND_DATA) & (transmit_role == ROLE_FIRST) & local_valid & out_free;
-  assign load_pad = (send_state == SEND_PAD) & out_free;
+  assign header_select = transmit_present & (send_state == SEND_HEADER);
+  assign local_select = transmit_present & (send_state == SEND_DATA) & (transmit_role == ROLE_FIRST) & local_valid;
+  assign pad_select = (send_state == SEND_PAD);
+  assign load_header = header_select & out_free;
+  assign load_local = local_select & out_free;
+  assign load_pad = pad_select & out_free;
   assign load_word = load_local | middle_move;
   assign transmit_end = load_word & (transmit_word == transmit_last);
   assign local_take = load_local;
@@ -340,12 +346,16 @@ module are_reduce_transmit
 
   assign tx_load = out_free & (load_header | load_word | load_pad);
 
+  // The word is picked without out_free, which only opens the load, so P7's
+  // late ready reaches the clock gate's enable and none of the 256 data
+  // inputs. Whenever the register loads, out_free is 1 and the pick is the
+  // same.
   always_comb begin
-    if (load_header)
+    if (header_select)
       tx_next = header;
-    else if (load_pad)
+    else if (pad_select)
       tx_next = '0;
-    else if (load_local)
+    else if (local_select)
       tx_next = local_data;
     else
       tx_next = word_data;

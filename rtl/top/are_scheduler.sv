@@ -40,12 +40,12 @@ module are_scheduler
   input  logic                  gather_ctl_ready,
   output logic [15:0]           gather_ctl_chunk,
   output logic [8:0]            gather_ctl_count,
-  output logic                  ctl_discard,
+  output logic [7:0]            ctl_discard,
 
   // Run state
   output logic                  running,
   output logic                  start,
-  output logic                  abandon,
+  output logic [5:0]            unit_abandon,
   output logic                  draining,
   output logic                  events_held,
   output logic [9:0]            fetch_entry,
@@ -117,6 +117,7 @@ module are_scheduler
   state_t        state_next;
   logic [4:0]    drain_count;
   logic          final_pending;
+  logic          abandon;
   logic          abandon_request;
 
   logic [7:0]    port_up_now;
@@ -206,11 +207,26 @@ module are_scheduler
   assign abandon_request = running & !abandon & (port_fall_any | !run);
   assign events_held = abandon_request | abandon;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n)
       abandon <= 1'b0;
     else
       abandon <= abandon_request;
+  end
+
+  // Abandon copies
+  // Each datapath unit takes the abandon from a copy of its own, because the one register reaches
+  // over a thousand endpoints in every unit through a deep buffer tree. The keep stops synthesis
+  // from merging the copies.
+  for (genvar i = 0; i < 6; i++) begin : abandon_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        unit_abandon[i] <= 1'b0;
+      else
+        unit_abandon[i] <= abandon_request;
+    end
   end
 
   always_comb begin
@@ -244,14 +260,26 @@ module are_scheduler
     if (!rst_n) begin
       state <= STATE_IDLE;
       drain_count <= 5'd0;
-      ctl_discard <= 1'b1;
     end else begin
       state <= state_next;
-      ctl_discard <= (state_next != STATE_RUN);
       if (abandon)
         drain_count <= 5'(DRAIN_CYCLES);
       else if (draining)
         drain_count <= drain_count - 5'd1;
+    end
+  end
+
+  // Discard copies
+  // Each port gets a copy of the discard register of its own, which the placer can put beside it,
+  // because one register cannot reach all eight ports across the L in a cycle. The keep stops
+  // synthesis from merging the copies.
+  for (genvar i = 0; i < 8; i++) begin : discard_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        ctl_discard[i] <= 1'b1;
+      else
+        ctl_discard[i] <= (state_next != STATE_RUN);
     end
   end
 

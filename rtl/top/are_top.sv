@@ -160,7 +160,7 @@ module are_top (
   logic [7:0][8:0]       ctl_count;
   logic [7:0]            ctl_add;
   logic [7:0]            ctl_ready;
-  logic                  ctl_discard;
+  logic [7:0]            ctl_discard;
   logic [7:0]            port_up;
   logic [8:0][7:0]       scan_chain;
 
@@ -175,7 +175,9 @@ module are_top (
   // Run state and entry table
   logic                  running;
   logic                  start;
-  logic                  abandon;
+  // Abandon copies by unit: 0 local writer, 1 reduce reader, 2 reduce
+  // transmit, 3 gather transmit, 4 gather reader, 5 multicast
+  logic [5:0]            unit_abandon;
   logic                  draining;
   logic                  events_held;
   logic [7:0]            header_taken;
@@ -467,7 +469,7 @@ module are_top (
     .core_ctl_count   (ctl_count[0]),
     .core_ctl_add     (ctl_add[0]),
     .core_ctl_ready   (ctl_ready[0]),
-    .core_ctl_discard (ctl_discard),
+    .core_ctl_discard (ctl_discard[0]),
     .core_stat_up     (port_up[0])
   );
 
@@ -513,7 +515,7 @@ module are_top (
     .core_ctl_count   (ctl_count[1]),
     .core_ctl_add     (ctl_add[1]),
     .core_ctl_ready   (ctl_ready[1]),
-    .core_ctl_discard (ctl_discard),
+    .core_ctl_discard (ctl_discard[1]),
     .core_stat_up     (port_up[1])
   );
 
@@ -559,7 +561,7 @@ module are_top (
     .core_ctl_count   (ctl_count[2]),
     .core_ctl_add     (ctl_add[2]),
     .core_ctl_ready   (ctl_ready[2]),
-    .core_ctl_discard (ctl_discard),
+    .core_ctl_discard (ctl_discard[2]),
     .core_stat_up     (port_up[2])
   );
 
@@ -605,7 +607,7 @@ module are_top (
     .core_ctl_count   (ctl_count[3]),
     .core_ctl_add     (ctl_add[3]),
     .core_ctl_ready   (ctl_ready[3]),
-    .core_ctl_discard (ctl_discard),
+    .core_ctl_discard (ctl_discard[3]),
     .core_stat_up     (port_up[3])
   );
 
@@ -651,7 +653,7 @@ module are_top (
     .core_ctl_count   (ctl_count[4]),
     .core_ctl_add     (ctl_add[4]),
     .core_ctl_ready   (ctl_ready[4]),
-    .core_ctl_discard (ctl_discard),
+    .core_ctl_discard (ctl_discard[4]),
     .core_stat_up     (port_up[4])
   );
 
@@ -697,7 +699,7 @@ module are_top (
     .core_ctl_count   (ctl_count[5]),
     .core_ctl_add     (ctl_add[5]),
     .core_ctl_ready   (ctl_ready[5]),
-    .core_ctl_discard (ctl_discard),
+    .core_ctl_discard (ctl_discard[5]),
     .core_stat_up     (port_up[5])
   );
 
@@ -743,7 +745,7 @@ module are_top (
     .core_ctl_count   (ctl_count[6]),
     .core_ctl_add     (ctl_add[6]),
     .core_ctl_ready   (ctl_ready[6]),
-    .core_ctl_discard (ctl_discard),
+    .core_ctl_discard (ctl_discard[6]),
     .core_stat_up     (port_up[6])
   );
 
@@ -789,13 +791,14 @@ module are_top (
     .core_ctl_count   (ctl_count[7]),
     .core_ctl_add     (ctl_add[7]),
     .core_ctl_ready   (ctl_ready[7]),
-    .core_ctl_discard (ctl_discard),
+    .core_ctl_discard (ctl_discard[7]),
     .core_stat_up     (port_up[7])
   );
 
   // Chain slices
   // P0's sum is its own word, and each later port adds its word to the sum
-  // of the port before it.
+  // of the port before it. A slice takes the discard copy of the port that
+  // it feeds.
   for (genvar i = 0; i < 5; i++) begin : chain
     are_skid_buffer #(
       .WIDTH (256)
@@ -803,7 +806,7 @@ module are_top (
       .clk       (clk),
       .rst_n     (unit_rst_n[9]),
       .scan_en   (scan_en),
-      .flush     (ctl_discard),
+      .flush     (ctl_discard[i+1]),
       .in_valid  (sum_valid[i]),
       .in_data   (sum_data[i]),
       .in_ready  (sum_ready[i]),
@@ -816,10 +819,10 @@ module are_top (
   // No operand is offered while the ports discard, because a port under
   // discard takes and drops every operand word.
   for (genvar i = 1; i < 6; i++) begin : chain_operand
-    assign operand_valid[i] = slice_valid[i] & !ctl_discard;
+    assign operand_valid[i] = slice_valid[i] & !ctl_discard[i];
   end
 
-  assign operand_valid[6] = reduce_operand_valid & !ctl_discard;
+  assign operand_valid[6] = reduce_operand_valid & !ctl_discard[6];
   assign operand_valid[0] = 1'b0;
   assign operand_data[0] = '0;
   assign operand_valid[7] = 1'b0;
@@ -897,7 +900,7 @@ module are_top (
     .ctl_discard            (ctl_discard),
     .running                (running),
     .start                  (start),
-    .abandon                (abandon),
+    .unit_abandon           (unit_abandon),
     .draining               (draining),
     .events_held            (events_held),
     .fetch_entry            (fetch_entry),
@@ -944,7 +947,7 @@ module are_top (
     .scan_en            (scan_en),
     .running            (running),
     .start              (start),
-    .abandon            (abandon),
+    .abandon            (unit_abandon[0]),
     .fetch_entry        (fetch_entry),
     .slot_last          (slot_last),
     .slot_role          (slot_role),
@@ -978,7 +981,7 @@ module are_top (
     .scan_en          (scan_en),
     .running          (running),
     .start            (start),
-    .abandon          (abandon),
+    .abandon          (unit_abandon[1]),
     .draining         (draining),
     .fetch_entry      (fetch_entry),
     .slot_last        (slot_last),
@@ -1007,7 +1010,7 @@ module are_top (
     .scan_en           (scan_en),
     .running           (running),
     .start             (start),
-    .abandon           (abandon),
+    .abandon           (unit_abandon[2]),
     .fetch_entry       (fetch_entry),
     .slot_chunk        (slot_chunk),
     .slot_last         (slot_last),
@@ -1050,7 +1053,7 @@ module are_top (
     .scan_en           (scan_en),
     .running           (running),
     .start             (start),
-    .abandon           (abandon),
+    .abandon           (unit_abandon[3]),
     .fetch_entry       (fetch_entry),
     .slot_chunk        (slot_chunk),
     .slot_last         (slot_last),
@@ -1088,7 +1091,7 @@ module are_top (
     .scan_en          (scan_en),
     .running          (running),
     .start            (start),
-    .abandon          (abandon),
+    .abandon          (unit_abandon[4]),
     .draining         (draining),
     .fetch_entry      (fetch_entry),
     .slot_last        (slot_last),
@@ -1115,7 +1118,7 @@ module are_top (
     .scan_en           (scan_en),
     .running           (running),
     .start             (start),
-    .abandon           (abandon),
+    .abandon           (unit_abandon[5]),
     .draining          (draining),
     .fetch_entry       (fetch_entry),
     .slot_chunk        (slot_chunk),
@@ -1174,7 +1177,7 @@ module are_top (
   // Event queue
   // Header pulses while the ports discard belong to no run, so they are
   // ignored.
-  assign header_taken = header_valid & ~{8{ctl_discard}};
+  assign header_taken = header_valid & ~ctl_discard;
 
   are_event_queue event_queue (
     .clk          (clk),
