@@ -355,7 +355,7 @@ When a DATA, REDUCE or GATHER header reaches the head of the receive FIFO, the p
 While it holds no descriptor, such a header waits at the head of the FIFO, unless ``core_ctl_discard`` is 1.
 ``core_ctl_discard`` is a level, and while it is 1 the port also drops every descriptor it holds, drops the operand words it holds, and takes and drops every word offered on ``core_opd_*``.
 A DATA, REDUCE or GATHER header dropped while ``core_ctl_discard`` is 1 gives no ``core_hdr_valid`` pulse.
-A malformed header, or one of type RESULT or of an unknown type, gives its pulse with ``core_hdr_error`` at 1 whatever ``core_ctl_discard`` is, and the top ignores every header pulse while its own discard register is set, so that such headers raise no event while ``run`` is 0.
+A malformed header, or one of type RESULT or of an unknown type, gives its pulse with ``core_hdr_error`` at 1 whatever ``core_ctl_discard`` is, and the top ignores a port's header pulses while its discard to that port is set, so that such headers raise no event while ``run`` is 0.
 After any reset of the core side, ``core_hdr_error``, ``core_hdr_type`` and ``core_hdr_chunk`` are 0 until the next header.
 Every ``core_ctl_*`` input is sampled into a flop at the partition edge like the other core-side pins, so a descriptor is taken at the earliest two cycles after it is offered.
 The sum words of a packet leave on ``core_sum_*`` in order, and with ``core_ctl_add`` at 1 each one waits for its operand word on ``core_opd_*``.
