@@ -308,7 +308,8 @@ It does not clear the link-side credit counts or framing, because the controller
 Flits that arrive while the core side is in reset are discarded, and each one frees the credit that it used.
 For a link controller the core reset ends 24 link cycles after ``core_rst_n`` rises, which covers the synchronizers and the handshake between the two sides at either rate.
 From then on the port grants credits for every free entry, as the controller's count allows, and it takes the first whole packet that starts in that cycle or later.
-A packet that started earlier is discarded whole.
+A packet that starts within 12 link cycles of the rise is discarded whole, and one that starts later but before the 24th cycle may be discarded or taken, since the link side comes up 15 to 21 link cycles after the rise.
+A controller that waits the 24 cycles sees neither case.
 After release the link side first completes a transmit packet that was cut by the reset with zero data flits, and then sends new packets.
 
 Internal bus between a port and the top

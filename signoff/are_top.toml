@@ -12,6 +12,13 @@ synth = "$build/are_top/1_synth.v"
 odb = "$build/are_top/6_final.odb"
 gds = "$build/are_top/6_final.gds"
 
+# Test mode, where scan_clk clocks the core and every link tree, which the main bench keeps in the functional modes
+[[extra_bench]]
+top = "are_scan_tb"
+files = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram_256x64.sv", "tb/are_scan_tb.sv"]
+plusargs = ["+test=capture"]
+timescale = "1ns/100fs"
+
 # Modes
 [[mode]]
 name = "func_full"

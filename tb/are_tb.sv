@@ -189,6 +189,7 @@ module are_tb;
     bit          lost;
     bit          lost_expected;
     bit          matched;
+    string       window_senders;
 
     code = data[3:0];
     port = data[7:4];
@@ -231,9 +232,13 @@ module are_tb;
             matched = 1'b1;
           end
         if (!matched) begin
-          if (window_packet_done[6])
-            note($sformatf("port 6's CONFIG packet that started inside the core reset wrote chunk %04h into SCHEDULE[0]; it must have been discarded whole",
-                           chunk ^ 16'h0800));
+          window_senders = "";
+          foreach (window_packet_done[port])
+            if (window_packet_done[port])
+              window_senders = {window_senders, $sformatf(" P%0d", port)};
+          if (window_senders != "")
+            note($sformatf("CONFIG packets that started inside a core reset on%s would write chunk %04h into SCHEDULE[0]; each must have been discarded whole",
+                           window_senders, chunk ^ 16'h0800));
           for (int entry = 0; entry < entries; entry++)
             if (chunk_of(entry) == chunk)
               note($sformatf("chunk %04h is the bench's entry %0d, written to SCHEDULE[%0d] for schedule run %0d", chunk,
@@ -562,8 +567,14 @@ module are_tb;
     start_phase(1, 0);
     wait_phase(1);
 
-    // A schedule of 260 entries, so that the last four come from the second schedule macro
+    // A schedule of 260 entries, so that the last four come from the second schedule macro. Its one-word chunks run
+    // while the event port stalls, so the scheduler holds the ninth CHUNK_DONE with eight events queued and fetches
+    // until every table slot is taken, the oldest by the chunk whose event waits.
+    evt_ready_level = 1'b0;
     start_phase(2, 0);
+    wait_dies_through(phase_first(2) + 8);
+    #200;
+    evt_ready_level = 1'b1;
     wait_phase(2);
   endtask
 
@@ -702,15 +713,7 @@ module are_tb;
     evt_ready_level = 1'b0;
     start_phase(0, 0);
     first = phase_first(0);
-    for (int step = 0; step < 20000; step++) begin
-      if (port_done_through(first + 8))
-        break;
-      #1;
-    end
-    if (!port_done_through(first + 8)) begin
-      dump_status();
-      fail("the dies did not receive the ninth chunk while eight events waited");
-    end
+    wait_dies_through(first + 8);
 
     // Eight events wait and the ninth CHUNK_DONE is held, so this error event is dropped
     #50;
@@ -739,6 +742,18 @@ module are_tb;
         return 1'b0;
     return 1'b1;
   endfunction
+
+  task automatic wait_dies_through(int entry);
+    for (int step = 0; step < 20000; step++) begin
+      if (port_done_through(entry))
+        break;
+      #1;
+    end
+    if (!port_done_through(entry)) begin
+      dump_status();
+      fail($sformatf("the dies did not receive chunk %04h while eight events waited", chunk_of(entry)));
+    end
+  endtask
 
   task automatic run_config();
     int           first;
@@ -879,6 +894,7 @@ module are_tb;
     int   access;
     real  fall_time;
     real  last_word;
+    int   window_ports [6] = '{0, 1, 2, 4, 5, 6};
     first = phase_first(0);
     start_phase(0, 0);
     while (result_words[0] < words_of(first) + 4)
@@ -913,15 +929,23 @@ module are_tb;
     note("link reset of port 3 released while the core is in reset");
     #90;
 
-    // P7 writes the next schedule and CTRL in a packet that starts in the first cycle after the reset ends.
-    // The dies' cut packets go on after the release and are discarded whole.
+    // P7 writes the next schedule and CTRL in a packet that starts in the first cycle after the reset ends. The
+    // other ports with credits, all but P3 after its link reset, start a CONFIG packet at link edge 12, inside the
+    // reset, and each of these must be discarded whole.
     prepare_phase(1, 1'b0);
     arm_release(1, 7, 1'b1);
+    foreach (window_ports[index])
+      arm_window(1, window_ports[index], 12);
     core_reset_n = 1'b1;
     release_time = $realtime;
     note("core reset released");
     wait_release(7);
     wait_config_taken(7);
+    foreach (window_ports[index]) begin
+      wait_config_taken(window_ports[index]);
+      if (!window_packet_done[window_ports[index]])
+        fail($sformatf("port %0d did not start its packet inside the core reset", window_ports[index]));
+    end
     wait_quiet();
     phase_go = 1;
     wait_phase(1);
