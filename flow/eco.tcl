@@ -47,6 +47,12 @@ if {$step eq "route"} {
     }
   }
   puts "incremental route [expr {[clock seconds] - $start}] s"
+  # The router gives up after its last iteration with violations left, and
+  # that database must not go on.
+  set left [lindex [regexp -all -inline {Number of violations = ([0-9]+)} $route_log] end]
+  if {$left eq "" || $left > 0} {
+    utl::error FLW 178 "Incremental route left [expr {$left eq "" ? "an unknown number of" : $left}] violations."
+  }
   check_antennas -report_file $level_dir/5_eco.antenna.rpt
   write_db $level_dir/$::env(ECO_OUT).odb
   exit
@@ -436,6 +442,486 @@ proc trim_hold_cells {touched_var log} {
   utl::info FLW 174 "ECO: $removed hold cells removed, $resized made smaller."
 }
 
+# Clock gates behind failing setup endpoints
+# A gate copy's flops can sit well before the tree's mean arrival, where the
+# port budgets count from, and then an input into them (core_sum_ready into the
+# output slice) misses setup by the gap. Buffers ahead of such a gate's clock
+# pin delay the gate and its flops together, one at a time, for as long as the
+# worse of the endpoints and the paths that those flops launch gains. A gate
+# whose flops hold a budget reference register is left alone, since the
+# budgets move with it.
+proc clock_gate_of {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return $inst
+  }
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $source
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set iterm [$source findITerm A]
+  }
+  return ""
+}
+
+proc gate_sinks {gate} {
+  set sinks {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {$inst eq $gate} {
+        continue
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $inst
+      }
+    }
+  }
+  return $sinks
+}
+
+# Delays ahead of a gate, at most three, from about 25 ps (BUFx2) to about
+# 12 ps (BUFx12f) at SS
+set gate_delay_cells {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set gate_delay_max 3
+
+proc gate_delays {touched_var log} {
+  upvar $touched_var touched
+  set block [ord::get_db_block]
+  set references {}
+  foreach key [array names ::clock_arrival::chosen] {
+    lappend references [lindex [split $key ,] 1]
+  }
+  set endpoints [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[sta::Pin_is_top_level_port $pin]} {
+      continue
+    }
+    set gate [clock_gate_of [sta::sta_to_db_inst [get_cells -of_objects $pin]]]
+    if {$gate ne ""} {
+      dict lappend endpoints [$gate getName] [get_full_name $pin]
+    }
+  }
+  set added 0
+  set index 0
+  dict for {name pins} $endpoints {
+    set gate [$block findInst $name]
+    set sinks [gate_sinks $gate]
+    set launch {}
+    set held 0
+    foreach sink $sinks {
+      foreach iterm [$sink getITerms] {
+        set pin_name "[$sink getName]/[[$iterm getMTerm] getName]"
+        if {$pin_name in $references} {
+          set held 1
+        }
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getSigType] ni {POWER GROUND}} {
+          lappend launch [sta::find_pin $pin_name]
+        }
+      }
+    }
+    set capture [lmap pin $pins {sta::find_pin $pin}]
+    set before [worst_slack $capture slack_max]
+    if {$held} {
+      puts $log [format "gate %s: %d endpoints from %.1f ps, holds a reference register, left alone" \
+        $name [llength $pins] $before]
+      continue
+    }
+    for {set count 0} {$count < $::gate_delay_max} {incr count} {
+      set setup [worst_slack $capture slack_max]
+      set room [worst_slack $launch slack_max]
+      if {$setup >= $::setup_margin} {
+        break
+      }
+      while {[$block findInst "gate_delay_$index"] ne "NULL" || [$block findNet "gate_delay_${index}_y"] ne "NULL"} {
+        incr index
+      }
+      # Each cell of the list is tried, and the one that leaves the larger of
+      # the two worst slacks, at the endpoints and on the launched paths,
+      # stays, so that the delay splits the room between the two sides.
+      set clock_pin [$gate findITerm CLK]
+      set net [$clock_pin getNet]
+      set chosen ""
+      set best [expr {min($setup, $room)}]
+      foreach cell $::gate_delay_cells {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "gate_delay_$index"]
+        set buffer_net [odb::dbNet_create $block "gate_delay_${index}_y"]
+        $buffer_net setSigType CLOCK
+        $clock_pin disconnect
+        $clock_pin connect $buffer_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffer_net
+        set new_setup [worst_slack $capture slack_max]
+        set new_room [worst_slack $launch slack_max]
+        if {min($new_setup, $new_room) > $best} {
+          set chosen $cell
+          set best [expr {min($new_setup, $new_room)}]
+          set best_setup $new_setup
+          set best_room $new_room
+        }
+        $clock_pin disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffer_net
+        $clock_pin connect $net
+      }
+      if {$chosen eq ""} {
+        puts $log [format "gate %s: no buffer %d, endpoints %.1f ps, launch %.1f ps" \
+          $name [expr {$count + 1}] $setup $room]
+        break
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $chosen] "gate_delay_$index"]
+      set buffer_net [odb::dbNet_create $block "gate_delay_${index}_y"]
+      $buffer_net setSigType CLOCK
+      $clock_pin disconnect
+      $clock_pin connect $buffer_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffer_net
+      $buffer setLocation {*}[$gate getLocation]
+      $buffer setPlacementStatus PLACED
+      lappend touched [$net getName] [$buffer_net getName]
+      incr added
+      puts $log [format "gate %s: buffer %d %s, endpoints %.1f -> %.1f ps, launch %.1f -> %.1f ps" \
+        $name [expr {$count + 1}] $chosen $setup $best_setup $room $best_room]
+    }
+  }
+  puts $log "clock gates behind failing setup endpoints: [dict size $endpoints], $added buffers"
+  flush $log
+  utl::info FLW 175 "ECO: $added buffers ahead of clock gates."
+}
+
+# Delay buffers ahead of late gates
+# The tree builder can put delay buffers into the branch of a gate copy to
+# balance it, and the flops behind it then launch too late into an output
+# (lnk_tx_data behind the transmit FIFO's output gates, up to 483 ps after the
+# pin on are_port_w). On the clock path of such a gate, the branch below each
+# delay buffer is moved to the buffer's input, or the buffer is bypassed where
+# that branch is its only load, for as long as the worse of the paths that the
+# flops launch and the flops' own endpoints gains.
+proc tree_sinks {net} {
+  set sinks {}
+  set gates {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend gates $inst
+          lappend nets [[$inst findITerm GCLK] getNet]
+        }
+      } else {
+        lappend sinks $inst
+      }
+    }
+  }
+  return [list $sinks $gates]
+}
+
+proc sink_endpoints {sinks gates} {
+  set pins {}
+  foreach sink $sinks {
+    foreach iterm [$sink getITerms] {
+      set term [[$iterm getMTerm] getName]
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND} && $term ne "CLK"} {
+        lappend pins [sta::find_pin "[$sink getName]/$term"]
+      }
+    }
+  }
+  foreach gate $gates {
+    lappend pins [sta::find_pin "[$gate getName]/ENA"]
+  }
+  return $pins
+}
+
+proc sink_outputs {sinks} {
+  set pins {}
+  foreach sink $sinks {
+    foreach iterm [$sink getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getSigType] ni {POWER GROUND}} {
+        lappend pins [sta::find_pin "[$sink getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
+
+proc move_loads {from to} {
+  set moved {}
+  foreach iterm [$from getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      $iterm disconnect
+      $iterm connect $to
+      lappend moved $iterm
+    }
+  }
+  return $moved
+}
+
+proc gate_advances {touched_var log} {
+  upvar $touched_var touched
+  set block [ord::get_db_block]
+  set gates [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {[sta::Pin_is_top_level_port $start]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
+    set gate [clock_gate_of $inst]
+    if {$gate ne "" && $gate ne $inst} {
+      dict set gates [$gate getName] 1
+    }
+  }
+  set removed 0
+  foreach name [dict keys $gates] {
+    set iterm [[$block findInst $name] findITerm CLK]
+    while {[$iterm getNet] ne "NULL"} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set buffer [$driver getInst]
+      set branch $iterm
+      set iterm [$buffer findITerm A]
+      if {![string match delaybuf_* [$buffer getName]]} {
+        continue
+      }
+      set output_net [[$buffer findITerm Y] getNet]
+      set input_net [$iterm getNet]
+      # A buffer with other loads first gives up only the branch that leads to
+      # the gate, and the buffer itself goes only when that branch was its last.
+      if {[$output_net getITermCount] > 2} {
+        set branch_inst [$branch getInst]
+        if {[string match ICG* [[$branch_inst getMaster] getName]]} {
+          set sinks [gate_sinks $branch_inst]
+          set sink_gates [list $branch_inst]
+        } else {
+          lassign [tree_sinks [[$branch_inst findITerm Y] getNet]] sinks sink_gates
+        }
+        set launch [sink_outputs $sinks]
+        set capture [sink_endpoints $sinks $sink_gates]
+        set launch_slack [worst_slack $launch slack_max]
+        set capture_slack [worst_slack $capture slack_max]
+        $branch disconnect
+        $branch connect $input_net
+        set new_launch [worst_slack $launch slack_max]
+        set new_capture [worst_slack $capture slack_max]
+        set line [format "gate %s: branch off %s (%d flops), launch %.1f -> %.1f ps, endpoints %.1f -> %.1f ps" \
+          $name [$buffer getName] [llength $sinks] $launch_slack $new_launch $capture_slack $new_capture]
+        if {min($new_launch, $new_capture) <= min($launch_slack, $capture_slack)} {
+          $branch disconnect
+          $branch connect $output_net
+          puts $log "$line, kept"
+          break
+        }
+        puts $log "$line, moved"
+        lappend touched [$input_net getName] [$output_net getName]
+        incr removed
+        if {$new_launch >= $::setup_margin} {
+          break
+        }
+        continue
+      }
+      lassign [tree_sinks $output_net] sinks sink_gates
+      set launch [sink_outputs $sinks]
+      set capture [sink_endpoints $sinks $sink_gates]
+      set launch_slack [worst_slack $launch slack_max]
+      set capture_slack [worst_slack $capture slack_max]
+      set moved [move_loads $output_net $input_net]
+      set new_launch [worst_slack $launch slack_max]
+      set new_capture [worst_slack $capture slack_max]
+      set line [format "gate %s: %s (%d flops), launch %.1f -> %.1f ps, endpoints %.1f -> %.1f ps" $name \
+        [$buffer getName] [llength $sinks] $launch_slack $new_launch $capture_slack $new_capture]
+      if {min($new_launch, $new_capture) <= min($launch_slack, $capture_slack)} {
+        foreach load $moved {
+          $load disconnect
+          $load connect $output_net
+        }
+        puts $log "$line, kept"
+        break
+      }
+      puts $log "$line, removed"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output_net
+      lappend touched [$input_net getName]
+      incr removed
+      if {$new_launch >= $::setup_margin} {
+        break
+      }
+      set iterm [[$block findInst $name] findITerm CLK]
+    }
+  }
+  puts $log "clock gates launching failing setup paths: [dict size $gates], $removed delay buffers or branches taken out"
+  flush $log
+  utl::info FLW 176 "ECO: $removed delay buffers or branches taken out ahead of clock gates."
+}
+
+# Output buffers on output paths under the setup margin
+# Repair leaves some output pins on a BUFx2 into the 10 fF of a link pin, where
+# the threshold swaps run out (lnk_tx_data on are_port_w). Such a buffer is
+# resized to the drive that gains most at its pin while the paths through its
+# input net keep their setup, and it is legalized with the legs.
+set port_buffers {BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}
+
+proc size_port_buffers {touched_var resized_var log} {
+  upvar $touched_var touched
+  upvar $resized_var resized
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach path [find_timing_paths -path_delay max -slack_max $::setup_margin -to [all_outputs] -group_path_count 2000 \
+                  -endpoint_path_count 1] {
+    set points [get_property $path points]
+    set pin [get_property [lindex $points end-1] pin]
+    if {![sta::Pin_is_top_level_port $pin] && [get_property $pin direction] eq "output"} {
+      lappend drivers [list [get_full_name [get_cells -of_objects $pin]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  foreach entry [lsort -unique $drivers] {
+    lassign $entry name port
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master -> flavour] || [dict exists $resized $name]} {
+      continue
+    }
+    set pins [swap_pins $name]
+    set endpoint [list [get_ports $port]]
+    set setup [worst_slack $endpoint slack_max]
+    set others [worst_slack $pins slack_max]
+    set best $setup
+    set chosen ""
+    foreach size $::port_buffers {
+      set candidate ${size}_ASAP7_75t_$flavour
+      if {[[ord::get_db] findMaster $candidate] eq "NULL"} {
+        continue
+      }
+      replace_cell $name $candidate
+      set new_setup [worst_slack $endpoint slack_max]
+      set new_others [worst_slack $pins slack_max]
+      if {$new_setup > $best && ($new_others >= $::setup_margin || $new_others >= $others)} {
+        set best $new_setup
+        set chosen $candidate
+      }
+    }
+    replace_cell $name [expr {$chosen eq "" ? $master : $chosen}]
+    if {$chosen ne ""} {
+      set inst [$block findInst $name]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          lappend touched [[$iterm getNet] getName]
+        }
+      }
+      dict set resized $name 1
+      puts $log [format "resize %s %s -> %s, %s %.1f -> %.1f ps" $name $master $chosen $port $setup $best]
+    }
+  }
+  puts $log "output buffers resized: [dict size $resized]"
+  flush $log
+  utl::info FLW 177 "ECO: [dict size $resized] output buffers resized."
+}
+
+# Input hold to twice the margin
+# Only paths from the partition's inputs get the wider margin, since only their
+# budgets hang on the reference register that this session and sign-off choose
+# differently; legs at that margin everywhere (2,201 on are_port_s) left the
+# incremental route with 258 violations after its last iteration.
+proc input_hold_legs {cells margin rounds report} {
+  set block [ord::get_db_block]
+  set out [open $report a]
+  set index 0
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 5000 -endpoint_path_count 1 \
+                 -slack_max $margin]
+    # Pins are read for every path before the netlist changes, since a change
+    # leaves the found paths stale.
+    set candidates {}
+    foreach path $paths {
+      set loads {}
+      foreach point [lrange [get_property $path points] 1 end] {
+        set pin [get_property $point pin]
+        if {![sta::Pin_is_top_level_port $pin] && [get_property $pin direction] eq "input"} {
+          lappend loads [get_full_name $pin]
+        }
+      }
+      lappend candidates [list [get_property $path slack] $loads]
+    }
+    set count 0
+    set touched_pins [dict create]
+    foreach candidate $candidates {
+      lassign $candidate slack loads
+      set chosen ""
+      foreach name $loads {
+        if {[dict exists $touched_pins $name]} {
+          set chosen ""
+          break
+        }
+        if {$chosen eq "" && [get_property [sta::find_pin $name] slack_max] >= [lindex $cells end 1] + $::setup_margin} {
+          set chosen $name
+        }
+      }
+      if {$chosen eq ""} {
+        continue
+      }
+      set need [expr {$margin - $slack}]
+      set room [expr {[get_property [sta::find_pin $chosen] slack_max] - $::setup_margin}]
+      set cell ""
+      foreach entry $cells {
+        lassign $entry cell_name slow fast
+        if {$slow <= $room && ($cell eq "" || $fast >= $need)} {
+          set cell $cell_name
+        }
+      }
+      set iterm [sta::sta_to_db_pin [sta::find_pin $chosen]]
+      set inst [$iterm getInst]
+      set net [$iterm getNet]
+      while {[$block findInst "input_leg_$index"] ne "NULL" || [$block findNet "input_leg_${index}_y"] ne "NULL"} {
+        incr index
+      }
+      set leg [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "input_leg_$index"]
+      set leg_net [odb::dbNet_create $block "input_leg_${index}_y"]
+      $iterm disconnect
+      $iterm connect $leg_net
+      [$leg findITerm A] connect $net
+      [$leg findITerm Y] connect $leg_net
+      $leg setLocation {*}[$inst getLocation]
+      $leg setPlacementStatus PLACED
+      dict set touched_pins $chosen 1
+      incr count
+    }
+    puts $out [format "input round %d: %d paths under %.0f ps, %d cells added" $round [llength $paths] $margin $count]
+    incr added $count
+    detailed_placement
+    if {$count == 0} {
+      break
+    }
+  }
+  close $out
+  utl::info FLW 179 "Input hold legs: $added cells."
+}
+
 # Threshold swaps
 # The repair step swaps, trims hold cells and adds legs, and routes the
 # changed nets globally. After its route and a new extraction, the swap step
@@ -477,30 +963,38 @@ foreach inst [$block getInsts] {
     lappend legs_before [$inst getName]
   }
 }
-# Legs only on the paths under the hold margin, since each one takes two nets
-# off their wires. The margin is not zero: this session chooses each clock's
-# budget reference register over all its scenes, where sign-off chooses it
-# with one corner loaded, and on the third pass's are_port_s an input's hold
-# at FF read +1.0 ps here and -2.8 ps in sign-off. Every cell already placed
-# is locked, so that the legalizer moves only the new cells and the routed
-# neighbours keep their wires.
+# Output buffers, gate delays, then legs only on the paths under the hold
+# margin, since each one takes two nets off their wires. Inputs get twice the
+# margin: this session chooses each clock's budget reference register over all
+# its scenes, where sign-off chooses it with one corner loaded, and an input's
+# hold read +1.0 ps here and -2.8 ps in sign-off on the third pass's
+# are_port_s, and +5 ps here and -1.6 ps in sign-off (TT) on the fourth pass's.
+# Every cell already placed is locked, so that the legalizer moves only the new
+# cells and the routed neighbours keep their wires.
+set eco_hold_margin [expr {2 * $::hold_margin}]
+set resized [dict create]
+size_port_buffers touched resized $log
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $resized [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+gate_advances touched $log
+gate_delays touched $log
 set worst_hold [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
 if {$worst_hold < $::hold_margin} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
   pad_hold_legs $leg_cells $::hold_margin $leg_rounds {} $level_dir/5_eco.legs.txt
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+}
+input_hold_legs $leg_cells $eco_hold_margin $leg_rounds $level_dir/5_eco.legs.txt
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match hold_leg_* $name] && $name ni $legs_before} {
+  if {([string match hold_leg_* $name] || [string match input_leg_* $name]) && $name ni $legs_before} {
     lappend touched [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
     puts $log "leg $name [[$inst getMaster] getName]"
   }
