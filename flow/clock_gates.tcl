@@ -114,14 +114,15 @@ proc clone_clock_gates {max_sinks master_name report_file {max_span_um 30}} {
   utl::info FLW 151 "Clock gates: [llength $gates], copies added $added, at most $max_sinks flops each."
 }
 
-# The test mux's core clock input, straight from the clock pin
-# The tree builder counts the link tree's test mux among core_clk's sinks and
-# delays its input by as much as the core tree takes to its flops, so that in
-# scan shift the link flops are clocked a whole link tree after the core flops
-# (465 ps of hold at SS on the first pass). Taken from the pin's own net, the
-# mux input adds only its wire, and the link tree's insertion then stands in
-# for the core tree's. The buffers that served only the mux are removed.
-proc direct_test_clock {mux_pattern port} {
+# The test mux's core clock input, off the tree builder's view
+# The tree builder counts the link tree's test mux among core_clk's sinks. It
+# delayed the mux input by as much as the core tree takes to its flops (465 ps
+# of hold at SS in scan shift, first pass), and its latency balancing put delay
+# buffers of core_clk into the link tree itself, so that the link flops spread
+# from 366 to 503 ps behind the pin (are_port_w, fourth pass). The input is
+# taken off before the tree is built and joined to the pin's own net after it,
+# where it adds only its wire.
+proc test_mux_input {mux_pattern port} {
   set block [ord::get_db_block]
   set source [[$block findBTerm $port] getNet]
   set muxes {}
@@ -133,56 +134,33 @@ proc direct_test_clock {mux_pattern port} {
   if {[llength $muxes] != 1} {
     utl::error FLW 152 "Expected one test mux matching $mux_pattern, found [llength $muxes]."
   }
-  set mux [lindex $muxes 0]
-  set moved 0
-  foreach iterm [$mux getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
+  set inputs {}
+  foreach iterm [[lindex $muxes 0] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq $source} {
+      lappend inputs $iterm
     }
-    set net [$iterm getNet]
-    set chain {}
-    for {set step 0} {$step < 64} {incr step} {
-      if {$net eq $source} {
-        break
-      }
-      set driver ""
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver [$other getInst]
-        }
-      }
-      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-        set net ""
-        break
-      }
-      lappend chain $driver
-      set net [[$driver findITerm A] getNet]
-    }
-    if {$net ne $source || [llength $chain] == 0} {
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $source
-    incr moved
-    set removed 0
-    foreach buffer $chain {
-      set output [[$buffer findITerm Y] getNet]
-      set loads 0
-      foreach other [$output getITerms] {
-        if {[$other isInputSignal]} {
-          incr loads
-        }
-      }
-      if {$loads > 0} {
-        break
-      }
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
-      incr removed
-    }
-    utl::info FLW 153 "[$mux getName]/[[$iterm getMTerm] getName] now on $port, [llength $chain] buffers passed, $removed removed."
   }
-  if {$moved != 1} {
-    utl::error FLW 154 "The test mux [$mux getName] has $moved inputs from $port through buffers, expected one."
+  if {[llength $inputs] != 1} {
+    utl::error FLW 154 "The test mux [[lindex $muxes 0] getName] has [llength $inputs] inputs on $port, expected one."
   }
+  return [lindex $inputs 0]
+}
+
+proc detach_test_clock {mux_pattern port} {
+  set iterm [test_mux_input $mux_pattern $port]
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  $iterm disconnect
+  utl::info FLW 153 "$name taken off $port for the tree builder."
+  return $name
+}
+
+proc attach_test_clock {pin_name port} {
+  set block [ord::get_db_block]
+  lassign [split $pin_name /] inst_name term_name
+  set iterm [[$block findInst $inst_name] findITerm $term_name]
+  if {[$iterm getNet] ne "NULL"} {
+    utl::error FLW 155 "$pin_name was joined to a net again before the tree was built."
+  }
+  $iterm connect [[$block findBTerm $port] getNet]
+  utl::info FLW 156 "$pin_name joined to $port again."
 }

@@ -20,6 +20,7 @@ detailed_placement
 # core_clk from its pin through the clock gates, and the link tree from the test
 # mux output, where lnk_tree is defined.
 set start [clock seconds]
+set test_clock_pin [detach_test_clock *link_clock.test_mux.ao22 core_clk]
 clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers -sink_clustering_enable \
   -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
@@ -37,7 +38,7 @@ if {[llength $raw_buffers]} {
   remove_buffers {*}$raw_buffers
 }
 utl::info FLW 131 "Removed [llength $raw_buffers] buffers from the raw link clocks."
-direct_test_clock *link_clock.test_mux.ao22 core_clk
+attach_test_clock $test_clock_pin core_clk
 # Port budgets count from the clocks' mean arrival once the tree is built, so
 # the constraints are read again.
 set ::clock_tree_built 1

@@ -496,6 +496,30 @@ proc gate_sinks {gate} {
   return $sinks
 }
 
+# A gate whose clock comes through the link clock's test mux
+proc on_link_tree {gate} {
+  set iterm [$gate findITerm CLK]
+  for {set step 0} {$step < 64} {incr step} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      return 0
+    }
+    set source [[$net getFirstOutput] getInst]
+    if {[string match *link_clock.test_mux* [$source getName]]} {
+      return 1
+    }
+    set master [[$source getMaster] getName]
+    if {[string match BUF* $master]} {
+      set iterm [$source findITerm A]
+    } elseif {[string match ICG* $master]} {
+      set iterm [$source findITerm CLK]
+    } else {
+      return 0
+    }
+  }
+  return 0
+}
+
 # Delays ahead of a gate, at most three, from about 25 ps (BUFx2) to about
 # 12 ps (BUFx12f) at SS
 set gate_delay_cells {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
@@ -541,6 +565,12 @@ proc gate_delays {touched_var log} {
     set before [worst_slack $capture slack_max]
     if {$held} {
       puts $log [format "gate %s: %d endpoints from %.1f ps, holds a reference register, left alone" \
+        $name [llength $pins] $before]
+      continue
+    }
+    # The link tree's insertion is at its 420 ps limit already.
+    if {[on_link_tree $gate]} {
+      puts $log [format "gate %s: %d endpoints from %.1f ps, on the link tree, left alone" \
         $name [llength $pins] $before]
       continue
     }
