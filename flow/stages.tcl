@@ -113,10 +113,11 @@ proc tree_nets {ports driver_patterns} {
 }
 
 # Worst hold slack of the paths from the given ports, over the corners
-proc input_hold_slack {ports} {
+proc input_hold_slack {ports {pins {}}} {
   set worst ""
+  set to [expr {[llength $pins] ? [list -to $pins] : {}}]
   foreach corner $::corner_names {
-    foreach path [find_timing_paths -from [get_ports $ports] -path_delay min -corner $corner -group_path_count 1] {
+    foreach path [find_timing_paths -from [get_ports $ports] {*}$to -path_delay min -corner $corner -group_path_count 1] {
       set slack [get_property $path slack]
       if {$worst eq "" || $slack < $worst} {
         set worst $slack
@@ -136,9 +137,13 @@ proc flop_data_pin {iterm} {
 # to the flops that capture it directly. Loads through logic stay ahead of the
 # chain, since their paths need the setup time that the chain would take.
 # One cell on every input first measures what a cell gives, and the chains
-# then grow to the count that the worst input needs.
+# then grow to the count that the worst input needs. Both are read at the flops
+# behind the chains only: read from the ports, a path through logic ahead of
+# the chain became the worst after one cell on are_port_s, and the 17 ps that
+# it gained asked for 18 cells an input.
 proc pad_link_inputs {patterns cell margin report} {
   set block [ord::get_db_block]
+  set captures {}
   set master [[ord::get_db] findMaster $cell]
   set chains {}
   foreach bterm [$block getBTerms] {
@@ -169,11 +174,16 @@ proc pad_link_inputs {patterns cell margin report} {
     }
     if {$captured} {
       dict set chains $name [list $buffer [[$buffer findITerm Y] getNet] 0]
+      foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[flop_data_pin $iterm]} {
+          lappend captures [sta::find_pin "[[$iterm getInst] getName]/D"]
+        }
+      }
     }
   }
   set ports [dict keys $chains]
   estimate_parasitics -placement
-  set before [input_hold_slack $ports]
+  set before [input_hold_slack $ports $captures]
   set count 1
   set needed 1
   while {$count <= $needed} {
@@ -196,7 +206,7 @@ proc pad_link_inputs {patterns cell margin report} {
     if {$count == 1} {
       detailed_placement
       estimate_parasitics -placement
-      set after [input_hold_slack $ports]
+      set after [input_hold_slack $ports $captures]
       set step [expr {$after - $before}]
       if {$step <= 0} {
         utl::error FLW 134 "A delay cell on every link input gave no hold slack ($before to $after)."
