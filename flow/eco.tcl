@@ -525,6 +525,24 @@ proc on_link_tree {gate} {
 set gate_delay_cells {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set gate_delay_max 3
 
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  return $latest
+}
+
+proc reference_arrival {clock} {
+  foreach key [array names ::clock_arrival::chosen "$clock,*"] {
+    return [latest_arrival [list $::clock_arrival::chosen($key)]]
+  }
+  utl::error FLW 180 "No budget reference register for $clock."
+}
+
 proc gate_delays {touched_var log} {
   upvar $touched_var touched
   set block [ord::get_db_block]
@@ -574,6 +592,18 @@ proc gate_delays {touched_var log} {
         $name [llength $pins] $before]
       continue
     }
+    # Port registers must stay within 5% of the period of the clock's mean
+    # arrival, and a first version of this step put core_sum_data 53.6 ps
+    # after it on are_port_w. The gate's flops may reach the reference
+    # register's arrival plus four fifths of that.
+    set clock_pins {}
+    foreach sink $sinks {
+      set clock_iterm [$sink findITerm CLK]
+      if {$clock_iterm ne "NULL"} {
+        lappend clock_pins [sta::find_pin "[$sink getName]/CLK"]
+      }
+    }
+    set latest_allowed [expr {[reference_arrival core_clk] + 0.04 * [get_property [get_clocks core_clk] period]}]
     for {set count 0} {$count < $::gate_delay_max} {incr count} {
       set setup [worst_slack $capture slack_max]
       set room [worst_slack $launch slack_max]
@@ -600,7 +630,7 @@ proc gate_delays {touched_var log} {
         [$buffer findITerm Y] connect $buffer_net
         set new_setup [worst_slack $capture slack_max]
         set new_room [worst_slack $launch slack_max]
-        if {min($new_setup, $new_room) > $best} {
+        if {min($new_setup, $new_room) > $best && [latest_arrival $clock_pins] <= $latest_allowed} {
           set chosen $cell
           set best [expr {min($new_setup, $new_room)}]
           set best_setup $new_setup
@@ -612,8 +642,8 @@ proc gate_delays {touched_var log} {
         $clock_pin connect $net
       }
       if {$chosen eq ""} {
-        puts $log [format "gate %s: no buffer %d, endpoints %.1f ps, launch %.1f ps" \
-          $name [expr {$count + 1}] $setup $room]
+        puts $log [format "gate %s: no buffer %d, endpoints %.1f ps, launch %.1f ps, flops at %.1f ps of %.1f" \
+          $name [expr {$count + 1}] $setup $room [latest_arrival $clock_pins] $latest_allowed]
         break
       }
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $chosen] "gate_delay_$index"]
