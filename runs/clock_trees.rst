@@ -176,7 +176,7 @@ The estimate prices clock wire at the isolated figures (0.0192 ohm and 0.075 fF 
 The balance target changed as well.
 The partitions' views give their core_clk arcs 203 and 246 ps of clock tree delay at SS, while the partitions' own timing puts their registers 257.5 to 282.0 ps behind the pin (are_port_w under the view's constraints), 35 to 55 ps later.
 Balanced on the views, the top's registers came out about 80 ps early and the hierarchy spanned 114.8 ps, so the register side is now balanced on each partition's mean insertion from its final stage (311.5 and 316.0 ps at SS), which is within 4 ps of what ``make measure-clocks`` adds for are_port_w.
-Why the views' figures stop short of the registers has not been traced.
+The cause was found later: the views were written without the extracted wires (Port partitions to GDS, fourth pass, section Timing views).
 
 The tree was built on a copy of the top placed on the third pass's final views, outside make, and judged on four sets of parasitics (late rising arrivals at SS in ps; partition flops are the pin's arrival plus the partition's own range behind its pin):
 

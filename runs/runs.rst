@@ -31,6 +31,13 @@ Run  Commit   Level       Stage       WNS       TNS        Hold   Overflow  DRC 
 19   4c86e08  are_port_s  GDS         -37.4     -747.6     -2.4   0         0    6,688.1 um2     port_route3.rst
 20   4c86e08  are_top     placement   -222.8    -61,191    +42.9  1,801     -    52.5% of the L  top_place.rst
 21   bc31577  are_top     tree        -286.3    -13,399.3  +12.5  -         -    -               clock_trees.rst
+22   4e3b75f  are_top     placement   +2.1      0          +53.0  0         -    51.2% of the L  top_place.rst
+23   4e3b75f  are_top     placement   -20.1     -          -      -         -    -               top_place.rst
+24   4e3b75f  are_top     placement   -122.6    -          -      -         -    -               top_place.rst
+25   75831a8  are_port_w  GDS         -3.4      -7.6       -0.3   0         0    6,943.1 um2     port_route4.rst
+26   e512745  are_port_w  GDS         -20.4     -207.5     +1.1   0         -    6,917.2 um2     port_route4.rst
+27   e512745  are_port_s  GDS         -4.2      -7.4       +2.8   0         -    6,725.7 um2     port_route4.rst
+28   e512745  are_top     placement   -1.6      -1.6       +52.7  0         -    51.2% of the L  top_place.rst
 ===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
 
 Run 5 used a constraint file with core_clk alone, since the partitions had no timing views yet.
@@ -44,3 +51,7 @@ Run 17's WNS is a link clock's, at a partition's link input on the first pass's 
 Runs 18 and 19 are the third implementation of the partitions, on an empty build folder; signoff's own figures for them are in Port partitions to GDS, third pass.
 Run 20 places the top on the third pass's views with the placement stages of commit 082d521, unchanged since; its overflow is that of the design review's corner check (R8), which fails on it.
 Run 21 is the reworked tree on run 20's placement, with placement parasitics; every link group meets setup and hold.
+Runs 22 to 24 are the control copy and select tree trials (runs C, D and E of their record) on the third pass's views, which were written without the extracted wires; run 22 has the RTL and settings of commit 4e3b75f, run 23 the settings on the RTL before it, and run 24 only the transmit word select.
+Run 25 is the fourth pass's first are_port_w layout (the RTL of commit 62185b6 and the ECO of commit 75831a8, six threads); its link tree missed the insertion and skew limits, and both partitions were rebuilt from the tree stage.
+Runs 26 and 27 are both partitions rebuilt from the tree stage with the link tree built on its own, the padding measured at the flops and the bounded gate delays; signoff's slack, electrical, routing and lvs checks ran on them (Port partitions to GDS, fourth pass, section Rebuilt layouts), and their DRC count waits for the whole run.
+Run 28 places the top of commit 4e3b75f's RTL and settings on the views of runs 26 and 27; its overflow is the corner check's (R8), which passes with no congested gcell.

@@ -20,16 +20,16 @@ are_port_w,bench_cycles,2830
 are_port_w,bench_ring_permille,1000
 are_port_w,bench_ring_window_end_ns,2318.9
 are_port_w,bench_ring_window_start_ns,1033.9
-are_port_w,cell_area_um2,6658.57
-are_port_w,core_area_um2,12055.8
-are_port_w,die_area_um2,12535.1
+are_port_w,cell_area_um2,6943.05
+are_port_w,core_area_um2,12109.4
+are_port_w,die_area_um2,12589.8
 are_port_w,excepted_endpoints,2328
 are_port_w,exceptions,24
-are_port_w,hold_slack_ns,0.001258
+are_port_w,hold_slack_ns,-0.000256
 are_port_w,max_delays_ns,3.2767
 are_port_w,period_ns,0.9434
-are_port_w,power_mw,24.9819
-are_port_w,setup_slack_ns,-0.024803
-are_port_w,synth_cells,35304
-are_port_w,timed_endpoints,52003
-are_port_w,wire_length_um,213242
+are_port_w,power_mw,25.9823
+are_port_w,setup_slack_ns,-0.003389
+are_port_w,synth_cells,35473
+are_port_w,timed_endpoints,52390
+are_port_w,wire_length_um,222878

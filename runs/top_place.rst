@@ -92,3 +92,40 @@ The paths from the capture and entry registers are select trees that synthesis b
 P7's transmit ready leaves the partition 184.8 ps after its pin's edge by the third pass's view and then passes eleven cells to the ring transmit register (-156.9 ps).
 The next placement of the top is to size these select trees and limit their fanout, and the transmit ready is a candidate for a register at the top.
 The top has not been taken further on these partitions yet.
+
+Control copies and select trees
+-------------------------------
+
+Three placements on the third pass's views then separated the flow's part of those misses from the RTL's.
+All three used views that were later found to have been written without the extracted wires (Port partitions to GDS, fourth pass, section Timing views), so their figures compare with each other but not with later runs.
+
+===  ==========================================================  ===========  ==========================================
+Run  Change against run 20                                       core_clk     Main cause left
+===  ==========================================================  ===========  ==========================================
+C    flow settings below, discard and abandon copies, and the    +2.1 ps      none; TNS 0, hold +53.0 ps, 51.2% of the
+     P6 and P7 transmit words picked without ``out_free``                     L, the corner check 0 overflow
+D    flow settings only, on the frozen RTL                       -20.1 ps     the multicast's six-ready join behind
+                                                                              ``u_port0/core_tx_ready`` (11 endpoints)
+E    the transmit word select only                               -122.6 ps    the discard register across the L
+===  ==========================================================  ===========  ==========================================
+
+The flow settings remove synthesis's BUFx2 trees before global placement, except on nets that reach a port, so that repair builds the select trees again by location, make global placement timing-driven, and set a 150 ps transition limit on every pin for placement repair, where the kit's own 320 ps had left single small gates with 300 ps of slew on trees of 256 loads.
+The outline is sized for 51% so that the tree and hold repair stay within the specification's 52%, which gives a side of 574.56 um and channels of 5.40 um.
+Run C placed 69,946 cells and was repeated with the same result.
+
+In the RTL, each port now takes ``core_ctl_discard`` and each chain slice its flush from a discard copy of its own, each datapath unit its abandon from its own copy, and P6's and P7's transmit registers choose their next word without ``out_free``, which only opens the load (commit 4e3b75f).
+The bench, coverage and mutants checks passed on the new RTL unchanged.
+Run C also showed a single tie cell driving every tied partition input with slews of about 6 ns, which placement repair does not split and which the tree stage will have to see; it is not yet handled.
+
+On the fourth pass's rebuilt partitions (runs 26 and 27, views with the extracted wires), the same stages placed the top at -1.6 ps (run 28)::
+
+    group            check     wns_ps     tns_ps  failing endpoints
+    core_clk         setup       -1.6       -1.6        1     22099
+    core_clk          hold       52.7        0.0        0     22091
+    p0_lnk_f         setup       14.0        0.0        0       517
+    p4_lnk_f         setup       20.1        0.0        0       517
+    path delay       setup      148.5        0.0        0        81
+
+The one endpoint is ``reduce_transmit.sum_entry[9]_reg``, from P7's output pin.
+The top has 69,994 cells and fills 51.2% of the L.
+Its tree, routing and whole ``signoff run`` on these partitions have not been done.

@@ -1,0 +1,211 @@
+Port partitions to GDS, fourth pass
+===================================
+
+After the third pass's post-route ECO, the only setup misses left on both partitions were the output slice's clock gate enables behind ``core_sum_ready`` (Port partitions to GDS, third pass, section Post-route ECO).
+The gate copies are clocked about 200 ps before the budget's reference register, and their enable takes 75 ps of setup, so the 650 ps input budget left them 15.1 ps short on are_port_w and 11.9 ps on are_port_s.
+This pass changes the RTL so that the pin reaches only flops, gives the ECO steps that delay early clock gates and resize weak output buffers, and rebuilds both partitions from synthesis (``make THREADS=6 port_w-final port_w-views``, and the same for are_port_s).
+
+RTL change
+----------
+
+``are_port_slice`` has a parameter ``READY_FROM_PIN``, set only on the sum's output slice (commit 62185b6).
+With it, the data register's clock gate opens whenever there is a word to load (``skid_valid | in_valid``, both flops), and ``out_free`` selects the load at the register's inputs.
+The interface specification samples every core-side input into a flop at the partition edge, and this is that form.
+The bench passed unchanged (17 of 17 on each partition, and the partition bench's runs under the coverage check), and coverage stayed at 99.5% of lines and 97.7% of branches.
+
+The change moved the miss rather than removing it.
+At the tree stage of are_port_w, 257 endpoints behind ``core_sum_ready`` missed by up to 54.7 ps (placement parasitics, one corner, read on ``4_cts.odb``)::
+
+    Startpoint: core_sum_ready (input port clocked by core_clk)
+    Endpoint: core_sum_data[72]_reg
+         358.8 ^ core_sum_data[106]_reg/CLK        (budget reference register)
+        1008.8 v input external delay
+        1038.2 v input2092/Y (BUFx12f_ASAP7_75t_L)
+        1079.6 v _37324_/Y (OR2x6_ASAP7_75t_L)
+        1136.4 v place1663/Y (BUFx2_ASAP7_75t_L, 21 loads)
+        1244.3 v core_sum_data[72]_reg/D
+        1244.6 ^ core_sum_data[72]_reg/CLK          (943.4 ps later: 301.2 ps)
+         -54.7   slack (VIOLATED)
+
+The slice's 256 flops hang on eight gate copies whose leaves sit at different depths of the tree, and the capturing copy was 57.6 ps earlier than the copy that holds the reference register.
+The same flops launch ``core_sum_data`` against the 650 ps output budget, so a later clock there costs the output paths what it gives the input paths.
+
+ECO: delays ahead of early gates
+--------------------------------
+
+The ECO's repair step (flow/eco.tcl) now looks up the clock gate of every failing setup endpoint and puts clock buffers ahead of that gate's clock pin, one at a time, choosing among BUFx2, BUFx4, BUFx8 and BUFx12f the one that leaves the larger of the two worst slacks, at the gate's failing endpoints and on every path that its flops launch.
+It stops after three buffers or when the larger of the two no longer grows, and it leaves alone a gate whose flops hold a budget reference register, since the budgets would move with it.
+The new cells are legalized with the hold legs while every placed cell is locked, and their nets are routed with the others that changed.
+
+The ECO's legs now pad hold to the flow's 5 ps margin rather than to zero.
+The ECO chooses each clock's budget reference register over all its scenes at once, and sign-off chooses it with one corner loaded, so an input's hold at FF that read +1.0 ps in the ECO read -2.8 ps in sign-off on the third pass (``core_tx_data[33]`` into the transmit FIFO's write data, reproduced at -2.7818 ps in a session with only the fast corner loaded).
+
+Setting the platform's via resistances on the technology's cut layers before extraction, as sign-off's own extraction script does, was tried on the third pass's ECO layout of are_port_s and changed neither that hold slack nor any clock latency (``report_clock_latency`` identical), so it was not kept.
+
+Timing views
+------------
+
+``flow/views.tcl`` extracted the routed database and wrote the view without reading the parasitics back, and OpenROAD's timer then has no wires.
+On the third pass's ECO layout of are_port_w, ``port.header.add_reg`` was clocked 238.2 ps after ``core_clk`` without them and 271.7 ps with them, and the worst setup path into it read 412.9 ps of slack against 192.7 ps.
+That is why the views' core_clk arcs stood 35 to 55 ps short of the partitions' own registers (Clock trees, second pass, section Third pass).
+The views now read the SPEF back (commit 9777f09); on the same layout the view's ``core_clk`` clock tree path went from 203.3 to 246.2 ps (rising, shortest) and from 246.2 to 284.4 ps (rising, longest).
+Every top-level figure on earlier views, placement and tree runs 20 and 21 among them, rests on views without wires.
+
+Results
+-------
+
+Each stage's own report, at SS with 5% OCV for setup, on the func_full constraints:
+
+==============================  ====================  ====================
+Figure                          are_port_w            are_port_s
+==============================  ====================  ====================
+core_clk setup, tree stage      -50.6 ps (440)        -58.9 ps (499)
+lnk_f setup, tree stage         -56.2 ps (225)        -77.2 ps (257)
+lnk_tree setup, tree stage      -70.7 ps (209)        -82.4 ps (251)
+core_clk setup, global route    -49.6 ps (504)        -61.0 ps (605)
+lnk_f setup, global route       -50.2 ps (167)        -61.8 ps (41)
+lnk_tree setup, global route    -78.2 ps (347)        -64.3 ps (259)
+core_clk setup, before ECO      -47.5 ps (405)        -61.1 ps (521)
+lnk_f setup, before ECO         -21.2 ps (64)         -21.3 ps (31)
+lnk_tree setup, before ECO      -87.9 ps (355)        -59.9 ps (282)
+==============================  ====================  ====================
+
+Endpoint counts are in parentheses; the global route rows are after repair there, and the rows before the ECO are on extracted parasitics.
+Every stage up to the routed database ran with six threads; the third pass ran with four, and its tree stage read -42.6 and -45.0 ps for core_clk.
+The link figures of this pass are worse than the third pass's at every stage before the ECO, on link side RTL that did not change (section Link tree has the cause).
+
+The ECO of commit 75831a8 on are_port_w (run 25) took core_clk setup from -47.5 ps (405 endpoints) to +0.2 ps, lnk_tree from -87.9 ps (355) to +0.3 ps and lnk_f from -21.2 ps (64) to -3.4 ps (6), with hold at FF -0.3 ps on one link endpoint, by its own extracted timing.
+It resized 68 output buffers, took one delay buffer off a late gate's clock path, put 14 buffers ahead of 11 early clock gates, swapped 1,131 thresholds and added 284 hold legs and 149 input legs.
+The whole ``signoff run`` on that layout (commit 75831a8, ``--record``) passed 23 checks and failed three::
+
+    FAIL  electrical   10 of 19 items passed
+      fail slew/func_full/SS: 45 pins over; worst port.tx_fifo.output_gate.icg_copy16/SE 0.3799 ns (at most 0.32)
+    FAIL  slack        40 of 47 items passed
+      fail output_setup/func_full/SS: -0.003389 ns, lnk_tx_data[24]_reg/QN to lnk_tx_data[24]; 7 of 631 endpoints miss
+      fail hold/func_full/FF: -0.000256 ns, port.rx_fifo.entries[1].entry_data[62]_reg/QN to ...entries[2].entry_data[62]_reg/SI
+      fail output_setup/func_compat/SS: -0.000964 ns, core_sum_data[149]_reg/QN to core_sum_data[149]
+    FAIL  clocks       16 of 21 items passed
+      fail port_skew/func_full/SS/lnk_tree: 0.074028 ns (at most 0.05), port.rx_fifo.entries[2].entry_data[41]_reg/CLK at 0.4635, mean 0.3895
+      fail port_skew/func_full/SS/core_clk: 0.053555 ns (at most 0.04717), core_sum_data[132]_reg/CLK at 0.3736, mean 0.3201
+
+The port skew misses are the ECO's own work: two buffers ahead of the sum slice's gate copies put ``core_sum_data`` 53.6 ps after the mean, and a buffer ahead of a receive FIFO entry's gate copy put its flops 74.0 ps after the link tree's mean.
+The gate delays now stop where a gate's flops would lie more than 4% of the period after the budget reference register (commit e512745), and gates on the link tree get none.
+On run 25's routed database the bounded step put one buffer ahead of each of 10 gates and left the sum slice's flops at 375 ps against 386 ps allowed, with the worst ``core_sum_ready`` endpoints still at -19.3 ps before the threshold swaps.
+The scan enable reached 78 gate copies through one BUFx8 over a long wire, where a BUFx24 would still have given 339 ps; the rebuilt layouts pass the electrical check, but no stage splits such a net on purpose.
+
+Link tree
+---------
+
+``make measure-clocks`` on the ECO'd are_port_w put the link flops 366.1 to 502.9 ps behind ``lnk_f_clk`` (136.8 ps of skew), against the specification's 420 ps and 80 ps; the third pass had 378.7 to 406.3 ps.
+The clock paths show two sources of the spread.
+The tree builder counts the test mux among core_clk's sinks, since core_clk reaches the link tree through it in test mode, and its latency balancing put two delay buffers of core_clk (``delaybuf_3_core_clk`` and ``delaybuf_2_core_clk``, 75 ps together) into the link tree's trunk towards the gated leaves.
+The link tree's own balancing then put four delay buffers (133 ps) ahead of the ungated link registers to match::
+
+     136.1 ^ port.link_clock.test_mux.ao22/Y (AO22x2_ASAP7_75t_R)
+     182.1 ^ delaybuf_6_lnk_tree/Y (BUFx24_ASAP7_75t_R)
+     ...
+     315.2 ^ clkbuf_regs_3_lnk_tree/Y (BUFx24_ASAP7_75t_R)
+     404.3 ^ port.tx_fifo.read_index[1]_reg/CLK
+
+The ECO's gate delays added the rest, a BUFx4 (35 ps) ahead of a receive FIFO entry's gate copy to mend a link input's setup.
+
+The test mux's core_clk input is now taken off before the tree is built and joined to the pin's own net after it (``flow/clock_gates.tcl``), so the tree builder no longer sees the link tree as a branch of core_clk.
+On are_port_w at the tree stage, with placement parasitics, that gave:
+
+==============================  ====================  ====================
+Tree stage, are_port_w          input on core_clk     input taken off
+==============================  ====================  ====================
+link insertion                  384.3 to 498.1 ps     401.1 to 449.3 ps
+link skew                       113.8 ps              48.2 ps
+core insertion                  350.9 to 399.4 ps     351.1 to 398.2 ps
+core_clk setup                  -50.6 ps (440)        -44.3 ps (431)
+lnk_f setup                     -56.2 ps (225)        -44.4 ps (225)
+lnk_tree setup                  -70.7 ps (209)        -54.9 ps (69)
+lnk_tree hold at FF             -24.8 ps (4)          -2.4 ps (1)
+==============================  ====================  ====================
+
+At the tree stage the insertion still read about 30 ps over the limit, with placement parasitics; the routed and extracted layouts meet both limits (section Rebuilt layouts).
+Both partitions were rebuilt from the tree stage with the change and with the link input padding below.
+
+The padding step puts the same chain of delay cells after every link input's port buffer and sizes the chains from what one cell gives the worst input.
+It read that gain from the ports, and after one cell the worst input hold path was one through logic ahead of the chain, which gained little: on the rebuilt tree are_port_s measured 17.2 ps a cell and asked for 18 cells on each of 256 inputs.
+The gain is now read at the flops behind the chains (commit aef3e0f), where one HB4xp67 gives 159.3 ps on are_port_s and 130.6 ps on are_port_w at the worst corner, and the chains take two and three cells, against five on the first fourth-pass layout of are_port_w.
+
+After repair at global route (global route parasitics, setup at SS, endpoints in parentheses):
+
+==============  ====================  ====================  ====================  ====================
+Clock           are_port_w, first     are_port_w, rebuilt   are_port_s, first     are_port_s, rebuilt
+==============  ====================  ====================  ====================  ====================
+core_clk        -49.6 ps (504)        -49.4 ps (253)        -61.0 ps (605)        -41.4 ps (256)
+lnk_f           -50.2 ps (167)        -12.7 ps (4)          -61.8 ps (41)         -4.3 ps (1)
+lnk_tree        -78.2 ps (347)        -57.2 ps (169)        -64.3 ps (259)        -43.7 ps (98)
+==============  ====================  ====================  ====================  ====================
+
+
+Rebuilt layouts
+---------------
+
+Both partitions were rebuilt from the tree stage on the flow of commit e512745 (``make THREADS=6 port_w-final port_w-views``, and the same for are_port_s).
+Each stage's own report, on extracted parasitics, and ``make measure-clocks`` on the final databases:
+
+==================================  ======================  ======================
+Figure                              are_port_w              are_port_s
+==================================  ======================  ======================
+core_clk setup before the ECO       -43.8 ps (225)          -35.2 ps (210)
+lnk_tree setup before the ECO       -64.8 ps (169)          -47.0 ps (106)
+core_clk setup, final               -20.4 ps (25)           -4.2 ps (2)
+lnk_f setup, final                  +11.3 ps                +40.2 ps
+lnk_tree setup, final               +2.3 ps                 +0.6 ps
+hold at FF, final                   +1.1 ps                 +2.8 ps
+link tree, full rate                382.7 to 415.6 ps       372.9 to 404.7 ps
+link tree skew                      32.9 ps                 31.8 ps
+link tree, compatibility rate       380.3 to 413.2 ps       372.1 to 403.8 ps
+core tree                           327.3 to 378.9 ps       313.5 to 365.4 ps
+cells, area, SLVT                   42,244, 6,917.2 um2,    41,646, 6,725.7 um2,
+                                    3.8%                    3.8%
+==================================  ======================  ======================
+
+Both link trees now meet the specification's 420 ps and 80 ps at both rates.
+The remaining setup misses are all ``core_sum_ready`` into the sum slice's output register: the bounded gate delays gave one buffer a gate (seven gates on are_port_w, nine on are_port_s), and the 25 endpoints left on are_port_w start at -24.4 ps before the threshold swaps.
+The input reaches 256 data flops through the load select, and its 650 ps budget leaves no room for a buffer tree of that fanout with the flops at the clock's mean, so the next step is in the budget or in the RTL's slice, not in the flow.
+
+Bench
+-----
+
+The partition bench runs only under sign-off's coverage and mutants checks, never under its bench check, whose 17 items are the design's twelve runs, the design itself, its three clocks and its reset.
+CI's partition step therefore runs coverage too from commit d4f6451, so that the partition bench runs on every landing.
+
+A new partition run, ``discard``, holds ``core_ctl_discard`` at 1 and sends DATA, REDUCE and GATHER packets (with a matching descriptor and operand words offered), malformed headers of count 0 and 300, RESULT, unknown types 9, 0 and 15, and a CONFIG packet.
+It checks that only the malformed, RESULT and unknown headers pulse ``core_hdr_valid`` with ``core_hdr_error`` at 1, that CONFIG is still unpacked, that every credit comes back, and that after ``core_ctl_discard`` falls a REDUCE packet gives the right sums, followed by error headers, an accepted GATHER and CONFIG.
+The top's ``single`` and ``abandon`` runs now also send malformed, RESULT and unknown headers while ``run`` is 0, before the first start, after SCHEDULE_DONE, inside the abandon's drain and after it, and fail on any HEADER_ERROR event.
+Each check was seen to fail once: on edited expectations (a report expected for a silent REDUCE, a RESULT report dropped, seven credits back instead of eight) and on copies of the RTL with one behaviour changed (ring types reported under discard, error headers silent, descriptors kept, dropped flits not taken, operand words not dropped, and at the top the discard mask removed from the header pulses).
+With the new run, the mutants check on are_port_w caught 30 of 30 mutants of the design and 19 of 20 of the control set.
+
+A probe of the top bench found that a header is judged by ``run`` about five link cycles after it reaches the port's pins, and that ``run`` changes about eight link cycles after the CTRL flit.
+So a malformed header that reaches P0 one to five link cycles before ``run`` is set raises HEADER_ERROR, and one that reaches it up to four link cycles before ``run`` is cleared raises none; the interface specification now says that the outcome is free in that window, and the bench does not check it.
+
+The survivor ``'~|f_active' stuck at 0`` keeps the full-rate gate open while ``lnk_rst_n`` is low and stops it only in the extra edges after the release.
+In reset the link flops are held either way, so ``lnk_rx_credit``, ``lnk_tx_valid``, ``lnk_tx_data`` and ``lnk_clk_ready`` keep their reset values, and the core side sees the same hold.
+After the release the link side leaves reset at the third edge in both versions, its rate sequencer is reset again one edge before it would raise ``lnk_clk_ready``, and from the 19th edge both run the same start, with ``lnk_clk_ready`` high at the 24th edge as the specification states.
+No zero-delay simulation can therefore kill it.
+It is not harmless in silicon: the link side's release synchronizer is clocked through the mux and the link tree (371 to 406 ps of insertion on the third pass), while the mux's own synchronizer takes the raw clock, and a release that falls between the two edges reaches the link side one edge early.
+With the mutant, the sequencer then gets a fourth settle edge and pulses ``lnk_clk_ready`` for one cycle 13 edges after the release.
+A scratch copy with a one-flop link release synchronizer, standing in for that skew, fails every partition run with the mutant and passes them without it.
+Only a timed netlist simulation that releases ``lnk_rst_n`` inside that window would catch it, and none is written yet.
+
+The top's mutants check, on the RTL of commit 4e3b75f, left five survivors, and three of them now fail a bench check (commit 89eb53f).
+A small test-mode bench (``are_scan_tb``, run ``capture``) holds ``test_mode`` at 1 and ``scan_en`` at 0 and fails when a link pin moves other than on a rising ``scan_clk`` edge, which kills the inverted test mux input on P6.
+The ``single`` run now stalls the event port while one-word chunks run, so that the fetch reaches eight entries ahead of the oldest waiting unit, which kills the entry table written every cycle.
+The ``reset_core`` run starts CONFIG packets on six ports 12 link cycles after the first core release, which must be discarded whole, and that kills the bypassed settle count on P5.
+With these, the top's check caught 28 of 30 mutants of the design and 20 of 20 of the control set, and the partition's check on are_port_w 30 of 30 and 19 of 20.
+The test-mode bench is an extra bench, so a release run, which counts only the design's own bench, will list the inverted test mux input as a survivor again.
+
+Two survivors remain at the top, and neither can be shown by a zero-delay simulation at the pins.
+``lane_add`` reset to 1 in the header parser is never read: the adders' first stage loads only when a word is issued, words are issued only in PASS mode, a reset puts the parser in DROP mode, and the edge that enters PASS also loads every ``lane_add`` bit from the descriptor.
+A copy with every lane of every port mutated passed all twelve top runs with pin logs identical to the design's on six of them, which supports the argument but does not prove it.
+``'~|c_active' stuck at 0`` keeps the compatibility-rate gate open through a link reset.
+Unlike its full-rate twin, it leaves ``mux_f_started`` to be cleared by the unmutated full-rate stop, so ``link_alive`` cannot rise early and, by reasoning alone, not even a timed simulation within the reset rules would show it; its only effect is the compatibility clock toggling the link tree during the reset.
+A scratch run of ``reset_link`` with every port at the compatibility rate and every instance mutated gave pin and event logs identical to the design's for P0 to P5.
+
+The same probe found that the link side comes up 15 to 21 link cycles after ``core_rst_n`` rises, where the Interface specification said that every packet started before the 24th cycle is discarded whole.
+The specification now says that a packet started within 12 cycles is discarded whole and one started from the 13th to the 23rd may be discarded or taken (Interface specification, Core reset alone), and the bench checks only the 12th and the 24th cycles.
