@@ -166,6 +166,7 @@ cells, area, SLVT                   42,244, 6,917.2 um2,    41,646, 6,725.7 um2,
 ==================================  ======================  ======================
 
 Both link trees now meet the specification's 420 ps and 80 ps at both rates.
+A ``signoff run`` of slack, clocks, electrical, routing and lvs on each passed lvs, routing, electrical and clocks, whose port skew items failed on run 25, and failed only slack on the ``core_sum_ready`` endpoints below and on the third pass's pending hold rows of are_port_s, which nothing fails under any more and which are removed.
 The remaining setup misses are all ``core_sum_ready`` into the sum slice's output register: the bounded gate delays gave one buffer a gate (seven gates on are_port_w, nine on are_port_s), and the 25 endpoints left on are_port_w start at -24.4 ps before the threshold swaps.
 The input reaches 256 data flops through the load select, and its 650 ps budget leaves no room for a buffer tree of that fanout with the flops at the clock's mean, so the next step is in the budget or in the RTL's slice, not in the flow.
 

@@ -53,5 +53,5 @@ Run 20 places the top on the third pass's views with the placement stages of com
 Run 21 is the reworked tree on run 20's placement, with placement parasitics; every link group meets setup and hold.
 Runs 22 to 24 are the control copy and select tree trials (runs C, D and E of their record) on the third pass's views, which were written without the extracted wires; run 22 has the RTL and settings of commit 4e3b75f, run 23 the settings on the RTL before it, and run 24 only the transmit word select.
 Run 25 is the fourth pass's first are_port_w layout (the RTL of commit 62185b6 and the ECO of commit 75831a8, six threads); its link tree missed the insertion and skew limits, and both partitions were rebuilt from the tree stage.
-Runs 26 and 27 are both partitions rebuilt from the tree stage with the link tree built on its own, the padding measured at the flops and the bounded gate delays; signoff's slack, electrical, routing and lvs checks ran on them (Port partitions to GDS, fourth pass, section Rebuilt layouts), and their DRC count waits for the whole run.
+Runs 26 and 27 are both partitions rebuilt from the tree stage with the link tree built on its own, the padding measured at the flops and the bounded gate delays; signoff's slack, clocks, electrical, routing and lvs checks ran on them, and all but slack pass (Port partitions to GDS, fourth pass, section Rebuilt layouts), and their DRC count waits for the whole run.
 Run 28 places the top of commit 4e3b75f's RTL and settings on the views of runs 26 and 27; its overflow is the corner check's (R8), which passes with no congested gcell.

@@ -21,7 +21,7 @@ The sum's output slice now takes `core_sum_ready` only into flops, the partition
 The first fourth-pass layout of are_port_w (run 25, before the tree, padding and delay bound changes) had its whole `signoff run`: 23 checks pass, lvs, drc, routing, crossings, equivalence, bench, coverage, gatesim, mutants, power and ir among them, and slack, clocks and electrical fail.
 Slack misses by 3.4 ps at SS (7 link outputs behind the link tree's delay buffers) and by 0.3 ps of hold at FF on one scan path, clocks fails the port skew (core_sum_data 53.6 ps after core_clk's mean, link registers 74.0 ps after lnk_tree's), and electrical fails the slew on the scan enable of 45 clock gate copies (up to 379.9 ps against 320 ps).
 Both partitions were then rebuilt from the tree stage on the flow of commit e512745, with the delays bounded and the link tree built on its own.
-Their link trees now meet the specification at both rates (382.7 to 415.6 ps with 32.9 ps of skew on are_port_w, 372.9 to 404.7 ps with 31.8 ps on are_port_s), and a `signoff run` of slack, electrical, routing and lvs on them passes lvs, routing and electrical and leaves only `core_sum_ready` open: setup at SS misses by 20.0 ps on are_port_w (25 endpoints) and 2.3 ps on are_port_s (2), and hold at TT by 0.5 ps on 2 of those endpoints on are_port_w (signoff/pending).
+Their link trees now meet the specification at both rates (382.7 to 415.6 ps with 32.9 ps of skew on are_port_w, 372.9 to 404.7 ps with 31.8 ps on are_port_s), and a `signoff run` of slack, clocks, electrical, routing and lvs on them passes lvs, routing, clocks (port skew included) and electrical and leaves only `core_sum_ready` open: setup at SS misses by 20.0 ps on are_port_w (25 endpoints) and 2.3 ps on are_port_s (2), and hold at TT by 0.5 ps on 2 of those endpoints on are_port_w (signoff/pending).
 Their whole `signoff run` has not been repeated.
 The top's RTL now gives each port a discard copy and each datapath unit an abandon copy, and its placement removes synthesis's buffer trees and repairs to a 150 ps slew (runs/top_place.rst, Control copies and select trees); placed on the rebuilt fourth-pass views it misses core_clk by 1.6 ps on one endpoint with ideal clocks (run 28); it has not been taken to a tree or routed on them, and its whole `signoff run` has not completed.
 
@@ -54,7 +54,7 @@ Figures that rest on the fakeram macros rest on their typical-only timing model 
 In place: the interface specification, the plan, the design review, the bench (twelve runs, all passing, and a partition bench of three runs in each partition's configuration; signoff's coverage check passes and runs in CI), the protocol models (`make model`, the scheduler now with the RTL's eight slots), the flow from synthesis to GDS at every level with content-hashed stages, the designed clock trees, hold repair in every mode in the partitions, the partitions' views from their routed layouts, the switch test, the scan flush and four-state simulations, and the measurement scripts of `flow/measure`.
 Open, in the order of the work:
 
-- The partitions' last misses (signoff/pending): `core_sum_ready` into the sum slice's output register, whose 650 ps input budget leaves no room for a buffer tree of 256 loads with the flops near the clock's mean; the next step is in the budget or the RTL's slice. Both partitions' whole `signoff run` on the rebuilt layouts, and the clocks check's port skew on them, are still to run.
+- The partitions' last misses (signoff/pending): `core_sum_ready` into the sum slice's output register, whose 650 ps input budget leaves no room for a buffer tree of 256 loads with the flops near the clock's mean; the next step is in the budget or the RTL's slice. Both partitions' whole `signoff run` on the rebuilt layouts is still to run.
 - The top on the fourth pass's views (run 28): placed with ideal clocks, core_clk misses by 1.6 ps on one endpoint (P7's output into the ring transmit entry register), hold +52.7 ps, 51.2% of the L with 69,994 cells, and the corner check (R8) passes with no overflow; the tree, routing and the top's whole `signoff run` on these partitions are still to do, and the single tie cell that drives every tied partition input (slews of about 6 ns on the third pass's views) is not yet split.
 - The top's core_clk tree: on the first pass's partitions routing spread it to about 250 ps with the partitions' flops over 595 ps.
   The tree stage is now rebuilt for the third pass's partitions (commit bc31577: lanes, a spacing rule, the isolated-wire estimate, the SRAMs in the leaf balance); with its clock nets routed alone and extracted on a copy it spans 64.9 ps across the hierarchy, and 23 top registers lie up to 9.6 ps over 595 ps (runs/clock_trees.rst, Third pass).
