@@ -102,6 +102,19 @@ top to partition        input buffer, wire, flop setup: 263.4         clock-to-o
 ======================  ============================================  ========================================  ======
 
 The partition's SDC therefore sets 650 ps as -max on its core-side inputs and outputs, against core_clk's mean arrival.
+
+``core_sum_ready`` is the one exception.
+Inside the partition it enables the sum slice's clock gate copies, which sit high in the core tree and are clocked well ahead of the flops, and each copy's enable has the gate's own setup to meet; on the fourth-pass layouts that path missed by 20.0 ps on are_port_w and 2.3 ps on are_port_s with the cells already at SLVT (Port partitions to GDS, fourth pass).
+At the top the pin is driven straight from a register (``sum_ready`` in the gather and reduce transmit units, the local writer and the chain slices), and on the top placed on those layouts the worst of the eight paths, to P6, arrived 357.3 ps after its launch edge with 373.8 ps of slack against the 650 ps part (run 28).
+The pin's budget therefore gives the top 550 ps and the partition 363.4 ps:
+
+======================  ============================================  ========================================  ======
+Pin                     Partition's part                              Top's part                                Total
+======================  ============================================  ========================================  ======
+core_sum_ready          input buffer, wire, clock gate setup: 363.4   clock-to-output, route, repeaters: 550    913.4
+======================  ============================================  ========================================  ======
+
+The partition's SDC sets 550 ps as -max on ``core_sum_ready``; the top's timing reads the partition's side of it through the partition's timing view, so the top's 550 ps is checked there and not by a budget of its own.
 Hold is left to the top, whose clock trunk is balanced against each partition's insertion delay, so -min is 0 on both sides.
 
 Scan and asynchronous pins

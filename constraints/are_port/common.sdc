@@ -30,9 +30,13 @@ source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival $core_clock]
 
 # core side
-lassign $core_budget input_max input_min output_max output_min
+lassign $core_budget input_max input_min output_max output_min sum_ready_max
 set_input_delay {*}$core_arrival -max $input_max $core_inputs
 set_input_delay {*}$core_arrival -min $input_min $core_inputs
+# The top drives core_sum_ready straight from a register and uses well under its 650 ps, while inside the
+# partition the pin enables the sum slice's clock gates, which are clocked ahead of the flops. Its budget gives
+# the top 550 ps and the partition the rest (budgets, Core side of a partition).
+set_input_delay {*}$core_arrival -max $sum_ready_max [get_ports core_sum_ready]
 set_output_delay {*}$core_arrival -max $output_max $core_outputs
 set_output_delay {*}$core_arrival -min $output_min $core_outputs
 

@@ -32,7 +32,7 @@ set_clock_uncertainty -hold 10.0 [get_clocks lnk_tree]
 
 # shared settings
 set core_clock core_clk
-set core_budget {650.0 0.0 650.0 0.0}
+set core_budget {650.0 0.0 650.0 0.0 550.0}
 source [file join [file dirname [info script]] common.sdc]
 
 # link side, against lnk_c at its pin

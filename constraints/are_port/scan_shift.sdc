@@ -22,7 +22,7 @@ set_case_analysis 1 [get_ports scan_en]
 
 # shared settings
 set core_clock scan_clk
-set core_budget {2000.0 0.0 2000.0 0.0}
+set core_budget {2000.0 0.0 2000.0 0.0 2000.0}
 source [file join [file dirname [info script]] common.sdc]
 
 # link side, against scan_clk
