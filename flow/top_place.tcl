@@ -90,6 +90,40 @@ foreach net $link_nets {
   $net setDoNotTouch 0
 }
 
+# Tied partition inputs
+# Synthesis gives all the tied inputs of a partition one tie cell, which drove up to 256 pins along the
+# partition's edge with about 1.8 ns of slew on run 28's placement, and repair does not split a tie
+# cell's net. Each pin gets a tie cell of its own beside it.
+set tie_ports {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^TIE(HI|LO)} [$master getName]]} {
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+        set port [$master getName]/[$mterm getName]
+        if {$port ni $tie_ports} {
+          lappend tie_ports $port
+        }
+      }
+    }
+  }
+}
+foreach port $tie_ports {
+  repair_tie_fanout -separation 1.0 $port
+}
+
+# test_mode
+# buffer_ports leaves out inputs under case analysis and repair skips a constant net, which left the
+# partitions' test_mode pins at up to 1.8 ns of slew on run 28's placement. The port gets a buffer
+# of its own, and the case analysis is lifted for electrical repair alone.
+set test_mode_pin [$block findBTerm test_mode]
+lassign [$test_mode_pin getFirstPinLocation] found test_mode_x test_mode_y
+if {!$found} {
+  error "test_mode has no pin location"
+}
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$test_mode_pin getNet] getName] \
+  -location [list [um $test_mode_x] [um $test_mode_y]] -buffer_name test_mode_port_buffer
+
 # Cells off the blocks and the notch
 # Repair puts buffers on the nets' Steiner points, and some of those lie over a partition, an
 # SRAM or the notch, where the legalizer would search outwards cell by cell. They move to the
@@ -144,8 +178,10 @@ proc clear_blocks {block} {
 # The slew limit applies to every pin, the partitions' pins included, and holds only for this stage.
 set_max_transition $::env(TOP_MAX_TRANSITION_PS) [current_design]
 set start [clock seconds]
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(TOP_MAX_WIRE_UM)
+set_case_analysis 0 [get_ports test_mode]
 puts "repair_design [expr {[clock seconds] - $start}] s"
 clear_blocks $block
 detailed_placement
