@@ -320,6 +320,11 @@ timing_summary $build/4_cts.tree.txt "after the tree, before repair"
 write_db $build/4_cts_tree.odb
 
 # Repair
+# Placement bars SLVT so that its share is spent here, after the tree; the
+# placement's dont-use list stood through this repair until run 29, which
+# repaired with no SLVT cell at all.
+set_dont_use $tree_dont_use
+unset_dont_use *_ASAP7_75t_SL
 set_dont_use $tree_dont_use
 unset_dont_use $hold_cells
 set start [clock seconds]
