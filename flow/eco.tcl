@@ -926,6 +926,9 @@ proc input_hold_legs {cells margin rounds report} {
           lappend loads [get_full_name $pin]
         }
       }
+      if {$::input_leg_load eq "last"} {
+        set loads [lreverse $loads]
+      }
       lappend candidates [list [get_property $path slack] $loads]
     }
     set count 0

@@ -21,3 +21,8 @@ set raw_clocks {lnk_f_clk lnk_c_clk}
 # Placement
 set place_density 0.60
 set sdc_file constraints/are_port/func_full.sdc
+
+# Post-route ECO. An input hold leg goes on the first load along its path
+# that has setup room, or with "last" on the last such load, at the
+# capturing register.
+set input_leg_load first

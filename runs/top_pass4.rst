@@ -1,0 +1,56 @@
+Top level on the fourth pass's partitions
+=========================================
+
+Run 28 placed the top on the views of the rebuilt fourth-pass partitions (runs 26 and 27) with core_clk at -1.6 ps (Top level placement, section Fourth pass).
+This record takes that placement into the clock tree stage and routing, and then places the top again on the partitions rebuilt for the ``core_sum_ready`` budget (Port partitions to GDS, fourth pass, section Budget for core_sum_ready).
+
+Clock tree on run 28's placement (run 29)
+------------------------------------------
+
+The tree stage of commit e512745 (``flow/top_cts.tcl``, unchanged since commit aef3e0f) ran on run 28's ``3_place.odb`` in a scratch folder that held copies of the views of runs 26 and 27, with three threads, since the partitions were being rebuilt in the build folder at the same time.
+Its own report (``4_cts.tree_design.txt``, placement parasitics, SS):
+
+=====================================  ======================================
+Figure                                 Run 29
+=====================================  ======================================
+partition pins                         284.1 to 286.9 ps
+partitions' own insertion              318.9 ps (are_port_w), 302.8 ps (are_port_s)
+partition flops                        586.9 to 605.5 ps, mean 596.5 ps
+top registers and SRAMs (8,208)        607.4 to 703.5 ps, mean 633.4 ps
+SRAMs                                  623.0 to 693.4 ps (the scheduler's two latest)
+=====================================  ======================================
+
+Against the specification's 595 ps, every top register and SRAM and the flops of the four are_port_w partitions lie over the limit, and the hierarchy spans 586.9 to 703.5 ps, 116.6 ps against 100.
+The two partition masters' own core trees take 303 to 319 ps, so a branch of 285 ps to the far pins leaves them no room; the limit needs both shorter partition trees and a shorter register side, which this pass does not change.
+
+Timing by the stage's own summary (placement parasitics, SS setup; hold at SS and FF):
+
+=====================================  =========================  =========================
+Point                                  core_clk setup             core_clk hold, SS / FF
+=====================================  =========================  =========================
+after the tree, before repair          -470.5 ps (1,488)          -83.2 / -62.1 ps
+after repair                           -239.3 ps (456)            +16.3 / +8.1 ps
+=====================================  =========================  =========================
+
+Every link clock group met setup and hold (setup +61.6 ps on P0 to P3, +89.6 ps on P4 to P7).
+Repair added 2,881 hold buffers and 105 other buffers to 806 clock buffers, for 55,252 cells; no cell was SLVT, because placement's dont-use list, which bars SLVT until the tree is built, was still in force in the tree stage's repair (fixed in commit 5666cdc).
+
+The misses after repair, grouped by start and end (151 groups, read on ``4_cts.odb`` with the stage's clock wire estimate):
+
+- The worst are P0's ``core_tx_ready`` into the multicast's clock gate copies (store and head registers), down to -239.3 ps. P0's flops launch about 604 ps after the edge (pin 284.0 ps and its own tree), the view's clock-to-output puts the pin at 829.6 ps, and the top's logic and wire to the enable take 647.7 ps; the gate copy is clocked 380.9 ps after the edge, 223 ps before P0's flops, and needs 56.3 ps of setup and 30 ps of uncertainty. With ideal clocks the gate and P0's flops shared the 318.9 ps latency, which is why placement met.
+- The same shape from P7's ``core_tx_ready`` and ``core_sum_valid`` into the reduce and gather transmit units' gate copies, -110 to -127 ps.
+- From P0's ``core_tx_ready`` into the multicast's own flops (``packet_word``, ``packet_last``, ``tx_valid``), -77.7 to -113.2 ps, and from P5's and P6's ``core_ctl_ready`` into the control registers, down to -64.0 ps.
+- ``evt_ready`` into ``evt_valid_reg`` and the event queue's count, -147.4 and -101.9 ps.
+- The local writer's registers into the pool SRAMs' write data, -64.2 ps over 51 endpoints and -68.9 ps over 3.
+- The top's ``scan_in`` ports into P0's ``scan_in`` pins, -334.5 ps in the path delay group: the input's budget counts from the reference register's arrival (588.4 ps), while the scan links' ``set_max_delay -ignore_clock_latency`` of the functional modes gives the capture no clock latency, so the tree's latency is counted on one side only. This is a fault of the top's functional-mode constraints, not of the layout, and is not yet fixed.
+
+So after the tree the top's misses are clock gate enables fed from the far partitions, where each gate copy is clocked about 150 to 220 ps ahead of the registers whose outputs feed it.
+None of this showed at placement, where ideal clocks put gates, registers and partitions at one latency.
+
+Routing on run 29's tree (run 30)
+---------------------------------
+
+The route stage of commit 5666cdc (``flow/top_route.tcl``) ran on run 29's ``4_cts.odb`` in the same scratch folder, with three threads.
+Global routing finished with no overflow in 1,231 s.
+On the global route's parasitics, before the stage's repair, core_clk setup read -304.9 ps over 903 endpoints and hold -40.1 ps at SS and -51.5 ps at FF.
+Detailed routing was in its first iteration when the machine that ran it was replaced and its build cache lost; the run has no detailed-route, extraction or sign-off figures, and it was not repeated, since the partitions were rebuilt first.
