@@ -65,3 +65,8 @@ set_max_delay 943.4 -ignore_clock_latency -to $scan_link_ends
 set_false_path -hold -to $scan_link_ends
 set_max_delay 943.4 -ignore_clock_latency -through $scan_link_starts
 set_false_path -hold -through $scan_link_starts
+# The scan inputs feed only P0's scan_in pins, whose bound above ignores clock latency, so their budgets count
+# from the clock's edge in this mode: counted from the reference register, the launch carried that register's
+# latency and the capture none (-334.5 ps after the top's tree, run 29).
+set_input_delay -clock $core_clock -max $input_max $scan_inputs
+set_input_delay -clock $core_clock -min $input_min $scan_inputs
