@@ -138,9 +138,9 @@ proc mode_summary {file title} {
 # delays, read in full before anything changes, since an edit or a slack query
 # leaves found paths stale. The capturing register comes last, since a faster
 # flavour has a shorter setup time.
-proc failing_setup_paths {} {
+proc failing_setup_paths {{limit 0}} {
   set found {}
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1 \
+  foreach path [find_timing_paths -path_delay max -slack_max $limit -group_path_count 10000 -endpoint_path_count 1 \
                   -sort_by_slack] {
     set stages {}
     set previous 0.0
@@ -231,7 +231,7 @@ proc slower_master {name} {
 # its registers by a few picoseconds, and with it the port budgets wherever
 # one of them is the budgets' reference register (are_port_w, the output
 # slice's gates).
-proc swap_rounds {rounds slvt_limit log} {
+proc swap_rounds {rounds slvt_limit limit log} {
   set slvt 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match *_SL [[$inst getMaster] getName]]} {
@@ -240,7 +240,7 @@ proc swap_rounds {rounds slvt_limit log} {
   }
   set total 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    set paths [failing_setup_paths]
+    set paths [failing_setup_paths $limit]
     set swaps 0
     set tried [dict create]
     foreach path $paths {
@@ -902,6 +902,106 @@ proc size_port_buffers {touched_var resized_var log} {
   utl::info FLW 177 "ECO: [dict size $resized] output buffers resized."
 }
 
+# Drivers of pins over the slew limit on the extracted wires, each resized up
+# its own family (INVx1 to INVx2 and so on) until the net's pins are within the
+# limit or the family ends. No stage after the route's repair_design looks at
+# slew, and on run 34's are_port_s an INVx1 drove nine clock gate copies'
+# enables at 339.8 ps against 320 ps. A resize stays only if the worst setup
+# slack at the cell's pins stays above the margin or does not fall.
+proc slew_violators {} {
+  with_output_to_variable report {report_check_types -max_slew -violators -no_line_splits}
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> name slack]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc net_over_slew {net} {
+  set violators [slew_violators]
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_full_name $pin] in $violators} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc size_slew_drivers {touched_var resized_var log} {
+  upvar $touched_var touched
+  upvar $resized_var resized
+  set block [ord::get_db_block]
+  set lib_cells [get_lib_cells */*]
+  set masters {}
+  foreach lib_cell $lib_cells {
+    lappend masters [get_name $lib_cell]
+  }
+  set masters [lsort -unique $masters]
+  set count 0
+  foreach violator [slew_violators] {
+    set pin [get_pins -quiet $violator]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set name [get_full_name [get_cells -of_objects $driver]]
+      if {[dict exists $resized $name] || [string match clk* $name]} {
+        continue
+      }
+      set master [get_property [get_cells $name] ref_name]
+      if {![regexp {^(.*)x([0-9]+)(p[0-9]+)?([a-z]*)_ASAP7_75t_(R|L|SL)$} $master -> family drive fraction suffix flavour]
+          || [regexp {^(ICG|DFF|SDF|DHL|DLL|HB|TIE)} $master]} {
+        continue
+      }
+      set pins [swap_pins $name]
+      set setup [worst_slack $pins slack_max]
+      set chosen ""
+      foreach size {2 3 4 5 6 8 10 12 16} {
+        if {$size <= $drive} {
+          continue
+        }
+        set candidate [format "%sx%d%s_ASAP7_75t_%s" $family $size $suffix $flavour]
+        if {$candidate ni $masters && [format "%sx%d_ASAP7_75t_%s" $family $size $flavour] in $masters} {
+          set candidate [format "%sx%d_ASAP7_75t_%s" $family $size $flavour]
+        }
+        if {$candidate ni $masters} {
+          continue
+        }
+        replace_cell $name $candidate
+        set new_setup [worst_slack $pins slack_max]
+        if {$new_setup < $::setup_margin && $new_setup < $setup} {
+          continue
+        }
+        set chosen $candidate
+        if {![net_over_slew $net]} {
+          break
+        }
+      }
+      replace_cell $name [expr {$chosen eq "" ? $master : $chosen}]
+      if {$chosen ne ""} {
+        set inst [$block findInst $name]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            lappend touched [[$iterm getNet] getName]
+          }
+        }
+        dict set resized $name 1
+        incr count
+        puts $log [format "resize %s %s -> %s for slew" $name $master $chosen]
+      }
+    }
+  }
+  puts $log "slew drivers resized: $count"
+  flush $log
+  utl::info FLW 184 "ECO: $count slew drivers resized."
+}
+
 # Input hold to twice the margin
 # Only paths from the partition's inputs get the wider margin, since only their
 # budgets hang on the reference register that this session and sign-off choose
@@ -1004,7 +1104,13 @@ if {$step eq "repair"} {
   mode_summary $level_dir/5_eco.before.txt "[file tail $::env(ECO_IN)] before the ECO, extracted parasitics"
 }
 set start [clock seconds]
-swap_rounds $swap_rounds $slvt_limit $log
+# The repair step swaps on the failing paths only, since its route and
+# extraction move every path again. The swap step, on the final wires, takes
+# each path under the setup margin towards it: sign-off chooses the input
+# budgets' reference register with one corner loaded, and on run 34's
+# are_port_s it read -0.7 ps on four input paths that this session read at
+# +1.3 ps.
+swap_rounds $swap_rounds $slvt_limit [expr {$step eq "swap" ? $::setup_margin : 0}] $log
 slow_hold_paths $log
 puts "threshold swaps [expr {[clock seconds] - $start}] s"
 if {$step eq "swap"} {
@@ -1037,6 +1143,7 @@ foreach inst [$block getInsts] {
 set eco_hold_margin [expr {2 * $::hold_margin}]
 set resized [dict create]
 size_port_buffers touched resized $log
+size_slew_drivers touched resized $log
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $resized [$inst getName]]} {

@@ -170,6 +170,49 @@ A ``signoff run`` of slack, clocks, electrical, routing and lvs on each passed l
 The remaining setup misses are all ``core_sum_ready`` into the sum slice's output register: the bounded gate delays gave one buffer a gate (seven gates on are_port_w, nine on are_port_s), and the 25 endpoints left on are_port_w start at -24.4 ps before the threshold swaps.
 The input reaches 256 data flops through the load select, and its 650 ps budget leaves no room for a buffer tree of that fanout with the flops at the clock's mean, so the next step is in the budget or in the RTL's slice, not in the flow.
 
+Budget for core_sum_ready
+-------------------------
+
+The rebuilt layouts left ``core_sum_ready`` as the partitions' only setup miss, and the top's placement on them (run 28) showed room on the other side of the pin: the top drives it straight from a register, and the worst of its eight paths, to P6, arrived 357.3 ps after the launch edge, 373.8 ps inside the 650 ps part.
+Commit 8a92d2a moves the split to 550 ps for the top and 363.4 ps for the partition, in both functional modes (Port budgets, section core_sum_ready); scan shift keeps 2,000 ps.
+Both partitions were then rebuilt from placement with six threads (runs 31 and 32).
+
+Run 31, are_port_w, went to GDS and views and met every clock at every corner by its own final report (core_clk +0.5 ps at SS, hold +5.0 ps at FF; 41,873 cells, 6,898.4 um2, 1.8% SLVT).
+Its whole ``signoff run`` passed every check but slack, and slack failed only on the four pending rows of the rebuilt layouts, which no longer failed and which signoff asked to remove; the run ended with the machine before the repeat without them.
+
+Run 32, are_port_s, stopped in the ECO.
+Before the ECO it read -16.3 ps on core_clk (12 endpoints) and -27.2 ps on lnk_tree (96), and the repair step added 113 hold legs and 122 input legs, these on the first load with setup room along each input path, which on this partition is a port buffer or the first gate behind the core-side pins.
+The incremental detailed route then stood at 292 violations from its fifth iteration to its 64th (1,719 s), 133 of them shorts and 101 end-of-line keep-outs, nearly all between 100 and 120 um in y, the core-side pin band where the legs sat beside the port buffers.
+A second route after destroying the wires of the 255 nets that the markers name ended at the same 292, so more rounds of the same route would not have helped.
+The ECO now takes an ``input_leg_load`` setting, and are_port_s puts its input legs on the last load with setup room, at the capturing register, away from the pin band (commit 4ed9874); are_port_w keeps the first load, with which run 31 routed clean.
+
+Runs 33 and 34 rebuilt both partitions from synthesis on an empty build folder at commit 4ed9874, since the machine of runs 31 and 32 was replaced and its build cache lost (``make THREADS=6 port_w-final port_w-views``, and the same for are_port_s).
+are_port_w's stages are those of run 31, and every figure that run 31 recorded from its stage reports came out the same (slack at each stage, cells, area and SLVT).
+On are_port_s the repair step added the same kinds of cells (113 hold legs, 122 input legs, now at the registers), and the incremental route went from 504 violations to 29, 24 and 0 in 615 s.
+Each stage's own report, on extracted parasitics from the ECO on:
+
+==================================  ======================  ======================
+Figure                              are_port_w (run 33)     are_port_s (run 34)
+==================================  ======================  ======================
+core_clk setup after the tree       -1.2 ps (1)             -40.6 ps (80)
+lnk_tree setup after the tree       -64.2 ps (134)          -29.9 ps (289)
+core_clk setup at global route      -9.7 ps (6)             -11.0 ps (11)
+lnk_tree setup at global route      -12.8 ps (34)           -17.6 ps (96)
+core_clk setup before the ECO       -12.6 ps (9)            -16.3 ps (12)
+lnk_tree setup before the ECO       -18.5 ps (68)           -27.2 ps (96)
+ECO cells                           95 hold, 17 input legs  113 hold, 122 input legs
+ECO route                           400 s, 0 violations     615 s, 0 violations
+core_clk setup, final               +0.5 ps                 +1.3 ps
+lnk_f setup, final                  +34.5 ps                +40.9 ps
+lnk_tree setup, final               +0.6 ps                 +1.5 ps
+lnk_tree setup, compatibility rate  +181.8 ps               +183.8 ps
+hold at SS, final                   +17.7 ps                +17.7 ps
+hold at FF, final                   +5.0 ps                 +4.8 ps
+cells, area                         41,873, 6,898.4 um2     41,600, 6,729.2 um2
+SLVT                                763 (1.8%)              803 (1.9%)
+hold buffers, clock buffers         2,767, 1,810            3,078, 1,497
+==================================  ======================  ======================
+
 Bench
 -----
 

@@ -38,6 +38,12 @@ Run  Commit   Level       Stage       WNS       TNS        Hold   Overflow  DRC 
 26   e512745  are_port_w  GDS         -20.4     -207.5     +1.1   0         -    6,917.2 um2     port_route4.rst
 27   e512745  are_port_s  GDS         -4.2      -7.4       +2.8   0         -    6,725.7 um2     port_route4.rst
 28   e512745  are_top     placement   -1.6      -1.6       +52.7  0         -    51.2% of the L  top_place.rst
+29   e512745  are_top     tree        -239.3    -          +8.1   -         -    -               top_pass4.rst
+30   5666cdc  are_top     global      -304.9    -          -51.5  0         -    -               top_pass4.rst
+31   8a92d2a  are_port_w  GDS         +0.5      0          +5.0   0         0    6,898.4 um2     port_route4.rst
+32   8a92d2a  are_port_s  ECO         -27.2     -          +0.5   0         292  -               port_route4.rst
+33   4ed9874  are_port_w  GDS         +0.5      0          +5.0   0         0    6,898.4 um2     port_route4.rst
+34   4ed9874  are_port_s  GDS         +1.3      0          +4.8   0         0    6,729.2 um2     port_route4.rst
 ===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
 
 Run 5 used a constraint file with core_clk alone, since the partitions had no timing views yet.
@@ -55,3 +61,6 @@ Runs 22 to 24 are the control copy and select tree trials (runs C, D and E of th
 Run 25 is the fourth pass's first are_port_w layout (the RTL of commit 62185b6 and the ECO of commit 75831a8, six threads); its link tree missed the insertion and skew limits, and both partitions were rebuilt from the tree stage.
 Runs 26 and 27 are both partitions rebuilt from the tree stage with the link tree built on its own, the padding measured at the flops and the bounded gate delays; signoff's slack, clocks, electrical, routing and lvs checks ran on them, and all but slack pass (Port partitions to GDS, fourth pass, section Rebuilt layouts), and their DRC count waits for the whole run.
 Run 28 places the top of commit 4e3b75f's RTL and settings on the views of runs 26 and 27; its overflow is the corner check's (R8), which passes with no congested gcell.
+Runs 29 and 30 take run 28's placement into the tree stage and global routing in a scratch folder with three threads; run 29's figures are the tree stage's own after its repair, with placement parasitics, and run 30's those of the global route before its repair. Run 30's detailed routing ended unfinished when its machine was replaced.
+Runs 31 and 32 rebuild both partitions from placement on the ``core_sum_ready`` budget (Port partitions to GDS, fourth pass, section Budget for core_sum_ready), with six threads; run 32's figures are those before its ECO, whose detailed route stopped with 292 violations.
+Runs 33 and 34 rebuild both partitions from synthesis on an empty build folder with six threads, after the machine of runs 31 and 32 was replaced; run 33's recorded figures equal run 31's.

@@ -73,11 +73,17 @@ against = "pin"
 
 # Core side and scan ports, against the core clock's mean arrival
 [[timing.port]]
-name = ["core_rst_n", "core_sum_ready", "core_opd_valid", "core_opd_data*", "core_tx_valid", "core_tx_data*",
+name = ["core_rst_n", "core_opd_valid", "core_opd_data*", "core_tx_valid", "core_tx_data*",
         "core_tx_hdr", "core_cfg_ready", "core_ctl_valid", "core_ctl_type*", "core_ctl_chunk*",
         "core_ctl_count*", "core_ctl_add", "core_ctl_discard", "scan_in*"]
 modes = ["func_full", "func_compat"]
 input_ns = [0.0, 0.650]
+
+# core_sum_ready gives the top 550 ps and the partition 363.4 ps (Port budgets, section core_sum_ready)
+[[timing.port]]
+name = ["core_sum_ready"]
+modes = ["func_full", "func_compat"]
+input_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = ["core_sum_valid", "core_sum_data*", "core_opd_ready", "core_tx_ready", "core_hdr_*", "core_cfg_valid",
