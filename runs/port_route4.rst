@@ -213,6 +213,41 @@ SLVT                                763 (1.8%)              803 (1.9%)
 hold buffers, clock buffers         2,767, 1,810            3,078, 1,497
 ==================================  ======================  ======================
 
+The whole ``signoff run`` of each (``signoff run signoff/NAME.toml -j 5 --record``) failed.
+On are_port_w only the sdc check failed, on its two items for ``core_sum_ready``: the sign-off configuration still gave every core-side input 650 ps, against the SDC's 550 ps.
+On are_port_s the sdc check failed the same way, and two more:
+
+- slack, setup at SS in both functional modes: -0.7 ps on four input paths, ``core_tx_data[198]`` into ``tx_fifo.write_data[198]_reg`` the worst, through an input leg that the flow's final report read at +1.3 ps; sign-off chooses the budget's reference register with one corner loaded, and the ECO's swaps took only paths under 0 ps.
+- electrical, slew at SS in every mode: an INVx1 (``_40757_``) driving the enables of the nine copies of ``cfg_slice.skid_gate`` at 339.8 ps against 320 ps. It was already over the limit on the routed database before the ECO, and no stage after the route's ``repair_design`` looks at slew.
+
+Commit ed43bd9 gives ``core_sum_ready`` its 550 ps entry in both partitions' sign-off configurations (Port budgets, section core_sum_ready), resizes slew violators' drivers up their family in the ECO's repair step, and lets the final swap step take every path under the 10 ps setup margin towards it rather than only the failing ones.
+Runs 37 and 38 redid both partitions from the ECO on (``make THREADS=6 port_w-final port_w-views``, and the same for are_port_s).
+On are_port_w the repair step found no slew violator and came out as run 33's, and the swap step made 51 swaps on 169 paths under the margin; on are_port_s the repair step resized ``_40757_`` to INVx2, the incremental route ended clean in 818 s, and the swap step made 63 swaps.
+Each final report, on extracted parasitics:
+
+==================================  ======================  ======================
+Figure                              are_port_w (run 37)     are_port_s (run 38)
+==================================  ======================  ======================
+core_clk setup                      +9.3 ps                 +10.2 ps
+lnk_f setup                         +34.5 ps                +40.9 ps
+lnk_tree setup                      +10.1 ps                +10.6 ps
+lnk_tree setup, compatibility rate  +191.3 ps               +192.9 ps
+hold at SS                          +17.7 ps                +17.7 ps
+hold at FF                          +5.0 ps                 +4.8 ps
+slew over the limit                 none                    none
+cells, area                         41,873, 6,898.4 um2     41,600, 6,729.2 um2
+SLVT                                763 (1.8%)              803 (1.9%)
+==================================  ======================  ======================
+
+The whole ``signoff run`` of each, with ``--record``, then ended::
+
+    SIGNOFF PASS are_port_w: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS are_port_s: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Slack passed 45 of 45 items on each, with 16.9 ps of setup and 3.7 ps of hold at worst on are_port_w and 8.2 ps and 4.9 ps on are_port_s (the figures in ``runs/signoff.csv``); electrical 19 of 19, clocks 21 of 21, sdc 31 of 31, drc 3 of 3, lvs 7 of 7, gatesim 24 of 24, mutants 2 of 2, coverage 3 of 3 (99.5% of lines and 97.7% of branches by the design's own bench) and ir 2 of 2.
+The command's own notes stand beside the verdicts: its drc deck ran on 36 of the die's 132 windows (``--seed`` draws others), and 14,016 and 13,106 markers lie in the 15 rules that stock blocks break too, which it does not judge; asap7 has no LVS deck, so lvs traced the GDS's metal and vias to the cells' pins and extracted no device; the ir check is static with ideal supplies at the partition's M6 pins; power leaves out glitch power; and the mutants check keeps one survivor on each, ``'~|f_active' stuck at 0`` in the link clock's stop logic (section Bench).
+signoff/pending is empty.
+
 Bench
 -----
 

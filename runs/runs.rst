@@ -44,6 +44,10 @@ Run  Commit   Level       Stage       WNS       TNS        Hold   Overflow  DRC 
 32   8a92d2a  are_port_s  ECO         -27.2     -          +0.5   0         292  -               port_route4.rst
 33   4ed9874  are_port_w  GDS         +0.5      0          +5.0   0         0    6,898.4 um2     port_route4.rst
 34   4ed9874  are_port_s  GDS         +1.3      0          +4.8   0         0    6,729.2 um2     port_route4.rst
+35   31f16eb  are_top     placement   -22.4     -67.9      +55.1  0         -    51.2% of the L  top_pass4.rst
+36   31f16eb  are_top     tree        -148.7    -2,934.5   +11.4  -         -    -               top_pass4.rst
+37   ed43bd9  are_port_w  GDS         +9.3      0          +5.0   0         0    6,898.4 um2     port_route4.rst
+38   ed43bd9  are_port_s  GDS         +10.2     0          +4.8   0         0    6,729.2 um2     port_route4.rst
 ===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
 
 Run 5 used a constraint file with core_clk alone, since the partitions had no timing views yet.
@@ -64,3 +68,6 @@ Run 28 places the top of commit 4e3b75f's RTL and settings on the views of runs 
 Runs 29 and 30 take run 28's placement into the tree stage and global routing in a scratch folder with three threads; run 29's figures are the tree stage's own after its repair, with placement parasitics, and run 30's those of the global route before its repair. Run 30's detailed routing ended unfinished when its machine was replaced.
 Runs 31 and 32 rebuild both partitions from placement on the ``core_sum_ready`` budget (Port partitions to GDS, fourth pass, section Budget for core_sum_ready), with six threads; run 32's figures are those before its ECO, whose detailed route stopped with 292 violations.
 Runs 33 and 34 rebuild both partitions from synthesis on an empty build folder with six threads, after the machine of runs 31 and 32 was replaced; run 33's recorded figures equal run 31's.
+Run 35 places the top on the views of runs 33 and 34; its overflow is the corner check's (R8).
+Run 36 takes run 35's placement into the tree stage in a scratch folder with three threads; its figures are the stage's own after repair, with placement parasitics.
+Runs 37 and 38 redo both partitions from the ECO with the ECO of commit ed43bd9; each has a whole ``signoff run`` that ends in SIGNOFF PASS.

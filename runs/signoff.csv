@@ -3,33 +3,33 @@ are_port_s,bench_cycles,2830
 are_port_s,bench_ring_permille,1000
 are_port_s,bench_ring_window_end_ns,2318.9
 are_port_s,bench_ring_window_start_ns,1033.9
-are_port_s,cell_area_um2,6688.11
-are_port_s,core_area_um2,12055.4
-are_port_s,die_area_um2,12534.7
+are_port_s,cell_area_um2,6729.21
+are_port_s,core_area_um2,12102.5
+are_port_s,die_area_um2,12582.7
 are_port_s,excepted_endpoints,2328
 are_port_s,exceptions,24
-are_port_s,hold_slack_ns,-0.002845
+are_port_s,hold_slack_ns,0.00485
 are_port_s,max_delays_ns,3.2767
 are_port_s,period_ns,0.9434
-are_port_s,power_mw,24.7126
-are_port_s,setup_slack_ns,-0.029981
-are_port_s,synth_cells,35304
-are_port_s,timed_endpoints,52132
-are_port_s,wire_length_um,218662
+are_port_s,power_mw,24.0961
+are_port_s,setup_slack_ns,0.008161
+are_port_s,synth_cells,35473
+are_port_s,timed_endpoints,52084
+are_port_s,wire_length_um,218998
 are_port_w,bench_cycles,2830
 are_port_w,bench_ring_permille,1000
 are_port_w,bench_ring_window_end_ns,2318.9
 are_port_w,bench_ring_window_start_ns,1033.9
-are_port_w,cell_area_um2,6943.05
+are_port_w,cell_area_um2,6898.41
 are_port_w,core_area_um2,12109.4
 are_port_w,die_area_um2,12589.8
 are_port_w,excepted_endpoints,2328
 are_port_w,exceptions,24
-are_port_w,hold_slack_ns,-0.000256
+are_port_w,hold_slack_ns,0.003725
 are_port_w,max_delays_ns,3.2767
 are_port_w,period_ns,0.9434
-are_port_w,power_mw,25.9823
-are_port_w,setup_slack_ns,-0.003389
+are_port_w,power_mw,25.8405
+are_port_w,setup_slack_ns,0.016898
 are_port_w,synth_cells,35473
-are_port_w,timed_endpoints,52390
-are_port_w,wire_length_um,222878
+are_port_w,timed_endpoints,52429
+are_port_w,wire_length_um,222541

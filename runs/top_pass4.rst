@@ -2,7 +2,7 @@ Top level on the fourth pass's partitions
 =========================================
 
 Run 28 placed the top on the views of the rebuilt fourth-pass partitions (runs 26 and 27) with core_clk at -1.6 ps (Top level placement, section Fourth pass).
-This record takes that placement into the clock tree stage and routing, and then places the top again on the partitions rebuilt for the ``core_sum_ready`` budget (Port partitions to GDS, fourth pass, section Budget for core_sum_ready).
+This record takes that placement into the clock tree stage and routing, and then places the top again on the partitions rebuilt for the ``core_sum_ready`` budget (Port partitions to GDS, fourth pass, section Budget for core_sum_ready) and takes that placement into the tree stage.
 
 Clock tree on run 28's placement (run 29)
 ------------------------------------------
@@ -54,3 +54,24 @@ The route stage of commit 5666cdc (``flow/top_route.tcl``) ran on run 29's ``4_c
 Global routing finished with no overflow in 1,231 s.
 On the global route's parasitics, before the stage's repair, core_clk setup read -304.9 ps over 903 endpoints and hold -40.1 ps at SS and -51.5 ps at FF.
 Detailed routing was in its first iteration when the machine that ran it was replaced and its build cache lost; the run has no detailed-route, extraction or sign-off figures, and it was not repeated, since the partitions were rebuilt first.
+
+Placement on the rebuilt partitions (run 35)
+--------------------------------------------
+
+The top was placed again (``make THREADS=4 top-place``) on the views of runs 33 and 34, the partitions rebuilt for the ``core_sum_ready`` budget, with the placement stage of commit f577a1f (each tied partition input on a tie cell of its own, a port buffer and electrical repair on ``test_mode``) and the constraints of commit 31f16eb, in which the scan inputs' budgets count from core_clk's edge in the functional modes.
+Its own summary (placement parasitics, ideal clocks, SS):
+
+=====================================  ======================================
+Figure                                 Run 35
+=====================================  ======================================
+core_clk setup                         -22.4 ps (5 endpoints, -67.9 ps in all)
+core_clk hold                          +55.1 ps
+link clock groups, setup               +11.7 ps (P0 to P3), +21.3 ps (P4 to P7)
+path delay group (scan inputs)         +144.3 ps
+cells, area                            70,510, 7,834.5 um2, no SLVT
+utilization of the L                   51.2%
+corner check (R8)                      no overflow, no congested gcell
+=====================================  ======================================
+
+The five misses are two long reaches across the L: P0's ``core_hdr_error`` into the event queue's error count and error history (-22.4 to -2.2 ps), where a BUFx16f drives 225.5 ps of wire, and P7's ``core_tx_ready`` into the reduce transmit unit's sum entry register (-20.0 and -11.6 ps).
+Run 28 met these paths on the earlier views with -1.6 ps at worst; what moved them, the new views or the placement stage's electrical repair, has not been isolated.
