@@ -273,8 +273,22 @@ set mean [mean_register_arrival]
 set count [expr {int(floor(abs($target - $mean) / $pad_delay))}]
 utl::info FLW 165 [format "Partition flops' mean arrival %.1f ps, top registers' %.1f ps, %d pads on the %s side." \
   $target $mean $count [expr {$mean < $target ? "register" : "partition"}]]
+# On the register side a pad adds more than the branches' pad delay: on run
+# 36's placement one pad moved the side's mean by 29.4 ps, and on run 39's the
+# six pads that the count asked for moved it by 192.1 ps, 71.6 ps past the
+# partitions' flops (run 40). So the side gets one pad at a time, measured
+# after each, until it lies within half a pad of the target.
 if {$count > 0 && $mean < $target} {
-  pad_input clkbuf_core_register_root_pad [$register_root findITerm A] $count $top_pad_buffer
+  for {set added 0} {$added < $count} {incr added} {
+    pad_input clkbuf_core_register_root_pad$added [$register_root findITerm A] 1 $top_pad_buffer
+    detailed_placement
+    estimate_parasitics -placement
+    set padded [mean_register_arrival]
+    utl::info FLW 185 [format "Register side pad %d: mean arrival %.1f ps." [expr {$added + 1}] $padded]
+    if {$padded >= $target - $pad_delay / 2} {
+      break
+    }
+  }
 } elseif {$count > 0} {
   foreach name [dict keys [partition_arrivals]] {
     pad_input clkbuf_core_branch_${name}_pad3 [[$block findInst clkbuf_core_branch_${name}_0] findITerm A] $count \

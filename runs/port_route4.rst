@@ -248,6 +248,14 @@ Slack passed 45 of 45 items on each, with 16.9 ps of setup and 3.7 ps of hold at
 The command's own notes stand beside the verdicts: its drc deck ran on 36 of the die's 132 windows (``--seed`` draws others), and 14,016 and 13,106 markers lie in the 15 rules that stock blocks break too, which it does not judge; asap7 has no LVS deck, so lvs traced the GDS's metal and vias to the cells' pins and extracted no device; the ir check is static with ideal supplies at the partition's M6 pins; power leaves out glitch power; and the mutants check keeps one survivor on each, ``'~|f_active' stuck at 0`` in the link clock's stop logic (section Bench).
 signoff/pending is empty.
 
+The project's own scripts ran on the same layouts, all passing:
+
+- ``make measure-clocks`` (extracted parasitics, SS): the link tree at full rate 385.7 to 419.4 ps with 33.7 ps of skew on are_port_w and 382.1 to 409.4 ps with 27.2 ps on are_port_s, at the compatibility rate 382.7 to 416.4 ps and 380.8 to 408.0 ps; the core tree from the pin 327.4 to 357.9 ps (30.5 ps of skew) and 311.3 to 337.1 ps (25.7 ps).
+- ``make measure-cells``: 57.3% and 56.0% of the core, 1.8% and 1.9% SLVT, 3,535 and 3,590 hold padding cells.
+- ``make scan-flush-port_w scan-flush-port_s``: 8 chains of 1,014 to 1,016 flops each, 8,816 bits compared with no mismatch.
+- ``make reset-x-port_w reset-x-port_s``: no control output unknown after reset, the port up 23.4 and 34.7 ns after the release.
+- ``make switch``: ten switches each way at SS and FF on each partition, the shortest mux pulse 484.8 ps at SS and 494.6 to 494.9 ps at FF, every word received and sent (1,124 to 1,135 received, 1,201 to 1,218 sent), no error.
+
 Bench
 -----
 

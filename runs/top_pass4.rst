@@ -75,3 +75,33 @@ corner check (R8)                      no overflow, no congested gcell
 
 The five misses are two long reaches across the L: P0's ``core_hdr_error`` into the event queue's error count and error history (-22.4 to -2.2 ps), where a BUFx16f drives 225.5 ps of wire, and P7's ``core_tx_ready`` into the reduce transmit unit's sum entry register (-20.0 and -11.6 ps).
 Run 28 met these paths on the earlier views with -1.6 ps at worst; what moved them, the new views or the placement stage's electrical repair, has not been isolated.
+
+Clock tree on run 35's placement (run 36)
+------------------------------------------
+
+The tree stage of commit 5666cdc, which frees SLVT for the repair after the tree, ran on run 35's placement in a scratch folder with three threads.
+Its own report (``4_cts.tree_design.txt``, placement parasitics, SS):
+
+=====================================  ======================================
+Figure                                 Run 36
+=====================================  ======================================
+partition pins                         280.8 to 282.6 ps
+partitions' own insertion              312.6 ps (are_port_w), 300.8 ps (are_port_s)
+partition flops, mean of each          581.7 to 595.2 ps, mean 588.3 ps
+top registers and SRAMs (8,208)        563.9 to 656.4 ps, mean 586.9 ps
+SRAMs                                  569.2 to 614.8 ps
+core_clk setup before / after repair   -624.7 ps (1,209) / -148.7 ps (61)
+core_clk hold after repair, SS / FF    +15.4 / +11.4 ps
+cells                                  57,295, 927 SLVT (1.6%), 3,964 hold buffers, 851 clock buffers
+=====================================  ======================================
+
+Against run 29 the register side now meets the partitions' flops (mean 586.9 against 588.3 ps, where run 29 had 633.4 against 596.5 ps), the top's registers and SRAMs span 92.5 ps, and the latest of them still lie up to 61.4 ps over the specification's 595 ps. The partitions' figures are each pin's arrival plus the partition's mean insertion; their flops spread about 50 ps around that mean inside each partition, so the span across the hierarchy is wider than 100 ps and needs the measurement on a routed top.
+Every link clock group met setup and hold, and the scan inputs' path delay group met by 144.3 ps, so the functional-mode fault of run 29 is gone.
+
+The 61 setup misses after repair, grouped by start and end (read on ``4_cts.odb`` with the stage's clock wire estimate):
+
+- P5's ``core_ctl_ready`` into ``ctl_count``, -148.7 ps on 3 endpoints. P5's pin output comes 492.3 ps after its clock pin; the path crosses the L through 13 cells and two HB4xp67 hold cells (about 200 ps) that the hold repair, run with ``-allow_setup_violations``, put at the register's input for a shorter path that shares it.
+- ``reduce_reader.capture_valid`` into the reduce banks' SRAM addresses, -89.3 ps on 2.
+- P0's ``core_tx_ready`` into the multicast's gate copies (store and head registers), -53.8 to -78.8 ps on 28; P7's ``core_tx_ready`` into the reduce transmit unit's gate copies and sum entry, -6.9 to -41.4 ps on 17; P7's ``core_sum_valid`` into the gather transmit unit's write gate, -3.2 ps.
+- ``evt_ready`` into the event queue's count and room, -70.9 and -14.5 ps on 7.
+- A chain slice's last scan flop into ``scan_out``, -8.5 ps on 1.
