@@ -48,6 +48,9 @@ Run  Commit   Level       Stage       WNS       TNS        Hold   Overflow  DRC 
 36   31f16eb  are_top     tree        -148.7    -2,934.5   +11.4  -         -    -               top_pass4.rst
 37   ed43bd9  are_port_w  GDS         +9.3      0          +5.0   0         0    6,898.4 um2     port_route4.rst
 38   ed43bd9  are_port_s  GDS         +10.2     0          +4.8   0         0    6,729.2 um2     port_route4.rst
+39   ed43bd9  are_top     placement   -21.3     -130.9     +36.2  0         -    51.2% of the L  top_pass4.rst
+40   ed43bd9  are_top     tree        -185.3    -11,946.1  +13.3  -         -    -               top_pass4.rst
+41   3338328  are_top     tree        -108.1    -3,180.9   +13.3  -         -    -               top_pass4.rst
 ===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
 
 Run 5 used a constraint file with core_clk alone, since the partitions had no timing views yet.
@@ -71,3 +74,4 @@ Runs 33 and 34 rebuild both partitions from synthesis on an empty build folder w
 Run 35 places the top on the views of runs 33 and 34; its overflow is the corner check's (R8).
 Run 36 takes run 35's placement into the tree stage in a scratch folder with three threads; its figures are the stage's own after repair, with placement parasitics.
 Runs 37 and 38 redo both partitions from the ECO with the ECO of commit ed43bd9; each has a whole ``signoff run`` that ends in SIGNOFF PASS.
+Runs 39 to 41 place the top on the views of runs 37 and 38 and take it through the tree stage in the build folder; the tree rows' figures are the stage's own after repair, with placement parasitics.

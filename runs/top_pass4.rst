@@ -105,3 +105,39 @@ The 61 setup misses after repair, grouped by start and end (read on ``4_cts.odb`
 - P0's ``core_tx_ready`` into the multicast's gate copies (store and head registers), -53.8 to -78.8 ps on 28; P7's ``core_tx_ready`` into the reduce transmit unit's gate copies and sum entry, -6.9 to -41.4 ps on 17; P7's ``core_sum_valid`` into the gather transmit unit's write gate, -3.2 ps.
 - ``evt_ready`` into the event queue's count and room, -70.9 and -14.5 ps on 7.
 - A chain slice's last scan flop into ``scan_out``, -8.5 ps on 1.
+
+The top on the signed-off partitions (runs 39 to 41)
+-----------------------------------------------------
+
+Runs 37 and 38 changed only the partitions' ECO, so their views differ from those of runs 33 and 34 by the final threshold swaps and one resized inverter.
+``make THREADS=4 top-place`` placed the top on them again (run 39): core_clk -21.3 ps over 14 endpoints (-130.9 ps in all), hold +36.2 ps, every link group met, the scan inputs' group +145.3 ps, 70,548 cells, 51.2% of the L, and the corner check (R8) with no overflow and no congested gcell.
+
+The tree stage of commit 5666cdc on it (run 40) built a register tree of three levels and eight trunks, whose leaves came out at a mean of 467.8 ps against the partitions' flops at 588.3 ps.
+The stage counted six pads of the branches' 18.1 ps for the difference, but each pad at the register root added about 33 ps, and the side's mean came out at 659.9 ps, 71.6 ps late, with the top's registers and SRAMs at 634.8 to 691.1 ps.
+After repair core_clk read -185.3 ps over 272 endpoints (-11,946.1 ps in all), hold +14.7 ps at SS and +13.3 ps at FF.
+A scratch copy of the stage without ``-allow_setup_violations`` on the hold repair gave the same cells and hold buffers and -185.3 ps over 264 endpoints, so that flag is not what costs setup here, and it stays.
+
+Commit 3338328 pads the register side one buffer at a time and measures after each; on the same placement (run 41, ``make top-cts``) the side's mean went 495.6, 528.9, 562.2 and 595.6 ps and stopped at four pads:
+
+=====================================  ======================================
+Figure                                 Run 41
+=====================================  ======================================
+partition pins                         280.8 to 282.6 ps
+partition flops, mean of each          581.7 to 595.2 ps, mean 588.3 ps
+top registers and SRAMs (8,208)        567.5 to 623.7 ps, mean 592.5 ps
+SRAMs                                  579.0 to 601.6 ps
+core_clk setup after repair            -108.1 ps (66 endpoints, -3,180.9 ps in all)
+core_clk hold after repair, SS / FF    +15.3 / +13.3 ps
+link groups                            setup +84.6 ps, hold +113.1 ps at FF at worst
+cells                                  56,059, 886 SLVT (1.6%), 3,071 hold buffers, 855 clock buffers
+=====================================  ======================================
+
+The top's registers and SRAMs span 56.2 ps, and the latest lie up to 28.7 ps over the specification's 595 ps.
+The 66 misses, grouped by start and end:
+
+- P0's ``core_tx_ready`` into the multicast's gate copies (store and head registers), -46.3 to -108.1 ps on 25 endpoints, and into ``packet_word``, -9.3 ps on 2.
+- ``evt_ready`` into the event queue's count, room and read slot, -1.6 to -84.4 ps on 9.
+- The local writer's bank and data registers into the pool SRAMs' write data, -51.0 and -63.6 ps on 10.
+- P7's ``core_tx_ready`` and ``core_sum_valid`` into the reduce and gather transmit units' gate copies, -22.2 to -26.0 ps on 20.
+
+Each is a reach across the L into a clock gate's enable or an SRAM pin, and the repair after the tree cannot shorten them further; they need placement (the multicast and event queue nearer P0 and the event port) or the RTL (a register on the far side), and neither is done in this pass.
