@@ -49,12 +49,12 @@ Rows L1 to L4 were found later, by the protocol models and the workload run, and
      - A rate change stops the link clock for 2 to 4 ns. Outputs frozen high (``lnk_tx_valid``, ``lnk_rx_credit``) are counted several times by the controller, and a flit sent in the gap is lost. The mux's enable flops had no working reset.
      - high
      - The port handshakes the change on ``lnk_clk_ready`` (in its final form from S1). The mux's enable flops take ``lnk_rst_n`` through a synchronizer in each raw clock and stay out of the scan chains.
-     - rate_switch on RTL, and the switch test on the routed partitions at SS and FF (Switch test): on the third pass no mux pulse under 450 ps (shortest 484.6 ps) and no word lost or repeated at either corner; the first two passes lost words at SS through their link input setup misses
+     - rate_switch on RTL, and the switch test on the routed partitions at SS and FF (Switch test): on the third pass no mux pulse under 450 ps (shortest 484.6 ps) and no word lost or repeated at either corner; the first two passes lost words at SS through their link input setup misses; on the signed-off partitions of Port partitions to GDS, fourth pass (runs 37 and 38) the shortest pulse is 484.8 ps at SS and every word is received and sent at both corners
    * - R8
      - With P3 in the southwest corner, 76 um of its 100 um inner edge faces P4 across a 12 um channel. The channel holds about 580 usable tracks, and P3 has about 870 core pins.
      - high
      - The southwest corner square belongs to the top, and both rows of partitions start past it.
-     - global route of the top's floorplan with pins only, with no overflow at the corner: passed on the first pass's partitions, and fails on the third pass's placement with one congested gcell at P4's top edge (Top placement, On the third pass's partitions)
+     - global route of the top's floorplan with pins only, with no overflow at the corner: passed on the first pass's partitions, and fails on the third pass's placement with one congested gcell at P4's top edge (Top placement, On the third pass's partitions); passes on the top placed on the signed-off partitions (run 39) with no congested gcell
    * - R9
      - The outline of 502 by 420 um did not follow from the plan's own formula and pushed both rows past the die edge.
      - medium
@@ -64,7 +64,7 @@ Rows L1 to L4 were found later, by the protocol models and the workload run, and
      - The cell counts had no hold padding. Link inputs valid from 80 ps after the pin edge need about three buffers each against a tree of about 100 ps at FF (258 inputs a port), and the 1,804 SRAM inputs with 50 ps of hold could take up to 11,000 buffers if the SRAMs were clocked early.
      - medium
      - Hold padding is a size line of its own, and the SRAMs are clocked from the register tree.
-     - first routed partitions (Port partitions to GDS, first pass): 774 link input delay cells and 4,598 and 4,874 hold buffers, far above the estimate, since the link tree came out 250 to 500 ps deep at SS; second pass (Port partitions to GDS, second pass): 1,024 and 1,280 link input delay cells and 2,291 and 2,108 hold buffers, with hold met in every mode; the top's designed tree puts the SRAMs on its leaves beside the flops (Clock trees, second pass), and its routed SRAM pins lie 547 to 727 ps after the clock pin; third pass (Port partitions to GDS, third pass): 3,294 and 3,186 padding cells by ``make measure-cells``, of them 1,338 and 1,253 link input delay cells, with hold met in every mode on are_port_w and missed by 2.8 ps at FF on are_port_s
+     - first routed partitions (Port partitions to GDS, first pass): 774 link input delay cells and 4,598 and 4,874 hold buffers, far above the estimate, since the link tree came out 250 to 500 ps deep at SS; second pass (Port partitions to GDS, second pass): 1,024 and 1,280 link input delay cells and 2,291 and 2,108 hold buffers, with hold met in every mode; the top's designed tree puts the SRAMs on its leaves beside the flops (Clock trees, second pass), and its routed SRAM pins lie 547 to 727 ps after the clock pin; third pass (Port partitions to GDS, third pass): 3,294 and 3,186 padding cells by ``make measure-cells``, of them 1,338 and 1,253 link input delay cells, with hold met in every mode on are_port_w and missed by 2.8 ps at FF on are_port_s; the signed-off partitions (runs 37 and 38) carry 3,535 and 3,590 hold padding cells (``make measure-cells``)
    * - S1
      - Under traffic the controller ignored the port's outputs as soon as it changed ``lnk_rate``, while the port saw the change only after its synchronizer and went on launching for two or more cycles. Flits were lost, the receive credits lost with them never came back, and nothing said that ``lnk_clk_ready`` falls.
      - high
