@@ -51,6 +51,7 @@ Run  Commit   Level       Stage       WNS       TNS        Hold   Overflow  DRC 
 39   ed43bd9  are_top     placement   -21.3     -130.9     +36.2  0         -    51.2% of the L  top_pass4.rst
 40   ed43bd9  are_top     tree        -185.3    -11,946.1  +13.3  -         -    -               top_pass4.rst
 41   3338328  are_top     tree        -108.1    -3,180.9   +13.3  -         -    -               top_pass4.rst
+42   3338328  are_top     GDS         -140.9    -24,311.9  -26.8  0         1    -               top_pass4.rst
 ===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
 
 Run 5 used a constraint file with core_clk alone, since the partitions had no timing views yet.
@@ -75,3 +76,4 @@ Run 35 places the top on the views of runs 33 and 34; its overflow is the corner
 Run 36 takes run 35's placement into the tree stage in a scratch folder with three threads; its figures are the stage's own after repair, with placement parasitics.
 Runs 37 and 38 redo both partitions from the ECO with the ECO of commit ed43bd9; each has a whole ``signoff run`` that ends in SIGNOFF PASS.
 Runs 39 to 41 place the top on the views of runs 37 and 38 and take it through the tree stage in the build folder; the tree rows' figures are the stage's own after repair, with placement parasitics.
+Run 42 routes run 41's tree and writes its GDS; its WNS and TNS are core_clk's, its hold at SS is -42.8 ps, and its one DRC is a short that the detailed route kept after 20 iterations.

@@ -141,3 +141,31 @@ The 66 misses, grouped by start and end:
 - P7's ``core_tx_ready`` and ``core_sum_valid`` into the reduce and gather transmit units' gate copies, -22.2 to -26.0 ps on 20.
 
 Each is a reach across the L into a clock gate's enable or an SRAM pin, and the repair after the tree cannot shorten them further; they need placement (the multicast and event queue nearer P0 and the event port) or the RTL (a register on the far side), and neither is done in this pass.
+
+Routing and GDS on the signed-off partitions (run 42)
+-----------------------------------------------------
+
+``make TOP_THREADS=10 THREADS=10 top-final`` took run 41's tree through the route stage of commit 5666cdc and the final stage, ten threads.
+Global routing ended with no overflow in 319 s (M3 the fullest at 15.9%, M7 at 4.1%); on its parasitics, before any repair, core_clk read -184.7 ps of setup over 240 endpoints and -39.7 ps (SS) and -42.7 ps (FF) of hold.
+The detailed route, bounded at 20 iterations, took 1,845 s and went from 9 violations at its fifth iteration to 7 at its tenth and 1 from its 18th, which it kept:
+
+::
+
+    violation type: Short
+        srcs: net:chain\[1\].slice.in_data\[254\] inst:u_port1
+        bbox = (116.9170, 452.8640) - (117.0720, 452.8960) on Layer M6
+
+a top wire touching P1's obstruction on M6 beside one of its pins; no antenna violation was found.
+The final stage's own report, on extracted parasitics (SS setup, hold at SS and FF):
+
+=====================================  ======================================
+Figure                                 Run 42
+=====================================  ======================================
+core_clk setup                         -140.9 ps (684 endpoints, -24,311.9 ps in all)
+core_clk hold, SS / FF                 -42.8 ps (444) / -26.8 ps (342)
+link groups                            setup +85.3 ps, hold +113.3 ps at FF at worst
+cells                                  56,059, 886 SLVT (1.6%)
+GDS                                    written, with the partitions' GDS merged
+=====================================  ======================================
+
+The route stage has no repair of its own (the tree stage's is the last), so the extracted wires cost the top 32.8 ps of setup and turned 13.3 ps of hold at FF into -26.8 ps; a post-route ECO of the kind the partitions have is the next step at the top, and none is written yet.
