@@ -28,12 +28,20 @@ proc late_arrival {pin} {
   return $arrival
 }
 
-# Register clock pins of a clock, clock gates left out, as {name arrival} pairs
+# Register clock pins of a clock, clock gates left out, as {name arrival} pairs.
+# A partition's timing view makes its clock pin a register's, so the blocks'
+# masters are left out too: their registers are counted behind their pins.
 proc register_sinks {clock} {
+  set blocks {}
+  if {[setting MEASURE_BLOCKS] ne ""} {
+    foreach {master figures block_tree block_pin} $::env(MEASURE_BLOCKS) {
+      lappend blocks $master
+    }
+  }
   set sinks {}
   foreach pin [all_registers -clock_pins] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {[matches $::env(MEASURE_GATE_MASTERS) $master]} {
+    if {[matches $::env(MEASURE_GATE_MASTERS) $master] || $master in $blocks} {
       continue
     }
     if {$clock in [clock_names $pin]} {
