@@ -169,3 +169,17 @@ GDS                                    written, with the partitions' GDS merged
 =====================================  ======================================
 
 The route stage has no repair of its own (the tree stage's is the last), so the extracted wires cost the top 32.8 ps of setup and turned 13.3 ps of hold at FF into -26.8 ps; a post-route ECO of the kind the partitions have is the next step at the top, and none is written yet.
+
+``make measure-clocks`` on run 42 (commit d4a0eec, which stops counting the partitions' own clock pins as top registers; extracted parasitics, SS):
+
+=====================================  ======================================
+Tree                                   Run 42
+=====================================  ======================================
+top registers (8,208)                  580.0 to 679.0 ps, the ring chain's first slice latest
+SRAM clock pins (14)                   591.4 to 630.5 ps
+partitions' registers                  567.4 to 617.3 ps, behind pins at 278.3 to 292.7 ps
+across the hierarchy                   567.4 to 679.0 ps, 111.6 ps of skew
+=====================================  ======================================
+
+The routed tree misses both of the specification's limits: 595 ps to any flop or macro (only P4's registers, the earliest SRAMs and the earliest top registers lie within it) and 100 ps across the hierarchy.
+The tree stage's estimate (run 41) had the top's registers and SRAMs at 567.5 to 623.7 ps; routing moved the latest top registers 55 ps later and the partitions' pins up to 10 ps apart.

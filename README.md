@@ -7,7 +7,7 @@ Two link-rate modes (`func_full`, `func_compat`) and scan shift (`scan_shift`) a
 
 <img src="runs/are_top_final.png" width="320" alt="Routed are_top: the L-shaped top with the four west and four south partitions, the staging banks and the scheduler SRAMs, and the top's cells">
 
-The picture is the routed top level, drawn by `flow/picture.py` from its final layout (commit 0665fdd's stages, on the first pass's partitions): the partitions and SRAMs drawn as plain blocks, the top's cells in blue.
+The picture is the routed top level, drawn by `flow/picture.py` from its final layout (run 42, on the signed-off partitions): the partitions and SRAMs drawn as plain blocks, the top's cells in blue.
 The routed partitions' own pictures are `runs/are_port_w_final.png` and `runs/are_port_s_final.png` (runs 37 and 38, signed off), and `runs/are_top_place.png` is the top placed on them (run 39).
 
 ## Status
@@ -21,26 +21,27 @@ Three changes took them there: `core_sum_ready` gives the top 550 ps and the par
 The command's notes stand beside the verdict: its drc deck runs on 36 of the die's 132 windows, asap7 has no LVS deck (lvs traces metal and vias to the cells' pins), ir is static with ideal supplies at the partition's pins, and one mutant survives (below).
 On the same layouts the project's own scripts pass: clock insertion and skew, utilization and SLVT share, the scan flush of all eight chains, the four-state reset simulation and the link clock mux switch test.
 
-The top is placed on the signed-off partitions' views (run 39) and taken through the tree stage; it is not routed on them and its whole `signoff run` has never completed (Top level on the fourth pass's partitions).
+The top is placed on the signed-off partitions' views (run 39), taken through the tree stage (run 41) and routed to GDS (run 42), but not closed, and its whole `signoff run` has never completed (Top level on the fourth pass's partitions).
 Placed with ideal clocks it misses core_clk by 21.3 ps on 14 endpoints, the worst from P0 into the multicast's packet registers.
 After the tree (run 41, placement parasitics) the register side meets the partitions' flops (mean 592.5 against 588.3 ps) and core_clk misses by 108.1 ps on 66 endpoints, every one a reach across the L into a clock gate's enable or an SRAM pin: P0's `core_tx_ready` into the multicast's gate copies, the event port's ready into the event queue, the local writer into the pool SRAMs, and P7 into the transmit units' gate copies; hold meets at +15.3 ps (SS) and +13.3 ps (FF).
-The routed top in the table (run 17) still stands on the first pass's partitions.
+Routed (no global overflow, one short against P1's M6 obstruction left by the detailed route) and extracted, it reads -140.9 ps of setup over 684 endpoints and -42.8 ps (SS) and -26.8 ps (FF) of hold, since the top has no repair after the tree and no post-route ECO yet.
+On the routed top the core tree spans 567.4 to 679.0 ps across the hierarchy, 111.6 ps against 100, with the top's latest registers 84 ps over 595 ps.
 
 The table gives the targets of the specification against what has been measured, with the run that measured each figure.
-The partitions' figures come from runs 37 and 38 (the stages of commit ed43bd9 on the RTL of commit 62185b6); the top's placed and tree figures from runs 39 and 41 on their views, and its routed figures from the stages of commit 0665fdd on the first pass's partitions.
+The partitions' figures come from runs 37 and 38 (the stages of commit ed43bd9 on the RTL of commit 62185b6); the top's placed, tree and routed figures from runs 39, 41 and 42 on their views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943.4 ps, met | partitions met: +16.9 ps (are_port_w) and +8.2 ps (are_port_s), all three modes. Top: -21.3 ps over 14 endpoints placed with ideal clocks; -108.1 ps over 66 endpoints after the tree (placement parasitics); -323.9 ps routed and extracted on the first pass's partitions | signoff slack, runs 37 and 38; runs 39, 41 and 17 (the run table in runs/) |
+| Core clock, setup at SS with 5% OCV | 943.4 ps, met | partitions met: +16.9 ps (are_port_w) and +8.2 ps (are_port_s), all three modes. Top: -21.3 ps over 14 endpoints placed with ideal clocks; -108.1 ps over 66 endpoints after the tree (placement parasitics); -140.9 ps over 684 endpoints routed and extracted | signoff slack, runs 37 and 38; runs 39, 41 and 42 (the run table in runs/) |
 | Link clocks, setup at SS | 1,000 / 1,333.3 ps, met | met on both partitions at both rates and every corner; the top's link groups met after the tree | signoff slack, runs 37 and 38; run 41 |
-| Hold, every corner and mode | met | partitions met: +3.7 ps (are_port_w) and +4.9 ps (are_port_s) at worst. Top after the tree +15.3 ps at SS and +13.3 ps at FF (placement parasitics); routed on the first pass's partitions -27.8 ps at FF | signoff slack, runs 37 and 38; runs 41 and 17 |
+| Hold, every corner and mode | met | partitions met: +3.7 ps (are_port_w) and +4.9 ps (are_port_s) at worst. Top after the tree +15.3 ps at SS and +13.3 ps at FF (placement parasitics); routed and extracted -42.8 ps at SS and -26.8 ps at FF | signoff slack, runs 37 and 38; runs 41 and 42 |
 | Ring throughput (`ring_permille`) | 1000 | 1000 | bench workload in signoff's bench check, runs 37 and 38 |
 | Ring cut-through | 10 core cycles at most | 8 by design (FIFO read, three add stages, port output, one top register, P7 input, FIFO write) | port and top RTL, not yet measured by the bench |
 | Utilization | 58% partitions, 52% top | 57.3% (are_port_w) and 56.0% (are_port_s); top 51.2% of the L placed | `make measure-cells` on runs 37 and 38; run 39 |
-| Channels between partitions | 12 um at most | 5.40 um | top floorplan of commit 4e3b75f (runs 28 to 41) |
+| Channels between partitions | 12 um at most | 5.40 um | top floorplan of commit 4e3b75f (runs 28 to 42) |
 | SLVT share | 25% of cells at most | 1.8% (are_port_w) and 1.9% (are_port_s); top 1.6% after the tree | `make measure-cells` on runs 37 and 38; run 41 |
 | Link tree insertion and skew | 420 ps, 80 ps | 385.7 to 419.4 ps with 33.7 ps of skew (are_port_w), 382.1 to 409.4 ps with 27.2 ps (are_port_s), full rate; 382.7 to 416.4 ps and 380.8 to 408.0 ps at the compatibility rate | `make measure-clocks` on runs 37 and 38 |
-| core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | partitions from the pin: 327.4 to 357.9 ps (are_port_w, 30.5 ps of skew) and 311.3 to 337.1 ps (are_port_s, 25.7 ps). Top after the tree, placement parasitics: partitions' pins 280.8 to 282.6 ps and their flops' mean arrivals 581.7 to 595.2 ps; top registers and SRAMs 567.5 to 623.7 ps, the latest 28.7 ps over 595 ps; the span across the hierarchy, with each partition's own skew, waits for a routed top | `make measure-clocks` on runs 37 and 38; run 41's tree report |
+| core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | partitions from the pin: 327.4 to 357.9 ps (are_port_w, 30.5 ps of skew) and 311.3 to 337.1 ps (are_port_s, 25.7 ps). Top, routed and extracted: top registers 580.0 to 679.0 ps, SRAMs 591.4 to 630.5 ps, the partitions' registers 567.4 to 617.3 ps behind pins at 278.3 to 292.7 ps; the hierarchy spans 567.4 to 679.0 ps, 111.6 ps, and misses both limits | `make measure-clocks` on runs 37, 38 and 42 |
 | Static IR drop | 1% partition, 2% top | partitions pass signoff's ir check: 0.81% (VDD) and 0.39% (VSS) on are_port_w, 0.60% and 0.43% on are_port_s; top not yet run | signoff ir, runs 37 and 38 |
 | Link clock mux pulses | none under 450 ps | shortest 484.8 ps at SS and 494.9 ps at FF, 10 switches each way, every word received and sent | `make switch` on runs 37 and 38 (Port partitions to GDS, fourth pass) |
 | Scan chains | eight a level, flushed | partitions 8 chains of 1,014 to 1,016 flops, flushed clean; top 8 chains of 9,141 to 9,158 flops, flushed clean on its final netlist with the first pass's partitions | `make scan-flush-port_w`, `scan-flush-port_s` on runs 37 and 38; Top level to GDS, first pass |
@@ -54,9 +55,9 @@ Figures that rest on the fakeram macros rest on their typical-only timing model 
 In place: the interface specification, the plan, the design review, the bench (twelve runs, all passing, and a partition bench of four runs in each partition's configuration; signoff's coverage check passes and runs in CI), the protocol models (`make model`, the scheduler with the RTL's eight slots), the flow from synthesis to GDS at every level with content-hashed stages, the designed clock trees, hold repair in every mode in the partitions, the partitions' views from their routed layouts, one corner a session, the switch test, the scan flush and four-state simulations, the measurement scripts of `flow/measure`, and both partitions signed off.
 Open, in the order of the work:
 
-- The top on the signed-off partitions: placed with ideal clocks at -21.3 ps (run 39), and after the tree at -108.1 ps on 66 endpoints, all reaches across the L into clock gate enables and SRAM pins, with the latest top registers up to 28.7 ps over 595 ps (run 41, Top level on the fourth pass's partitions); the fix lies in placement or in the RTL and is not yet made. Routing on it has not run to the end in this pass.
+- The top on the signed-off partitions: placed with ideal clocks at -21.3 ps (run 39), and after the tree at -108.1 ps on 66 endpoints, all reaches across the L into clock gate enables and SRAM pins (run 41); the fix lies in placement or in the RTL and is not yet made. Routed (run 42) it reads -140.9 ps of setup and -42.8 ps of hold with one short left, and needs a post-route ECO like the partitions'; its core tree spans 111.6 ps across the hierarchy with the top's latest registers at 679.0 ps, against 100 ps and 595 ps (Top level on the fourth pass's partitions).
 - The top's whole `signoff run`: the attempt on the first pass's partitions passed ten checks and was ended by the out-of-memory killer in drc, which alone would take about 6.5 hours; the run needs the machine to itself (about 40 GB) and about seven hours (Top level to GDS, first pass).
-- Flat timing across the hierarchy (`make measure-flat`) and the top's scan flush and reset simulation have not run on the current partitions, since they need a routed top.
+- Flat timing across the hierarchy (`make measure-flat`, which reads the netlists and parasitics of each level's whole `signoff run`) and the top's scan flush and reset simulation have not run on run 42.
 - One mutant survives on each partition, `'~|f_active' stuck at 0` in the link clock's stop logic, which no zero-delay simulation can show at the partition's pins; only a timed netlist simulation that releases `lnk_rst_n` between the raw clock's and the link tree's edges would, and none is written (Port partitions to GDS, fourth pass, section Bench).
 - Two mutants survive at the top and are argued, not tested, to be invisible at the pins: `lane_add` reset to 1 in the header parser, which is never read before a descriptor loads it, and `'~|c_active' stuck at 0`, which keeps the compatibility-rate gate open through a link reset (Port partitions to GDS, fourth pass, section Bench). The inverted test mux input is caught only by the test-mode bench, which a release run does not count.
 - A packet that a controller starts 13 to 23 link cycles after a core reset rises may be discarded or taken; the Interface specification now says so, and the bench checks only the 12th and 24th cycles.
