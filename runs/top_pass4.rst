@@ -183,3 +183,24 @@ across the hierarchy                   567.4 to 679.0 ps, 111.6 ps of skew
 
 The routed tree misses both of the specification's limits: 595 ps to any flop or macro (only P4's registers, the earliest SRAMs and the earliest top registers lie within it) and 100 ps across the hierarchy.
 The tree stage's estimate (run 41) had the top's registers and SRAMs at 567.5 to 623.7 ps; routing moved the latest top registers 55 ps later and the partitions' pins up to 10 ps apart.
+
+Flat timing across the hierarchy on run 42
+------------------------------------------
+
+``make measure-flat`` read the top's netlist and parasitics from a ``signoff run --only slack,clocks,electrical,routing,levels`` of run 42 (its layout export and extraction) and the partitions' from their whole sign-off runs (runs 37 and 38), one sta session for each mode and corner:
+
+==============  ======  =====================  =====================  ==============================================
+Mode            Corner  core_clk setup         core_clk hold          worst setup endpoint
+==============  ======  =====================  =====================  ==============================================
+func_full       SS      -164.5 ps (1,065)      -56.6 ps (789)         ``u_port0/port.tx_slice.skid_data[247]_reg/D``
+func_full       FF      +260.3 ps              -38.2 ps (817)         -
+func_compat     SS      -164.5 ps (1,065)      -56.6 ps (789)         as func_full
+func_compat     FF      +260.3 ps              -38.2 ps (817)         -
+scan_shift      SS      +4,354.2 ps            -55.7 ps (768)         -
+scan_shift      FF      +4,570.7 ps            -38.5 ps (822)         -
+==============  ======  =====================  =====================  ==============================================
+
+Every link clock met setup and hold in every session.
+Flat, the top's setup reads 23.6 ps worse than its own final report and its hold at SS 13.8 ps worse, and the worst hold endpoints are the ring chain slices' skid registers at the top, clocked up to 679 ps.
+Among the paths from the top's pins, which the script lists and does not judge, the scan inputs into P0's first scan flops read -202.6 ps of hold at SS in the functional modes: the top's hold exception on P0's ``scan_in`` pins names a partition pin, which is no endpoint in the flat netlist, and the scan inputs' budgets now count from core_clk's edge with no latency.
+The sign-off run that exported the layout reported, at the time of writing, one error in routing: a tile of its routing rules check ended with ``openroad exited with -9`` while the six flat sessions (about 4.5 GB each) ran beside it, so that check did not run to the end and says nothing of the layout.
