@@ -201,6 +201,23 @@ scan_shift      FF      +4,570.7 ps            -38.5 ps (822)         -
 ==============  ======  =====================  =====================  ==============================================
 
 Every link clock met setup and hold in every session.
+With the same top netlist and parasitics given, the two flat timing cases of ``make measure-cases`` (a missing and an unreadable parasitics file) fail as they should; without them both fail earlier, on the missing top netlist, since the build folder holds no whole sign-off run of the top. The other four cases fail as they should on the default inputs.
 Flat, the top's setup reads 23.6 ps worse than its own final report and its hold at SS 13.8 ps worse, and the worst hold endpoints are the ring chain slices' skid registers at the top, clocked up to 679 ps.
 Among the paths from the top's pins, which the script lists and does not judge, the scan inputs into P0's first scan flops read -202.6 ps of hold at SS in the functional modes: the top's hold exception on P0's ``scan_in`` pins names a partition pin, which is no endpoint in the flat netlist, and the scan inputs' budgets now count from core_clk's edge with no latency.
-The sign-off run that exported the layout reported, at the time of writing, one error in routing: a tile of its routing rules check ended with ``openroad exited with -9`` while the six flat sessions (about 4.5 GB each) ran beside it, so that check did not run to the end and says nothing of the layout.
+The sign-off run that exported the layout (``signoff run signoff/are_top.toml -j 6 --only slack,clocks,electrical,routing,levels``, no sign-off by its own terms) gave, in its own lines:
+
+::
+
+    ERROR routing      5 of 6 items passed, 1731 s
+            error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 236 STEP 2428 ;; see .../routing/tile17.log
+    FAIL  electrical   9 of 19 items passed, 2391 s
+            fail slew/func_full/SS: 108 pins over; worst reduce_transmit.hold_register.gate.icg_copy7/SE 0.5184 ns (at most 0.32), ...
+            fail port_buffers: 4154 ports meet logic with no buffer or pad between: core_clk, p0_lnk_clk_ready, p0_lnk_rate, p0_lnk_rst_n, p0_rx_credit and 4149 more
+    FAIL  slack        43 of 54 items passed, 2391 s
+            fail setup/func_full/SS: -0.14091 ns (at least 0), multicast.head_register.q[247]_reg/QN to u_port0/core_tx_data[247]; 686 of 24494 endpoints miss, by 24.51 ns in all
+            fail hold/func_full/SS: -0.04279 ns (at least 0), u_port0/core_sum_data[223] to chain[0].slice.skid_data[223]_reg/D; 444 of 24413 endpoints miss, by 5.164 ns in all
+            fail hold/func_full/FF: -0.02679 ns (at least 0), u_port2/core_sum_data[102] to chain[2].slice.skid_data[102]_reg/D; 342 of 24413 endpoints miss, by 2.467 ns in all
+
+The routing error is the check's own session ending with ``-9`` while the six flat sessions (about 4.5 GB each) ran beside it, so that check did not run to the end and says nothing of the layout.
+Slack agrees with the final stage's report (-140.9 ps of setup, -42.8 ps of hold at SS); the same misses stand in func_compat, and scan shift misses hold by 41.9 ps at SS.
+Electrical fails the slew on 108 pins at SS, the worst the scan enables of the transmit units' clock gate copies (up to 518.4 ps against 320 ps), which no stage of the top's flow repaired, and the port_buffers item, which finds 4,154 of the top's ports meeting logic with no buffer or pad between; neither has a fix in the top's flow yet.
