@@ -55,7 +55,7 @@ Figures that rest on the fakeram macros rest on their typical-only timing model 
 In place: the interface specification, the plan, the design review, the bench (twelve runs, all passing, and a partition bench of four runs in each partition's configuration; signoff's coverage check passes and runs in CI), the protocol models (`make model`, the scheduler with the RTL's eight slots), the flow from synthesis to GDS at every level with content-hashed stages, the designed clock trees, hold repair in every mode in the partitions, the partitions' views from their routed layouts, one corner a session, the switch test, the scan flush and four-state simulations, the measurement scripts of `flow/measure`, and both partitions signed off.
 Open, in the order of the work:
 
-- The top on the signed-off partitions: placed with ideal clocks at -21.3 ps (run 39), and after the tree at -108.1 ps on 66 endpoints, all reaches across the L into clock gate enables and SRAM pins (run 41); the fix lies in placement or in the RTL and is not yet made. Routed (run 42) it reads -140.9 ps of setup and -42.8 ps of hold with one short left, and needs a post-route ECO like the partitions'; its core tree spans 111.6 ps across the hierarchy with the top's latest registers at 679.0 ps, against 100 ps and 595 ps (Top level on the fourth pass's partitions).
+- The top on the signed-off partitions: placed with ideal clocks at -21.3 ps (run 39), and after the tree at -108.1 ps on 66 endpoints, all reaches across the L into clock gate enables and SRAM pins (run 41); the fix lies in placement or in the RTL and is not yet made. Routed (run 42) it reads -140.9 ps of setup and -42.8 ps of hold with one short left, which a partial `signoff run` of slack agrees with, and that run also fails slew on 108 pins (the scan enables of the transmit units' clock gate copies, up to 518.4 ps) and its port_buffers item (4,154 ports meet logic with no buffer); it needs a post-route ECO like the partitions'; its core tree spans 111.6 ps across the hierarchy with the top's latest registers at 679.0 ps, against 100 ps and 595 ps (Top level on the fourth pass's partitions).
 - The top's whole `signoff run`: the attempt on the first pass's partitions passed ten checks and was ended by the out-of-memory killer in drc, which alone would take about 6.5 hours; the run needs the machine to itself (about 40 GB) and about seven hours (Top level to GDS, first pass).
 - Flat timing across the hierarchy (`make measure-flat`) on run 42, with the top's netlist and parasitics from a partial `signoff run`: core_clk -164.5 ps of setup at SS and -56.6 ps (SS) and -38.2 ps (FF) of hold in the functional modes, -55.7 ps of hold in scan shift, every link clock met (Top level on the fourth pass's partitions, section Flat timing across the hierarchy on run 42). The top's scan flush and reset simulation have not run on run 42.
 - One mutant survives on each partition, `'~|f_active' stuck at 0` in the link clock's stop logic, which no zero-delay simulation can show at the partition's pins; only a timed netlist simulation that releases `lnk_rst_n` between the raw clock's and the link tree's edges would, and none is written (Port partitions to GDS, fourth pass, section Bench).
