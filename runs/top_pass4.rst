@@ -218,6 +218,7 @@ The sign-off run that exported the layout (``signoff run signoff/are_top.toml -j
             fail hold/func_full/SS: -0.04279 ns (at least 0), u_port0/core_sum_data[223] to chain[0].slice.skid_data[223]_reg/D; 444 of 24413 endpoints miss, by 5.164 ns in all
             fail hold/func_full/FF: -0.02679 ns (at least 0), u_port2/core_sum_data[102] to chain[2].slice.skid_data[102]_reg/D; 342 of 24413 endpoints miss, by 2.467 ns in all
 
+Its clocks and levels checks had not ended after 85 minutes, and the run was stopped before them, so they have no verdict.
 The routing error is the check's own session ending with ``-9`` while the six flat sessions (about 4.5 GB each) ran beside it, so that check did not run to the end and says nothing of the layout.
 Slack agrees with the final stage's report (-140.9 ps of setup, -42.8 ps of hold at SS); the same misses stand in func_compat, and scan shift misses hold by 41.9 ps at SS.
 Electrical fails the slew on 108 pins at SS, the worst the scan enables of the transmit units' clock gate copies (up to 518.4 ps against 320 ps), which no stage of the top's flow repaired, and the port_buffers item, which finds 4,154 of the top's ports meeting logic with no buffer or pad between; neither has a fix in the top's flow yet.
