@@ -193,7 +193,17 @@ $(TOP_DIR)/5_route.hash: $(TOP_DIR)/4_cts.odb FORCE
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.hash
 	$(OPENROAD) flow/top_route.tcl > $(TOP_DIR)/5_route.log 2>&1
 
-$(TOP_DIR)/6_final.hash: $(TOP_DIR)/5_route.odb FORCE
+# Post-route ECO: extraction, repair on its parasitics, then the detailed route of the changed nets, each in a
+# session of its own (flow/top_eco.tcl).
+$(TOP_DIR)/5_eco.hash: $(TOP_DIR)/5_route.odb FORCE
+	$(call hash,$< $(wildcard constraints/are_top/*.sdc) flow/top_eco.tcl $(TOP_STAGE_SETTINGS))
+
+$(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_eco.hash
+	ECO_STEP=extract ECO_IN=5_route $(OPENROAD) flow/top_eco.tcl > $(TOP_DIR)/5_eco.extract.log 2>&1
+	ECO_STEP=repair ECO_IN=5_route ECO_OUT=5_eco_edit $(OPENROAD) flow/top_eco.tcl > $(TOP_DIR)/5_eco.repair.log 2>&1
+	ECO_STEP=route ECO_IN=5_eco_edit ECO_OUT=5_eco $(OPENROAD) flow/top_eco.tcl > $(TOP_DIR)/5_eco.route.log 2>&1
+
+$(TOP_DIR)/6_final.hash: $(TOP_DIR)/5_eco.odb FORCE
 	$(call hash,$< $(wildcard constraints/are_top/*.sdc) flow/top_final.tcl $(TOP_STAGE_SETTINGS))
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.hash
@@ -206,9 +216,10 @@ $(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.odb flow/picture.py
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_PARTITION_GDS)
 	$(call stream,$(abspath $(TOP_DIR)),are_top,$(CELL_GDS) $(abspath $(TOP_PARTITION_GDS)),$(abspath $(TOP_SRAM_LEFS) $(TOP_PARTITION_LEFS)),fakeram.*)
 
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-route top-eco top-final
 top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_route.odb
+top-eco: $(TOP_DIR)/5_eco.odb
 top-final: $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.png
 
 .PHONY: top-synth top-floorplan top-place

@@ -127,6 +127,25 @@ foreach inst [$block getInsts] {
 utl::info FLW 164 "Register tree: [llength $sinks] sinks and [llength $gates] clock gates, $levels levels, $built buffers,\
   [llength $tops] trunks, $repeated repeaters."
 
+# Port buffers on the clock inputs
+# Sign-off wants a buffer or pad at every port that switches, and the test
+# mux's copies took core_clk and scan_clk straight from their pins (run 42's
+# partial sign-off run listed core_clk among the ports with no buffer). Each
+# gets one at the root, where the copies stand, ahead of every copy, so that it
+# delays the whole tree alike.
+set top_port_clock_buffer BUFx16f_ASAP7_75t_R
+foreach port {core_clk scan_clk} {
+  set port_net [[$block findBTerm $port] getNet]
+  set loads [$port_net getITerms]
+  set buffer [tree_buffer ${port}_port_buffer $top_port_clock_buffer $root_x $root_y]
+  set buffered [[$buffer findITerm Y] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $port_net
+}
+
 # Spacing rule on every net above the leaves
 # The leaves' nets are short, and their loads' pins lie on the lower layers.
 # The stubs into the partitions' pins stay without it, since the global
@@ -342,9 +361,11 @@ unset_dont_use *_ASAP7_75t_SL
 set_dont_use $tree_dont_use
 unset_dont_use $hold_cells
 set start [clock seconds]
+set tree_masters [clock_tree_masters]
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 20
+restore_clock_tree $tree_masters
 puts "repair_timing [expr {[clock seconds] - $start}] s"
 detailed_placement
 optimize_mirroring

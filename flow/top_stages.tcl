@@ -48,3 +48,83 @@ set top_branch_step 100
 set top_pad_buffer BUFx4_ASAP7_75t_R
 set top_pad_step 30
 set top_leaf_tolerance 15
+
+# The clock tree's own cells: every buffer, inverter, test mux copy and clock
+# gate from the core_clk and scan_clk pins to the registers', SRAMs' and
+# partitions' clock pins. Timing repair must leave them as the tree stage
+# balanced them: once the clock pins had port buffers, the repair after the
+# tree swapped the pads and trunks on the register side's launch paths to
+# SLVT, which moved the gate copies' clocks about 70 ps early and took setup
+# from the partitions' outputs to -227.6 ps (run 45). Held as dont-touch
+# instead, the tree's gates and test mux copies stopped electrical repair
+# (RSZ-3006) on the data nets that they load. So the buffers and inverters,
+# which load only clock nets, are held as dont-touch through each repair, and
+# after it every tree cell gets back the cell that the tree stage chose.
+proc clock_tree_cells {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set nets {}
+  foreach port {core_clk scan_clk} {
+    lappend nets [[$block findBTerm $port] getNet]
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $found [$inst getName]] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {![regexp {^(BUF|INV|AO22|ICG)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      dict set found [$inst getName] $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc clock_tree_masters {} {
+  set masters [dict create]
+  set held 0
+  foreach inst [clock_tree_cells] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+  utl::info FLW 192 "Clock tree: [dict size $masters] cells, $held buffers and inverters held."
+  return $masters
+}
+
+proc restore_clock_tree {masters} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set restored 0
+  set missing 0
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      incr missing
+    } else {
+      $inst setDoNotTouch 0
+      if {[[$inst getMaster] getName] ne $master} {
+        $inst swapMaster [$db findMaster $master]
+        incr restored
+      }
+    }
+  }
+  utl::info FLW 190 "Clock tree: [dict size $masters] cells, $restored put back to the tree stage's cell, $missing missing."
+  if {$missing} {
+    utl::error FLW 191 "The repair removed $missing clock tree cells."
+  }
+}

@@ -222,11 +222,30 @@ measure-flat: $(foreach session,$(MEASURE_FLAT_SESSIONS),$(MEASURE_FLAT_DIR)/$(s
 	  echo "measure-flat: FAIL, see $(MEASURE_DIR)/flat_timing.txt"; exit 1; fi
 	@echo "measure-flat: PASS, see $(MEASURE_DIR)/flat_timing.txt"
 
+# Buffers at the top's ports
+# Stands in for sign-off's port_buffers item at the top, which can't see a partition's own port buffer behind
+# its pin (signoff/pending).
+MEASURE_PORTS_DB ?= $(MEASURE_DB_are_top)
+MEASURE_PORTS_PARTITION_DBS ?= $(foreach block,$(TOP_PARTITIONS),$(block) $(MEASURE_DB_$(block)))
+
+.PHONY: measure-ports
+measure-ports:
+	@mkdir -p $(MEASURE_DIR)
+	@rm -f $(MEASURE_DIR)/port_buffers.txt
+	@echo "measure: buffers at the top's ports, log in $(MEASURE_DIR)/port_buffers.log"
+	@MEASURE_DB=$(MEASURE_PORTS_DB) MEASURE_PARTITION_DBS="$(MEASURE_PORTS_PARTITION_DBS)" \
+	  MEASURE_REPORT=$(MEASURE_DIR)/port_buffers.txt $(MEASURE_OPENROAD) $(MEASURE_SCRIPTS)/port_buffers.tcl \
+	  > $(MEASURE_DIR)/port_buffers.log 2>&1; status=$$?; \
+	  grep -E "^(FAIL|PASS)" $(MEASURE_DIR)/port_buffers.txt 2> /dev/null | head -n 20 || tail -n 3 $(MEASURE_DIR)/port_buffers.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS port buffers" $(MEASURE_DIR)/port_buffers.txt 2> /dev/null; then \
+	    echo "measure-ports: FAIL, see $(MEASURE_DIR)/port_buffers.txt"; exit 1; fi; \
+	  echo "measure-ports: PASS, see $(MEASURE_DIR)/port_buffers.txt"
+
 # Every measurement, each run even when another fails
 .PHONY: measure
 measure:
 	@status=0; \
-	for target in measure-clocks measure-cells measure-flat; do \
+	for target in measure-clocks measure-cells measure-ports measure-flat; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status

@@ -52,6 +52,9 @@ Run  Commit   Level       Stage       WNS       TNS        Hold   Overflow  DRC 
 40   ed43bd9  are_top     tree        -185.3    -11,946.1  +13.3  -         -    -               top_pass4.rst
 41   3338328  are_top     tree        -108.1    -3,180.9   +13.3  -         -    -               top_pass4.rst
 42   3338328  are_top     GDS         -140.9    -24,311.9  -26.8  0         1    -               top_pass4.rst
+43   3338328  are_top     global      +10.0     0          -      0         -    -               top_closure.rst
+44   3338328  are_top     ECO         -8.6      -14.1      +15.0  -         -    -               top_closure.rst
+45   (this)   are_top     tree        -227.6    -13,287.6  +11.4  -         -    -               top_closure.rst
 ===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
 
 Run 5 used a constraint file with core_clk alone, since the partitions had no timing views yet.
@@ -77,3 +80,6 @@ Run 36 takes run 35's placement into the tree stage in a scratch folder with thr
 Runs 37 and 38 redo both partitions from the ECO with the ECO of commit ed43bd9; each has a whole ``signoff run`` that ends in SIGNOFF PASS.
 Runs 39 to 41 place the top on the views of runs 37 and 38 and take it through the tree stage in the build folder; the tree rows' figures are the stage's own after repair, with placement parasitics.
 Run 42 routes run 41's tree and writes its GDS; its WNS and TNS are core_clk's, its hold at SS is -42.8 ps, and its one DRC is a short that the detailed route kept after 20 iterations.
+Run 43 routes run 41's tree globally in a scratch folder with resistance-aware layer assignment and repairs setup on those parasitics, four threads; its WNS is after the repair (-109.2 ps over 42 endpoints before it), and it has no hold figure, since its hold repair was stopped.
+Run 44 is the post-route ECO's repair session on a copy of run 42's routed database, with run 42's extracted parasitics; its figures are the repair's own, before the incremental detailed route.
+Run 45 is the tree stage with port buffers on core_clk and scan_clk, before the stages held the tree; its repair swapped 14 of the tree's cells to SLVT, and the route begun on it was stopped.

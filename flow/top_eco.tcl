@@ -1,0 +1,176 @@
+# Post-route ECO of the top
+# Three sessions, as in the partitions' ECO (flow/eco.tcl): extraction alone,
+# since extract_parasitics rewrites every net's wires and drops the router's
+# patches, so that an extracted database is never routed or written again;
+# repair on the extracted parasitics, which legalizes the new and resized
+# cells around locked neighbours and takes the wires off every net whose pins
+# changed; and the detailed route of those nets.
+source flow/top_setup.tcl
+source flow/top_stages.tcl
+set step $::env(ECO_STEP)
+read_db $build/$::env(ECO_IN).odb
+
+if {$step eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $build/$::env(ECO_IN).spef
+  exit
+}
+
+# Detailed route of the nets without wires
+# The router can stop with DRT-1231 on a pin of a net that was not touched.
+# That net's wires are then destroyed too, and the route runs again. Violations
+# left after the last iteration stop the stage.
+if {$step eq "route"} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
+  set block [ord::get_db_block]
+  set open_nets 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      incr open_nets
+    }
+  }
+  puts "nets without wires: $open_nets"
+  if {$open_nets > 0} {
+    set start [clock seconds]
+    for {set attempt 1} {1} {incr attempt} {
+      set route [list detailed_route -output_drc $build/5_eco.drc.rpt -drc_report_iter_step 5 -verbose 1 \
+        -droute_end_iter 20]
+      if {![catch {tee -variable route_log $route} message]} {
+        break
+      }
+      if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $route_log -> inst term]} {
+        utl::error FLW 186 "Incremental route failed: $message"
+      }
+      set net [[[$block findInst $inst] findITerm $term] getNet]
+      utl::warn FLW 187 "No access point on $inst/$term, routing [$net getName] again."
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "incremental route [expr {[clock seconds] - $start}] s"
+    set left [lindex [regexp -all -inline {Number of violations = ([0-9]+)} $route_log] end]
+    if {$left eq ""} {
+      utl::error FLW 188 "The incremental route reported no violation count."
+    }
+    puts "violations left by the incremental route: $left"
+    check_antennas -report_file $build/5_eco.antenna.rpt
+  }
+  write_db $build/$::env(ECO_OUT).odb
+  exit
+}
+
+# Repair on the extracted parasitics
+read_top_corners
+read_top_constraints
+foreach corner $::corner_names {
+  read_spef -corner $corner $build/$::env(ECO_IN).spef
+}
+set_dont_use $tree_dont_use
+unset_dont_use $hold_cells
+set block [ord::get_db_block]
+timing_summary $build/5_eco.before.txt "[file tail $::env(ECO_IN)] before the ECO, extracted parasitics"
+
+# Each net's pins, and each cell's master and place, before the edits
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+}
+set before_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before_pins [$net getName] [net_pins $net]
+  }
+}
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+    [[$inst getMaster] getWidth]]
+}
+
+set start [clock seconds]
+global_route -start_incremental
+set tree_masters [clock_tree_masters]
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 5
+restore_clock_tree $tree_masters
+puts "repair [expr {[clock seconds] - $start}] s"
+
+# Legalization that moves only new and resized cells
+# A threshold swap keeps the footprint and the pins, so such a cell stays.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_cells $name]} {
+    continue
+  }
+  lassign [dict get $before_cells $name] master location width
+  if {[[$inst getMaster] getWidth] == $width && [$inst getLocation] eq $location} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Nets whose pins changed, or whose cells moved or changed size, lose their
+# wires and are routed again.
+set touched {}
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name]} {
+    continue
+  }
+  lassign [dict get $before_cells $name] master location width
+  set size_changed [expr {[[$inst getMaster] getWidth] != $width}]
+  set place_changed [expr {[$inst getLocation] ne $location}]
+  incr resized $size_changed
+  incr moved $place_changed
+  if {$size_changed || $place_changed} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched [$net getName]
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]} {
+    lappend touched $name
+  }
+}
+set touched [lsort -unique $touched]
+set destroyed 0
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before_cells [$inst getName]]} {
+    incr added
+  }
+}
+utl::info FLW 189 "ECO: $added cells added, $resized resized, $moved moved; [llength $touched] nets routed again\
+  ($destroyed with wires taken off)."
+global_route -end_incremental -allow_congestion -resistance_aware -congestion_report_file $build/5_eco.congestion.rpt
+estimate_parasitics -global_routing
+timing_summary $build/5_eco.global.txt "after the ECO's edits, global route parasitics"
+cell_summary $build/5_eco.cells.txt
+write_db $build/$::env(ECO_OUT).odb

@@ -1,0 +1,76 @@
+Top level: repair after routing
+===============================
+
+Run 42 took the top on the signed-off partitions to GDS with no repair after the tree stage, and its extracted timing read -140.9 ps of setup over 684 endpoints and -26.8 ps of hold at FF (Top level on the fourth pass's partitions, section Routing and GDS on the signed-off partitions).
+This record finds where those misses came from, adds repair at global route and a post-route ECO to the top's flow, and takes the top through them again.
+
+Where run 42's misses came from
+-------------------------------
+
+Run 42's final database, read with its extracted parasitics in a session of its own (SS), grouped its failing setup endpoints by start and end into 39 groups.
+The worst were wire-bound reaches across the L:
+
+=========================================================================  =========  =========
+Start to end                                                               worst, ps  endpoints
+=========================================================================  =========  =========
+``multicast.head_register`` to P0's ``core_tx_data``                       -140.9     232
+``multicast.capture_bank`` to ``multicast.head_register``                  -110.4     49
+``local_write_bank`` to the pool SRAMs' ``wd_in``                          -108.8     71
+``evt_ready`` to ``event_queue.store_count``                               -76.3      4
+``local_transmit_valid`` to ``reduce_transmit.transmit_register``          -72.2      169
+``multicast.head_register`` to P1's ``core_tx_data``                       -64.0      18
+=========================================================================  =========  =========
+
+The worst path runs from the head register at (293, 126) um, beside the pool banks, to P0's pin at the far end of the west column, about 580 um away.
+Its seven buffers and their wires took 676 ps; one BUFx5 stage took 154.4 ps into 34.9 fF, which at that length is the delay of M2 or M3, not of M6 or M7.
+The global router's layer assignment had ignored resistance, so that long nets were left on the thin layers while M7 carried 4.1% of its capacity.
+
+Repair at global route (run 43)
+-------------------------------
+
+Run 41's tree (``4_cts.odb``) was routed globally in a scratch folder with the route stage's settings and ``-resistance_aware`` added to ``global_route``, and then repaired for setup on the global route's parasitics (``repair_timing -setup``, the tree stage's margins), four threads.
+A second copy with ``-critical_nets_percentage 10`` as well gave the same figures to the picosecond and was stopped.
+
+=====================================  =========================  =========================
+Point (core_clk, SS setup)             run 42's route stage       run 43
+=====================================  =========================  =========================
+global route, before repair            -184.7 ps (240)            -109.2 ps (42), TNS -696.4 ps
+after setup repair                     none                       +10.0 ps, in 33 s
+M7 use                                 4.10%                      5.56%
+global route time                      319 s (10 threads)         1,030 s (4 threads)
+=====================================  =========================  =========================
+
+The layer assignment runs on one thread and takes most of the stage's time, and the repair itself, on these wires, needed only 72 resized cells, 9 removed buffers and 3 new ones.
+Hold repair on the same parasitics had not ended its first iteration after 11 minutes, since each buffer it adds is routed again at once, and was stopped; hold goes to the ECO below.
+
+The route stage (``flow/top_route.tcl``) now has resistance-aware layer assignment, in the first global route and in each incremental one, then electrical repair and setup repair on the global route's parasitics, each followed by legalization and an incremental global route.
+
+Post-route ECO on run 42 (run 44)
+---------------------------------
+
+``flow/top_eco.tcl`` is the top's ECO, three sessions as in the partitions' (extraction alone; repair on the extracted parasitics; the detailed route of the nets whose pins changed).
+Its repair session legalizes with every unchanged cell locked, and takes the wires off each net whose pins changed or whose cells moved or changed size.
+On a copy of run 42's routed database, before the clock tree cells were held (below):
+
+=====================================  ======================================
+Figure                                 Run 44 (repair session, SS setup, hold at SS and FF)
+=====================================  ======================================
+before the ECO                         setup -140.9 ps (684), hold -42.8 / -26.8 ps
+electrical repair                      21 slew misses, 14 buffers
+setup repair                           -8.6 ps (4 endpoints): 344 cells sized up, 790 swapped to a faster threshold
+hold repair                            +15.0 ps: 1,364 hold buffers
+cells added, resized, moved            1,378, 228, 165; 3,246 nets routed again
+time                                   83 s
+=====================================  ======================================
+
+Clock port buffers and the held tree (run 45)
+---------------------------------------------
+
+Sign-off's electrical check found core_clk among 4,154 top ports with no buffer (run 42's partial run), and the test mux's copies took core_clk and scan_clk straight from their pins.
+The tree stage now puts a BUFx16f at the root ahead of the copies for each of them, so that every branch and the register side are delayed alike (``flow/top_cts.tcl``).
+
+The first tree stage with those buffers (run 45) read -227.6 ps after its repair, against run 41's -108.1 ps on the same placement, and the same again when rerun.
+Its repair had swapped the port buffer, the register side's test mux copy, its four pads, its root and the first trunk's three repeaters to SLVT: these cells are on the launch clock of every top register's path into a partition pin, which the repair sped up, and on the capture clock of every path from a partition into the top's gate copies, which came about 70 ps earlier.
+Run 42's database has the same cells in RVT, and its core_clk net is of clock type, where run 45's was not; why the repair took the tree's cells for data cells there and not before was not found.
+The stages now hold the tree: before each repair they note the cell of every buffer, inverter, test mux copy and clock gate from the clock pins to the sinks, hold the buffers and inverters as dont-touch (held as dont-touch, the gates and mux copies stopped electrical repair with RSZ-3006 on the data nets that they load), and after the repair put every tree cell back to its noted cell.
+With the tree held, the tree stage on the same placement (run 46) read -103.2 ps over 65 endpoints after its repair (TNS -2,877.0 ps), hold +1.7 ps at SS and +10.6 ps at FF, and put two of the 1,823 tree cells back; run 41 had read -108.1 ps over 66.
