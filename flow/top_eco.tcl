@@ -3,8 +3,8 @@
 # since extract_parasitics rewrites every net's wires and drops the router's
 # patches, so that an extracted database is never routed or written again;
 # repair on the extracted parasitics, which legalizes the new and resized
-# cells around locked neighbours and takes the wires off every net whose pins
-# changed; and the detailed route of those nets.
+# cells around locked neighbours; and the detailed route, which routes every
+# net again on the global route's guides.
 source flow/top_setup.tcl
 source flow/top_stages.tcl
 set step $::env(ECO_STEP)
@@ -17,7 +17,7 @@ if {$step eq "extract"} {
   exit
 }
 
-# Detailed route of the nets without wires
+# Detailed route
 # The router can stop with DRT-1231 on a pin of a net that was not touched.
 # That net's wires are then destroyed too, and the route runs again. Violations
 # left after the last iteration stop the stage.
@@ -119,8 +119,7 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Nets whose pins changed, or whose cells moved or changed size, lose their
-# wires and are routed again.
+# Nets whose pins changed, or whose cells moved or changed size, are counted.
 set touched {}
 set resized 0
 set moved 0
@@ -153,10 +152,14 @@ foreach net [$block getNets] {
   }
 }
 set touched [lsort -unique $touched]
+# Every wire goes, and the detailed route starts afresh on the global route's
+# guides. Routing only the changed nets around the old wires stopped twice with
+# DRT-1231 on the scan inputs of the chain slices' flops beside new hold
+# buffers, about 20 minutes into each attempt, on run 42's ECO (run 44);
+# the whole top routes in about 31 minutes (run 42).
 set destroyed 0
-foreach name $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
@@ -167,8 +170,8 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-utl::info FLW 189 "ECO: $added cells added, $resized resized, $moved moved; [llength $touched] nets routed again\
-  ($destroyed with wires taken off)."
+utl::info FLW 189 "ECO: $added cells added, $resized resized, $moved moved, [llength $touched] nets changed;\
+  wires taken off $destroyed nets."
 global_route -end_incremental -allow_congestion -resistance_aware -congestion_report_file $build/5_eco.congestion.rpt
 estimate_parasitics -global_routing
 timing_summary $build/5_eco.global.txt "after the ECO's edits, global route parasitics"

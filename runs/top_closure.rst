@@ -63,6 +63,17 @@ cells added, resized, moved            1,378, 228, 165; 3,246 nets routed again
 time                                   83 s
 =====================================  ======================================
 
+The route session then routed the 3,246 changed nets around the old wires, four threads.
+It stopped twice with the router's own
+
+::
+
+    [ERROR DRT-1231] Pin chain\[2\].slice.skid_data\[47\]_reg/SI does not have access point
+
+and the same on ``chain[0].slice.out_data[98]_reg/SI``, each about 20 minutes into an attempt (1,177 and 2,072 violations left at the end of their first passes); the session takes that net's wires off and starts again, and it was stopped in its third attempt.
+Both pins are scan inputs of chain slice flops where the hold repair had put buffers.
+The ECO's repair session now takes the wires off every net, and its route session routes the whole top again on the global route's guides, which took 31 minutes for run 42.
+
 Clock port buffers and the held tree (run 45)
 ---------------------------------------------
 
