@@ -8,6 +8,9 @@
 source flow/top_setup.tcl
 source flow/top_stages.tcl
 set step $::env(ECO_STEP)
+# Round 1 follows the route stage and routes the whole top again; round 2
+# follows round 1 and routes only the nets that it changed.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 read_db $build/$::env(ECO_IN).odb
 
 if {$step eq "extract"} {
@@ -94,7 +97,14 @@ global_route -start_incremental
 set tree_masters [clock_tree_masters]
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 5
+# The first round lets hold repair cost setup, as the tree stage's does; a
+# second round on its wires keeps setup met, since the first put hold buffers
+# on shared input nets (evt_ready, run 46) and missed setup there once routed.
+if {$round == 1} {
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 5
+} else {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+}
 restore_clock_tree $tree_masters
 puts "repair [expr {[clock seconds] - $start}] s"
 
@@ -157,9 +167,10 @@ set touched [lsort -unique $touched]
 # DRT-1231 on the scan inputs of the chain slices' flops beside new hold
 # buffers, about 20 minutes into each attempt, on run 42's ECO (run 44);
 # the whole top routes in about 31 minutes (run 42).
+# A second round changes few nets, and routes only those.
 set destroyed 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && ($round == 1 || [$net getName] in $touched)} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }

@@ -54,7 +54,9 @@ Run  Commit   Level       Stage       WNS       TNS        Hold   Overflow  DRC 
 42   3338328  are_top     GDS         -140.9    -24,311.9  -26.8  0         1    -               top_pass4.rst
 43   3338328  are_top     global      +10.0     0          -      0         -    -               top_closure.rst
 44   3338328  are_top     ECO         -8.6      -14.1      +15.0  -         -    -               top_closure.rst
-45   (this)   are_top     tree        -227.6    -13,287.6  +11.4  -         -    -               top_closure.rst
+45   0ac8a81  are_top     tree        -227.6    -13,287.6  +11.4  -         -    -               top_closure.rst
+46   cf226e3  are_top     GDS         -73.5     -1,675.9   +8.2   0         0    51.5% of the L  top_closure.rst
+47   (this)   are_top     ECO         +10.0     0          +15.0  -         -    -               top_closure.rst
 ===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
 
 Run 5 used a constraint file with core_clk alone, since the partitions had no timing views yet.
@@ -83,3 +85,5 @@ Run 42 routes run 41's tree and writes its GDS; its WNS and TNS are core_clk's, 
 Run 43 routes run 41's tree globally in a scratch folder with resistance-aware layer assignment and repairs setup on those parasitics, four threads; its WNS is after the repair (-109.2 ps over 42 endpoints before it), and it has no hold figure, since its hold repair was stopped.
 Run 44 is the post-route ECO's repair session on a copy of run 42's routed database, with run 42's extracted parasitics; its figures are the repair's own, before the incremental detailed route.
 Run 45 is the tree stage with port buffers on core_clk and scan_clk, before the stages held the tree; its repair swapped 14 of the tree's cells to SLVT, and the route begun on it was stopped.
+Run 46 takes run 39's placement through the tree stage, the route stage with repair at global route, the ECO and the final stage of commit cf226e3; its WNS and TNS are core_clk's, its hold at SS is +12.4 ps, and its global route and both detailed routes ended clean.
+Run 47 is a second ECO round (ECO_ROUND=2) on run 46's routed database in a scratch folder; its figures are the repair's own, and its incremental route was stopped to leave memory to the sign-off run of run 46.

@@ -85,3 +85,61 @@ Its repair had swapped the port buffer, the register side's test mux copy, its f
 Run 42's database has the same cells in RVT, and its core_clk net is of clock type, where run 45's was not; why the repair took the tree's cells for data cells there and not before was not found.
 The stages now hold the tree: before each repair they note the cell of every buffer, inverter, test mux copy and clock gate from the clock pins to the sinks, hold the buffers and inverters as dont-touch (held as dont-touch, the gates and mux copies stopped electrical repair with RSZ-3006 on the data nets that they load), and after the repair put every tree cell back to its noted cell.
 With the tree held, the tree stage on the same placement (run 46) read -103.2 ps over 65 endpoints after its repair (TNS -2,877.0 ps), hold +1.7 ps at SS and +10.6 ps at FF, and put two of the 1,823 tree cells back; run 41 had read -108.1 ps over 66.
+
+The top through the new stages (run 46)
+---------------------------------------
+
+``make TOP_THREADS=10 THREADS=10 top-final`` took run 39's placement through the tree stage with the clock port buffers and the held tree, the route stage with repair at global route, the ECO and the final stage, ten threads.
+Every figure is the stage's own (SS setup, hold at SS and FF):
+
+=======================================  ===================================  =========================  ========
+Point                                    core_clk setup                       core_clk hold, SS / FF     Time
+=======================================  ===================================  =========================  ========
+tree stage, after repair (placement)     -103.2 ps (65)                       +1.7 / +10.6 ps            -
+global route, before repair              -111.0 ps (33)                       -25.2 / -13.5 ps           730 s
+after electrical and setup repair        +10.9 ps                             -32.5 / -22.7 ps           778 s
+detailed route, extracted                -101.8 ps (445)                      -54.0 / -32.3 ps           2,567 s
+ECO repair (its own view)                +10.0 ps                             +15.0 ps                   87 s
+ECO route, final stage, extracted        -73.5 ps (86), TNS -1,675.9 ps       +12.4 / +8.2 ps            2,516 s
+=======================================  ===================================  =========================  ========
+
+The global route had no overflow, with M7 at 5.54% and M6 at 11.63%, and both detailed routes ended with no violation and no antenna violation.
+Most of the repair's 778 s is its two incremental routes with resistance-aware layer assignment; the setup repair itself took 30 s and resized 27 cells.
+The global route's parasitics read setup 112.7 ps better than the extracted wires of the same route, so that repair there is no stand-in for the ECO.
+The ECO sized up 236 cells, swapped 657 to a faster threshold and added 1,487 hold buffers, so that the final top has 57,219 cells, 4,217 of them hold buffers, and 2.6% SLVT cells.
+
+Routing the whole top again after the ECO moved the setup paths from the ECO's +10.0 ps to -73.5 ps.
+Grouped by start and end, the 86 misses are few:
+
+=======================================================================  =========  =========
+Start to end                                                             worst, ps  endpoints
+=======================================================================  =========  =========
+``evt_ready`` to the event queue's count, room and read slot             -73.5      9
+``local_write_bank`` to the pool SRAMs' ``wd_in``                        -68.4      58
+``multicast.head_register`` to P0's ``core_tx_data``                     -33.1      15
+``gather_transmit.transmit_entry`` to the gather reader's gate copies    -5.4       3
+``multicast.capture_bank`` to ``multicast.head_register``                -3.5       1
+=======================================================================  =========  =========
+
+The worst path shows two causes that the top's flow has not met before.
+The event port's budget counts from the register that sign-off's rule takes as the clock's mean, ``config_decoder.valid_below[1]``, clocked at 624.6 ps, while the event queue's count register is clocked at 529.1 ps, so that the spread of the register tree costs the input 95.5 ps.
+And the ECO's hold repair put an HB4xp67 (104.6 ps) on ``evt_ready``'s own net, which all of the queue's registers share, for a short path into one of them; the hold repair runs with ``-allow_setup_violations``, as the tree stage's does.
+In run 42 the local writer's path into the pool SRAMs carried an HB4xp67 of the same kind behind ``local_write_bank`` (118.7 ps); run 46's path has not been read cell by cell.
+
+A second ECO round (run 47)
+---------------------------
+
+``flow/top_eco.tcl`` with ``ECO_ROUND=2`` repairs again on the wires of a first round and differs in two things: its hold repair keeps setup met (no ``-allow_setup_violations``), and it takes the wires off only the nets whose pins changed or whose cells moved or changed size, so that the rest of the top keeps its wires.
+Its repair session on a copy of run 46's routed database, with that database's extracted parasitics, four threads:
+
+=====================================  ======================================
+Figure                                 Run 47 (repair session)
+=====================================  ======================================
+before the round                       setup -73.5 ps (86), hold met
+setup repair                           153 endpoints, +10.0 ps after 113 resized cells
+hold repair                            131 endpoints, +15.0 ps after 129 hold buffers
+cells added, resized, moved            132, 47, 25; 376 nets changed, 244 of them with wires taken off
+time                                   52 s
+=====================================  ======================================
+
+Its incremental route of those nets was stopped in its first iteration, when the machine's free memory fell to 8 GB beside the sign-off run of run 46, and has not run again; the round is not in the make flow, and run 46 stays the top's layout.

@@ -7,7 +7,7 @@ Two link-rate modes (`func_full`, `func_compat`) and scan shift (`scan_shift`) a
 
 <img src="runs/are_top_final.png" width="320" alt="Routed are_top: the L-shaped top with the four west and four south partitions, the staging banks and the scheduler SRAMs, and the top's cells">
 
-The picture is the routed top level, drawn by `flow/picture.py` from its final layout (run 42, on the signed-off partitions): the partitions and SRAMs drawn as plain blocks, the top's cells in blue.
+The picture is the routed top level, drawn by `flow/picture.py` from its final layout (run 46, on the signed-off partitions): the partitions and SRAMs drawn as plain blocks, the top's cells in blue.
 The routed partitions' own pictures are `runs/are_port_w_final.png` and `runs/are_port_s_final.png` (runs 37 and 38, signed off), and `runs/are_top_place.png` is the top placed on them (run 39).
 
 ## Status
@@ -21,32 +21,32 @@ Three changes took them there: `core_sum_ready` gives the top 550 ps and the par
 The command's notes stand beside the verdict: its drc deck runs on 36 of the die's 132 windows, asap7 has no LVS deck (lvs traces metal and vias to the cells' pins), ir is static with ideal supplies at the partition's pins, and one mutant survives (below).
 On the same layouts the project's own scripts pass: clock insertion and skew, utilization and SLVT share, the scan flush of all eight chains, the four-state reset simulation and the link clock mux switch test.
 
-The top is placed on the signed-off partitions' views (run 39), taken through the tree stage (run 41) and routed to GDS (run 42), but not closed, and its whole `signoff run` has never completed (Top level on the fourth pass's partitions).
-Placed with ideal clocks it misses core_clk by 21.3 ps on 14 endpoints, the worst from P0 into the multicast's packet registers.
-After the tree (run 41, placement parasitics) the register side meets the partitions' flops (mean 592.5 against 588.3 ps) and core_clk misses by 108.1 ps on 66 endpoints, every one a reach across the L into a clock gate's enable or an SRAM pin: P0's `core_tx_ready` into the multicast's gate copies, the event port's ready into the event queue, the local writer into the pool SRAMs, and P7 into the transmit units' gate copies; hold meets at +15.3 ps (SS) and +13.3 ps (FF).
-Routed (no global overflow, one short against P1's M6 obstruction left by the detailed route) and extracted, it reads -140.9 ps of setup over 684 endpoints and -42.8 ps (SS) and -26.8 ps (FF) of hold, since the top has no repair after the tree and no post-route ECO yet.
-On the routed top the core tree spans 567.4 to 679.0 ps across the hierarchy, 111.6 ps against 100, with the top's latest registers 84 ps over 595 ps.
+The top is placed on the signed-off partitions' views (run 39) and was taken to GDS twice: run 42 with no repair after the tree stage, and run 46 with the flow of commit cf226e3 (Top level: repair after routing), which adds port buffers on core_clk and scan_clk, holds the clock tree's cells through every repair, routes globally with resistance-aware layer assignment and repairs setup there, and ends in a post-route ECO on extracted parasitics that routes the whole top again.
+Run 46 is not closed: extracted, core_clk misses setup by 73.5 ps on 86 endpoints (TNS -1,675.9 ps), where run 42 missed by 140.9 ps on 684, and hold is met at +12.4 ps (SS) and +8.2 ps (FF), where run 42 missed by 42.8 and 26.8 ps.
+The misses are the event port's ready into the event queue (-73.5 ps on 9), where the register tree's spread and a hold buffer that the ECO put on the input's shared net cost the budget about 200 ps; the local writer into the pool SRAMs' write data (-68.4 ps on 58); and the multicast's head register into P0 (-33.1 ps on 15).
+Both detailed routes ended with no violation, and the global route with no overflow.
+The top's whole `signoff run` has never completed; a partial run on run 46 is recorded below.
 
 The table gives the targets of the specification against what has been measured, with the run that measured each figure.
-The partitions' figures come from runs 37 and 38 (the stages of commit ed43bd9 on the RTL of commit 62185b6); the top's placed, tree and routed figures from runs 39, 41 and 42 on their views.
+The partitions' figures come from runs 37 and 38 (the stages of commit ed43bd9 on the RTL of commit 62185b6); the top's placed figures from run 39 and its routed figures from run 46 (the stages of commit cf226e3) on their views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943.4 ps, met | partitions met: +16.9 ps (are_port_w) and +8.2 ps (are_port_s), all three modes. Top: -21.3 ps over 14 endpoints placed with ideal clocks; -108.1 ps over 66 endpoints after the tree (placement parasitics); -140.9 ps over 684 endpoints routed and extracted | signoff slack, runs 37 and 38; runs 39, 41 and 42 (the run table in runs/) |
-| Link clocks, setup at SS | 1,000 / 1,333.3 ps, met | met on both partitions at both rates and every corner; the top's link groups met after the tree | signoff slack, runs 37 and 38; run 41 |
-| Hold, every corner and mode | met | partitions met: +3.7 ps (are_port_w) and +4.9 ps (are_port_s) at worst. Top after the tree +15.3 ps at SS and +13.3 ps at FF (placement parasitics); routed and extracted -42.8 ps at SS and -26.8 ps at FF | signoff slack, runs 37 and 38; runs 41 and 42 |
+| Core clock, setup at SS with 5% OCV | 943.4 ps, met | partitions met: +16.9 ps (are_port_w) and +8.2 ps (are_port_s), all three modes. Top: -21.3 ps over 14 endpoints placed with ideal clocks; -103.2 ps over 65 endpoints after the tree (placement parasitics); -73.5 ps over 86 endpoints routed, repaired and extracted (run 42, without repair after the tree: -140.9 ps over 684) | signoff slack, runs 37 and 38; runs 39 and 46 (the run table in runs/) |
+| Link clocks, setup at SS | 1,000 / 1,333.3 ps, met | met on both partitions at both rates and every corner; the top's link groups met, routed and extracted | signoff slack, runs 37 and 38; run 46 |
+| Hold, every corner and mode | met | partitions met: +3.7 ps (are_port_w) and +4.9 ps (are_port_s) at worst. Top routed, repaired and extracted: +12.4 ps at SS and +8.2 ps at FF in func_full by the flow's own report | signoff slack, runs 37 and 38; run 46 |
 | Ring throughput (`ring_permille`) | 1000 | 1000 | bench workload in signoff's bench check, runs 37 and 38 |
 | Ring cut-through | 10 core cycles at most | 8 by design (FIFO read, three add stages, port output, one top register, P7 input, FIFO write) | port and top RTL, not yet measured by the bench |
-| Utilization | 58% partitions, 52% top | 57.3% (are_port_w) and 56.0% (are_port_s); top 51.2% of the L placed | `make measure-cells` on runs 37 and 38; run 39 |
-| Channels between partitions | 12 um at most | 5.40 um | top floorplan of commit 4e3b75f (runs 28 to 42) |
-| SLVT share | 25% of cells at most | 1.8% (are_port_w) and 1.9% (are_port_s); top 1.6% after the tree | `make measure-cells` on runs 37 and 38; run 41 |
+| Utilization | 58% partitions, 52% top | 57.3% (are_port_w) and 56.0% (are_port_s); top 51.5% of the L routed | `make measure-cells` on runs 37, 38 and 46 |
+| Channels between partitions | 12 um at most | 5.41 um (west column) and 5.57 um (south row) | `make measure-cells` on run 46 |
+| SLVT share | 25% of cells at most | 1.8% (are_port_w) and 1.9% (are_port_s); top 2.6%, the whole engine 2.0% | `make measure-cells` on runs 37, 38 and 46 |
 | Link tree insertion and skew | 420 ps, 80 ps | 385.7 to 419.4 ps with 33.7 ps of skew (are_port_w), 382.1 to 409.4 ps with 27.2 ps (are_port_s), full rate; 382.7 to 416.4 ps and 380.8 to 408.0 ps at the compatibility rate | `make measure-clocks` on runs 37 and 38 |
-| core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | partitions from the pin: 327.4 to 357.9 ps (are_port_w, 30.5 ps of skew) and 311.3 to 337.1 ps (are_port_s, 25.7 ps). Top, routed and extracted: top registers 580.0 to 679.0 ps, SRAMs 591.4 to 630.5 ps, the partitions' registers 567.4 to 617.3 ps behind pins at 278.3 to 292.7 ps; the hierarchy spans 567.4 to 679.0 ps, 111.6 ps, and misses both limits | `make measure-clocks` on runs 37, 38 and 42 |
+| core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | partitions from the pin: 327.4 to 357.9 ps (are_port_w, 30.5 ps of skew) and 311.3 to 337.1 ps (are_port_s, 25.7 ps). Top, routed and extracted: top registers 600.4 to 685.6 ps, SRAMs 613.7 to 639.3 ps, the partitions' registers 575.2 to 630.1 ps behind pins at 279.1 to 302.4 ps; the hierarchy spans 575.2 to 685.6 ps, 110.5 ps, and misses both limits (run 42: 567.4 to 679.0 ps, 111.6 ps) | `make measure-clocks` on runs 37, 38 and 46 |
 | Static IR drop | 1% partition, 2% top | partitions pass signoff's ir check: 0.81% (VDD) and 0.39% (VSS) on are_port_w, 0.60% and 0.43% on are_port_s; top not yet run | signoff ir, runs 37 and 38 |
 | Link clock mux pulses | none under 450 ps | shortest 484.8 ps at SS and 494.9 ps at FF, 10 switches each way, every word received and sent | `make switch` on runs 37 and 38 (Port partitions to GDS, fourth pass) |
 | Scan chains | eight a level, flushed | partitions 8 chains of 1,014 to 1,016 flops, flushed clean; top 8 chains of 9,141 to 9,158 flops, flushed clean on its final netlist with the first pass's partitions | `make scan-flush-port_w`, `scan-flush-port_s` on runs 37 and 38; Top level to GDS, first pass |
 | Four-state reset | no control output unknown after reset | pass on both (port up 23.4 and 34.7 ns after release); top passes with the second pass's partition netlists | `make reset-x-port_w`, `reset-x-port_s` on runs 37 and 38; Top level to GDS, first pass |
-| Cells | 25,000 a partition, 18,000 top logic, 218,000 in all | 41,873 and 41,600 routed partitions; top 56,059 after the tree, taps and buffers included | runs 37 and 38; run 41 |
+| Cells | 25,000 a partition, 18,000 top logic, 218,000 in all | 41,873 and 41,600 routed partitions; top 57,219 routed, 4,217 of them hold buffers, taps included | runs 37 and 38; run 46 |
 
 Figures that rest on the fakeram macros rest on their typical-only timing model and are estimates.
 
@@ -55,7 +55,9 @@ Figures that rest on the fakeram macros rest on their typical-only timing model 
 In place: the interface specification, the plan, the design review, the bench (twelve runs, all passing, and a partition bench of four runs in each partition's configuration; signoff's coverage check passes and runs in CI), the protocol models (`make model`, the scheduler with the RTL's eight slots), the flow from synthesis to GDS at every level with content-hashed stages, the designed clock trees, hold repair in every mode in the partitions, the partitions' views from their routed layouts, one corner a session, the switch test, the scan flush and four-state simulations, the measurement scripts of `flow/measure`, and both partitions signed off.
 Open, in the order of the work:
 
-- The top on the signed-off partitions: placed with ideal clocks at -21.3 ps (run 39), and after the tree at -108.1 ps on 66 endpoints, all reaches across the L into clock gate enables and SRAM pins (run 41); the fix lies in placement or in the RTL and is not yet made. Routed (run 42) it reads -140.9 ps of setup and -42.8 ps of hold with one short left, which a partial `signoff run` of slack agrees with, and that run also fails slew on 108 pins (the scan enables of the transmit units' clock gate copies, up to 518.4 ps) and its port_buffers item (4,154 ports meet logic with no buffer); it needs a post-route ECO like the partitions'; its core tree spans 111.6 ps across the hierarchy with the top's latest registers at 679.0 ps, against 100 ps and 595 ps (Top level on the fourth pass's partitions).
+- The top's setup (run 46, Top level: repair after routing): -73.5 ps over 86 endpoints once the ECO's whole route is extracted, where the ECO's own view read +10.0 ps. The misses are the event port's ready into the event queue (the budget's reference register clocked 95.5 ps after the queue's registers, and an HB4xp67 that the ECO's hold repair put on the input's shared net), the local writer into the pool SRAMs' write data, and the multicast's head register into P0. Next: a second ECO round on the final wires that keeps setup in its hold repair and routes only what it changes (written as `ECO_ROUND=2` in `flow/top_eco.tcl`, not yet in the make flow), and a register tree whose spread does not move the input budgets' reference register.
+- The top's core tree spans 110.5 ps across the hierarchy with the top's latest registers at 685.6 ps (run 46), against 100 ps and 595 ps; the partitions' own trees (about 300 ps) and branches to their pins (279 to 302 ps) already put their registers at 575 to 630 ps.
+- The top's electrical port_buffers item: sign-off reads each partition as its timing view and counts the 4,152 top ports wired straight to partition pins as meeting logic with no buffer; `make measure-ports` shows a buffer behind every such pin and at every other port (run 46), and the item stands in signoff/pending with a reason that starts with 'tool:'.
 - The top's whole `signoff run`: the attempt on the first pass's partitions passed ten checks and was ended by the out-of-memory killer in drc, which alone would take about 6.5 hours; the run needs the machine to itself (about 40 GB) and about seven hours (Top level to GDS, first pass).
 - Flat timing across the hierarchy (`make measure-flat`) on run 42, with the top's netlist and parasitics from a partial `signoff run`: core_clk -164.5 ps of setup at SS and -56.6 ps (SS) and -38.2 ps (FF) of hold in the functional modes, -55.7 ps of hold in scan shift, every link clock met (Top level on the fourth pass's partitions, section Flat timing across the hierarchy on run 42). The top's scan flush and reset simulation have not run on run 42.
 - One mutant survives on each partition, `'~|f_active' stuck at 0` in the link clock's stop logic, which no zero-delay simulation can show at the partition's pins; only a timed netlist simulation that releases `lnk_rst_n` between the raw clock's and the link tree's edges would, and none is written (Port partitions to GDS, fourth pass, section Bench).
@@ -76,10 +78,10 @@ The flow uses Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator and Ica
 |---|---|
 | `make test` | the landing checks that CI runs: reference model tests, generated vectors, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench,coverage` on each partition (the partition bench runs only under coverage and mutants), the flow of are_port_w through global placement with its checks, the floorplan and scan check, and `signoff run --early` on every level |
 | `make` | every result so far: each level through placement, the partitions' timing views and the pictures |
-| `make port_w-final`, `port_s-final`, `top-final` | one level to GDS (clock tree, routing, filler, extraction, GDS); each stage reruns only when the content of its inputs changes |
+| `make port_w-final`, `port_s-final`, `top-final` | one level to GDS (clock tree, routing, post-route ECO, filler, extraction, GDS; the top also repairs at global route); each stage reruns only when the content of its inputs changes |
 | `make port_w-views`, `port_s-views` | a partition's timing views from its routed layout, one corner a session |
 | `make signoff` | every level to GDS, the whole `signoff run` of each level (partitions first), then the project's own scripts: `make measure`, `make netlist-sims` and `make switch` |
-| `make measure` | clock insertion and skew of every tree, utilization, channels, SLVT share and hold padding, and flat timing across the hierarchy (`flow/measure`) |
+| `make measure` | clock insertion and skew of every tree, utilization, channels, SLVT share and hold padding, buffers at the top's ports (`make measure-ports`), and flat timing across the hierarchy (`flow/measure`) |
 | `make netlist-sims` | the scan flush of every chain and the four-state reset simulation, on each level's final netlist |
 | `make switch` | the link clock mux switch test on both routed partitions at SS and FF |
 | `make model` | the Murphi models of the link protocol and the scheduler (outside CI, about thirteen minutes) |
