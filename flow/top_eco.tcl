@@ -161,6 +161,17 @@ foreach net [$block getNets] {
     lappend touched $name
   }
 }
+# Nets that a check outside the flow marked (ECO_NETS), such as sign-off's
+# routing markers beside the partitions' pins, are routed again as well.
+if {[info exists ::env(ECO_NETS)]} {
+  # Names as the database writes them, brackets escaped, one a word
+  foreach name [regexp -all -inline {\S+} $::env(ECO_NETS)] {
+    if {[$block findNet $name] eq "NULL"} {
+      utl::error FLW 193 "ECO_NETS names $name, which is no net."
+    }
+    lappend touched $name
+  }
+}
 set touched [lsort -unique $touched]
 # Every wire goes, and the detailed route starts afresh on the global route's
 # guides. Routing only the changed nets around the old wires stopped twice with

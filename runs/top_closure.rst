@@ -143,3 +143,35 @@ time                                   52 s
 =====================================  ======================================
 
 Its incremental route of those nets was stopped in its first iteration, when the machine's free memory fell to 8 GB beside the sign-off run of run 46, and has not run again; the round is not in the make flow, and run 46 stays the top's layout.
+
+Checks on run 46
+----------------
+
+``make scan-flush-top`` on run 46's final netlist, with the signed-off partitions' netlists, passes:
+
+::
+
+    PASS scan-flush are_top (build/lead/s11/run46/6_final.v): 8 chains of 9135 to 9152 flops, 10252 shift cycles, 8879 bits compared with no mismatch, 2723 s
+
+``make reset-x-top`` passes on the same netlists:
+
+::
+
+    PASS reset-x are_top (build/lead/s11/run46/6_final.v): no control output unknown from 134.992 to 334.992 ns, every link up 34.692 ns after release, 65 s
+
+``make measure-ports`` passes on run 46 (87 ports meet a buffer at the top, 4,152 a partition pin behind which the partition's own port meets one buffer, 16 a partition's clock input), and fails on the placed top (``tests/cases/measure/unbuffered_clock_port.case``), whose core_clk and scan_clk pins still meet the test mux with no buffer.
+``make measure-cells`` passes: 51.5% of the L, SLVT 2.56% of the top's cells and 1.98% of the engine's, channels of 5.41 and 5.57 um.
+``make measure-clocks`` fails on the top's core tree, as on run 42: top registers 600.4 to 685.6 ps (the chain slices' output registers latest), SRAMs 613.7 to 639.3 ps, the partitions' registers 575.2 to 630.1 ps behind pins at 279.1 to 302.4 ps, 110.5 ps across the hierarchy; the partitions' own trees pass.
+
+A ``signoff run signoff/are_top.toml -j 6 --only slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics,routing,antenna,lvs,placement,macros,grid,levels,equiv,structure,ir,power`` on run 46 gave, in its own lines, before it ended:
+
+::
+
+    PASS  structure    7 of 7 items passed, 81 s
+    PASS  equiv        6 of 6 items passed, 86 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 333 s
+    PASS  power        19 of 19 items passed, 2200 s
+
+Its routing check's router pass found three markers beside the west partitions' pins, which the flow's detailed route had not reported: a minimum width and an end-of-line keep-out on M5 for ``chain[2].slice.out_data[26]`` and ``chain[3].slice.in_data[26]`` at (117.2, 134.0) um, and a metal spacing on M4 between ``chain[1].slice.out_data[41]`` and P2 at (117.1, 252.9) um.
+The run was then ended by the machine's out-of-memory killer, with its own process at 40 GB beside the incremental route of run 47 (11 GB), so it has no verdict on slack, clocks, electrical, routing, lvs or levels.

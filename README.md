@@ -44,22 +44,22 @@ The partitions' figures come from runs 37 and 38 (the stages of commit ed43bd9 o
 | core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | partitions from the pin: 327.4 to 357.9 ps (are_port_w, 30.5 ps of skew) and 311.3 to 337.1 ps (are_port_s, 25.7 ps). Top, routed and extracted: top registers 600.4 to 685.6 ps, SRAMs 613.7 to 639.3 ps, the partitions' registers 575.2 to 630.1 ps behind pins at 279.1 to 302.4 ps; the hierarchy spans 575.2 to 685.6 ps, 110.5 ps, and misses both limits (run 42: 567.4 to 679.0 ps, 111.6 ps) | `make measure-clocks` on runs 37, 38 and 46 |
 | Static IR drop | 1% partition, 2% top | partitions pass signoff's ir check: 0.81% (VDD) and 0.39% (VSS) on are_port_w, 0.60% and 0.43% on are_port_s; top not yet run | signoff ir, runs 37 and 38 |
 | Link clock mux pulses | none under 450 ps | shortest 484.8 ps at SS and 494.9 ps at FF, 10 switches each way, every word received and sent | `make switch` on runs 37 and 38 (Port partitions to GDS, fourth pass) |
-| Scan chains | eight a level, flushed | partitions 8 chains of 1,014 to 1,016 flops, flushed clean; top 8 chains of 9,141 to 9,158 flops, flushed clean on its final netlist with the first pass's partitions | `make scan-flush-port_w`, `scan-flush-port_s` on runs 37 and 38; Top level to GDS, first pass |
-| Four-state reset | no control output unknown after reset | pass on both (port up 23.4 and 34.7 ns after release); top passes with the second pass's partition netlists | `make reset-x-port_w`, `reset-x-port_s` on runs 37 and 38; Top level to GDS, first pass |
+| Scan chains | eight a level, flushed | partitions 8 chains of 1,014 to 1,016 flops, flushed clean; top 8 chains of 9,135 to 9,152 flops through the partitions' chains, 8,879 bits compared with no mismatch on run 46's final netlist | `make scan-flush-port_w`, `scan-flush-port_s` on runs 37 and 38; `make scan-flush-top` on run 46 |
+| Four-state reset | no control output unknown after reset | pass on both (port up 23.4 and 34.7 ns after release); top passes on run 46's final netlist with the signed-off partitions' (no control output unknown from 135.0 to 335.0 ns, every link up 34.7 ns after release) | `make reset-x-port_w`, `reset-x-port_s` on runs 37 and 38; `make reset-x-top` on run 46 |
 | Cells | 25,000 a partition, 18,000 top logic, 218,000 in all | 41,873 and 41,600 routed partitions; top 57,219 routed, 4,217 of them hold buffers, taps included | runs 37 and 38; run 46 |
 
 Figures that rest on the fakeram macros rest on their typical-only timing model and are estimates.
 
 ### Closed and open
 
-In place: the interface specification, the plan, the design review, the bench (twelve runs, all passing, and a partition bench of four runs in each partition's configuration; signoff's coverage check passes and runs in CI), the protocol models (`make model`, the scheduler with the RTL's eight slots), the flow from synthesis to GDS at every level with content-hashed stages, the designed clock trees, hold repair in every mode in the partitions, the partitions' views from their routed layouts, one corner a session, the switch test, the scan flush and four-state simulations, the measurement scripts of `flow/measure`, and both partitions signed off.
+In place: the interface specification, the plan, the design review, the bench (twelve runs, all passing, and a partition bench of four runs in each partition's configuration; signoff's coverage check passes and runs in CI), the protocol models (`make model`, the scheduler with the RTL's eight slots), the flow from synthesis to GDS at every level with content-hashed stages, the designed clock trees, hold repair in every mode in the partitions, the partitions' views from their routed layouts, one corner a session, the switch test, the scan flush and four-state simulations, the measurement scripts of `flow/measure`, both partitions signed off, and at the top repair at global route and a post-route ECO with the clock tree held through every repair.
 Open, in the order of the work:
 
 - The top's setup (run 46, Top level: repair after routing): -73.5 ps over 86 endpoints once the ECO's whole route is extracted, where the ECO's own view read +10.0 ps. The misses are the event port's ready into the event queue (the budget's reference register clocked 95.5 ps after the queue's registers, and an HB4xp67 that the ECO's hold repair put on the input's shared net), the local writer into the pool SRAMs' write data, and the multicast's head register into P0. Next: a second ECO round on the final wires that keeps setup in its hold repair and routes only what it changes (written as `ECO_ROUND=2` in `flow/top_eco.tcl`, not yet in the make flow), and a register tree whose spread does not move the input budgets' reference register.
 - The top's core tree spans 110.5 ps across the hierarchy with the top's latest registers at 685.6 ps (run 46), against 100 ps and 595 ps; the partitions' own trees (about 300 ps) and branches to their pins (279 to 302 ps) already put their registers at 575 to 630 ps.
 - The top's electrical port_buffers item: sign-off reads each partition as its timing view and counts the 4,152 top ports wired straight to partition pins as meeting logic with no buffer; `make measure-ports` shows a buffer behind every such pin and at every other port (run 46), and the item stands in signoff/pending with a reason that starts with 'tool:'.
 - The top's whole `signoff run`: the attempt on the first pass's partitions passed ten checks and was ended by the out-of-memory killer in drc, which alone would take about 6.5 hours; the run needs the machine to itself (about 40 GB) and about seven hours (Top level to GDS, first pass).
-- Flat timing across the hierarchy (`make measure-flat`) on run 42, with the top's netlist and parasitics from a partial `signoff run`: core_clk -164.5 ps of setup at SS and -56.6 ps (SS) and -38.2 ps (FF) of hold in the functional modes, -55.7 ps of hold in scan shift, every link clock met (Top level on the fourth pass's partitions, section Flat timing across the hierarchy on run 42). The top's scan flush and reset simulation have not run on run 42.
+- Flat timing across the hierarchy (`make measure-flat`) on run 42, with the top's netlist and parasitics from a partial `signoff run`: core_clk -164.5 ps of setup at SS and -56.6 ps (SS) and -38.2 ps (FF) of hold in the functional modes, -55.7 ps of hold in scan shift, every link clock met (Top level on the fourth pass's partitions, section Flat timing across the hierarchy on run 42). The top's scan flush and four-state reset simulation pass on run 46's final netlist.
 - One mutant survives on each partition, `'~|f_active' stuck at 0` in the link clock's stop logic, which no zero-delay simulation can show at the partition's pins; only a timed netlist simulation that releases `lnk_rst_n` between the raw clock's and the link tree's edges would, and none is written (Port partitions to GDS, fourth pass, section Bench).
 - Two mutants survive at the top and are argued, not tested, to be invisible at the pins: `lane_add` reset to 1 in the header parser, which is never read before a descriptor loads it, and `'~|c_active' stuck at 0`, which keeps the compatibility-rate gate open through a link reset (Port partitions to GDS, fourth pass, section Bench). The inverted test mux input is caught only by the test-mode bench, which a release run does not count.
 - A packet that a controller starts 13 to 23 link cycles after a core reset rises may be discarded or taken; the Interface specification now says so, and the bench checks only the 12th and 24th cycles.
