@@ -175,3 +175,20 @@ A ``signoff run signoff/are_top.toml -j 6 --only slack,clocks,electrical,sdc,con
 
 Its routing check's router pass found three markers beside the west partitions' pins, which the flow's detailed route had not reported: a minimum width and an end-of-line keep-out on M5 for ``chain[2].slice.out_data[26]`` and ``chain[3].slice.in_data[26]`` at (117.2, 134.0) um, and a metal spacing on M4 between ``chain[1].slice.out_data[41]`` and P2 at (117.1, 252.9) um.
 The run was then ended by the machine's out-of-memory killer, with its own process at 40 GB beside the incremental route of run 47 (11 GB), so it has no verdict on slack, clocks, electrical, routing, lvs or levels.
+
+``make measure-flat`` on run 46 read the top's netlist and parasitics from that run's layout export and extraction and the partitions' from their whole sign-off runs (runs 37 and 38), one sta session for each mode and corner:
+
+==============  ======  =====================  =====================
+Mode            Corner  core clock setup       core clock hold
+==============  ======  =====================  =====================
+func_full       SS      -68.4 ps (411)         -5.9 ps (18)
+func_full       FF      +295.5 ps              -1.6 ps (1)
+func_compat     SS      -68.4 ps (411)         -5.9 ps (18)
+func_compat     FF      +295.5 ps              -1.6 ps (1)
+scan_shift      SS      +4,366.6 ps            -6.0 ps (20)
+scan_shift      FF      +4,588.3 ps            -1.9 ps (1)
+==============  ======  =====================  =====================
+
+The worst setup endpoint is a pool SRAM's ``wd_in`` and the worst hold endpoints are chain slice registers (``chain[2].slice.skid_data[19]`` at SS); every link clock's register paths meet.
+Run 42 had read -164.5 ps of setup and -56.6 ps (SS) and -38.2 ps (FF) of hold in the functional modes and -55.7 ps of hold in scan shift.
+Flat, hold reads 18.3 ps (SS) and 9.8 ps (FF) worse than the top's own report on the partitions' timing views (+12.4 and +8.2 ps), on top registers whose data come from the partitions' sum outputs; why the views and the flat netlist differ by that much here has not been traced.

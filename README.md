@@ -59,7 +59,7 @@ Open, in the order of the work:
 - The top's core tree spans 110.5 ps across the hierarchy with the top's latest registers at 685.6 ps (run 46), against 100 ps and 595 ps; the partitions' own trees (about 300 ps) and branches to their pins (279 to 302 ps) already put their registers at 575 to 630 ps.
 - The top's electrical port_buffers item: sign-off reads each partition as its timing view and counts the 4,152 top ports wired straight to partition pins as meeting logic with no buffer; `make measure-ports` shows a buffer behind every such pin and at every other port (run 46), and the item stands in signoff/pending with a reason that starts with 'tool:'.
 - The top's whole `signoff run`: the attempt on the first pass's partitions passed ten checks and was ended by the out-of-memory killer in drc, which alone would take about 6.5 hours; the run needs the machine to itself (about 40 GB) and about seven hours (Top level to GDS, first pass).
-- Flat timing across the hierarchy (`make measure-flat`) on run 42, with the top's netlist and parasitics from a partial `signoff run`: core_clk -164.5 ps of setup at SS and -56.6 ps (SS) and -38.2 ps (FF) of hold in the functional modes, -55.7 ps of hold in scan shift, every link clock met (Top level on the fourth pass's partitions, section Flat timing across the hierarchy on run 42). The top's scan flush and four-state reset simulation pass on run 46's final netlist.
+- Flat timing across the hierarchy (`make measure-flat`) on run 46, with the top's netlist and parasitics from its partial `signoff run`: core_clk -68.4 ps of setup over 411 endpoints at SS and -5.9 ps (SS) and -1.6 ps (FF) of hold in the functional modes, -6.0 ps and -1.9 ps of hold in scan shift, every link clock's register paths met (Top level: repair after routing, section Checks on run 46; run 42 read -164.5 ps and -56.6 ps). The top's scan flush and four-state reset simulation pass on run 46's final netlist.
 - One mutant survives on each partition, `'~|f_active' stuck at 0` in the link clock's stop logic, which no zero-delay simulation can show at the partition's pins; only a timed netlist simulation that releases `lnk_rst_n` between the raw clock's and the link tree's edges would, and none is written (Port partitions to GDS, fourth pass, section Bench).
 - Two mutants survive at the top and are argued, not tested, to be invisible at the pins: `lane_add` reset to 1 in the header parser, which is never read before a descriptor loads it, and `'~|c_active' stuck at 0`, which keeps the compatibility-rate gate open through a link reset (Port partitions to GDS, fourth pass, section Bench). The inverted test mux input is caught only by the test-mode bench, which a release run does not count.
 - A packet that a controller starts 13 to 23 link cycles after a core reset rises may be discarded or taken; the Interface specification now says so, and the bench checks only the 12th and 24th cycles.
