@@ -193,15 +193,23 @@ $(TOP_DIR)/5_route.hash: $(TOP_DIR)/4_cts.odb FORCE
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.hash
 	$(OPENROAD) flow/top_route.tcl > $(TOP_DIR)/5_route.log 2>&1
 
-# Post-route ECO: extraction, repair on its parasitics, then the detailed route of the changed nets, each in a
-# session of its own (flow/top_eco.tcl).
+# Post-route ECO in two rounds (flow/top_eco.tcl), each an extraction, a repair on its parasitics and a detailed
+# route, in sessions of their own. The first routes the whole top again; the second keeps setup in its hold repair
+# and routes only the nets that it changed, and the nets named in TOP_ECO_NETS (run 47 named the three that
+# sign-off's routing check marked on run 46).
+TOP_ECO_NETS ?=
 $(TOP_DIR)/5_eco.hash: $(TOP_DIR)/5_route.odb FORCE
 	$(call hash,$< $(wildcard constraints/are_top/*.sdc) flow/top_eco.tcl $(TOP_STAGE_SETTINGS))
 
 $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_eco.hash
 	ECO_STEP=extract ECO_IN=5_route $(OPENROAD) flow/top_eco.tcl > $(TOP_DIR)/5_eco.extract.log 2>&1
 	ECO_STEP=repair ECO_IN=5_route ECO_OUT=5_eco_edit $(OPENROAD) flow/top_eco.tcl > $(TOP_DIR)/5_eco.repair.log 2>&1
-	ECO_STEP=route ECO_IN=5_eco_edit ECO_OUT=5_eco $(OPENROAD) flow/top_eco.tcl > $(TOP_DIR)/5_eco.route.log 2>&1
+	ECO_STEP=route ECO_IN=5_eco_edit ECO_OUT=5_eco1 $(OPENROAD) flow/top_eco.tcl > $(TOP_DIR)/5_eco.route.log 2>&1
+	ECO_ROUND=2 ECO_STEP=extract ECO_IN=5_eco1 $(OPENROAD) flow/top_eco.tcl > $(TOP_DIR)/5_eco2.extract.log 2>&1
+	ECO_ROUND=2 ECO_NETS='$(TOP_ECO_NETS)' ECO_STEP=repair ECO_IN=5_eco1 ECO_OUT=5_eco2_edit $(OPENROAD) \
+	  flow/top_eco.tcl > $(TOP_DIR)/5_eco2.repair.log 2>&1
+	ECO_ROUND=2 ECO_STEP=route ECO_IN=5_eco2_edit ECO_OUT=5_eco $(OPENROAD) flow/top_eco.tcl \
+	  > $(TOP_DIR)/5_eco2.route.log 2>&1
 
 $(TOP_DIR)/6_final.hash: $(TOP_DIR)/5_eco.odb FORCE
 	$(call hash,$< $(wildcard constraints/are_top/*.sdc) flow/top_final.tcl $(TOP_STAGE_SETTINGS))

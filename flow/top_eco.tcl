@@ -11,6 +11,8 @@ set step $::env(ECO_STEP)
 # Round 1 follows the route stage and routes the whole top again; round 2
 # follows round 1 and routes only the nets that it changed.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+# Reports of the first round are 5_eco.*, of the second 5_eco2.*
+set prefix [expr {$round == 1 ? "5_eco" : "5_eco2"}]
 read_db $build/$::env(ECO_IN).odb
 
 if {$step eq "extract"} {
@@ -37,7 +39,7 @@ if {$step eq "route"} {
   if {$open_nets > 0} {
     set start [clock seconds]
     for {set attempt 1} {1} {incr attempt} {
-      set route [list detailed_route -output_drc $build/5_eco.drc.rpt -drc_report_iter_step 5 -verbose 1 \
+      set route [list detailed_route -output_drc $build/${prefix}.drc.rpt -drc_report_iter_step 5 -verbose 1 \
         -droute_end_iter 20]
       if {![catch {tee -variable route_log $route} message]} {
         break
@@ -57,7 +59,7 @@ if {$step eq "route"} {
       utl::error FLW 188 "The incremental route reported no violation count."
     }
     puts "violations left by the incremental route: $left"
-    check_antennas -report_file $build/5_eco.antenna.rpt
+    check_antennas -report_file $build/${prefix}.antenna.rpt
   }
   write_db $build/$::env(ECO_OUT).odb
   exit
@@ -72,7 +74,7 @@ foreach corner $::corner_names {
 set_dont_use $tree_dont_use
 unset_dont_use $hold_cells
 set block [ord::get_db_block]
-timing_summary $build/5_eco.before.txt "[file tail $::env(ECO_IN)] before the ECO, extracted parasitics"
+timing_summary $build/${prefix}.before.txt "[file tail $::env(ECO_IN)] before the ECO, extracted parasitics"
 
 # Each net's pins, and each cell's master and place, before the edits
 proc net_pins {net} {
@@ -194,8 +196,8 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 189 "ECO: $added cells added, $resized resized, $moved moved, [llength $touched] nets changed;\
   wires taken off $destroyed nets."
-global_route -end_incremental -allow_congestion -resistance_aware -congestion_report_file $build/5_eco.congestion.rpt
+global_route -end_incremental -allow_congestion -resistance_aware -congestion_report_file $build/${prefix}.congestion.rpt
 estimate_parasitics -global_routing
-timing_summary $build/5_eco.global.txt "after the ECO's edits, global route parasitics"
-cell_summary $build/5_eco.cells.txt
+timing_summary $build/${prefix}.global.txt "after the ECO's edits, global route parasitics"
+cell_summary $build/${prefix}.cells.txt
 write_db $build/$::env(ECO_OUT).odb

@@ -142,7 +142,31 @@ cells added, resized, moved            132, 47, 25; 376 nets changed, 244 of the
 time                                   52 s
 =====================================  ======================================
 
-Its incremental route of those nets was stopped in its first iteration, when the machine's free memory fell to 8 GB beside the sign-off run of run 46, and has not run again; the round is not in the make flow, and run 46 stays the top's layout.
+Its first incremental route of those nets was stopped in its first iteration, when the machine's free memory fell to 8 GB beside the sign-off run of run 46 (which the out-of-memory killer then ended all the same).
+The repair was run again with the three nets that sign-off's routing check had marked on run 46 (``ECO_NETS``), which took their wires off too (379 nets changed, 247 with wires taken off, 503 nets without wires), and its route session, four threads, routed them in 2,069 s with no antenna violation and two violations left after its last iteration, both shorts of a top wire against a west partition's M6 obstruction beside its pins:
+
+::
+
+    violation type: Short
+        srcs: net:net20557 inst:u_port1
+        bbox = (116.9170, 398.4000) - (117.0720, 398.4320) on Layer M6
+    violation type: Short
+        srcs: net:net20612 inst:u_port2
+        bbox = (116.9170, 299.6480) - (117.0720, 299.6800) on Layer M6
+
+The final stage on that database (``flow/top_final.tcl`` in the scratch folder, eight threads) reads, extracted:
+
+=====================================  ======================================
+Figure                                 Run 47
+=====================================  ======================================
+core_clk setup, SS                     -29.8 ps (4 endpoints), TNS -43.7 ps
+core_clk hold, SS / FF                 +15.0 / +12.9 ps
+cells                                  57,351, 4,346 hold buffers, 2.6% SLVT
+=====================================  ======================================
+
+The event port's and the local writer's misses are gone; what is left is the multicast's head register into P0's ``core_tx_data`` (-29.8 ps) and the multicast's capture into its head register (-7.6 ps), two ends of the one reach from the pool banks to P0.
+So the second round converges where routing the whole top again did not, and the make flow now runs both rounds (``TOP_ECO_NETS`` names the extra nets; run 47 gave it the three above).
+The shorts against the partitions' obstructions, here, in run 42 and among sign-off's markers on run 46, all lie at x 116.9 to 117.2 um, on the east edge of the west partitions' obstruction, and are not yet prevented.
 
 Checks on run 46
 ----------------

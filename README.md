@@ -21,20 +21,19 @@ Three changes took them there: `core_sum_ready` gives the top 550 ps and the par
 The command's notes stand beside the verdict: its drc deck runs on 36 of the die's 132 windows, asap7 has no LVS deck (lvs traces metal and vias to the cells' pins), ir is static with ideal supplies at the partition's pins, and one mutant survives (below).
 On the same layouts the project's own scripts pass: clock insertion and skew, utilization and SLVT share, the scan flush of all eight chains, the four-state reset simulation and the link clock mux switch test.
 
-The top is placed on the signed-off partitions' views (run 39) and was taken to GDS twice: run 42 with no repair after the tree stage, and run 46 with the flow of commit cf226e3 (Top level: repair after routing), which adds port buffers on core_clk and scan_clk, holds the clock tree's cells through every repair, routes globally with resistance-aware layer assignment and repairs setup there, and ends in a post-route ECO on extracted parasitics that routes the whole top again.
-Run 46 is not closed: extracted, core_clk misses setup by 73.5 ps on 86 endpoints (TNS -1,675.9 ps), where run 42 missed by 140.9 ps on 684, and hold is met at +12.4 ps (SS) and +8.2 ps (FF), where run 42 missed by 42.8 and 26.8 ps.
-The misses are the event port's ready into the event queue (-73.5 ps on 9), where the register tree's spread and a hold buffer that the ECO put on the input's shared net cost the budget about 200 ps; the local writer into the pool SRAMs' write data (-68.4 ps on 58); and the multicast's head register into P0 (-33.1 ps on 15).
-Both detailed routes ended with no violation, and the global route with no overflow.
-The top's whole `signoff run` has never completed; a partial run on run 46 is recorded below.
+The top is placed on the signed-off partitions' views (run 39) and was taken to GDS three times: run 42 with no repair after the tree stage; run 46 with the flow of commit cf226e3 (Top level: repair after routing), which adds port buffers on core_clk and scan_clk, holds the clock tree's cells through every repair, routes globally with resistance-aware layer assignment and repairs setup there, and ends in a post-route ECO on extracted parasitics that routes the whole top again; and run 47, a second ECO round on run 46's wires that keeps setup in its hold repair and routes only what it changes (the scripts of commit 94611f2, run by hand in a scratch folder; the make flow now runs both rounds).
+Run 47 is the closest to closure and is not closed: extracted, core_clk misses setup by 29.8 ps on 4 endpoints (TNS -43.7 ps), all on the one reach from the pool banks through the multicast's head register to P0, and hold is met at +15.0 ps (SS) and +12.9 ps (FF); its incremental route left two shorts of top wires against the west partitions' M6 obstruction.
+Run 46 missed setup by 73.5 ps on 86 endpoints with hold met, and run 42 by 140.9 ps on 684 with hold missed by 42.8 ps.
+The top's whole `signoff run` has never completed; the partial runs on runs 46 and 47 are recorded below.
 
 The table gives the targets of the specification against what has been measured, with the run that measured each figure.
-The partitions' figures come from runs 37 and 38 (the stages of commit ed43bd9 on the RTL of commit 62185b6); the top's placed figures from run 39 and its routed figures from run 46 (the stages of commit cf226e3) on their views.
+The partitions' figures come from runs 37 and 38 (the stages of commit ed43bd9 on the RTL of commit 62185b6); the top's placed figures from run 39 and its routed figures from run 46 (the stages of commit cf226e3) and run 47 (its second ECO round) on their views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943.4 ps, met | partitions met: +16.9 ps (are_port_w) and +8.2 ps (are_port_s), all three modes. Top: -21.3 ps over 14 endpoints placed with ideal clocks; -103.2 ps over 65 endpoints after the tree (placement parasitics); -73.5 ps over 86 endpoints routed, repaired and extracted (run 42, without repair after the tree: -140.9 ps over 684) | signoff slack, runs 37 and 38; runs 39 and 46 (the run table in runs/) |
+| Core clock, setup at SS with 5% OCV | 943.4 ps, met | partitions met: +16.9 ps (are_port_w) and +8.2 ps (are_port_s), all three modes. Top: -21.3 ps over 14 endpoints placed with ideal clocks; -103.2 ps over 65 endpoints after the tree (placement parasitics); routed, repaired and extracted -73.5 ps over 86 endpoints after one ECO round and -29.8 ps over 4 after two (run 42, without repair after the tree: -140.9 ps over 684) | signoff slack, runs 37 and 38; runs 39, 46 and 47 (the run table in runs/) |
 | Link clocks, setup at SS | 1,000 / 1,333.3 ps, met | met on both partitions at both rates and every corner; the top's link groups met, routed and extracted | signoff slack, runs 37 and 38; run 46 |
-| Hold, every corner and mode | met | partitions met: +3.7 ps (are_port_w) and +4.9 ps (are_port_s) at worst. Top routed, repaired and extracted: +12.4 ps at SS and +8.2 ps at FF in func_full by the flow's own report | signoff slack, runs 37 and 38; run 46 |
+| Hold, every corner and mode | met | partitions met: +3.7 ps (are_port_w) and +4.9 ps (are_port_s) at worst. Top routed, repaired and extracted: +15.0 ps at SS and +12.9 ps at FF in func_full by the flow's own report (run 46: +12.4 and +8.2 ps) | signoff slack, runs 37 and 38; runs 46 and 47 |
 | Ring throughput (`ring_permille`) | 1000 | 1000 | bench workload in signoff's bench check, runs 37 and 38 |
 | Ring cut-through | 10 core cycles at most | 8 by design (FIFO read, three add stages, port output, one top register, P7 input, FIFO write) | port and top RTL, not yet measured by the bench |
 | Utilization | 58% partitions, 52% top | 57.3% (are_port_w) and 56.0% (are_port_s); top 51.5% of the L routed | `make measure-cells` on runs 37, 38 and 46 |
@@ -55,8 +54,9 @@ Figures that rest on the fakeram macros rest on their typical-only timing model 
 In place: the interface specification, the plan, the design review, the bench (twelve runs, all passing, and a partition bench of four runs in each partition's configuration; signoff's coverage check passes and runs in CI), the protocol models (`make model`, the scheduler with the RTL's eight slots), the flow from synthesis to GDS at every level with content-hashed stages, the designed clock trees, hold repair in every mode in the partitions, the partitions' views from their routed layouts, one corner a session, the switch test, the scan flush and four-state simulations, the measurement scripts of `flow/measure`, both partitions signed off, and at the top repair at global route and a post-route ECO with the clock tree held through every repair.
 Open, in the order of the work:
 
-- The top's setup (run 46, Top level: repair after routing): -73.5 ps over 86 endpoints once the ECO's whole route is extracted, where the ECO's own view read +10.0 ps. The misses are the event port's ready into the event queue (the budget's reference register clocked 95.5 ps after the queue's registers, and an HB4xp67 that the ECO's hold repair put on the input's shared net), the local writer into the pool SRAMs' write data, and the multicast's head register into P0. Next: a second ECO round on the final wires that keeps setup in its hold repair and routes only what it changes (written as `ECO_ROUND=2` in `flow/top_eco.tcl`, not yet in the make flow), and a register tree whose spread does not move the input budgets' reference register.
+- The top's setup: -29.8 ps over 4 endpoints after two ECO rounds (run 47, Top level: repair after routing), all on the reach from the pool banks through the multicast's head register (at about 293, 126 um) to P0's `core_tx_data` pins about 580 um away; one round (run 46) left -73.5 ps over 86, the event port's ready and the local writer's SRAM writes among them. The reach needs the head register placed between the banks and the west column, or a register stage on the way, and neither is made. The make flow's two rounds have not yet run end to end (run 47's second round was run by hand on run 46).
 - The top's core tree spans 110.5 ps across the hierarchy with the top's latest registers at 685.6 ps (run 46), against 100 ps and 595 ps; the partitions' own trees (about 300 ps) and branches to their pins (279 to 302 ps) already put their registers at 575 to 630 ps.
+- Shorts of top wires against the west partitions' M6 obstruction beside their pins, at x 116.9 to 117.2 um: one after run 42's route, two after run 47's incremental route, and three markers of sign-off's routing check on run 46 that the router had not reported; a routing keep-out along those edges is the next step.
 - The top's electrical port_buffers item: sign-off reads each partition as its timing view and counts the 4,152 top ports wired straight to partition pins as meeting logic with no buffer; `make measure-ports` shows a buffer behind every such pin and at every other port (run 46), and the item stands in signoff/pending with a reason that starts with 'tool:'.
 - The top's whole `signoff run`: the attempt on the first pass's partitions passed ten checks and was ended by the out-of-memory killer in drc, which alone would take about 6.5 hours; the run needs the machine to itself (about 40 GB) and about seven hours (Top level to GDS, first pass).
 - Flat timing across the hierarchy (`make measure-flat`) on run 46, with the top's netlist and parasitics from its partial `signoff run`: core_clk -68.4 ps of setup over 411 endpoints at SS and -5.9 ps (SS) and -1.6 ps (FF) of hold in the functional modes, -6.0 ps and -1.9 ps of hold in scan shift, every link clock's register paths met (Top level: repair after routing, section Checks on run 46; run 42 read -164.5 ps and -56.6 ps). The top's scan flush and four-state reset simulation pass on run 46's final netlist.
