@@ -64,7 +64,7 @@ Rows L1 to L4 were found later, by the protocol models and the workload run, and
      - The cell counts had no hold padding. Link inputs valid from 80 ps after the pin edge need about three buffers each against a tree of about 100 ps at FF (258 inputs a port), and the 1,804 SRAM inputs with 50 ps of hold could take up to 11,000 buffers if the SRAMs were clocked early.
      - medium
      - Hold padding is a size line of its own, and the SRAMs are clocked from the register tree.
-     - first routed partitions (Port partitions to GDS, first pass): 774 link input delay cells and 4,598 and 4,874 hold buffers, far above the estimate, since the link tree came out 250 to 500 ps deep at SS; second pass (Port partitions to GDS, second pass): 1,024 and 1,280 link input delay cells and 2,291 and 2,108 hold buffers, with hold met in every mode; the top's designed tree puts the SRAMs on its leaves beside the flops (Clock trees, second pass), and its routed SRAM pins lie 547 to 727 ps after the clock pin; third pass (Port partitions to GDS, third pass): 3,294 and 3,186 padding cells by ``make measure-cells``, of them 1,338 and 1,253 link input delay cells, with hold met in every mode on are_port_w and missed by 2.8 ps at FF on are_port_s; the signed-off partitions (runs 37 and 38) carry 3,535 and 3,590 hold padding cells (``make measure-cells``)
+     - first routed partitions (Port partitions to GDS, first pass): 774 link input delay cells and 4,598 and 4,874 hold buffers, far above the estimate, since the link tree came out 250 to 500 ps deep at SS; second pass (Port partitions to GDS, second pass): 1,024 and 1,280 link input delay cells and 2,291 and 2,108 hold buffers, with hold met in every mode; the top's designed tree puts the SRAMs on its leaves beside the flops (Clock trees, second pass), and its routed SRAM pins lie 547 to 727 ps after the clock pin; third pass (Port partitions to GDS, third pass): 3,294 and 3,186 padding cells by ``make measure-cells``, of them 1,338 and 1,253 link input delay cells, with hold met in every mode on are_port_w and missed by 2.8 ps at FF on are_port_s; the signed-off partitions (runs 37 and 38) carry 3,535 and 3,590 hold padding cells (``make measure-cells``); the top routed on them with its ECO (run 46, Top level: repair after routing) carries 4,217 hold buffers, with its SRAM clock pins at 613.7 to 639.3 ps against its registers' 600.4 to 685.6 ps (``make measure-cells``, ``make measure-clocks``)
    * - S1
      - Under traffic the controller ignored the port's outputs as soon as it changed ``lnk_rate``, while the port saw the change only after its synchronizer and went on launching for two or more cycles. Flits were lost, the receive credits lost with them never came back, and nothing said that ``lnk_clk_ready`` falls.
      - high

@@ -216,3 +216,39 @@ scan_shift      FF      +4,588.3 ps            -1.9 ps (1)
 The worst setup endpoint is a pool SRAM's ``wd_in`` and the worst hold endpoints are chain slice registers (``chain[2].slice.skid_data[19]`` at SS); every link clock's register paths meet.
 Run 42 had read -164.5 ps of setup and -56.6 ps (SS) and -38.2 ps (FF) of hold in the functional modes and -55.7 ps of hold in scan shift.
 Flat, hold reads 18.3 ps (SS) and 9.8 ps (FF) worse than the top's own report on the partitions' timing views (+12.4 and +8.2 ps), on top registers whose data come from the partitions' sum outputs; why the views and the flat netlist differ by that much here has not been traced.
+
+Checks on run 47
+----------------
+
+``signoff run signoff/are_top.toml -D build=build/lead/s11/b47 -j 4 --only slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics``, with run 47's database and GDS in a scratch build folder, gave in its own lines:
+
+::
+
+    PASS  parasitics   3 of 3 items passed, 2108 s
+    FAIL  electrical   9 of 19 items passed, 2108 s
+            fail slew/func_full/SS: 28 pins over; worst reduce_transmit.hold_register.gate.icg_copy7/SE 0.4333 ns (at most 0.32), ...
+            fail port_buffers: 4152 ports meet logic with no buffer or pad between: ... [open: tool: ...]
+    FAIL  slack        52 of 54 items passed, 2108 s
+            fail setup/func_full/SS: -0.029827 ns (at least 0), multicast.head_register.q[200]_reg/QN to u_port0/core_tx_data[200]; 4 of 24494 endpoints miss, by 0.04369 ns in all
+            fail setup/func_compat/SS: -0.029827 ns (at least 0), ...
+    PASS  corners      14 of 14 items passed, 2109 s
+
+Slack agrees with the final stage's report to the tenth of a picosecond, and every hold item, in every mode at every corner, passes.
+The slew misses are the scan enables of the transmit units' clock gate copies (433.3 ps at worst, 518.4 ps on run 42), which neither the repair at global route nor the ECO's electrical repair mended; the nets behind them are the next thing to read.
+The port_buffers item is the 'tool:' row of signoff/pending.
+The run's clocks, sdc, constrained and exceptions checks had not ended when this record was written.
+
+``make measure-flat`` on run 47 (its netlist and parasitics from that run):
+
+==============  ======  =====================  =====================
+Mode            Corner  core clock setup       core clock hold
+==============  ======  =====================  =====================
+func_full       SS      -65.1 ps (307)         -6.2 ps (12)
+func_full       FF      +295.5 ps              +2.9 ps
+func_compat     SS      -65.1 ps (307)         -6.2 ps (12)
+func_compat     FF      +295.5 ps              +2.9 ps
+scan_shift      SS      +4,366.7 ps            -6.3 ps (13)
+scan_shift      FF      +4,588.3 ps            +2.5 ps
+==============  ======  =====================  =====================
+
+Flat, the worst setup path runs from the multicast's head register into P0's own transmit slice (``u_port0/port.tx_slice.skid_data[200]``), 35.3 ps worse than the top reads it on P0's timing view, and the worst hold endpoint is again a chain slice register fed from a partition's sum output.

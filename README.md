@@ -24,7 +24,7 @@ On the same layouts the project's own scripts pass: clock insertion and skew, ut
 The top is placed on the signed-off partitions' views (run 39) and was taken to GDS three times: run 42 with no repair after the tree stage; run 46 with the flow of commit cf226e3 (Top level: repair after routing), which adds port buffers on core_clk and scan_clk, holds the clock tree's cells through every repair, routes globally with resistance-aware layer assignment and repairs setup there, and ends in a post-route ECO on extracted parasitics that routes the whole top again; and run 47, a second ECO round on run 46's wires that keeps setup in its hold repair and routes only what it changes (the scripts of commit 94611f2, run by hand in a scratch folder; the make flow now runs both rounds).
 Run 47 is the closest to closure and is not closed: extracted, core_clk misses setup by 29.8 ps on 4 endpoints (TNS -43.7 ps), all on the one reach from the pool banks through the multicast's head register to P0, and hold is met at +15.0 ps (SS) and +12.9 ps (FF); its incremental route left two shorts of top wires against the west partitions' M6 obstruction.
 Run 46 missed setup by 73.5 ps on 86 endpoints with hold met, and run 42 by 140.9 ps on 684 with hold missed by 42.8 ps.
-The top's whole `signoff run` has never completed; the partial runs on runs 46 and 47 are recorded below.
+The top's whole `signoff run` has never completed. A partial run on run 47 (slack, electrical, corners, parasitics and more) agrees with the flow on slack: every hold item passes in every mode and corner, and setup fails only on those 4 endpoints; electrical fails slew on 28 scan enable pins of the transmit units' clock gate copies (433.3 ps against 320 ps) and, as a 'tool:' row of signoff/pending, port_buffers. Flat timing on run 47 reads -65.1 ps of setup over 307 endpoints and -6.2 ps of hold at SS (+2.9 ps at FF).
 
 The table gives the targets of the specification against what has been measured, with the run that measured each figure.
 The partitions' figures come from runs 37 and 38 (the stages of commit ed43bd9 on the RTL of commit 62185b6); the top's placed figures from run 39 and its routed figures from run 46 (the stages of commit cf226e3) and run 47 (its second ECO round) on their views.
@@ -59,6 +59,8 @@ Open, in the order of the work:
 - Shorts of top wires against the west partitions' M6 obstruction beside their pins, at x 116.9 to 117.2 um: one after run 42's route, two after run 47's incremental route, and three markers of sign-off's routing check on run 46 that the router had not reported; a routing keep-out along those edges is the next step.
 - The top's electrical port_buffers item: sign-off reads each partition as its timing view and counts the 4,152 top ports wired straight to partition pins as meeting logic with no buffer; `make measure-ports` shows a buffer behind every such pin and at every other port (run 46), and the item stands in signoff/pending with a reason that starts with 'tool:'.
 - The top's whole `signoff run`: the attempt on the first pass's partitions passed ten checks and was ended by the out-of-memory killer in drc, which alone would take about 6.5 hours; the run needs the machine to itself (about 40 GB) and about seven hours (Top level to GDS, first pass).
+- The slew of the transmit units' clock gate copies' scan enables: 28 pins over 320 ps on run 47 (433.3 ps at worst; 518.4 ps on run 42), which neither the repair at global route nor the ECO mended; signoff/pending lists the items.
+- Flat timing across the hierarchy on run 47: -65.1 ps of setup over 307 endpoints (the multicast's head register into P0's transmit slice) and -6.2 ps of hold at SS in the functional modes, -6.3 ps in scan shift, met at FF (Top level: repair after routing, section Checks on run 47).
 - Flat timing across the hierarchy (`make measure-flat`) on run 46, with the top's netlist and parasitics from its partial `signoff run`: core_clk -68.4 ps of setup over 411 endpoints at SS and -5.9 ps (SS) and -1.6 ps (FF) of hold in the functional modes, -6.0 ps and -1.9 ps of hold in scan shift, every link clock's register paths met (Top level: repair after routing, section Checks on run 46; run 42 read -164.5 ps and -56.6 ps). The top's scan flush and four-state reset simulation pass on run 46's final netlist.
 - One mutant survives on each partition, `'~|f_active' stuck at 0` in the link clock's stop logic, which no zero-delay simulation can show at the partition's pins; only a timed netlist simulation that releases `lnk_rst_n` between the raw clock's and the link tree's edges would, and none is written (Port partitions to GDS, fourth pass, section Bench).
 - Two mutants survive at the top and are argued, not tested, to be invisible at the pins: `lane_add` reset to 1 in the header parser, which is never read before a descriptor loads it, and `'~|c_active' stuck at 0`, which keeps the compatibility-rate gate open through a link reset (Port partitions to GDS, fourth pass, section Bench). The inverted test mux input is caught only by the test-mode bench, which a release run does not count.
