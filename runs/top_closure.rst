@@ -252,3 +252,12 @@ scan_shift      FF      +4,588.3 ps            +2.5 ps
 ==============  ======  =====================  =====================
 
 Flat, the worst setup path runs from the multicast's head register into P0's own transmit slice (``u_port0/port.tx_slice.skid_data[200]``), 35.3 ps worse than the top reads it on P0's timing view, and the worst hold endpoint is again a chain slice register fed from a partition's sum output.
+
+The same run ended in SIGNOFF FAIL with 5 checks passed (parasitics, corners, constrained, exceptions, sdc) and slack, clocks and electrical failed; clocks failed only on clock-pin slew at TT:
+
+::
+
+    FAIL  clocks       12 of 15 items passed, 5788 s
+            fail slew/func_full/TT: 84.914 ps (at most 60), multicast.head_register.q[99]_reg/CLK; 2940 of 8194 pins over
+
+The worst pins sit behind the clock gate copies, each of which drives up to 32 flops with no leaf buffer; the tree's gate copy size is the thing to change.

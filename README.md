@@ -59,6 +59,7 @@ Open, in the order of the work:
 - Shorts of top wires against the west partitions' M6 obstruction beside their pins, at x 116.9 to 117.2 um: one after run 42's route, two after run 47's incremental route, and three markers of sign-off's routing check on run 46 that the router had not reported; a routing keep-out along those edges is the next step.
 - The top's electrical port_buffers item: sign-off reads each partition as its timing view and counts the 4,152 top ports wired straight to partition pins as meeting logic with no buffer; `make measure-ports` shows a buffer behind every such pin and at every other port (run 46), and the item stands in signoff/pending with a reason that starts with 'tool:'.
 - The top's whole `signoff run`: the attempt on the first pass's partitions passed ten checks and was ended by the out-of-memory killer in drc, which alone would take about 6.5 hours; the run needs the machine to itself (about 40 GB) and about seven hours (Top level to GDS, first pass).
+- Clock-pin slew at TT: 84.9 ps against 60 ps on 2,940 of the top's 8,194 register pins (run 47), behind clock gate copies that drive up to 32 flops each; signoff/pending lists the items.
 - The slew of the transmit units' clock gate copies' scan enables: 28 pins over 320 ps on run 47 (433.3 ps at worst; 518.4 ps on run 42), which neither the repair at global route nor the ECO mended; signoff/pending lists the items.
 - Flat timing across the hierarchy on run 47: -65.1 ps of setup over 307 endpoints (the multicast's head register into P0's transmit slice) and -6.2 ps of hold at SS in the functional modes, -6.3 ps in scan shift, met at FF (Top level: repair after routing, section Checks on run 47).
 - Flat timing across the hierarchy (`make measure-flat`) on run 46, with the top's netlist and parasitics from its partial `signoff run`: core_clk -68.4 ps of setup over 411 endpoints at SS and -5.9 ps (SS) and -1.6 ps (FF) of hold in the functional modes, -6.0 ps and -1.9 ps of hold in scan shift, every link clock's register paths met (Top level: repair after routing, section Checks on run 46; run 42 read -164.5 ps and -56.6 ps). The top's scan flush and four-state reset simulation pass on run 46's final netlist.
