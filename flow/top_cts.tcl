@@ -362,7 +362,7 @@ set_dont_use $tree_dont_use
 unset_dont_use $hold_cells
 set start [clock seconds]
 set tree_masters [clock_tree_masters]
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 20
 restore_clock_tree $tree_masters

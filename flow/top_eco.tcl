@@ -97,7 +97,7 @@ foreach inst [$block getInsts] {
 set start [clock seconds]
 global_route -start_incremental
 set tree_masters [clock_tree_masters]
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 # The first round lets hold repair cost setup, as the tree stage's does; a
 # second round on its wires keeps setup met, since the first put hold buffers

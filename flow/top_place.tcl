@@ -61,11 +61,74 @@ if {[llength $synthesis_buffers] == 0} {
 }
 remove_buffers {*}$synthesis_buffers
 
+# Multicast head register
+# The head register drives core_tx_data of all six compute ports, from P0 at the west arm's far
+# end to P5 in the south row. Global placement alone set it beside the multicast's store, south of the
+# pool banks (x 238 to 308 um, y 122 to 145 um on run 46), so its reach to P0 ran about 600 um,
+# over 200 of them back north past the capture logic that feeds it, and after both ECO rounds
+# that reach alone missed setup (-29.8 ps, run 47). The register is set down here as a block
+# at head_register_center, north-west of the pool banks on the way to P0, held there while
+# global placement places the logic around it, and then freed for legalization.
+set head_register_center {190 262}
+proc place_register_block {insts center_um columns} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row [lindex [$block getRows] 0]
+  set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+  set width 0
+  foreach inst $insts {
+    set width [expr {max($width, [[$inst getMaster] getWidth])}]
+  }
+  set pitch_x [expr {$width + [dbu 1.0]}]
+  set pitch_y [expr {2 * $row_height}]
+  set rows [expr {([llength $insts] + $columns - 1) / $columns}]
+  lassign $center_um center_x center_y
+  set left [expr {[dbu $center_x] - $columns * $pitch_x / 2}]
+  set bottom [expr {[dbu $center_y] - $rows * $pitch_y / 2}]
+  set left [expr {[$core xMin] + ($left - [$core xMin]) / $site_width * $site_width}]
+  set bottom [expr {[$core yMin] + ($bottom - [$core yMin]) / $pitch_y * $pitch_y}]
+  set orients [dict create]
+  foreach row [$block getRows] {
+    dict set orients [[$row getBBox] yMin] [$row getOrient]
+  }
+  set index 0
+  foreach inst $insts {
+    set x [expr {$left + ($index % $columns) * $pitch_x}]
+    set y [expr {$bottom + ($index / $columns) * $pitch_y}]
+    if {![dict exists $orients $y]} {
+      utl::error FLW 194 "No row at y [um $y] um for [$inst getName]."
+    }
+    $inst setLocation $x $y
+    $inst setOrient [dict get $orients $y]
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  utl::info FLW 195 [format "Placed %d cells of a register block at (%.1f, %.1f) to (%.1f, %.1f) um." \
+    [llength $insts] [um $left] [um $bottom] [um [expr {$left + $columns * $pitch_x}]] \
+    [um [expr {$bottom + $rows * $pitch_y}]]]
+}
+set head_register {}
+foreach inst [$block getInsts] {
+  if {[regexp {^multicast\.head_register\.} [$inst getName]]
+      && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    lappend head_register $inst
+  }
+}
+if {[llength $head_register] < 256} {
+  utl::error FLW 196 "Found [llength $head_register] flops of the multicast's head register, expected at least 256."
+}
+place_register_block [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  $head_register] $head_register_center 12
+
 # Timing-driven, so that the control logic that joins pins across the L moves towards its far
 # ends instead of the middle of its loads.
 set start [clock seconds]
 global_placement -density $::env(TOP_PLACE_DENSITY) -timing_driven
 puts "global placement [expr {[clock seconds] - $start}] s"
+foreach inst $head_register {
+  $inst setPlacementStatus PLACED
+}
 
 # Scan chains, after P0 to P7
 top_scan_stitch 8 5.4 10.0 u_port7 $build/3_place.scan.txt

@@ -31,14 +31,23 @@ proc read_top_constraints {} {
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set tree_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 set setup_margin 10
+# Electrical repair after placement aims this many percent under each slew
+# limit. On run 47 the clock gate copies' scan enables, routed on M2 to M4
+# through the bus band under the banks (190 um of wire over a span of about
+# 130 um), reached 434 ps against the limit of 320 once extracted, where each
+# repair's own estimate had found them within it.
+set slew_margin 40
 set hold_margin 15
 set top_root_buffer $::env(TOP_ROOT_BUFFER)
 set top_tree_buffers {BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
-# Designed tree: clock gate copies of at most 32 flops within 30 um, leaves of
+# Designed tree: clock gate copies of at most 16 flops within 30 um, leaves of
 # 16 sinks within 40 um, upper levels of 8 (the first within 150 um), BUFx24
 # branches to the partitions repeated every 100 um, and BUFx4 pads of about
-# 30 ps each
-set top_gate_max_flops 32
+# 30 ps each. Copies of 32 flops, as in the partitions, left 2,940 of the top's
+# 8,194 register clock pins over sign-off's 60 ps slew at TT (84.9 ps, run 47):
+# 32 clock pins of about 0.5 fF and their wire come to about 30 fF, and the
+# ICGx4's own table reads 55 ps at TT into 23 fF before the wire's share.
+set top_gate_max_flops 16
 set top_gate_cell ICGx4_ASAP7_75t_R
 set top_tree_sizes {16 8}
 # half-perimeter spans of a leaf's sinks and of each upper level's group, um
