@@ -29,6 +29,23 @@ if {$step eq "extract"} {
 if {$step eq "route"} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
   set block [ord::get_db_block]
+  # The route stage's keep-out strips beside the partitions' inner edges
+  # (commit 4066b06) left the west partitions' M4 pins no way up outside the
+  # edge: run 48's first detailed route ended its 20 iterations with 179
+  # violations, shorts on M4 to M6 against the west partitions and between
+  # their pins' nets at x 116.8 to 117.2 um, where run 46's had ended clean.
+  # They are taken out before the ECO's own routes.
+  set strips 0
+  foreach obstruction [$block getObstructions] {
+    if {![$obstruction isSystemReserved]} {
+      odb::dbObstruction_destroy $obstruction
+      incr strips
+    }
+  }
+  if {$strips != 0 && $strips != 16} {
+    utl::error FLW 201 "Found $strips routing obstructions besides the notch's, expected none or the route stage's 16."
+  }
+  puts "keep-out strips taken out: $strips"
   set open_nets 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {

@@ -4,18 +4,12 @@ read_db $build/5_eco.odb
 read_top_corners
 read_top_constraints
 
-# The route stage's keep-out strips along the partitions' edges served only
-# the router. They are the only obstructions that the flow makes; those over
-# the notch come with the L-shaped core and stay.
-set removed 0
+# No routing obstruction besides the notch's may reach the layout: the ECO's
+# routes take out the route stage's keep-out strips.
 foreach obstruction [[ord::get_db_block] getObstructions] {
   if {![$obstruction isSystemReserved]} {
-    odb::dbObstruction_destroy $obstruction
-    incr removed
+    utl::error FLW 200 "A routing obstruction besides the notch's is left in the routed top."
   }
-}
-if {$removed != 16} {
-  utl::error FLW 200 "Removed $removed routing obstructions, expected the route stage's 16 keep-out strips."
 }
 
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
