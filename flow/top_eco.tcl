@@ -29,12 +29,12 @@ if {$step eq "extract"} {
 if {$step eq "route"} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
   set block [ord::get_db_block]
-  # The route stage's keep-out strips beside the partitions' inner edges
-  # (commit 4066b06) left the west partitions' M4 pins no way up outside the
-  # edge: run 48's first detailed route ended its 20 iterations with 179
-  # violations, shorts on M4 to M6 against the west partitions and between
-  # their pins' nets at x 116.8 to 117.2 um, where run 46's had ended clean.
-  # They are taken out before the ECO's own routes.
+  # The route stage of commit 4066b06 made keep-out strips beside the
+  # partitions' inner edges, which left the west partitions' M4 pins no way up
+  # outside the edge: run 48's first detailed route ended its 20 iterations
+  # with 179 violations at x 116.8 to 117.2 um, where run 46's had ended clean.
+  # The route stage no longer makes them; a database that has them loses them
+  # here, before the ECO's own routes.
   set strips 0
   foreach obstruction [$block getObstructions] {
     if {![$obstruction isSystemReserved]} {

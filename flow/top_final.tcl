@@ -5,7 +5,7 @@ read_top_corners
 read_top_constraints
 
 # No routing obstruction besides the notch's may reach the layout: the ECO's
-# routes take out the route stage's keep-out strips.
+# routes take out any keep-out strips that a route stage of commit 4066b06 left.
 foreach obstruction [[ord::get_db_block] getObstructions] {
   if {![$obstruction isSystemReserved]} {
     utl::error FLW 200 "A routing obstruction besides the notch's is left in the routed top."

@@ -13,46 +13,6 @@ set_global_routing_layer_adjustment M7 0.10
 set_dont_use $tree_dont_use
 unset_dont_use $hold_cells
 
-# Keep-out strips along the partitions' inner edges
-# Each partition's view blocks M1 to M6 over its whole area, its pins on the
-# inner edge included, and the router still ended top wires on the layers
-# above and beside those pins a fraction of a track inside it: two M6 shorts
-# against the west partitions at x 116.9 to 117.07 um (run 47's incremental
-# route), and three markers of sign-off's routing check on run 46 at x 117.1
-# to 117.2 um. A strip of routing obstruction just outside each inner edge,
-# on the two layers that run beside the pins there (M5 and M6 for the west
-# partitions, whose pins are on M4; M4 and M6 for the south partitions, whose
-# pins are on M5), keeps every such wire end clear of the edge while the pins
-# stay reachable on their own layer. The final stage removes the strips.
-set keep_out_um 0.25
-set keep_outs 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock] || ![string match u_port* [$inst getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set west [expr {[$box xMin] < [dbu 10.0]}]
-  set south [expr {[$box yMin] < [dbu 10.0]}]
-  if {$west == $south} {
-    utl::error FLW 197 "[$inst getName] stands in neither the west column nor the south row."
-  }
-  if {$west} {
-    set strip [list [$box xMax] [$box yMin] [expr {[$box xMax] + [dbu $keep_out_um]}] [$box yMax]]
-    set layers {M5 M6}
-  } else {
-    set strip [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + [dbu $keep_out_um]}]]
-    set layers {M4 M6}
-  }
-  foreach layer $layers {
-    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] {*}$strip
-    incr keep_outs
-  }
-}
-if {$keep_outs != 16} {
-  utl::error FLW 198 "Made $keep_outs keep-out strips, expected 16."
-}
-utl::info FLW 199 "Routing keep-out strips of $keep_out_um um along the partitions' inner edges: $keep_outs."
-
 # Bounds of the first routing pass
 set route_iterations 15
 set detailed_iterations 20

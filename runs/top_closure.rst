@@ -261,3 +261,64 @@ The same run ended in SIGNOFF FAIL with 5 checks passed (parasitics, corners, co
             fail slew/func_full/TT: 84.914 ps (at most 60), multicast.head_register.q[99]_reg/CLK; 2940 of 8194 pins over
 
 The worst pins sit behind the clock gate copies, each of which drives up to 32 flops with no leaf buffer; the tree's gate copy size is the thing to change.
+
+Run 48: the head register placed, smaller gate copies, keep-out strips
+----------------------------------------------------------------------
+
+Run 48 is ``make TOP_THREADS=10 THREADS=10 top-final`` from placement with the flow of commit 4066b06 and, from the ECO on, commit f9c8dca, on the signed-off partitions' views (runs 37 and 38), ten threads.
+It puts into one run every change that runs 46 and 47 and the partial sign-off on run 47 called for:
+
+- The multicast's head register drives ``core_tx_data`` of all six compute ports. Placed by global placement alone (run 39's placement) it stood beside the multicast's store south of the pool banks, at x 238 to 308 um and y 122 to 145 um, so that its reach to P0's pins (y 465 to 573 um at x 117 um) ran about 600 um, over 200 of them back north past the capture logic at y 238 um. ``flow/top_place.tcl`` now sets its 256 flops down as a block of twelve columns at (175.9, 256.0) to (204.1, 267.8) um, north-west of the pool banks on the way to P0, fixed while global placement places the rest, then freed for legalization. A first try, an incremental global placement after the full one, did nothing: the placer skips its incremental mode once every cell is placed (GPL-0156).
+- Clock gate copies of at most 16 flops within 30 um, in place of 32 (``top_gate_max_flops``), for the clock-pin slew at TT.
+- Electrical repair 40% under each slew limit (``-slew_margin 40``) in the tree stage, at global route and in the ECO, for the gate copies' scan enables.
+- Strips of routing obstruction, 0.25 um wide, beside the partitions' inner edges on the two layers that run beside their pins (M5 and M6 at the west partitions, M4 and M6 at the south ones), for the shorts and sign-off's routing markers at x 116.9 to 117.2 um.
+
+Placement, against run 39's placement of run 46 (ideal clocks, placement parasitics; read by a script of ``report_checks`` from and to the head register on each database):
+
+=====================================  =========================  =========================
+Figure                                 run 39 (runs 46, 47)       run 48
+=====================================  =========================  =========================
+core_clk setup                         -21.3 ps (14), TNS -130.9  -14.9 ps (1), TNS -14.9
+head register to P0's core_tx_data     +3.2 ps                    +101.4 ps
+capture logic to the head register     +11.6 ps                   +6.5 ps
+cells, area                            70,548, 7,840.2 um2        71,765, 8,084.3 um2
+=====================================  =========================  =========================
+
+So the block gave the reach to P0 98 ps and took 5 ps from the side that feeds it.
+
+The tree stage made 16 to 30 copies of each 256-flop gate.
+Its own figures at SS, placement parasitics: the partitions' flops at 595.2 to 608.6 ps (mean 601.8 ps), the top's registers' mean 610.6 ps, and the top's registers and SRAMs at 584.7 to 639.9 ps; setup -78.1 ps over 24 endpoints after its repair (run 46: -103.2 ps over 65), hold +16.3 ps (SS) and +14.1 ps (FF), 58,104 cells, 0.5% SLVT, 719 clock buffers and 3,505 hold buffers.
+
+The route stage's global route took 852 s and had no overflow (M6 at 12.31%, M7 at 5.85%); setup read -78.1 ps over 48 endpoints before its repair and +10.4 ps after it.
+Its detailed route, 2,544 s, ended its 20 iterations with 179 violations, where run 46's had ended clean:
+
+::
+
+    [INFO DRT-0195] Start 20th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 179.
+    violation type: Short
+            srcs: net:chain\[0\].slice.in_data\[87\] inst:u_port0
+            bbox = (116.8800, 479.2210) - (116.9040, 479.3050) on Layer M5
+
+All of them lie at the west partitions' inner edges, x 116.8 to 117.2 um: shorts on M4, M5 and M6 against the partitions' obstruction and between the nets of neighbouring pins, end-of-line keep-outs on M4 and spacings on M5 and M6.
+The strips had taken the M5 and M6 tracks just outside the edge, where the router had brought the west partitions' M4 pins up, and it brought them up inside the partition instead.
+So the strips did the opposite of what they were for; the ECO (commit f9c8dca) takes them out before its routes, and the final stage checks that none is left.
+Extracted, the routed stage read setup -96.8 ps over 435 endpoints (TNS -10,314.3 ps) and hold -50.6 ps (SS) and -42.8 ps (FF).
+
+The ECO's first round found 687 slew misses at the 40% margin and put 612 buffers on 630 nets; its setup repair took 544 endpoints to +10.1 ps by its own view, with 392 cells resized (389 of them to a faster threshold), and its hold repair 1,666 endpoints to +15.0 ps with 1,609 hold buffers: 60,451 cells, 1.3% SLVT, 5,113 hold buffers.
+Its incremental global route, with the strips still in place, ended with congestion (GRT-0115), and on those parasitics setup read -1,522.3 ps over 360 endpoints, where run 46's read +3.6 ps; where those parasitics detour has not been traced.
+Its detailed route of every net, without the strips, had 35,915 violations after its first iteration and 4,362 after its second.
+The route ended after 2,912 s with 13 violations left after its last iteration, and its extraction read:
+
+=====================================  ======================================
+Figure                                 Run 48, after the first ECO round
+=====================================  ======================================
+core_clk setup, SS                     -2,325.8 ps (829), TNS -354,991.5 ps
+core_clk hold, SS / FF                 -1.4 ps (1) / +8.2 ps
+=====================================  ======================================
+
+The second round's repair took setup only to -1,556.2 ps over 139 endpoints (RSZ-0062), the worst into ``gather_reader.head_data[154]``, with 1,001 RSZ-0075 warnings (makeBufferedNet failed), and the run was stopped in that round's route for lack of time in the session.
+Run 48 therefore has no final database, no GDS and no checks, and none of its changes is judged by it past placement and the tree stage.
+Where the setup of more than two nanoseconds came from has not been traced: the paths of the extracted first round were not read.
+The figures point at the ECO's first round rather than at the placement or the tree, since the route stage's own extraction read -96.8 ps, about what run 46's read (-101.8 ps): that round's global route ended with congestion and read -1,522.3 ps, so its guides, made with the strips still in place, are the first thing to read.
+The route stage no longer makes the strips (the commit after f9c8dca); the head register block, the gate copies of 16 flops and the 40% slew margin stay in the flow, unjudged past the tree stage.
