@@ -319,6 +319,17 @@ core_clk hold, SS / FF                 -1.4 ps (1) / +8.2 ps
 
 The second round's repair took setup only to -1,556.2 ps over 139 endpoints (RSZ-0062), the worst into ``gather_reader.head_data[154]``, with 1,001 RSZ-0075 warnings (makeBufferedNet failed), and the run was stopped in that round's route for lack of time in the session.
 Run 48 therefore has no final database, no GDS and no checks, and none of its changes is judged by it past placement and the tree stage.
-Where the setup of more than two nanoseconds came from has not been traced: the paths of the extracted first round were not read.
+The worst path of the extracted first round, read afterwards in a session of its own on that round's database and parasitics (SS), shows where the time goes: two nets of one path carry 133.2 fF and 169.7 fF, several hundred micrometres of wire each, and take 971.9 ps and 1,462.1 ps:
+
+::
+
+    Fanout    Cap   Slew  Delay   Time   Description
+         1  133.2  675.4  110.7 1312.6 ^ place19256/Y (BUFx3_ASAP7_75t_R)
+         1  169.7 1108.2  971.9 2284.4 ^ wire37231/Y (BUFx2_ASAP7_75t_L)
+         3    4.1  113.0 1462.1 3746.5 ^ _49843_/Y (OA21x2_ASAP7_75t_R)
+                            -2325.8   slack (VIOLATED)
+
+from ``gather_reader.capture_bank[1]`` to ``gather_reader.head_data[154]``; the second round's repair warned 1,001 times that it could not buffer the net of ``_49843_`` (RSZ-0075).
+Whether those wires were routed around something or their cells were set far apart, and how many of the 829 endpoints share such nets, has not been read.
 The figures point at the ECO's first round rather than at the placement or the tree, since the route stage's own extraction read -96.8 ps, about what run 46's read (-101.8 ps): that round's global route ended with congestion and read -1,522.3 ps, so its guides, made with the strips still in place, are the first thing to read.
 The route stage no longer makes the strips (the commit after f9c8dca); the head register block, the gate copies of 16 flops and the 40% slew margin stay in the flow, unjudged past the tree stage.

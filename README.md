@@ -24,7 +24,7 @@ On the same layouts the project's own scripts pass: clock insertion and skew, ut
 The top is placed on the signed-off partitions' views (run 39) and was taken to GDS three times: run 42 with no repair after the tree stage; run 46 with the flow of commit cf226e3 (Top level: repair after routing), which adds port buffers on core_clk and scan_clk, holds the clock tree's cells through every repair, routes globally with resistance-aware layer assignment and repairs setup there, and ends in a post-route ECO on extracted parasitics that routes the whole top again; and run 47, a second ECO round on run 46's wires that keeps setup in its hold repair and routes only what it changes (the scripts of commit 94611f2, run by hand in a scratch folder; the make flow now runs both rounds).
 Run 47 is the closest to closure and is not closed: extracted, core_clk misses setup by 29.8 ps on 4 endpoints (TNS -43.7 ps), all on the one reach from the pool banks through the multicast's head register to P0, and hold is met at +15.0 ps (SS) and +12.9 ps (FF); its incremental route left two shorts of top wires against the west partitions' M6 obstruction.
 Run 46 missed setup by 73.5 ps on 86 endpoints with hold met, and run 42 by 140.9 ps on 684 with hold missed by 42.8 ps.
-Run 48 (commits 4066b06 and f9c8dca) set the multicast's head register down as a block north-west of the pool banks before global placement, built the tree with clock gate copies of at most 16 flops, repaired 40% under the slew limits and routed with keep-out strips beside the partitions' edges. Placed, its reach to P0 gained 98 ps and core_clk read -14.9 ps on one endpoint; the strips made the route stage's detailed route end with 179 violations at the west partitions' edges, and after the first ECO round the extracted setup read -2,325.8 ps over 829 endpoints, which has not been traced. Run 48 was stopped in its second ECO round with no GDS, so runs 46 and 47 stay the top's figures (Top level: repair after routing, section Run 48). The route stage no longer makes the strips.
+Run 48 (commits 4066b06 and f9c8dca) set the multicast's head register down as a block north-west of the pool banks before global placement, built the tree with clock gate copies of at most 16 flops, repaired 40% under the slew limits and routed with keep-out strips beside the partitions' edges. Placed, its reach to P0 gained 98 ps and core_clk read -14.9 ps on one endpoint; the strips made the route stage's detailed route end with 179 violations at the west partitions' edges, and after the first ECO round the extracted setup read -2,325.8 ps over 829 endpoints, which comes from single nets of 133 to 170 fF on the worst path (gather_reader's capture into its head data), not yet traced further. Run 48 was stopped in its second ECO round with no GDS, so runs 46 and 47 stay the top's figures (Top level: repair after routing, section Run 48). The route stage no longer makes the strips.
 The top's whole `signoff run` has never completed. A partial run on run 47 (slack, electrical, corners, parasitics and more) agrees with the flow on slack: every hold item passes in every mode and corner, and setup fails only on those 4 endpoints; electrical fails slew on 28 scan enable pins of the transmit units' clock gate copies (433.3 ps against 320 ps) and, as a 'tool:' row of signoff/pending, port_buffers. Flat timing on run 47 reads -65.1 ps of setup over 307 endpoints and -6.2 ps of hold at SS (+2.9 ps at FF).
 
 The table gives the targets of the specification against what has been measured, with the run that measured each figure.
