@@ -193,18 +193,29 @@ $(TOP_DIR)/5_route.hash: $(TOP_DIR)/4_cts.odb FORCE
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.hash
 	$(OPENROAD) flow/top_route.tcl > $(TOP_DIR)/5_route.log 2>&1
 
+# Routing detour check (flow/route_detours.py): a net routed more than three times its pin box and 150 um beyond
+# it fails the stage. Run 48's first ECO round routed 213 nets so, up to 998 um for a 131 um box, around the
+# die's south edge (records: runs/top_closure.rst, section Run 49).
+# The report (.rpt) stays when the check fails; the .txt is its copy once it passes.
+detours = DETOUR_DB=$(1) DETOUR_OUT=$(2:.txt=.rpt) $(OPENROAD) -python flow/route_detours.py > $(2:.txt=.log) 2>&1 \
+	  || { tail -3 $(2:.txt=.log); exit 1; }; cp $(2:.txt=.rpt) $(2)
+
+$(TOP_DIR)/5_route.detours.txt: $(TOP_DIR)/5_route.odb flow/route_detours.py
+	$(call detours,$<,$@)
+
 # Post-route ECO in two rounds (flow/top_eco.tcl), each an extraction, a repair on its parasitics and a detailed
 # route, in sessions of their own. The first routes the whole top again; the second keeps setup in its hold repair
 # and routes only the nets that it changed, and the nets named in TOP_ECO_NETS (run 47 named the three that
 # sign-off's routing check marked on run 46).
 TOP_ECO_NETS ?=
-$(TOP_DIR)/5_eco.hash: $(TOP_DIR)/5_route.odb FORCE
+$(TOP_DIR)/5_eco.hash: $(TOP_DIR)/5_route.odb FORCE | $(TOP_DIR)/5_route.detours.txt
 	$(call hash,$< $(wildcard constraints/are_top/*.sdc) flow/top_eco.tcl $(TOP_STAGE_SETTINGS))
 
 $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_eco.hash
 	ECO_STEP=extract ECO_IN=5_route $(OPENROAD) flow/top_eco.tcl > $(TOP_DIR)/5_eco.extract.log 2>&1
 	ECO_STEP=repair ECO_IN=5_route ECO_OUT=5_eco_edit $(OPENROAD) flow/top_eco.tcl > $(TOP_DIR)/5_eco.repair.log 2>&1
 	ECO_STEP=route ECO_IN=5_eco_edit ECO_OUT=5_eco1 $(OPENROAD) flow/top_eco.tcl > $(TOP_DIR)/5_eco.route.log 2>&1
+	$(call detours,$(TOP_DIR)/5_eco1.odb,$(TOP_DIR)/5_eco1.detours.txt)
 	ECO_ROUND=2 ECO_STEP=extract ECO_IN=5_eco1 $(OPENROAD) flow/top_eco.tcl > $(TOP_DIR)/5_eco2.extract.log 2>&1
 	ECO_ROUND=2 ECO_NETS='$(TOP_ECO_NETS)' ECO_STEP=repair ECO_IN=5_eco1 ECO_OUT=5_eco2_edit $(OPENROAD) \
 	  flow/top_eco.tcl > $(TOP_DIR)/5_eco2.repair.log 2>&1
@@ -217,6 +228,9 @@ $(TOP_DIR)/6_final.hash: $(TOP_DIR)/5_eco.odb FORCE
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.hash
 	$(OPENROAD) flow/top_final.tcl > $(TOP_DIR)/6_final.log 2>&1
 
+$(TOP_DIR)/6_final.detours.txt: $(TOP_DIR)/6_final.odb flow/route_detours.py
+	$(call detours,$<,$@)
+
 $(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.odb flow/picture.py
 	MACRO_LEFS="$(abspath $(TOP_SRAM_LEFS) $(TOP_PARTITION_LEFS))" $(PYTHON_EXE) flow/picture.py $(TOP_DIR)/6_final.def \
 	  $@ 480 outlines
@@ -226,9 +240,9 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_PARTITION_GDS)
 
 .PHONY: top-cts top-route top-eco top-final
 top-cts: $(TOP_DIR)/4_cts.odb
-top-route: $(TOP_DIR)/5_route.odb
+top-route: $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.detours.txt
 top-eco: $(TOP_DIR)/5_eco.odb
-top-final: $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.png
+top-final: $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.png $(TOP_DIR)/6_final.detours.txt
 
 .PHONY: top-synth top-floorplan top-place
 top-synth: $(TOP_DIR)/1_synth.v

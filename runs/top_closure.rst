@@ -333,3 +333,26 @@ from ``gather_reader.capture_bank[1]`` to ``gather_reader.head_data[154]``; the 
 Whether those wires were routed around something or their cells were set far apart, and how many of the 829 endpoints share such nets, has not been read.
 The figures point at the ECO's first round rather than at the placement or the tree, since the route stage's own extraction read -96.8 ps, about what run 46's read (-101.8 ps): that round's global route ended with congestion and read -1,522.3 ps, so its guides, made with the strips still in place, are the first thing to read.
 The route stage no longer makes the strips (the commit after f9c8dca); the head register block, the gate copies of 16 flops and the 40% slew margin stay in the flow, unjudged past the tree stage.
+
+Run 49: run 48's detours traced, the route stage again without strips
+---------------------------------------------------------------------
+
+Run 48's first ECO round was read again, on its routed database and extracted parasitics, in sessions of their own.
+Its parasitics hold 112 nets over 60 fF; in run 47's final parasitics no net reaches 50 fF (the largest, 48.4 fF, of 66,041 nets).
+Their wires were measured segment by segment from the routed database and set against the box around their pins: the two nets of the worst path run 667.8 um for a 42.9 um box and 824.3 um for a 69.2 um box, and every one of the 40 largest runs 500 to 1,000 um, most of it on M6 and M7, for a box of 25 to 131 um.
+The wires leave the cells near y 146 um, climb to M7, run down to the die's south edge and back along it (M2, M4 and M6 segments at y 0.8 to 0.9 um, from x 236 to 458 um), and climb again to their sinks:
+
+::
+
+    net19256 (place19256/Y to wire37231/A), pins 42.9 um apart, 667.8 um of wire
+       M7 234.560   1.024 234.592 107.168
+       M2 237.024   0.918 344.466   0.936
+       M7 344.960   1.088 344.992 117.344
+
+So the cells were not set far apart: the wires were routed around something.
+The guides that the detailed route followed came from the incremental global route of that round's repair session, which ran with the 16 keep-out strips still in place (they were taken out only in the route session) and ended with congestion (GRT-0115); the detailed route, without the strips, kept those guides.
+Run 47's final database has no such net (below).
+
+A check now stands in the flow for this: ``flow/route_detours.py`` (run by the Makefile on the route stage's database, on the first ECO round's and on the final one) counts the nets whose routed length is more than three times their pin box and more than 150 um beyond it, and fails the stage if there is one.
+On run 48's first ECO round it finds 213 such nets and exits 1; on run 47's final database it finds none of 66,041 routed nets and exits 0.
+A database that does not exist also exits 1.
