@@ -53,6 +53,29 @@ if {$step eq "route"} {
     }
   }
   puts "nets without wires: $open_nets"
+  # Round 1 takes every wire off, and its repair session's incremental
+  # global route then routed all of them again around the repair's edits:
+  # on runs 48 and 49 it ended with congestion (GRT-0115) and read setup at
+  # -1,522.3 and -1,417.2 ps, and run 48's detailed route followed its guides
+  # into 213 nets more than three times their pin box, up to 998 um for a
+  # 131 um box, around the die's south edge (Top level: repair after routing,
+  # section Run 49). The route stage's own global route of the same placement
+  # had no overflow. So round 1 routes the whole top globally again here, as
+  # the route stage does, and the detailed route follows those guides.
+  if {$round == 1} {
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(TOP_MAX_LAYER) $::env(TOP_ROUTE_ADJUSTMENT)
+    set_global_routing_layer_adjustment M6 0.10
+    set_global_routing_layer_adjustment M7 0.10
+    set start [clock seconds]
+    pin_access
+    global_route -congestion_iterations 15 -allow_congestion -resistance_aware \
+      -congestion_report_file $build/${prefix}.congestion.rpt -verbose
+    puts "global_route [expr {[clock seconds] - $start}] s"
+    read_top_corners
+    read_top_constraints
+    estimate_parasitics -global_routing
+    timing_summary $build/${prefix}.global_full.txt "after the ECO's edits, a new global route's parasitics"
+  }
   if {$open_nets > 0} {
     set start [clock seconds]
     for {set attempt 1} {1} {incr attempt} {
@@ -190,6 +213,30 @@ if {[info exists ::env(ECO_NETS)]} {
     }
     lappend touched $name
   }
+}
+# The second round also routes again every net that the first round's
+# detailed route left in a violation (its last report, 5_eco.drc.rpt): run
+# 49's route stage stopped at about 120 violations beside the west
+# partitions' pins, and a whole reroute may leave some.
+if {$round == 2} {
+  set drc_report $build/5_eco.drc.rpt
+  if {![file exists $drc_report]} {
+    utl::error FLW 202 "No report of the first round's detailed route ($drc_report)."
+  }
+  set channel [open $drc_report]
+  set marked 0
+  foreach name [regexp -all -inline {net:(\S+)} [read $channel]] {
+    if {[string match net:* $name]} {
+      continue
+    }
+    if {[$block findNet $name] eq "NULL"} {
+      utl::error FLW 203 "The first round's violation report names $name, which is no net."
+    }
+    lappend touched $name
+    incr marked
+  }
+  close $channel
+  puts "nets in the first round's violations: $marked"
 }
 set touched [lsort -unique $touched]
 # Every wire goes, and the detailed route starts afresh on the global route's

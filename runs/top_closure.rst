@@ -350,9 +350,24 @@ The wires leave the cells near y 146 um, climb to M7, run down to the die's sout
        M7 344.960   1.088 344.992 117.344
 
 So the cells were not set far apart: the wires were routed around something.
-The guides that the detailed route followed came from the incremental global route of that round's repair session, which ran with the 16 keep-out strips still in place (they were taken out only in the route session) and ended with congestion (GRT-0115); the detailed route, without the strips, kept those guides.
+The guides that the detailed route followed came from the incremental global route of that round's repair session, which had ended with congestion (GRT-0115).
+That session still had the 16 keep-out strips (they were taken out only in the route session), so the strips were the first suspect; run 49 (below) shows that they were not the cause.
 Run 47's final database has no such net (below).
 
 A check now stands in the flow for this: ``flow/route_detours.py`` (run by the Makefile on the route stage's database, on the first ECO round's and on the final one) counts the nets whose routed length is more than three times their pin box and more than 150 um beyond it, and fails the stage if there is one.
 On run 48's first ECO round it finds 213 such nets and exits 1; on run 47's final database it finds none of 66,041 routed nets and exits 0.
 A database that does not exist also exits 1.
+
+Run 49 goes on from run 48's tree-stage database (commit fb00f6c's flow, the route stage without strips), by ``make top-final``.
+The route stage's global route took 986 s with no overflow (M6 12.33%, M7 5.85%); setup read -74.4 ps over 45 endpoints before its repair and +10.4 ps after it, as in run 48.
+Its detailed route took 3,043 s and ended its 20 iterations with 119 violations, again all at the west partitions' inner edges (x 116.9 to 117.2 um): shorts on M4 to M6 against the partitions' obstruction and between the nets of neighbouring pins, and end-of-line keep-outs on M4.
+So the strips had only added to them (179 in run 48); run 46's route stage, on its own placement, had ended clean.
+Along those edges the west partitions have 933 M4 pins each, at a pitch of 0.096 and 0.144 um, under an M5 and M6 obstruction that reaches the edge; the first 5 um of the top beside them is 41.1% cells by area on run 48's placement against 36.0% on run 46's.
+The routing detour check found none of 66,939 routed nets over its limit on the route stage's database.
+Extracted, the route stage read setup -111.8 ps over 502 endpoints and hold -51.7 ps (SS) and -41.7 ps (FF).
+
+The ECO's first round found 718 slew misses and put 636 buffers on 659 nets, resized 440 cells (436 to a faster threshold) for 603 setup endpoints and put in 1,680 hold buffers (110 s).
+Its incremental global route, with no strip anywhere, again ended with congestion (GRT-0115) and read setup at -1,417.2 ps over 254 endpoints.
+So the strips were not the cause: that round takes the wires off all 66,939 nets, and the incremental global route that closes the repair session routes them all again around the repair's edits, where the route stage's full global route of the same placement has no overflow.
+Run 49 was stopped there, before its detailed route, and the first round's route session now global-routes the whole top again, with the route stage's layer adjustments and iterations, before the detailed route (commit after fb00f6c); the rest of the ECO ran by hand with the Makefile's commands on run 49's repair database.
+The second round also routes again every net in the first round's last violation report.
