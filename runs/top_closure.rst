@@ -371,3 +371,23 @@ Its incremental global route, with no strip anywhere, again ended with congestio
 So the strips were not the cause: that round takes the wires off all 66,939 nets, and the incremental global route that closes the repair session routes them all again around the repair's edits, where the route stage's full global route of the same placement has no overflow.
 Run 49 was stopped there, before its detailed route, and the first round's route session now global-routes the whole top again, with the route stage's layer adjustments and iterations, before the detailed route (commit after fb00f6c); the rest of the ECO ran by hand with the Makefile's commands on run 49's repair database.
 The second round also routes again every net in the first round's last violation report.
+
+The first round's route session, on that repair database, global-routed the whole top again in 668 s with no overflow (M6 at 12.21%, M7 at 5.28%), and on those parasitics read setup -160.9 ps over 350 endpoints and hold -20.3 ps (SS) and -23.7 ps (FF).
+Its detailed route took 2,563 s and ended with no violation, so the 119 violations that the route stage had left at the west partitions' edges did not come back when the whole top was routed again after the repair.
+The routing detour check found none of 69,255 routed nets over its limit on that round's database.
+Extracted, the first round read:
+
+=====================================  ======================================
+Figure                                 Run 49, after the first ECO round
+=====================================  ======================================
+core_clk setup, SS                     -171.5 ps (431), TNS -12,173.4 ps
+hold, SS / FF                          +4.7 ps / -11.7 ps (26)
+router violations                      0
+=====================================  ======================================
+
+So the fresh global route took away run 48's long detours (-2,325.8 ps there), but the round still ended 98 ps worse than run 46's single round (-73.5 ps over 86 endpoints); the worst endpoint is the address input of ``staging.pool_bank[1]``, and the paths behind the other 430 have not been read.
+
+The second round found 312 slew misses and put 260 buffers on them, took 524 setup endpoints from -171.5 ps to +10.2 ps by its own view with 237 cells resized (232 to a faster threshold) and 2 cloned, and put in 349 hold buffers (+15.0 ps by its own view), with 28 RSZ-0075 warnings; in all 611 cells added and 1,364 nets changed, the wires taken off 753 nets, and none of them from the first round's violation report, which was empty.
+On the parasitics of its incremental global route it read setup +76.6 ps and hold -15.6 ps (SS) and -39.1 ps (FF) over 375 endpoints.
+Its detailed route had left 1,979 nets without wires and 15,260 violations after its first iteration when the machine was replaced and its build cache lost, so run 49 has no second-round result, no final database, no GDS and no checks.
+Runs 50 to 52 rebuild are_port_w, are_port_s and the top from synthesis on an empty build folder with the flow of commit e8c7574, so that the make flow's two ECO rounds run end to end.
