@@ -24,7 +24,8 @@ On the same layouts the project's own scripts pass: clock insertion and skew, ut
 The top is placed on the signed-off partitions' views (run 39) and was taken to GDS three times: run 42 with no repair after the tree stage; run 46 with the flow of commit cf226e3 (Top level: repair after routing), which adds port buffers on core_clk and scan_clk, holds the clock tree's cells through every repair, routes globally with resistance-aware layer assignment and repairs setup there, and ends in a post-route ECO on extracted parasitics that routes the whole top again; and run 47, a second ECO round on run 46's wires that keeps setup in its hold repair and routes only what it changes (the scripts of commit 94611f2, run by hand in a scratch folder; the make flow now runs both rounds).
 Run 47 is the closest to closure and is not closed: extracted, core_clk misses setup by 29.8 ps on 4 endpoints (TNS -43.7 ps), all on the one reach from the pool banks through the multicast's head register to P0, and hold is met at +15.0 ps (SS) and +12.9 ps (FF); its incremental route left two shorts of top wires against the west partitions' M6 obstruction.
 Run 46 missed setup by 73.5 ps on 86 endpoints with hold met, and run 42 by 140.9 ps on 684 with hold missed by 42.8 ps.
-Run 48 (commits 4066b06 and f9c8dca) set the multicast's head register down as a block north-west of the pool banks before global placement, built the tree with clock gate copies of at most 16 flops, repaired 40% under the slew limits and routed with keep-out strips beside the partitions' edges. Placed, its reach to P0 gained 98 ps and core_clk read -14.9 ps on one endpoint; the strips made the route stage's detailed route end with 179 violations at the west partitions' edges, and after the first ECO round the extracted setup read -2,325.8 ps over 829 endpoints, which comes from single nets of 133 to 170 fF on the worst path (gather_reader's capture into its head data), not yet traced further. Run 48 was stopped in its second ECO round with no GDS, so runs 46 and 47 stay the top's figures (Top level: repair after routing, section Run 48). The route stage no longer makes the strips.
+Run 48 (commits 4066b06 and f9c8dca) set the multicast's head register down as a block north-west of the pool banks before global placement, built the tree with clock gate copies of at most 16 flops, repaired 40% under the slew limits and routed with keep-out strips beside the partitions' edges. Placed, its reach to P0 gained 98 ps and core_clk read -14.9 ps on one endpoint; the strips made the route stage's detailed route end with 179 violations at the west partitions' edges, and after the first ECO round the extracted setup read -2,325.8 ps over 829 endpoints, which comes from single nets of 133 to 170 fF on the worst path (gather_reader's capture into its head data), not yet traced further. Run 48 was stopped in its second ECO round with no GDS (Top level: repair after routing, section Run 48). The route stage no longer makes the strips.
+Run 49 traced run 48's long nets to detours of 500 to 1,000 um around the die's south edge, made by the incremental global route that closes the first ECO round's repair session, which reroutes every net after the repair takes the wires off all of them and ended with congestion, strips or none; a routing detour check now fails any such net, and the first round's route session global-routes the whole top again before its detailed route. On run 48's tree stage, run 49's route stage without strips still ended with 119 violations at the west partitions' edges, and the first round then routed with no overflow, no violation and no detour and extracted at -171.5 ps over 431 endpoints with hold -11.7 ps at FF (Top level: repair after routing, section Run 49). Its second round's route was cut off when the machine was replaced and the build cache lost, so runs 46 and 47 stay the top's figures.
 The top's whole `signoff run` has never completed. A partial run on run 47 (slack, electrical, corners, parasitics and more) agrees with the flow on slack: every hold item passes in every mode and corner, and setup fails only on those 4 endpoints; electrical fails slew on 28 scan enable pins of the transmit units' clock gate copies (433.3 ps against 320 ps) and, as a 'tool:' row of signoff/pending, port_buffers. Flat timing on run 47 reads -65.1 ps of setup over 307 endpoints and -6.2 ps of hold at SS (+2.9 ps at FF).
 
 The table gives the targets of the specification against what has been measured, with the run that measured each figure.
@@ -55,10 +56,10 @@ Figures that rest on the fakeram macros rest on their typical-only timing model 
 In place: the interface specification, the plan, the design review, the bench (twelve runs, all passing, and a partition bench of four runs in each partition's configuration; signoff's coverage check passes and runs in CI), the protocol models (`make model`, the scheduler with the RTL's eight slots), the flow from synthesis to GDS at every level with content-hashed stages, the designed clock trees, hold repair in every mode in the partitions, the partitions' views from their routed layouts, one corner a session, the switch test, the scan flush and four-state simulations, the measurement scripts of `flow/measure`, both partitions signed off, and at the top repair at global route and a post-route ECO with the clock tree held through every repair.
 Open, in the order of the work:
 
-- Run 48's ECO: after its first round the extracted setup read -2,325.8 ps over 829 endpoints (the route stage's own extraction read -96.8 ps), its incremental global route ended with congestion with the keep-out strips still in place, and the paths have not been read; the flow of commit f9c8dca with the strips taken out of the route stage has not run past the tree stage.
+- The make flow's ECO has not run end to end. On run 49 its first round, with the fresh global route, left -171.5 ps over 431 endpoints extracted (the worst at the address input of `staging.pool_bank[1]`, the rest not read), 98 ps worse than run 46's single round, and its second round was cut off in its route.
 - The top's setup: -29.8 ps over 4 endpoints after two ECO rounds (run 47, Top level: repair after routing), all on the reach from the pool banks through the multicast's head register (at about 293, 126 um) to P0's `core_tx_data` pins about 580 um away; one round (run 46) left -73.5 ps over 86, the event port's ready and the local writer's SRAM writes among them. Run 48 placed the head register as a block at about (190, 262) um, which at placement gave the reach to P0 +101.4 ps in place of +3.2 ps, but did not reach a routed result. The make flow's two rounds have not yet run end to end (run 47's second round was run by hand on run 46).
 - The top's core tree spans 110.5 ps across the hierarchy with the top's latest registers at 685.6 ps (run 46), against 100 ps and 595 ps; the partitions' own trees (about 300 ps) and branches to their pins (279 to 302 ps) already put their registers at 575 to 630 ps.
-- Shorts of top wires against the west partitions' M6 obstruction beside their pins, at x 116.9 to 117.2 um: one after run 42's route, two after run 47's incremental route, and three markers of sign-off's routing check on run 46 that the router had not reported; run 48's keep-out strips on M5 and M6 beside the west partitions' M4 pins made it worse (179 violations at those edges after the route stage), and are out of the flow again.
+- Shorts of top wires against the west partitions' M6 obstruction beside their pins, at x 116.9 to 117.2 um: one after run 42's route, two after run 47's incremental route, and three markers of sign-off's routing check on run 46 that the router had not reported; run 48's keep-out strips on M5 and M6 beside the west partitions' M4 pins made it worse (179 violations at those edges after the route stage), and are out of the flow again. Without them run 49's route stage still left 119 there (the first 5 um beside the edges is 41.1% cells by area on run 48's placement against 36.0% on run 46's, which is not shown to be the cause); the ECO's first round, routing the whole top again, ended with none.
 - The top's electrical port_buffers item: sign-off reads each partition as its timing view and counts the 4,152 top ports wired straight to partition pins as meeting logic with no buffer; `make measure-ports` shows a buffer behind every such pin and at every other port (run 46), and the item stands in signoff/pending with a reason that starts with 'tool:'. Tried again with signoff 1.6d on run 47, it reads the same 4,152 ports.
 - The top's whole `signoff run`: the attempt on the first pass's partitions passed ten checks and was ended by the out-of-memory killer in drc, which alone would take about 6.5 hours; the run needs the machine to itself (about 40 GB) and about seven hours (Top level to GDS, first pass).
 - Clock-pin slew at TT: 84.9 ps against 60 ps on 2,940 of the top's 8,194 register pins (run 47), behind clock gate copies that drive up to 32 flops each; signoff/pending lists the items. The flow now makes copies of at most 16 flops (run 48), not yet judged on a routed top.
