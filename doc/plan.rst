@@ -402,7 +402,10 @@ workload         Back-to-back chunks as a MIDDLE package at full rate. Prints ``
 roles            FIRST, MIDDLE and LAST chunks mixed, including a LAST chunk that waits for an earlier
                  chunk's gather lap on P6.
 single           SINGLE chunks over several entries, with the ring ports idle.
-reset_core       Core reset alone in mid-traffic, and an access in the first cycle after release.
+reset_core       Core reset alone in mid-traffic, and an access in the first cycle after release. A CONFIG
+                 packet that starts 12 link cycles after release must be discarded whole. Those that start at
+                 every link cycle from 13 to 23, at both rates, must be taken whole or discarded whole, with
+                 their credits back and the port's next packet taken.
 reset_link       Link reset of each port alone in mid-traffic, and an access in the first cycle after release.
 rate_switch      Every port's mux switched in both directions under sustained traffic. On the netlist it also
                  checks that no mux output pulse is shorter than 450 ps and that no word is lost or duplicated.
@@ -411,6 +414,9 @@ config           Configuration packets on several ports at once, schedule writes
 header_error     Headers with a wrong type, chunk or count, and malformed counts.
 backpressure     Slow dies and neighbours, a stalled event port and a full event queue.
 bf16             Lane values at the edges of BF16 (zeros, subnormals, infinities, NaN, ties in rounding).
+abandon          ``CTRL`` written with ``run`` 0 in mid-traffic. Malformed, RESULT and unknown headers at every
+                 link cycle from 1 to 8 after the ``CTRL`` flits that set and clear ``run``, each of which may
+                 raise HEADER_ERROR or be discarded with no event.
 ===============  ===========================================================================================
 
 Every run also asserts that each synchronized FIFO pointer changes one bit a step.

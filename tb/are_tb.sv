@@ -231,14 +231,31 @@ module are_tb;
             expected_errors_chunk.delete(position);
             matched = 1'b1;
           end
+        foreach (allowed_errors_port[position])
+          if (!matched && allowed_errors_port[position] == int'(port) && allowed_errors_chunk[position] == int'(chunk)) begin
+            allowed_errors_port.delete(position);
+            allowed_errors_chunk.delete(position);
+            allowed_errors_seen++;
+            matched = 1'b1;
+          end
         if (!matched) begin
           window_senders = "";
           foreach (window_packet_done[port])
-            if (window_packet_done[port])
+            if (window_packet_done[port] && window_edge[port] <= CORE_RESET_DISCARD)
               window_senders = {window_senders, $sformatf(" P%0d", port)};
           if (window_senders != "")
             note($sformatf("CONFIG packets that started inside a core reset on%s would write chunk %04h into SCHEDULE[0]; each must have been discarded whole",
                            window_senders, chunk ^ 16'h0800));
+          foreach (window_packet_done[sender])
+            if (window_packet_done[sender] && window_edge[sender] > CORE_RESET_DISCARD && window_entry[sender] >= 0
+                && chunk_of(window_entry[sender]) == chunk)
+              note($sformatf("P%0d started a CONFIG packet at link edge %0d after core_rst_n rose that writes chunk %04h into SCHEDULE[%0d] and puts chunk %04h back in its last write: it was taken in part",
+                             sender, window_edge[sender], chunk ^ 16'h0800,
+                             window_entry[sender] - phase_first(phase_of(window_entry[sender])), chunk));
+          foreach (follow_entry[sender])
+            if (follow_entry[sender] >= 0 && chunk_of(follow_entry[sender]) == chunk)
+              note($sformatf("P%0d's CONFIG packet after the end of the core reset, which puts chunk %04h back into SCHEDULE[%0d], was not taken",
+                             sender, chunk, follow_entry[sender] - phase_first(phase_of(follow_entry[sender]))));
           for (int entry = 0; entry < entries; entry++)
             if (chunk_of(entry) == chunk)
               note($sformatf("chunk %04h is the bench's entry %0d, written to SCHEDULE[%0d] for schedule run %0d", chunk,
@@ -625,6 +642,121 @@ module are_tb;
     note("malformed, RESULT and unknown headers discarded in the drain after the abandon and after it");
     start_phase(1, 7);
     wait_phase(1);
+
+    // Two rounds of headers around the CTRL flits that set and clear run, then a phase run to its end
+    for (int round = 0; round < 2; round++)
+      run_stray_round(2 + round, round);
+    start_phase(4, 0);
+    wait_phase(4);
+  endtask
+
+  // A header that starts at a given link edge after the CTRL flit, with data flits that read as malformed headers
+  // whose chunks no event may name, so that a port that loses the framing fails the run while run is 1
+  function automatic void push_stray(int port, int edge_count, logic [3:0] kind, logic [15:0] chunk, int count,
+                                     int data_flits);
+    stray_flits[port].push_back(header(kind, chunk, count));
+    for (int word = 0; word < data_flits; word++)
+      stray_flits[port].push_back(header(receive_type(port), chunk ^ (16'h1000 << word), 0));
+    stray_lengths[port].push_back(1 + data_flits);
+    stray_edges[port].push_back(edge_count);
+    allow_error(port, chunk);
+  endfunction
+
+  // The port that is i places after the CTRL port sends a malformed header at link edge i + 1 after the CTRL flit and
+  // a RESULT or unknown header at edge (i + 4) % 8 + 1, so every edge from 1 to 8 carries both. In round 0 the
+  // malformed headers have a count of 0, and RESULT goes at edges 1 to 4 with one data flit. In round 1 the count is
+  // 300, and RESULT goes at edges 5 to 8 with two data flits.
+  function automatic void arm_strays(int ctrl_port_number, int round, bit set_run);
+    int          port;
+    int          malformed_edge;
+    int          typed_edge;
+    logic [3:0]  typed_kind;
+    logic [15:0] tag;
+    for (int place = 0; place < PORTS; place++) begin
+      port = (ctrl_port_number + place) % PORTS;
+      malformed_edge = place + 1;
+      typed_edge = (place + 4) % PORTS + 1;
+      if ((typed_edge <= 4) == (round == 0))
+        typed_kind = TYPE_RESULT;
+      else
+        typed_kind = place == 0 ? 4'd0 : 4'(5 + place + 3 * round);
+      tag = 16'hC000 | 16'((2 * round + (set_run ? 0 : 1)) << 8) | 16'(place << 4);
+      if (typed_edge < malformed_edge)
+        push_stray(port, typed_edge, typed_kind, tag | 16'(typed_edge), 1 + round, 1 + round);
+      push_stray(port, malformed_edge, receive_type(port), tag | 16'(malformed_edge), round == 0 ? 0 : 300, 0);
+      if (typed_edge > malformed_edge)
+        push_stray(port, typed_edge, typed_kind, tag | 16'(typed_edge), 1 + round, 1 + round);
+    end
+  endfunction
+
+  function automatic bit sources_idle();
+    for (int port = 0; port < PORTS; port++)
+      if (!source_idle[port])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // CTRL written alone, with the headers on every port timed against its flit
+  task automatic write_ctrl_with_strays(int port, logic [63:0] value, int round);
+    logic [15:0] addresses [$];
+    logic [63:0] values [$];
+    int          headers;
+    string       change;
+    change = value[0] ? "sets" : "clears";
+    allowed_errors_port.delete();
+    allowed_errors_chunk.delete();
+    allowed_errors_seen = 0;
+    arm_strays(port, round, value[0]);
+    headers = allowed_errors_port.size();
+    ctrl_time = -1.0;
+    ctrl_mark = config_flit(ADDR_CTRL, value);
+    ctrl_port = port;
+    addresses.push_back(ADDR_CTRL);
+    values.push_back(value);
+    inject_config(port, addresses, values);
+    wait_all_taken($sformatf("the CTRL write that %s run", change));
+    if (ctrl_time < 0.0)
+      fail($sformatf("port %0d did not send its CTRL flit", port));
+    note($sformatf("%0d malformed, RESULT and unknown headers 1 to 8 link cycles after the CTRL flit on P%0d that %s run: %0d raised HEADER_ERROR, %0d were discarded with no event",
+                   headers, port, change, allowed_errors_seen, headers - allowed_errors_seen));
+    ctrl_time = -1.0;
+  endtask
+
+  // Each round starts a phase with one CTRL write and abandons it with another. The phase ends in a one-word SINGLE
+  // chunk whose DATA packet P0 keeps back, so the schedule still runs while every port is idle for the headers.
+  task automatic run_stray_round(int phase, int round);
+    logic [15:0] addresses [$];
+    logic [63:0] values [$];
+    int          last;
+    int          step;
+    last = phase_end(phase) - 1;
+    if (role_of(last) != ROLE_SINGLE || words_of(last) != 1)
+      fail($sformatf("abandon vectors: phase %0d does not end in a one-word SINGLE chunk", phase));
+    prepare_phase(phase);
+    for (int entry = phase_first(phase); entry < phase_end(phase); entry++) begin
+      addresses.push_back(16'(entry - phase_first(phase)));
+      values.push_back(entry_value(entry));
+    end
+    inject_config(1, addresses, values);
+    wait_config_taken(1);
+    write_ctrl_with_strays(round == 0 ? 3 : 6, ctrl_value(phase_count(phase)), round);
+    phase_go = phase;
+
+    for (step = 0; step < 5000 && packet_start_time[0][last - 1] < 0.0; step++)
+      #1;
+    abandon[0] = 1'b1;
+    for (step = 0; step < 5000 && (done_next < last || !sources_idle()); step++)
+      #1;
+    if (step == 5000) begin
+      dump_status();
+      fail($sformatf("phase %0d did not reach its last chunk (testbench timing)", phase));
+    end
+    if (schedule_done_seen)
+      fail($sformatf("phase %0d ended without the DATA packet that P0 kept back", phase));
+    abandon_phase(phase);
+    write_ctrl_with_strays(round == 0 ? 7 : 0, 64'h0, round);
+    phase_abandoned = 1'b1;
+    wait_quiet();
   endtask
 
   // The gather order case: A is MIDDLE, B right after it is LAST, B's REDUCE reaches P6 before A's GATHER reaches
@@ -996,6 +1128,156 @@ module are_tb;
       start_ctrl(phase + 1, 7);
     end
     wait_phase(4);
+    run_late_windows();
+  endtask
+
+  // A CONFIG packet that starts 13 to 23 link cycles after core_rst_n rises, which the port may take or discard,
+  // but only whole. All its writes but the last put a wrong chunk into SCHEDULE[index] and the last puts the right
+  // one back, so a packet taken in part leaves the wrong chunk for the next phase.
+  // The ignored bits of every write read as a header of 256 data flits. A port that takes the rest of the packet as
+  // new packets therefore swallows the port's next CONFIG packet, which puts right an entry that was written wrong
+  // before the reset.
+  localparam int LATE_WRITES = 14;
+  localparam int LATE_FOLLOW = 8;
+
+  task automatic arm_late_window(int phase, int port, int edge_count, int index);
+    logic [255:0] flits [$];
+    logic [255:0] flit;
+    logic [63:0]  value;
+    flits.push_back(header(TYPE_CONFIG, 16'h0, LATE_WRITES));
+    for (int write = 0; write < LATE_WRITES; write++) begin
+      value = entry_value(phase_first(phase) + index);
+      if (write < LATE_WRITES - 1)
+        value = value ^ 64'h0800;
+      flit = config_flit(16'(index), value);
+      flit[40:32] = 9'd256;
+      flits.push_back(flit);
+    end
+    window_flits[port] = flits;
+    window_edge[port] = edge_count;
+    window_entry[port] = phase_first(phase) + index;
+    window_packet_done[port] = 1'b0;
+  endtask
+
+  // Every port idle with DEPTH receive credits, its packets taken and its credits back
+  task automatic wait_all_taken(string what);
+    int  busy;
+    busy = -1;
+    for (int step = 0; step < 1500; step++) begin
+      busy = -1;
+      for (int port = PORTS - 1; port >= 0; port--)
+        if (inject_lengths[port].size() != 0 || !source_idle[port] || !link_up[port] || rx_credits[port] != DEPTH)
+          busy = port;
+      if (busy < 0)
+        break;
+      #1;
+    end
+    if (busy >= 0) begin
+      dump_status();
+      fail($sformatf("port %0d holds %0d receive credits, expected %0d, or has not sent its packets, 1.5 us after %s",
+                     busy, rx_credits[busy], DEPTH, what));
+    end
+    #100;
+  endtask
+
+  task automatic set_rates(int ports [$], int rate);
+    bit done;
+    foreach (ports[position])
+      rate_request[ports[position]] = rate;
+    for (int step = 0; step < 3000; step++) begin
+      done = 1'b1;
+      foreach (ports[position])
+        if (rate_request[ports[position]] >= 0 || rate_busy[ports[position]] || link_rate[ports[position]] != 1'(rate))
+          done = 1'b0;
+      if (done)
+        break;
+      #1;
+    end
+    if (!done)
+      fail($sformatf("ports did not change to lnk_rate %0d within 3 us", rate));
+    note($sformatf("%0d ports changed to lnk_rate %0d", ports.size(), rate));
+  endtask
+
+  task automatic late_window_pulse(int phase, int ports [$], int edges [$]);
+    int          first;
+    logic [15:0] addresses [$];
+    logic [63:0] values [$];
+    string       list;
+    first = phase_first(phase);
+    if (phase_count(phase) < LATE_FOLLOW + ports.size())
+      fail($sformatf("reset_core vectors: phase %0d has %0d entries, too few for %0d ports", phase, phase_count(phase),
+                     ports.size()));
+
+    // Before the pulse the window packets' entries are right and the follow-up packets' entries wrong
+    prepare_phase(phase);
+    for (int index = 0; index < phase_count(phase); index++) begin
+      addresses.push_back(16'(index));
+      if (index >= LATE_FOLLOW && index < LATE_FOLLOW + ports.size())
+        values.push_back(entry_value(first + index) ^ 64'h0800);
+      else
+        values.push_back(entry_value(first + index));
+    end
+    inject_config(7, addresses, values);
+    wait_config_taken(7);
+    list = "";
+    foreach (ports[position]) begin
+      arm_late_window(phase, ports[position], edges[position], position);
+      follow_entry[ports[position]] = -1;
+      list = {list, $sformatf(" P%0d at %0d", ports[position], edges[position])};
+    end
+
+    @(negedge core_clk);
+    core_reset_n = 1'b0;
+    repeat (3)
+      @(negedge core_clk);
+    core_reset_n = 1'b1;
+    release_time = $realtime;
+    note($sformatf("core_rst_n pulsed low for three core cycles while idle, with packets at link edges%s", list));
+
+    // 40 ns is past the 24th link cycle at either rate, so the follow-up packets must be taken
+    #40;
+    foreach (ports[position]) begin
+      if (!window_packet_done[ports[position]])
+        fail($sformatf("port %0d did not start its packet at link edge %0d after core_rst_n rose", ports[position],
+                       edges[position]));
+      addresses.delete();
+      values.delete();
+      addresses.push_back(16'(LATE_FOLLOW + position));
+      values.push_back(entry_value(first + LATE_FOLLOW + position));
+      inject_config(ports[position], addresses, values);
+      follow_entry[ports[position]] = first + LATE_FOLLOW + position;
+    end
+    wait_all_taken("the core reset");
+    start_ctrl(phase, 7);
+    for (int step = 0; step < 1500 && done_next == first; step++)
+      #1;
+    if (done_next == first) begin
+      dump_status();
+      fail($sformatf("no CHUNK_DONE within 1.5 us of the CTRL write that starts phase %0d after the core reset, so a packet sent after the 24th link cycle was lost",
+                     phase));
+    end
+    wait_phase(phase);
+  endtask
+
+  // Packets at every link edge from 13 to 23 after core_rst_n rises, at both rates, in three pulses while idle
+  task automatic run_late_windows();
+    int ports [$];
+    int edges [$];
+    ports = '{0, 1, 2, 3, 4, 5, 6, 7};
+    edges = '{13, 14, 15, 16, 17, 18, 19, 20};
+    late_window_pulse(5, ports, edges);
+
+    ports = '{0, 1, 2, 3, 4};
+    set_rates(ports, 1);
+    ports = '{5, 6, 7, 0, 1, 2, 3, 4};
+    edges = '{21, 22, 23, 13, 14, 15, 16, 17};
+    late_window_pulse(6, ports, edges);
+
+    ports = '{5};
+    set_rates(ports, 1);
+    ports = '{0, 1, 2, 3, 4, 5};
+    edges = '{18, 19, 20, 21, 22, 23};
+    late_window_pulse(7, ports, edges);
   endtask
 
   task automatic start_ctrl(int phase, int port);

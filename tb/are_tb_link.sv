@@ -63,6 +63,10 @@ module are_tb_link #(
   int           core_fall_edges;
   int           core_rise_edges;
 
+  // Link edges since the CTRL flit that sets or clears run
+  real          stray_base;
+  int           stray_count;
+
   // Receive framing
   bit           in_packet;
   int           packet_entry;
@@ -372,6 +376,10 @@ module are_tb_link #(
         && longint'(reduce_words[tag_entry]) <= flits_launched - tag_first)
       return 1'b0;
     data = send_queue.pop_front();
+    if (PORT == ctrl_port && data == ctrl_mark) begin
+      ctrl_time = $realtime;
+      ctrl_port = -1;
+    end
     credits--;
     activity++;
     flits_sent[PORT]++;
@@ -390,7 +398,12 @@ module are_tb_link #(
     logic [255:0] flits [$];
     string        what;
     flits = early ? window_flits[PORT] : release_flits[PORT];
-    what = early ? "a packet inside the core reset" : "its access in the first cycle after the core reset";
+    if (!early)
+      what = "its access in the first cycle after the core reset";
+    else if (window_edge[PORT] <= CORE_RESET_DISCARD)
+      what = "a packet inside the core reset";
+    else
+      what = "a packet that the port may take or discard";
     if (send_queue.size() != 0 || credits <= 0)
       fail($sformatf("%s could not start %s at link edge %0d after core_rst_n rose: %0d credits, %0d flits queued (testbench timing)",
                      where(), what, core_rise_edges, credits, send_queue.size()));
@@ -405,6 +418,19 @@ module are_tb_link #(
       release_access_done[PORT] = 1'b1;
     end
     note($sformatf("%s starts %s at link edge %0d after core_rst_n rose", where(), what, core_rise_edges));
+  endfunction
+
+  // A header, with its data flits, that must start at exactly this edge after the CTRL flit
+  function automatic void start_stray();
+    int count;
+    if (send_queue.size() != 0 || credits <= 0)
+      fail($sformatf("%s could not send a header at link edge %0d after the CTRL flit: %0d credits, %0d flits queued (testbench timing)",
+                     where(), stray_count, credits, send_queue.size()));
+    tag_entry = -1;
+    count = stray_lengths[PORT].pop_front();
+    void'(stray_edges[PORT].pop_front());
+    for (int flit = 0; flit < count; flit++)
+      send_queue.push_back(stray_flits[PORT].pop_front());
   endfunction
 
   // Outputs are sampled half a cycle before the edge that takes them, which
@@ -442,6 +468,16 @@ module are_tb_link #(
       fail($sformatf("%s granted a receive credit while the core was in reset", where()));
     if (core_fall_edges == CORE_RESET_END && in_packet && !packet_padded)
       packet_cut = 1'b1;
+
+    if (ctrl_time != stray_base) begin
+      stray_base = ctrl_time;
+      stray_count = 0;
+    end
+    if (stray_base >= 0.0 && $realtime > stray_base)
+      stray_count++;
+    if (stray_lengths[PORT].size() > 0 && stray_base >= 0.0 && stray_count > stray_edges[PORT][0])
+      fail($sformatf("%s missed its header at link edge %0d after the CTRL flit (testbench timing)", where(),
+                     stray_edges[PORT][0]));
 
     // The link reset of a reset during a rate change falls one link cycle after lnk_rate changes
     if (reset_countdown > 0) begin
@@ -626,6 +662,9 @@ module are_tb_link #(
         port_credits++;
       end
 
+      if (stray_lengths[PORT].size() > 0 && stray_base >= 0.0 && stray_count == stray_edges[PORT][0])
+        start_stray();
+
       // Packets timed against the end of the core reset
       if (window_flits[PORT].size() > 0 && core_rise_edges == window_edge[PORT])
         start_now(1'b1);
@@ -640,7 +679,7 @@ module are_tb_link #(
     rx_credits[PORT] = credits;
     link_cycles[PORT] = cycle;
     source_idle[PORT] = send_queue.size() == 0 && inject_lengths[PORT].size() == 0 && release_flits[PORT].size() == 0
-                        && window_flits[PORT].size() == 0;
+                        && window_flits[PORT].size() == 0 && stray_lengths[PORT].size() == 0;
 
     #0.1;
     lnk_rst_n = drive_reset_n;
@@ -672,6 +711,8 @@ module are_tb_link #(
     core_low = 1'b0;
     core_fall_edges = -1;
     core_rise_edges = -1;
+    stray_base = -1.0;
+    stray_count = 0;
     grant_edges = -1;
     flits_received = 0;
     flits_launched = 0;

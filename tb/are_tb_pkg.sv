@@ -15,6 +15,7 @@ package are_tb_pkg;
 
   // Link cycles of the interface specification, Resets and Rate change
   localparam int CORE_RESET_END = 24;
+  localparam int CORE_RESET_DISCARD = 12;
   localparam int RESET_HOLD = 16;
   localparam int RATE_FALL_LIMIT = 16;
 
@@ -61,6 +62,16 @@ package are_tb_pkg;
   logic [255:0] release_flits [PORTS][$];
   logic [255:0] window_flits [PORTS][$];
   int           window_edge [PORTS];
+  int           window_entry [PORTS];
+  int           follow_entry [PORTS];
+
+  // Headers sent at a given link edge after the CTRL flit that sets or clears run
+  logic [255:0] ctrl_mark = '0;
+  int           ctrl_port = -1;
+  real          ctrl_time = -1.0;
+  logic [255:0] stray_flits [PORTS][$];
+  int           stray_lengths [PORTS][$];
+  int           stray_edges [PORTS][$];
 
   // Link models to sequencer
   int           rx_credits [PORTS];
@@ -98,6 +109,9 @@ package are_tb_pkg;
   // Event expectations
   int           expected_errors_port [$];
   int           expected_errors_chunk [$];
+  int           allowed_errors_port [$];
+  int           allowed_errors_chunk [$];
+  int           allowed_errors_seen = 0;
   int           lost_expected_entry = -1;
 
   bit           failed = 1'b0;
@@ -285,6 +299,12 @@ package are_tb_pkg;
     expected_errors_chunk.push_back(int'(chunk));
   endfunction
 
+  // A header that may raise HEADER_ERROR once, or be discarded with no event
+  function automatic void allow_error(int port, logic [15:0] chunk);
+    allowed_errors_port.push_back(port);
+    allowed_errors_chunk.push_back(int'(chunk));
+  endfunction
+
   function automatic string lane_difference(logic [255:0] got, logic [255:0] expected);
     string text;
     text = "";
@@ -336,6 +356,11 @@ package are_tb_pkg;
       release_flits[port].delete();
       window_flits[port].delete();
       window_edge[port] = -1;
+      window_entry[port] = -1;
+      follow_entry[port] = -1;
+      stray_flits[port].delete();
+      stray_lengths[port].delete();
+      stray_edges[port].delete();
       release_access_done[port] = 1'b0;
       window_packet_done[port] = 1'b0;
       last_word_time[port] = 0.0;

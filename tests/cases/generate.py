@@ -37,7 +37,7 @@ TESTS = {
     "single": (3, [[(16, S), (64, S), (1, S), (33, S), (48, S), (64, S)], [(24, S), (40, S)],
                    [(1, S)] * 256 + [(20, S)] * 4]),
     "reset_core": (4, [[(32, r) for r in (M, L, F, M, L, M)], [(32, r) for r in (M, F, L, M)], [(128, S)] * 3,
-                       [(256, F)] * 2, [(32, r) for r in (M, L, S)]]),
+                       [(256, F)] * 2, [(32, r) for r in (M, L, S)]] + [[(4, r) for r in (M, L, F, S) * 4]] * 3),
     "reset_link": (5, [[(24, r) for r in (M, M, L)] for _ in range(8)] + [[(24, r) for r in (M, F, L)]]),
     "rate_switch": (6, [[(48, M)] * 16]),
     "compat": (7, [[(32, r) for r in (M, F, L, M, S, M)]]),
@@ -45,7 +45,9 @@ TESTS = {
     "header_error": (9, [[(32, r) for r in (M, M, L, M)]]),
     "backpressure": (10, [[(16, S)] * 12]),
     "bf16": (11, [[(32, L), (32, S)]]),
-    "abandon": (12, [[(32, r) for r in (M, L, F, M, L, M)], [(32, r) for r in (M, F, L)]]),
+    "abandon": (12, [[(32, r) for r in (M, L, F, M, L, M)], [(32, r) for r in (M, F, L)],
+                     [(16, r) for r in (M, L, F, M)] + [(1, S)], [(16, r) for r in (L, F, M, L)] + [(1, S)],
+                     [(16, r) for r in (M, F, L)]]),
 }
 
 

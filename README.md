@@ -53,7 +53,7 @@ Figures that rest on the fakeram macros rest on their typical-only timing model 
 
 ### Closed and open
 
-In place: the interface specification, the plan, the design review, the bench (twelve runs, all passing, and a partition bench of four runs in each partition's configuration; signoff's coverage check passes and runs in CI), the protocol models (`make model`, the scheduler with the RTL's eight slots), the flow from synthesis to GDS at every level with content-hashed stages, the designed clock trees, hold repair in every mode in the partitions, the partitions' views from their routed layouts, one corner a session, the switch test, the scan flush and four-state simulations, the measurement scripts of `flow/measure`, both partitions signed off, and at the top repair at global route and a post-route ECO with the clock tree held through every repair.
+In place: the interface specification, the plan, the design review, the bench (twelve runs, all passing, which cover every link cycle of the two windows in which the Interface specification allows either outcome, and a partition bench of four runs in each partition's configuration; signoff's coverage check passes and runs in CI), the protocol models (`make model`, the scheduler with the RTL's eight slots), the flow from synthesis to GDS at every level with content-hashed stages, the designed clock trees, hold repair in every mode in the partitions, the partitions' views from their routed layouts, one corner a session, the switch test, the scan flush and four-state simulations, the measurement scripts of `flow/measure`, both partitions signed off, and at the top repair at global route and a post-route ECO with the clock tree held through every repair.
 Open, in the order of the work:
 
 - The make flow's ECO has not run end to end. On run 49 its first round, with the fresh global route, left -171.5 ps over 431 endpoints extracted (the worst at the address input of `staging.pool_bank[1]`, the rest not read), 98 ps worse than run 46's single round, and its second round was cut off in its route.
@@ -68,8 +68,7 @@ Open, in the order of the work:
 - Flat timing across the hierarchy (`make measure-flat`) on run 46, with the top's netlist and parasitics from its partial `signoff run`: core_clk -68.4 ps of setup over 411 endpoints at SS and -5.9 ps (SS) and -1.6 ps (FF) of hold in the functional modes, -6.0 ps and -1.9 ps of hold in scan shift, every link clock's register paths met (Top level: repair after routing, section Checks on run 46; run 42 read -164.5 ps and -56.6 ps). The top's scan flush and four-state reset simulation pass on run 46's final netlist.
 - One mutant survives on each partition, `'~|f_active' stuck at 0` in the link clock's stop logic, which no zero-delay simulation can show at the partition's pins; only a timed netlist simulation that releases `lnk_rst_n` between the raw clock's and the link tree's edges would, and none is written (Port partitions to GDS, fourth pass, section Bench).
 - Two mutants survive at the top and are argued, not tested, to be invisible at the pins: `lane_add` reset to 1 in the header parser, which is never read before a descriptor loads it, and `'~|c_active' stuck at 0`, which keeps the compatibility-rate gate open through a link reset (Port partitions to GDS, fourth pass, section Bench). The inverted test mux input is caught only by the test-mode bench, which a release run does not count.
-- A packet that a controller starts 13 to 23 link cycles after a core reset rises may be discarded or taken; the Interface specification now says so, and the bench checks only the 12th and 24th cycles.
-- Within about eight link cycles after the CTRL flit that sets or clears `run`, a malformed, RESULT or unknown header may go either way; the Interface specification says so, and the bench does not check that window.
+- A CONFIG packet that starts 13 to 23 link cycles after a core reset rises and whose header a port drops while it applies the later writes would leave the schedule as the whole packet does, so the reset_core run sees that case only when the port also loses the framing.
 - The bench has no ring of real engines, and the scheduler model fills its table only with one word a chunk and no MIDDLE entries (Protocol models, Sizes).
 
 ## Tools
