@@ -19,21 +19,11 @@ if {$step eq "extract"} {
 # Detailed route of the changed nets, in a session of its own
 # The router can stop with DRT-1231 on a pin of a net that was not touched.
 # That net's wires are then destroyed too, and the route runs again.
-if {$step eq "route"} {
-  set block [ord::get_db_block]
-  set open_nets 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
-      incr open_nets
-    }
-  }
-  if {$open_nets == 0} {
-    write_db $level_dir/$::env(ECO_OUT).odb
-    exit
-  }
+proc eco_route {block report iterations} {
   set start [clock seconds]
   for {set attempt 1} {1} {incr attempt} {
-    set route [list detailed_route -output_drc $level_dir/5_eco.drc.rpt -drc_report_iter_step 5 -verbose 1]
+    set route [list detailed_route -output_drc $report -drc_report_iter_step 5 -verbose 1 \
+      -droute_end_iter $iterations]
     if {![catch {tee -variable route_log $route} message]} {
       break
     }
@@ -46,12 +36,61 @@ if {$step eq "route"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "incremental route [expr {[clock seconds] - $start}] s"
+  puts "detailed route [expr {[clock seconds] - $start}] s"
+  set left [lindex [regexp -all -inline {Number of violations = ([0-9]+)} $route_log] end]
+  if {$left eq ""} {
+    utl::error FLW 204 "The detailed route reported no violation count."
+  }
+  return $left
+}
+
+if {$step eq "route"} {
+  set block [ord::get_db_block]
+  set open_nets 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      incr open_nets
+    }
+  }
+  if {$open_nets == 0} {
+    write_db $level_dir/$::env(ECO_OUT).odb
+    exit
+  }
+  # ECO_ROUTE=whole skips the incremental route, for a session that goes on
+  # from one whose incremental route already failed.
+  set whole [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "whole"}]
+  set left 1
+  if {!$whole} {
+    set left [eco_route $block $level_dir/5_eco.drc.rpt 30]
+    puts "violations left by the incremental route: $left"
+  }
+
+  # Whole route again
+  # The incremental route follows the repair step's global route. On
+  # are_port_s (run 51) it put an input leg's 76 um net on the same M3 track
+  # as a neighbouring data net into the transmit FIFO, and stood at 292
+  # violations from its fourth iteration to its 64th; run 32 had stopped the
+  # same way. So every wire is taken off and the partition is routed again,
+  # globally and in detail, as the route stage routes it, and the new wires
+  # are judged by the extraction and swap steps that follow.
+  if {$left > 0} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $route_adjustment
+    set start [clock seconds]
+    pin_access
+    global_route -congestion_iterations 50 -congestion_report_file $level_dir/5_eco.congestion_whole.rpt -verbose
+    puts "global_route [expr {[clock seconds] - $start}] s"
+    set left [eco_route $block $level_dir/5_eco.drc_whole.rpt 64]
+    puts "violations left by the whole route: $left"
+  }
   # The router gives up after its last iteration with violations left, and
   # that database must not go on.
-  set left [lindex [regexp -all -inline {Number of violations = ([0-9]+)} $route_log] end]
-  if {$left eq "" || $left > 0} {
-    utl::error FLW 178 "Incremental route left [expr {$left eq "" ? "an unknown number of" : $left}] violations."
+  if {$left > 0} {
+    utl::error FLW 178 "The ECO's route left $left violations."
   }
   check_antennas -report_file $level_dir/5_eco.antenna.rpt
   write_db $level_dir/$::env(ECO_OUT).odb
