@@ -296,3 +296,42 @@ A scratch run of ``reset_link`` with every port at the compatibility rate and ev
 
 The same probe found that the link side comes up 15 to 21 link cycles after ``core_rst_n`` rises, where the Interface specification said that every packet started before the 24th cycle is discarded whole.
 The specification now says that a packet started within 12 cycles is discarded whole and one started from the 13th to the 23rd may be discarded or taken (Interface specification, Core reset alone), and the bench checks only the 12th and the 24th cycles.
+
+Rebuild on a new machine
+------------------------
+
+The machine of run 49 was replaced with its build cache, and runs 50 and 51 rebuilt both partitions from synthesis on an empty build folder at commit 29105c7 (``make THREADS=6 port_w-final port_w-views``, and the same for are_port_s, side by side).
+are_port_w came out as run 37 in every figure of its final report (core_clk +9.3 ps, lnk_tree +10.1 ps, hold +5.0 ps at FF, 41,873 cells, 6,898.4 um2).
+are_port_s matched run 34 through global routing (core_clk -11.0 ps over 11 endpoints and lnk_tree -17.6 ps over 96 after the repair there), but its detailed route did not repeat: before the ECO it read -15.3 ps over 12 and -27.2 ps over 81, where run 34 read -16.3 ps over 12 and -27.2 ps over 96.
+The ECO's repair step then added 104 hold legs and 120 input legs, and its incremental detailed route stood at 292 violations from its fourth iteration to its 64th (2,055 s), as run 32's had:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 292.
+    [ERROR FLW-0178] Incremental route left 292 violations.
+
+The markers are spread over the partition, and the largest groups are long M3 shorts between pairs of nets that run side by side from the core-side gates at y 110 to 114 um down to the transmit FIFO's registers at y 37 to 43 um.
+One pair is ``_09867_``, the 76 um net from ``_58287_`` to the input leg ``input_leg_22`` that now sits at its register, and ``_09866_``, the neighbouring data net into ``tx_fifo.write_data[181]_reg``, shorted on the same M3 track at x 80.9 um every 4 um from y 43.8 to 55.9 um.
+The incremental route follows the guides of the repair step's incremental global route, and run 32 had shown that routing the marked nets again on those guides ends at the same count.
+
+So the ECO's route step now bounds the incremental route at 30 iterations, and if violations are left it takes every wire off and routes the partition again, globally and in detail, with the route stage's settings; the extraction and swap steps that follow judge the new wires as before.
+On are_port_w, whose incremental route ended clean after its third iteration, the step is unchanged.
+On run 51 the step was run by hand from the repair's database with ``ECO_ROUTE=whole``, which skips the incremental route that had already failed, and with 14 threads: the global route took 191 s with no overflow, and the detailed route ended clean after 868 s (1,399, 779, 15, 1, 1 and 0 violations at its reports).
+The extraction and swap steps followed by the Makefile's commands (68 threshold swaps), and the final stage, the GDS and the views by ``make``:
+
+==================================  ======================  ======================
+Figure                              are_port_s (run 38)     are_port_s (run 51)
+==================================  ======================  ======================
+core_clk setup                      +10.2 ps                +10.0 ps
+lnk_f setup                         +40.9 ps                +42.4 ps
+lnk_tree setup                      +10.6 ps                +10.4 ps
+lnk_tree setup, compatibility rate  +192.9 ps               +192.7 ps
+hold at SS                          +17.7 ps                +16.8 ps
+hold at FF                          +4.8 ps                 +2.2 ps
+cells, area                         41,600, 6,729.2 um2     41,589, 6,728.4 um2
+SLVT                                803 (1.9%)              803 (1.9%)
+==================================  ======================  ======================
+
+Every clock meets setup and hold in all three modes by the ECO's own report on extracted parasitics.
+The hold at FF is 2.2 ps on core_clk, inside the 5 ps margin that the partition's hold repair aims at, since the hold legs were sized on the wires of the first route.
+The top bench now also covers every link cycle of the two windows that the Interface specification leaves open (commit a9192a3), which the paragraphs above describe as unchecked.
