@@ -60,7 +60,7 @@ Run  Commit   Level       Stage       WNS       TNS        Hold   Overflow  DRC 
 48   f9c8dca  are_top     ECO         -2,325.8  -354,992   -1.4   0         13   -               top_closure.rst
 49   e8c7574  are_top     ECO         -171.5    -12,173.4  -11.7  0         0    -               top_closure.rst
 50   29105c7  are_port_w  GDS         +9.3      0          +5.0   0         0    6,898.4 um2     port_route4.rst
-51   7276627   are_port_s  GDS         +10.0     0          +2.2   0         0    6,728.4 um2     port_route4.rst
+51   7276627  are_port_s  GDS         +10.0     0          +2.2   0         0    6,728.4 um2     port_route4.rst
 ===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
 
 Run 5 used a constraint file with core_clk alone, since the partitions had no timing views yet.
