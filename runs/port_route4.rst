@@ -335,3 +335,14 @@ SLVT                                803 (1.9%)              803 (1.9%)
 Every clock meets setup and hold in all three modes by the ECO's own report on extracted parasitics.
 The hold at FF is 2.2 ps on core_clk, inside the 5 ps margin that the partition's hold repair aims at, since the hold legs were sized on the wires of the first route.
 The top bench now also covers every link cycle of the two windows that the Interface specification leaves open (commit a9192a3), which the paragraphs above describe as unchecked.
+
+The whole ``signoff run signoff/are_port_s.toml -j 4 --record`` on run 51 ended in SIGNOFF FAIL with 25 checks passed, slack, clocks, drc, lvs, crossings, equivalence, gatesim, coverage, mutants and ir among them, and electrical failed on slew in every mode and corner:
+
+::
+
+    FAIL  electrical   10 of 19 items passed, 1793 s
+            fail slew/func_full/SS: 18 pins over; worst port.tx_fifo.entries[2].entry_gate.icg/SE 0.347 ns (at most 0.32), ...
+
+The pins are the scan enables of the transmit FIFO's entry gates, on the whole route's wires.
+On the first route's wires the repair step had found one slew violator (``_40757_``, resized to INVx2), and no step after the whole route looks at slew, so the whole route needs the repair step again after it, which is not yet in the flow.
+The nine items are rows of signoff/pending, so are_port_s is not signed off on the layout that ``make`` now builds; run 38's signed-off layout was lost with the machine.

@@ -12,14 +12,18 @@ The routed partitions' own pictures are `runs/are_port_w_final.png` and `runs/ar
 
 ## Status
 
-The design is **not signed off**: both port partitions are, the top level is not.
+The design is **not signed off**: are_port_w is, are_port_s's layout as `make` now builds it is not (electrical), and the top level is not.
 **RTL freeze is declared at commit 6882f4e**, the port's reset fixes: from there an RTL change needs a reason from a report, a review or a failing test, and the coverage check runs in CI.
 Two RTL changes have followed, each on a placement or timing report: the sum slice's ready into flops only (commit 62185b6) and the top's discard and abandon copies with the transmit word select (commit 4e3b75f).
 
-**Both port partitions are signed off.** Built from synthesis on an empty build folder (runs 33 and 34) and redone from the ECO with the flow of commit ed43bd9 (runs 37 and 38; Port partitions to GDS, fourth pass, section Budget for core_sum_ready), each whole `signoff run signoff/NAME.toml --record` ends in SIGNOFF PASS with 26 checks passed, lvs, drc, slack in all three modes, electrical, clocks, crossings, equivalence, gatesim, coverage, mutants and ir among them, and signoff/pending is empty.
+**Both port partitions were signed off on runs 37 and 38.** Built from synthesis on an empty build folder (runs 33 and 34) and redone from the ECO with the flow of commit ed43bd9 (runs 37 and 38; Port partitions to GDS, fourth pass, section Budget for core_sum_ready), each whole `signoff run signoff/NAME.toml --record` ends in SIGNOFF PASS with 26 checks passed, lvs, drc, slack in all three modes, electrical, clocks, crossings, equivalence, gatesim, coverage, mutants and ir among them, and signoff/pending is empty.
 Three changes took them there: `core_sum_ready` gives the top 550 ps and the partition 363.4 ps (Port budgets, section core_sum_ready), are_port_s puts its input hold legs at the capturing registers so that its ECO route ends clean, and the ECO resizes the drivers of slew violators and takes every path under the 10 ps setup margin towards it on the final wires.
 The command's notes stand beside the verdict: its drc deck runs on 36 of the die's 132 windows, asap7 has no LVS deck (lvs traces metal and vias to the cells' pins), ir is static with ideal supplies at the partition's pins, and one mutant survives (below).
 On the same layouts the project's own scripts pass: clock insertion and skew, utilization and SLVT share, the scan flush of all eight chains, the four-state reset simulation and the link clock mux switch test.
+Those layouts were lost with the machine of run 49, and runs 50 and 51 rebuilt both partitions from synthesis on an empty build folder (Port partitions to GDS, fourth pass, section Rebuild on a new machine).
+are_port_w (run 50) came out as run 37 in every figure of its final report, and its signoff run was not repeated.
+are_port_s (run 51) did not repeat run 34's detailed route, and its ECO's incremental route stood at 292 violations; the ECO now routes the partition again whole when its incremental route leaves violations (commit 7276627), which ended clean, and every clock meets setup and hold in all three modes by the flow's own report (hold +2.2 ps at FF).
+Its whole `signoff run --record` passed 25 checks and failed electrical on slew: 18 scan enable pins of the transmit FIFO's entry gates at up to 347.0 ps against 320 ps, on the whole route's wires, after which no step repairs slew; the items are rows of signoff/pending.
 
 The top is placed on the signed-off partitions' views (run 39) and was taken to GDS three times: run 42 with no repair after the tree stage; run 46 with the flow of commit cf226e3 (Top level: repair after routing), which adds port buffers on core_clk and scan_clk, holds the clock tree's cells through every repair, routes globally with resistance-aware layer assignment and repairs setup there, and ends in a post-route ECO on extracted parasitics that routes the whole top again; and run 47, a second ECO round on run 46's wires that keeps setup in its hold repair and routes only what it changes (the scripts of commit 94611f2, run by hand in a scratch folder; the make flow now runs both rounds).
 Run 47 is the closest to closure and is not closed: extracted, core_clk misses setup by 29.8 ps on 4 endpoints (TNS -43.7 ps), all on the one reach from the pool banks through the multicast's head register to P0, and hold is met at +15.0 ps (SS) and +12.9 ps (FF); its incremental route left two shorts of top wires against the west partitions' M6 obstruction.
