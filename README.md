@@ -60,6 +60,7 @@ Figures that rest on the fakeram macros rest on their typical-only timing model 
 In place: the interface specification, the plan, the design review, the bench (twelve runs, all passing, which cover every link cycle of the two windows in which the Interface specification allows either outcome, and a partition bench of four runs in each partition's configuration; signoff's coverage check passes and runs in CI), the protocol models (`make model`, the scheduler with the RTL's eight slots), the flow from synthesis to GDS at every level with content-hashed stages, the designed clock trees, hold repair in every mode in the partitions, the partitions' views from their routed layouts, one corner a session, the switch test, the scan flush and four-state simulations, the measurement scripts of `flow/measure`, both partitions signed off, and at the top repair at global route and a post-route ECO with the clock tree held through every repair.
 Open, in the order of the work:
 
+- are_port_s as `make` now builds it (run 51) fails sign-off's electrical check on 18 scan enable pins (347.0 ps against 320 ps) after the ECO's whole route; the ECO needs its repair step and an incremental route again after a whole route, and the partition then needs its whole signoff run again. The top's run 52 stands on run 51's views.
 - The make flow's ECO has not run end to end. On run 49 its first round, with the fresh global route, left -171.5 ps over 431 endpoints extracted (the worst at the address input of `staging.pool_bank[1]`, the rest not read), 98 ps worse than run 46's single round, and its second round was cut off in its route.
 - The top's setup: -29.8 ps over 4 endpoints after two ECO rounds (run 47, Top level: repair after routing), all on the reach from the pool banks through the multicast's head register (at about 293, 126 um) to P0's `core_tx_data` pins about 580 um away; one round (run 46) left -73.5 ps over 86, the event port's ready and the local writer's SRAM writes among them. Run 48 placed the head register as a block at about (190, 262) um, which at placement gave the reach to P0 +101.4 ps in place of +3.2 ps, but did not reach a routed result. The make flow's two rounds have not yet run end to end (run 47's second round was run by hand on run 46).
 - The top's core tree spans 110.5 ps across the hierarchy with the top's latest registers at 685.6 ps (run 46), against 100 ps and 595 ps; the partitions' own trees (about 300 ps) and branches to their pins (279 to 302 ps) already put their registers at 575 to 630 ps.
