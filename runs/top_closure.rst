@@ -391,3 +391,25 @@ The second round found 312 slew misses and put 260 buffers on them, took 524 set
 On the parasitics of its incremental global route it read setup +76.6 ps and hold -15.6 ps (SS) and -39.1 ps (FF) over 375 endpoints.
 Its detailed route had left 1,979 nets without wires and 15,260 violations after its first iteration when the machine was replaced and its build cache lost, so run 49 has no second-round result, no final database, no GDS and no checks.
 Runs 50 to 52 rebuild are_port_w, are_port_s and the top from synthesis on an empty build folder with the flow of commit e8c7574, so that the make flow's two ECO rounds run end to end.
+
+Run 52: the top rebuilt on a new machine
+----------------------------------------
+
+Run 52 places the top from synthesis on runs 50 and 51's views with the flow of commit e8c7574 and 14 threads (``make TOP_THREADS=14 THREADS=14 top-final``), where runs 48 and 49 had ten and run 38's are_port_s views.
+Placed, core_clk read -38.9 ps over 10 endpoints (run 48: -14.9 ps over 1), with 71,801 cells, 8,077.8 um2 and 51.3% of the L.
+The tree stage put the partitions' flops at a mean of 586.9 ps and the top's registers at 587.3 ps, with the top's registers and SRAMs at 564.3 to 618.5 ps (placement parasitics), and its setup repair reached +7.7 ps by its own view.
+Its hold repair, which may cost setup at this stage, then put in 3,298 hold buffers and left setup at -213.1 ps over 17 endpoints (run 48: -78.1 ps over 24), hold +16.5 ps (SS) and +12.3 ps (FF).
+The worst path, read in a session of its own on the tree stage's database (placement parasitics, SS), runs from ``reduce_reader.store_count[1]_reg`` into the address of ``staging.reduce_bank[0].half_word[1]`` through three HB4 delay cells that the hold repair added for ``reduce_read_address[0]_reg``, whose clock at FF arrives 105 ps before the SRAM's (326.3 against 431.2 ps) against a hold time of 50 ps:
+
+::
+
+     1    0.8   35.0  113.6 1501.2 v hold33902/Y (HB4xp67_ASAP7_75t_R)
+     2    9.5   43.5   50.8 1552.1 v place17053/Y (BUFx3_ASAP7_75t_R)
+     1    6.2  119.0  172.1 1724.1 v hold33903/Y (HB4xp67_ASAP7_75t_R)
+                            -172.7   slack (VIOLATED)
+
+So the padding for one early register's hold sits on the SRAM's shared address net, where every other path into that address pays it.
+The next worst endpoints in that session are the multicast's head register's inputs from the pool banks (-61.5 ps at ``q[249]``), which have not been read further.
+
+The route stage's global route took 1,724 s with no overflow (M6 12.38%, M7 5.75%), with an are_port_s sign-off run and the path sessions beside it, and on its parasitics read setup -186.6 ps over 36 endpoints and hold -30.3 ps (SS) and -19.4 ps (FF).
+Its electrical and setup repair took setup to +10.0 ps, leaving hold at -44.5 ps (SS) and -40.8 ps (FF), over 635 and 998 endpoints, to the ECO.
