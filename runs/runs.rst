@@ -61,7 +61,7 @@ Run  Commit   Level       Stage       WNS       TNS        Hold   Overflow  DRC 
 49   e8c7574  are_top     ECO         -171.5    -12,173.4  -11.7  0         0    -               top_closure.rst
 50   29105c7  are_port_w  GDS         +9.3      0          +5.0   0         0    6,898.4 um2     port_route4.rst
 51   7276627  are_port_s  GDS         +10.0     0          +2.2   0         0    6,728.4 um2     port_route4.rst
-52   e8c7574  are_top     global      +10.0     0          -40.8  0         -    51.3% of the L  top_closure.rst
+52   e8c7574  are_top     route       -138.7    -21,078.1  -62.2  0         0    51.3% of the L  top_closure.rst
 ===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
 
 Run 5 used a constraint file with core_clk alone, since the partitions had no timing views yet.
@@ -95,4 +95,4 @@ Run 47 is a second ECO round (ECO_ROUND=2, with the three nets of sign-off's rou
 Run 48 places the top with the multicast's head register set down as a block, builds the tree with clock gate copies of at most 16 flops and routes it with keep-out strips beside the partitions' edges (commit 4066b06, the ECO of commit f9c8dca), ten threads; its figures are those of the first ECO round, extracted, with the route stage's global route overflow and the first round's 13 violations left, and it was stopped in its second round's route with no GDS.
 Run 49 takes run 48's tree-stage database through the route stage of commit fb00f6c (no keep-out strips; its detailed route left 119 violations at the west partitions' edges) and the ECO's first round of commit e8c7574 (a fresh global route of the whole top before its detailed route), ten threads, the ECO run by hand with the Makefile's commands; its figures are those of the first ECO round, extracted, and its second round's route was cut off when the machine was replaced, with no GDS.
 Runs 50 and 51 rebuild both partitions from synthesis on an empty build folder after the machine of run 49 was replaced, six threads each; run 50 repeats run 37, and run 51's ECO route, which the incremental route left at 292 violations, was routed again whole by hand with 14 threads (Port partitions to GDS, fourth pass, section Rebuild on a new machine).
-Run 52 rebuilds the top from synthesis on runs 50 and 51's views with 14 threads; its figures are those of the route stage after its repair at global route, with global route parasitics, and its tree stage read -213.1 ps over 17 endpoints after the hold repair there.
+Run 52 rebuilds the top from synthesis on runs 50 and 51's views with 14 threads; its figures are the route stage's, extracted, before the ECO (+10.0 ps after its repair at global route, on global route parasitics), and its tree stage read -213.1 ps over 17 endpoints after the hold repair there.

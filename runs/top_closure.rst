@@ -413,3 +413,7 @@ The next worst endpoints in that session are the multicast's head register's inp
 
 The route stage's global route took 1,724 s with no overflow (M6 12.38%, M7 5.75%), with an are_port_s sign-off run and the path sessions beside it, and on its parasitics read setup -186.6 ps over 36 endpoints and hold -30.3 ps (SS) and -19.4 ps (FF).
 Its electrical and setup repair took setup to +10.0 ps, leaving hold at -44.5 ps (SS) and -40.8 ps (FF), over 635 and 998 endpoints, to the ECO.
+Its detailed route took 4,209 s and ended with no violation (29,263 after its first iteration, then 4,882, 4,304, 238, 94, 1 and 0 at its reports), where run 49's route stage had left 119 at the west partitions' edges on run 48's placement.
+The routing detour check found none of 66,685 routed nets over its limit.
+Extracted, the route stage read setup -138.7 ps over 643 endpoints (TNS -21,078.1 ps) and hold -48.6 ps (SS) and -62.2 ps (FF), against run 49's -111.8 ps over 502 and -51.7 and -41.7 ps.
+The ECO's first round was in its repair session when this session's work was landed, so run 52 has no ECO result and no GDS yet.

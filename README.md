@@ -30,7 +30,7 @@ Run 47 is the closest to closure and is not closed: extracted, core_clk misses s
 Run 46 missed setup by 73.5 ps on 86 endpoints with hold met, and run 42 by 140.9 ps on 684 with hold missed by 42.8 ps.
 Run 48 (commits 4066b06 and f9c8dca) set the multicast's head register down as a block north-west of the pool banks before global placement, built the tree with clock gate copies of at most 16 flops, repaired 40% under the slew limits and routed with keep-out strips beside the partitions' edges. Placed, its reach to P0 gained 98 ps and core_clk read -14.9 ps on one endpoint; the strips made the route stage's detailed route end with 179 violations at the west partitions' edges, and after the first ECO round the extracted setup read -2,325.8 ps over 829 endpoints, which comes from single nets of 133 to 170 fF on the worst path (gather_reader's capture into its head data), not yet traced further. Run 48 was stopped in its second ECO round with no GDS (Top level: repair after routing, section Run 48). The route stage no longer makes the strips.
 Run 49 traced run 48's long nets to detours of 500 to 1,000 um around the die's south edge, made by the incremental global route that closes the first ECO round's repair session, which reroutes every net after the repair takes the wires off all of them and ended with congestion, strips or none; a routing detour check now fails any such net, and the first round's route session global-routes the whole top again before its detailed route. On run 48's tree stage, run 49's route stage without strips still ended with 119 violations at the west partitions' edges, and the first round then routed with no overflow, no violation and no detour and extracted at -171.5 ps over 431 endpoints with hold -11.7 ps at FF (Top level: repair after routing, section Run 49). Its second round's route was cut off when the machine was replaced and the build cache lost, so runs 46 and 47 stay the top's figures.
-Run 52 rebuilds the top from synthesis on runs 50 and 51's views with the make flow of commit e8c7574 and 14 threads (Top level: repair after routing, section Run 52). Its tree stage's hold repair left setup at -213.1 ps over 17 endpoints, the worst through three delay cells on the shared address net of `staging.reduce_bank[0]`, padding for one register clocked 105 ps before the SRAM at FF; its global route had no overflow, and the repair there took setup to +10.0 ps with hold at -40.8 ps at FF left to the ECO. It was in its route stage's detailed route when this session's work was landed.
+Run 52 rebuilds the top from synthesis on runs 50 and 51's views with the make flow of commit e8c7574 and 14 threads (Top level: repair after routing, section Run 52). Its tree stage's hold repair left setup at -213.1 ps over 17 endpoints, the worst through three delay cells on the shared address net of `staging.reduce_bank[0]`, padding for one register clocked 105 ps before the SRAM at FF; its global route had no overflow, and the repair there took setup to +10.0 ps with hold at -40.8 ps at FF left to the ECO. Its route stage's detailed route ended with no violation and no detour, and extracted at -138.7 ps over 643 endpoints with hold -62.2 ps at FF; the ECO's first round was in its repair session when this session's work was landed, so run 52 has no GDS.
 The top's whole `signoff run` has never completed. A partial run on run 47 (slack, electrical, corners, parasitics and more) agrees with the flow on slack: every hold item passes in every mode and corner, and setup fails only on those 4 endpoints; electrical fails slew on 28 scan enable pins of the transmit units' clock gate copies (433.3 ps against 320 ps) and, as a 'tool:' row of signoff/pending, port_buffers. Flat timing on run 47 reads -65.1 ps of setup over 307 endpoints and -6.2 ps of hold at SS (+2.9 ps at FF).
 
 The table gives the targets of the specification against what has been measured, with the run that measured each figure.
