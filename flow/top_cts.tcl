@@ -364,6 +364,25 @@ set start [clock seconds]
 set tree_masters [clock_tree_masters]
 repair_design -slew_margin $slew_margin
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+# Hold legs ahead of the hold repair
+# The tree is balanced at SS, and a branch of long trunk wires against one of
+# pad buffers comes apart at FF, where only the gates speed up: on run 52 an
+# SRAM clocked 105 ps after the register that drives its address at FF (431.2
+# against 326.3 ps). repair_timing -hold then padded that address net behind
+# the mux that it shares with the setup paths into the SRAM, and left -213.1
+# ps over 17 endpoints (Top level: repair after routing, section Run 52). A leg
+# sits on the first load pin of each short path whose setup has room for it,
+# as in the partitions' stages, so that only that path pays; the hold repair
+# mends what is left.
+set top_leg_cells {
+  {HB4xp67_ASAP7_75t_R 115 48}
+  {HB3xp67_ASAP7_75t_R 95 39}
+  {HB2xp67_ASAP7_75t_R 76 30}
+  {HB1xp67_ASAP7_75t_R 60 23}
+  {BUFx2_ASAP7_75t_R 37 15}
+}
+set top_leg_rounds 20
+pad_hold_legs $top_leg_cells $hold_margin $top_leg_rounds {estimate_parasitics -placement} $build/4_cts.legs.txt
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 20
 restore_clock_tree $tree_masters
 puts "repair_timing [expr {[clock seconds] - $start}] s"
