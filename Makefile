@@ -88,12 +88,24 @@ $$($(1)_DIR)/5_eco.hash: $$($(1)_DIR)/5_route.odb FORCE
 # Post-route ECO on extracted parasitics in all three modes: extraction, then swaps, trimmed hold cells,
 # short-path legs and their global route, then the detailed route of the changed nets, a new extraction and
 # swaps on the new wires. An extracted database is never routed or written again, so each step is a session.
+# Where the route step had to route the whole partition again (5_eco.drc_whole.rpt), no repair has seen those
+# wires: run 51's are_port_s then failed sign-off's slew limit on 18 scan enable pins (347.0 ps against 320 ps,
+# records: runs/port_route4.rst, section Rebuild on a new machine). The repair and route steps then run once
+# more on the new wires (ECO_PASS=2, reports 5_eco2.*), and the swap step follows the second route.
 $$($(1)_DIR)/5_eco.odb: $$($(1)_DIR)/5_eco.hash
+	rm -f $$($(1)_DIR)/5_eco.drc_whole.rpt $$($(1)_DIR)/5_eco2.* $$($(1)_DIR)/5_eco_route2.*
 	$$($(1)_ENV) ECO_STEP=extract ECO_IN=5_route $(OPENROAD) flow/eco.tcl > $$($(1)_DIR)/5_eco.extract.log 2>&1
 	$$($(1)_ENV) ECO_STEP=repair ECO_IN=5_route ECO_OUT=5_eco_edit $(OPENROAD) flow/eco.tcl > $$($(1)_DIR)/5_eco.repair.log 2>&1
 	$$($(1)_ENV) ECO_STEP=route ECO_IN=5_eco_edit ECO_OUT=5_eco_route $(OPENROAD) flow/eco.tcl > $$($(1)_DIR)/5_eco.route.log 2>&1
 	$$($(1)_ENV) ECO_STEP=extract ECO_IN=5_eco_route $(OPENROAD) flow/eco.tcl > $$($(1)_DIR)/5_eco.extract2.log 2>&1
-	$$($(1)_ENV) ECO_STEP=swap ECO_IN=5_eco_route ECO_OUT=5_eco $(OPENROAD) flow/eco.tcl > $$($(1)_DIR)/5_eco.swap.log 2>&1
+	routed=5_eco_route; if [ -f $$($(1)_DIR)/5_eco.drc_whole.rpt ]; then \
+	  $$($(1)_ENV) ECO_PASS=2 ECO_STEP=repair ECO_IN=5_eco_route ECO_OUT=5_eco2_edit $(OPENROAD) flow/eco.tcl \
+	    > $$($(1)_DIR)/5_eco2.repair.log 2>&1 && \
+	  $$($(1)_ENV) ECO_PASS=2 ECO_STEP=route ECO_IN=5_eco2_edit ECO_OUT=5_eco_route2 $(OPENROAD) flow/eco.tcl \
+	    > $$($(1)_DIR)/5_eco2.route.log 2>&1 && \
+	  $$($(1)_ENV) ECO_STEP=extract ECO_IN=5_eco_route2 $(OPENROAD) flow/eco.tcl > $$($(1)_DIR)/5_eco2.extract.log 2>&1 \
+	  || exit 1; routed=5_eco_route2; fi; \
+	$$($(1)_ENV) ECO_STEP=swap ECO_IN=$$$$routed ECO_OUT=5_eco $(OPENROAD) flow/eco.tcl > $$($(1)_DIR)/5_eco.swap.log 2>&1
 
 $$($(1)_DIR)/6_final.hash: $$($(1)_DIR)/5_eco.odb FORCE
 	$$(call hash,$$< $(PORT_SDC) flow/common.tcl flow/stages.tcl flow/port_route.tcl flow/final.tcl flow/$(2).tcl $(PORT_SETTINGS))

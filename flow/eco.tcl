@@ -1,6 +1,9 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/port_route.tcl
 set step $::env(ECO_STEP)
+# The repair and route steps run a second time after a whole route (ECO_PASS=2,
+# see the Makefile), and their reports then start with 5_eco2.
+set prefix [expr {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) == 2 ? "5_eco2" : "5_eco"}]
 read_db $level_dir/$::env(ECO_IN).odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
@@ -61,7 +64,7 @@ if {$step eq "route"} {
   set whole [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "whole"}]
   set left 1
   if {!$whole} {
-    set left [eco_route $block $level_dir/5_eco.drc.rpt 30]
+    set left [eco_route $block $level_dir/$prefix.drc.rpt 30]
     puts "violations left by the incremental route: $left"
   }
 
@@ -82,9 +85,9 @@ if {$step eq "route"} {
     set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $route_adjustment
     set start [clock seconds]
     pin_access
-    global_route -congestion_iterations 50 -congestion_report_file $level_dir/5_eco.congestion_whole.rpt -verbose
+    global_route -congestion_iterations 50 -congestion_report_file $level_dir/$prefix.congestion_whole.rpt -verbose
     puts "global_route [expr {[clock seconds] - $start}] s"
-    set left [eco_route $block $level_dir/5_eco.drc_whole.rpt 64]
+    set left [eco_route $block $level_dir/$prefix.drc_whole.rpt 64]
     puts "violations left by the whole route: $left"
   }
   # The router gives up after its last iteration with violations left, and
@@ -92,7 +95,7 @@ if {$step eq "route"} {
   if {$left > 0} {
     utl::error FLW 178 "The ECO's route left $left violations."
   }
-  check_antennas -report_file $level_dir/5_eco.antenna.rpt
+  check_antennas -report_file $level_dir/$prefix.antenna.rpt
   write_db $level_dir/$::env(ECO_OUT).odb
   exit
 }
@@ -1041,6 +1044,95 @@ proc size_slew_drivers {touched_var resized_var log} {
   utl::info FLW 184 "ECO: $count slew drivers resized."
 }
 
+# Nets still over the slew limit after the resize, each split by a buffer
+# that takes over its loads beyond half the farthest load's distance from the
+# driver, placed at their centre. On the wires of a whole route, which no
+# repair_design has seen, are_port_s's scan enable net into the transmit
+# FIFO's entry gates (68 loads over about 50 um) stood at 347.0 ps against 320
+# ps (run 51), and at 352.3 ps once the repair step had resized its BUFx8 to
+# BUFx12 (run 53): the far end's slew is the wire's, which a larger driver
+# does not shorten. Only the second pass splits (ECO_PASS=2, after a whole
+# route); the first resizes alone, on the route stage's repaired wires.
+proc split_slew_nets {touched_var log} {
+  upvar $touched_var touched
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set split_cell BUFx6f_ASAP7_75t_R
+  set nets {}
+  foreach violator [slew_violators] {
+    set pin [get_pins -quiet $violator]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [get_full_name $net] ni $nets} {
+      lappend nets [get_full_name $net]
+    }
+  }
+  set count 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || [string match clk* [[$driver getInst] getName]]} {
+      puts $log "split $name skipped: no cell drives it, or a clock cell does"
+      continue
+    }
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    # Loads as the timer's pins, since database names carry escaped brackets
+    set loads {}
+    set farthest 0
+    foreach pin [get_pins -quiet -of_objects [get_nets $name] -filter "direction==input"] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      lappend loads [list $pin $distance $x $y]
+      set farthest [expr {max($farthest, $distance)}]
+    }
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign $load pin distance x y
+      if {$distance > $farthest / 2} {
+        lappend far $pin
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    if {[llength $far] == 0 || [llength $far] == [llength $loads]} {
+      puts $log "split $name skipped: [llength $far] of [llength $loads] loads beyond half the distance"
+      continue
+    }
+    set x [expr {round($sum_x / [llength $far])}]
+    set y [expr {round($sum_y / [llength $far])}]
+    set buffer_name slew_split_$count
+    while {[$block findInst $buffer_name] ne "NULL" || [$block findNet ${buffer_name}_y] ne "NULL"} {
+      incr count
+      set buffer_name slew_split_$count
+    }
+    # insert_buffer appends a number to both names that it is given.
+    set made [insert_buffer -buffer_cell $split_cell -net $name -load_pins $far \
+      -buffer_name $buffer_name -net_name ${buffer_name}_y]
+    set inst [expr {$made eq "" ? "NULL" : [sta::sta_to_db_inst $made]}]
+    if {$inst eq "NULL" || [[$inst findITerm Y] getNet] eq "NULL"} {
+      utl::error FLW 205 "No split buffer was made on $name."
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set split_net [[[$inst findITerm Y] getNet] getName]
+    lappend touched $name $split_net
+    puts $log [format "split %s: %s drives %d of its %d loads on %s from (%.1f, %.1f) um" $name [$inst getName] \
+      [llength $far] [llength $loads] $split_net [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr count
+  }
+  puts $log "slew nets split: $count"
+  flush $log
+  utl::info FLW 206 "ECO: $count slew nets split."
+}
+
 # Input hold to twice the margin
 # Only paths from the partition's inputs get the wider margin, since only their
 # budgets hang on the reference register that this session and sign-off choose
@@ -1128,7 +1220,7 @@ proc input_hold_legs {cells margin rounds report} {
 # The repair step swaps, trims hold cells and adds legs, and routes the
 # changed nets globally. After its route and a new extraction, the swap step
 # only swaps, on the new wires.
-set log [open $level_dir/5_eco.$step.edits.txt w]
+set log [open $level_dir/$prefix.$step.edits.txt w]
 set block [ord::get_db_block]
 set cell_count 0
 foreach inst [$block getInsts] {
@@ -1140,7 +1232,7 @@ foreach inst [$block getInsts] {
 set slvt_limit [expr {$cell_count / 5}]
 set swap_rounds 5
 if {$step eq "repair"} {
-  mode_summary $level_dir/5_eco.before.txt "[file tail $::env(ECO_IN)] before the ECO, extracted parasitics"
+  mode_summary $level_dir/$prefix.before.txt "[file tail $::env(ECO_IN)] before the ECO, extracted parasitics"
 }
 set start [clock seconds]
 # The repair step swaps on the failing paths only, since its route and
@@ -1190,13 +1282,16 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+if {$prefix eq "5_eco2"} {
+  split_slew_nets touched $log
+}
 gate_advances touched $log
 gate_delays touched $log
 set worst_hold [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
 if {$worst_hold < $::hold_margin} {
-  pad_hold_legs $leg_cells $::hold_margin $leg_rounds {} $level_dir/5_eco.legs.txt
+  pad_hold_legs $leg_cells $::hold_margin $leg_rounds {} $level_dir/$prefix.legs.txt
 }
-input_hold_legs $leg_cells $eco_hold_margin $leg_rounds $level_dir/5_eco.legs.txt
+input_hold_legs $leg_cells $eco_hold_margin $leg_rounds $level_dir/$prefix.legs.txt
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -1224,5 +1319,5 @@ foreach name $touched {
 }
 puts $log "nets routed again: [llength $touched]"
 close $log
-global_route -end_incremental -congestion_report_file $level_dir/5_eco.congestion.rpt
+global_route -end_incremental -congestion_report_file $level_dir/$prefix.congestion.rpt
 write_db $level_dir/$::env(ECO_OUT).odb
