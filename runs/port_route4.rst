@@ -346,3 +346,33 @@ The whole ``signoff run signoff/are_port_s.toml -j 4 --record`` on run 51 ended 
 The pins are the scan enables of the transmit FIFO's entry gates, on the whole route's wires.
 On the first route's wires the repair step had found one slew violator (``_40757_``, resized to INVx2), and no step after the whole route looks at slew, so the whole route needs the repair step again after it, which is not yet in the flow.
 The nine items are rows of signoff/pending, so are_port_s is not signed off on the layout that ``make`` now builds; run 38's signed-off layout was lost with the machine.
+
+Second repair after a whole route
+---------------------------------
+
+Run 51's final report already listed the 18 pins over the slew limit that sign-off failed (346.95 ps at worst in the flow's report), all loads of one net: ``net3230``, which a BUFx8 (``wire3234``) at (54.1, 37.8) um drives into 67 loads: the scan enables of the transmit FIFO's 54 entry clock gates (eight and their 46 copies) and of 12 of its and the reset unit's registers, and one buffer, spread from x 5.0 to 54.1 um.
+The violators are the eight original entry gates at x 5 to 8 um and the nearer copies, the farthest loads from the driver.
+
+The partition's ECO now runs its repair and route steps a second time when the route step had to route the whole partition (``ECO_PASS=2`` in the Makefile, reports ``5_eco2.*``), and the swap step follows the second route.
+Both runs below are that second pass, by hand with the Makefile's commands and three threads, on run 51's whole route (``5_eco_route.odb`` and its extraction) in a scratch folder, followed by the final stage, the GDS and the views:
+
+- Run 53, with the repair step as it was: it resized ``wire3234`` from BUFx8 to BUFx12, added 43 hold legs and 33 input legs on the new wires and routed 396 nets again, and its incremental route ended clean (583, 9, 5 and 0 violations at its reports, 1,950 s). Its final report still listed the same 18 pins, now at up to 352.3 ps: the far end's slew is the wire's, which a larger driver does not shorten. It was not signed off.
+- Run 56 adds a split in the second pass (``split_slew_nets`` in flow/eco.tcl): each net still over the limit after the resize gets a BUFx6f that takes over its loads beyond half the farthest load's distance from the driver, placed at their centre and legalized with the other new cells. On ``net3230`` it took 35 of the 67 loads from (19.0, 23.3) um. The incremental route of 397 nets ended clean (617, 9, 9 and 0 violations, 2,122 s), and the final report lists no pin over a slew, capacitance or fanout limit.
+
+The first pass still resizes only: its wires are the route stage's, which that stage's ``repair_design`` has seen, and on are_port_w, whose incremental route ends clean, the ECO is unchanged.
+
+==================================  ======================  ======================
+Figure                              are_port_s (run 51)     are_port_s (run 56)
+==================================  ======================  ======================
+core_clk setup                      +10.0 ps                +10.0 ps
+lnk_f setup                         +42.4 ps                +42.5 ps
+lnk_tree setup                      +10.4 ps                +10.0 ps
+lnk_tree setup, compatibility rate  +192.7 ps               +192.3 ps
+hold at SS                          +16.8 ps                +16.9 ps
+hold at FF                          +2.2 ps                 +4.8 ps
+pins over the slew limit            18 (346.95 ps)          none
+cells, area                         41,589, 6,728.4 um2     41,666, 6,734.2 um2
+SLVT                                803 (1.9%)              803 (1.9%)
+==================================  ======================  ======================
+
+Run 56 was made in a scratch build folder, since the top's run 52 was reading run 51's views from the build folder at the time; its database, GDS and views then replaced run 51's there, so that ``make`` finds its own stages up to date.

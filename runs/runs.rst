@@ -62,6 +62,12 @@ Run  Commit   Level       Stage       WNS       TNS        Hold   Overflow  DRC 
 50   29105c7  are_port_w  GDS         +9.3      0          +5.0   0         0    6,898.4 um2     port_route4.rst
 51   7276627  are_port_s  GDS         +10.0     0          +2.2   0         0    6,728.4 um2     port_route4.rst
 52   e8c7574  are_top     route       -138.7    -21,078.1  -62.2  0         0    51.3% of the L  top_closure.rst
+53   e094fd9  are_port_s  GDS         +10.1     0          +4.8   0         0    6,734.1 um2     port_route4.rst
+54   9ba6cb9  are_top     tree        -50.6     -100.2     +12.2  -         -    -               top_closure.rst
+55   9ba6cb9  are_top     tree        -3.4      -3.4       +12.2  -         -    -               top_closure.rst
+56   e094fd9  are_port_s  GDS         +10.0     0          +4.8   0         0    6,734.2 um2     port_route4.rst
+57   9ba6cb9  are_top     ECO         -289.4    -12,146.7  +15.0  -         -    -               top_closure.rst
+58   9ba6cb9  are_top     ECO         -285.4    -13,206.2  +15.0  -         -    -               top_closure.rst
 ===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
 
 Run 5 used a constraint file with core_clk alone, since the partitions had no timing views yet.
@@ -96,3 +102,7 @@ Run 48 places the top with the multicast's head register set down as a block, bu
 Run 49 takes run 48's tree-stage database through the route stage of commit fb00f6c (no keep-out strips; its detailed route left 119 violations at the west partitions' edges) and the ECO's first round of commit e8c7574 (a fresh global route of the whole top before its detailed route), ten threads, the ECO run by hand with the Makefile's commands; its figures are those of the first ECO round, extracted, and its second round's route was cut off when the machine was replaced, with no GDS.
 Runs 50 and 51 rebuild both partitions from synthesis on an empty build folder after the machine of run 49 was replaced, six threads each; run 50 repeats run 37, and run 51's ECO route, which the incremental route left at 292 violations, was routed again whole by hand with 14 threads (Port partitions to GDS, fourth pass, section Rebuild on a new machine).
 Run 52 rebuilds the top from synthesis on runs 50 and 51's views with 14 threads; its figures are the route stage's, extracted, before the ECO (+10.0 ps after its repair at global route, on global route parasitics), and its tree stage read -213.1 ps over 17 endpoints after the hold repair there.
+Run 53 is the partition ECO's second pass (commit e094fd9 without its slew split) on run 51's whole route, by hand with the Makefile's commands and three threads in a scratch folder, through the final stage; its final report lists 18 pins over the slew limit, which the table's columns do not show.
+Runs 54 and 55 are the top's tree stage repair with hold legs (6 and 20 rounds) on a copy of run 52's tree database, with three and two threads; they were not routed.
+Run 56 is the partition ECO's second pass of commit e094fd9, with its slew split, on run 51's whole route, the same way, through the final stage, the GDS and the views (Port partitions to GDS, fourth pass, section Second repair after a whole route).
+Runs 57 and 58 are the top ECO's first-round repair session on a copy of run 52's route stage, run 57 with hold legs ahead of its hold repair (a change to flow/top_eco.tcl that was not committed) and run 58 as committed; their figures are the repair's own, with extracted parasitics on unchanged nets only, and they were not routed.

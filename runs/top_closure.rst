@@ -417,3 +417,57 @@ Its detailed route took 4,209 s and ended with no violation (29,263 after its fi
 The routing detour check found none of 66,685 routed nets over its limit.
 Extracted, the route stage read setup -138.7 ps over 643 endpoints (TNS -21,078.1 ps) and hold -48.6 ps (SS) and -62.2 ps (FF), against run 49's -111.8 ps over 502 and -51.7 and -41.7 ps.
 The ECO's first round was in its repair session when this session's work was landed, so run 52 has no ECO result and no GDS yet.
+
+The path figures of run 52's tree stage above were read in sessions that set the clock wires' resistance and capacitance from M5's layer values (``set_wire_rc -clock -layer M5``, as ``read_top_constraints`` does), where the tree stage itself sets 19.2 ohm and 0.075 fF a um after it.
+Read again on run 52's tree database before repair with the stage's own figures (a session of its own, FF), ``reduce_read_address[0]_reg`` is clocked at 285.8 ps and ``staging.reduce_bank[0].half_word[1]`` at 354.6 ps, 68.8 ps apart in place of 105 ps, and the address path misses hold by 26.5 ps before any repair.
+Eight of the fourteen SRAMs have inputs under 0 ps of hold at FF before the repair in that session, 32 of them at ``reduce_bank[0].half_word[1]`` (worst -39.6 ps), and six have none (both halves of ``pool_bank[0]`` and ``pool_bank[3]``, ``pool_bank[2].half_word[0]`` and ``reduce_bank[1].half_word[0]``).
+The SRAMs are clocked at 567.5 to 618.5 ps at SS in that session, as the stage's own report gives them.
+
+Runs 54 and 55: hold legs at the tree stage
+-------------------------------------------
+
+The tree is balanced at SS, and the branches to the SRAMs and to the registers around them mix trunk wire and pad buffers differently, so that at FF, where only the gates speed up, their arrivals come apart.
+The tree stage's ``repair_timing -hold`` then puts its delay cells where the path's hold is mended for the least area, which on the SRAM inputs is the shared net behind the address mux; every setup path into that address pays them.
+The partitions' stages already mend hold with legs (``pad_hold_legs`` in flow/stages.tcl): a delay cell on the first load pin of each short path whose setup slack has room for it, so that only that path pays.
+Commit 9ba6cb9 runs ``pad_hold_legs`` at the top's tree stage between its setup repair and its hold repair, with the partitions' delay cells and the top's 15 ps hold margin, and leaves the hold repair to mend what the legs leave.
+
+Both runs are the tree stage's repair section of flow/top_cts.tcl, from its ``Repair`` comment on, verbatim, on a copy of run 52's tree database (``4_cts_tree.odb``) in a scratch folder, with two and three threads; they give the stage's own report.
+Run 54 gave the legs 6 rounds, run 55 the 20 of the partitions' stages:
+
+==================================  ======================  ======================  ======================
+Figure                              run 52 (hold repair)    run 54 (6 leg rounds)   run 55 (20 leg rounds)
+==================================  ======================  ======================  ======================
+core_clk setup at SS                -213.1 ps (17), TNS     -50.6 ps (3), TNS       -3.4 ps (1), TNS
+                                    -1,071.3 ps             -100.2 ps               -3.4 ps
+hold at SS and FF                   +16.5 and +12.3 ps      +17.0 and +12.2 ps      +17.0 and +12.2 ps
+legs, then hold repair's buffers    none, 3,298             3,854, 22               3,877, none needed
+cells, area                         57,904, 127,205.1 um2   58,482, 127,150.1 um2   58,483, 127,149.5 um2
+repair time                         311 s (14 threads)      591 s (3 threads)       872 s (2 threads)
+==================================  ======================  ======================  ======================
+
+Run 54's legs left 22 paths under the margin after their sixth round, and its hold repair padded them on the SRAMs' shared address nets again: its worst setup path runs from ``reduce_reader.store_count[1]_reg`` through the hold repair's HB4 (``hold33886``, 110.2 ps) into ``reduce_bank[0].half_word[0]``'s ``addr_in[7]``.
+Run 55's legs left no path under the margin after ten of their twenty rounds, and the hold repair found nothing to mend.
+Its one miss is the enable of a reduce transmit unit's clock gate copy, ``reduce_transmit.write_register.gate.icg_copy30/ENA``, at -3.4 ps in a path session of its own with the stage's clock wire figures; the multicast's head register, -61.0 ps in run 54's session, meets.
+The legs cost no area against the hold repair's buffers: one delay cell a path, in place of buffer strings on the shared nets.
+
+Runs 54 and 55 end at the tree stage and were not routed; run 52's route stage and ECO go on from its own tree stage, and the next top run from placement takes the legs through the route stage and the ECO.
+
+Runs 57 and 58: hold legs in the ECO's first round, not adopted
+---------------------------------------------------------------
+
+The same legs were tried in the ECO's first round, whose hold repair on run 52 padded the SRAMs' shared address nets as the tree stage's had (below).
+Both runs are the first round's repair session of flow/top_eco.tcl, up to its repair time, on a copy of run 52's route stage database and extraction in scratch folders, with a timing summary at that point (extracted parasitics on the nets that the repair did not change, none on the rest); they were not routed.
+Run 57 put ``pad_hold_legs`` (20 rounds, the cells that the repair did not change locked) between the setup repair and the hold repair; run 58 is the session as committed, without them.
+
+==================================  ======================  ======================
+Figure, after the repair            run 58 (as committed)   run 57 (legs first)
+==================================  ======================  ======================
+core_clk setup at SS                -285.4 ps (271)         -289.4 ps (95)
+core_clk TNS                        -13,206.2 ps            -12,146.7 ps
+hold at SS and FF                   +15.1 and +15.0 ps      +15.1 and +15.0 ps
+hold buffers and legs in all        5,230                   6,872 (3,563 legs)
+cells, area                         60,514, 127,468.4 um2   62,156, 127,540.4 um2
+==================================  ======================  ======================
+
+The legs cut the failing endpoints from 271 to 95 but not the worst slack, and cost 1,642 cells more; the worst paths of either session were not read, and the nets without parasitics may dominate both figures.
+With no routed result to judge them by, the legs stay out of the ECO.
