@@ -376,3 +376,18 @@ SLVT                                803 (1.9%)              803 (1.9%)
 ==================================  ======================  ======================
 
 Run 56 was made in a scratch build folder, since the top's run 52 was reading run 51's views from the build folder at the time; its database, GDS and views then replaced run 51's there, so that ``make`` finds its own stages up to date.
+
+Sign-off of runs 50 and 56
+--------------------------
+
+``signoff run signoff/are_port_s.toml -D build=build/lead/s15/b -j 4 --record`` on run 56's layout in the scratch folder ended in SIGNOFF FAIL the first time, with every slew item passing and electrical failing only on the nine slew rows of signoff/pending, which the command had read at its start and which no longer named a failing item (``nothing fails under the pending row ...: remove the row``).
+With the rows removed, the whole run again ended in SIGNOFF PASS, 26 checks passed, electrical 19 of 19, slack 45 of 45 (setup +7.1 ps, hold +4.8 ps), clocks 21 of 21, drc and lvs among them:
+
+::
+
+    PASS  electrical   19 of 19 items passed, 1305 s
+    PASS  slack        45 of 45 items passed, 1308 s
+    SIGNOFF PASS are_port_s: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The whole ``signoff run signoff/are_port_w.toml -j 3 --record`` on run 50's layout, which had not been signed off since it repeated run 37, also ended in SIGNOFF PASS, 26 checks passed (setup +16.9 ps, hold +3.7 ps), with the one surviving mutant that the README lists (``'~|f_active' stuck at 0``).
+runs/signoff.csv holds both runs' recorded figures.

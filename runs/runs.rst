@@ -68,6 +68,7 @@ Run  Commit   Level       Stage       WNS       TNS        Hold   Overflow  DRC 
 56   e094fd9  are_port_s  GDS         +10.0     0          +4.8   0         0    6,734.2 um2     port_route4.rst
 57   9ba6cb9  are_top     ECO         -289.4    -12,146.7  +15.0  -         -    -               top_closure.rst
 58   9ba6cb9  are_top     ECO         -285.4    -13,206.2  +15.0  -         -    -               top_closure.rst
+59   e8c7574  are_top     GDS         -105.7    -9,058.5   +4.6   0         0    -               top_closure.rst
 ===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
 
 Run 5 used a constraint file with core_clk alone, since the partitions had no timing views yet.
@@ -106,3 +107,4 @@ Run 53 is the partition ECO's second pass (commit e094fd9 without its slew split
 Runs 54 and 55 are the top's tree stage repair with hold legs (6 and 20 rounds) on a copy of run 52's tree database, with three and two threads; they were not routed.
 Run 56 is the partition ECO's second pass of commit e094fd9, with its slew split, on run 51's whole route, the same way, through the final stage, the GDS and the views (Port partitions to GDS, fourth pass, section Second repair after a whole route).
 Runs 57 and 58 are the top ECO's first-round repair session on a copy of run 52's route stage, run 57 with hold legs ahead of its hold repair (a change to flow/top_eco.tcl that was not committed) and run 58 as committed; their figures are the repair's own, with extracted parasitics on unchanged nets only, and they were not routed.
+Run 59 is run 52 taken on through both ECO rounds, the final stage and the GDS with 12 threads by the Makefile of commit e8c7574; its first round read -452.9 ps over 786 endpoints extracted (Top level: repair after routing, section Run 52: the ECO and the GDS).

@@ -3,19 +3,19 @@ are_port_s,bench_cycles,2830
 are_port_s,bench_ring_permille,1000
 are_port_s,bench_ring_window_end_ns,2318.9
 are_port_s,bench_ring_window_start_ns,1033.9
-are_port_s,cell_area_um2,6728.41
+are_port_s,cell_area_um2,6734.22
 are_port_s,core_area_um2,12102.5
 are_port_s,die_area_um2,12582.7
 are_port_s,excepted_endpoints,2328
 are_port_s,exceptions,24
-are_port_s,hold_slack_ns,0.002191
+are_port_s,hold_slack_ns,0.004812
 are_port_s,max_delays_ns,3.2767
 are_port_s,period_ns,0.9434
-are_port_s,power_mw,24.0478
-are_port_s,setup_slack_ns,0.007112
+are_port_s,power_mw,24.061
+are_port_s,setup_slack_ns,0.007131
 are_port_s,synth_cells,35473
 are_port_s,timed_endpoints,52084
-are_port_s,wire_length_um,218584
+are_port_s,wire_length_um,218734
 are_port_w,bench_cycles,2830
 are_port_w,bench_ring_permille,1000
 are_port_w,bench_ring_window_end_ns,2318.9

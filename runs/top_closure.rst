@@ -471,3 +471,41 @@ cells, area                         60,514, 127,468.4 um2   62,156, 127,540.4 um
 
 The legs cut the failing endpoints from 271 to 95 but not the worst slack, and cost 1,642 cells more; the worst paths of either session were not read, and the nets without parasitics may dominate both figures.
 With no routed result to judge them by, the legs stay out of the ECO.
+
+Run 52: the ECO and the GDS
+---------------------------
+
+Run 52's ECO (row 59 of the run table) ran with ``make TOP_THREADS=12 THREADS=12 top-final`` on the flow of commit e8c7574, from the route stage's database of the previous session, with the partitions' sign-off runs and the probes above beside it.
+
+The first round's repair took setup to +10.2 ps on the route stage's extracted parasitics (499 resizes, 483 of them threshold swaps, 587 buffers for 659 slew misses), then put in 1,932 hold buffers (setup allowed to fail) for 2,011 endpoints under the margin, hold +15.0 ps, in 236 s.
+Its fresh global route of the whole top had no overflow (M6 12.26%, M7 5.24%, 1,325 s) and read -512.6 ps over 702 endpoints on its own parasitics; the detailed route ended clean after 4,676 s (28,409, 6,690, 6,046, 457, 123, 72, 2, 2 and 0 violations at its reports), and the detour check found none of 69,204 nets over its limit.
+Extracted, the first round read -452.9 ps over 786 endpoints (TNS -47,724.9 ps), hold -21.3 ps (SS) and -17.9 ps (FF).
+Its worst path, read in a session of its own on those parasitics, runs from ``gather_transmit.write_bank[1]_reg`` into ``staging.pool_bank[2].half_word[1]``'s ``addr_in[2]`` through seven HB4 delay cells, five of them on the nets behind the address mux, each 84 to 171 ps:
+
+::
+
+     1    7.9  192.6  171.0 1762.9 ^ hold37865/Y (HB4xp67_ASAP7_75t_R)
+     2   10.0   38.3   75.5 1838.4 ^ place17015/Y (BUFx6f_ASAP7_75t_R)
+     1    7.2  174.1  165.0 2003.4 ^ hold37866/Y (HB4xp67_ASAP7_75t_R)
+                            -452.9   slack (VIOLATED)
+
+This is the tree stage's fault of runs 54 and 55 again, in the ECO's own hold repair.
+
+The second round's repair took setup from -448.9 ps to +5.4 ps by its own view with 469 resizes and 130 pin swaps, and hold to +9.4 ps with 11 buffers, in 216 s; it changed 1,724 nets and routed 1,004 again, reading -71.7 ps over 18 endpoints on global route parasitics.
+Its detailed route of those nets took 7,229 s and 13 reports to end clean (20,113, 1,937, 1,235, 295, 116, 86, 71, 46, 46, 9, 6, 6 and 0 violations).
+The final stage, the GDS (520 MB, with the partitions' and the SRAMs' layouts merged) and the picture followed:
+
+==================================  ======================  ======================
+Figure, extracted                   run 47 (cells: run 46)  run 52
+==================================  ======================  ======================
+core_clk setup                      -29.8 ps (4)            -105.7 ps (270)
+core_clk TNS                        -43.7 ps                -9,058.5 ps
+hold at SS and FF                   +15.0 and +12.9 ps      +1.3 and +4.6 ps
+link clocks' setup                  met                     met, +85.3 ps at worst
+cells                               57,219                  61,234, 5,644 hold buffers
+SLVT of the top's cells              2.6% (run 46)           2.2% (1,363)
+==================================  ======================  ======================
+
+The worst path runs from ``reduce_transmit.write_bank[0]_reg`` into ``staging.pool_bank[2].half_word[1]``'s ``wd_in[26]`` through two HB4 cells of the hold repairs (193.6 and 112.7 ps), one on the shared net behind the data mux.
+The final report lists 30 pins over the slew limit, the worst ``_46113_/C2`` and its neighbours at 399.9 ps against 320 ps, with transmit registers and the chain slices' clock gate copies among them; they were not traced this session.
+Run 52 stands on run 51's are_port_s views, which run 56 has since replaced, and on the tree stage before commit 9ba6cb9; the make flow now rebuilds the top from placement, with the legs at the tree stage.

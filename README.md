@@ -8,11 +8,11 @@ Two link-rate modes (`func_full`, `func_compat`) and scan shift (`scan_shift`) a
 <img src="runs/are_top_final.png" width="320" alt="Routed are_top: the L-shaped top with the four west and four south partitions, the staging banks and the scheduler SRAMs, and the top's cells">
 
 The picture is the routed top level, drawn by `flow/picture.py` from its final layout (run 46, on the signed-off partitions): the partitions and SRAMs drawn as plain blocks, the top's cells in blue.
-The routed partitions' own pictures are `runs/are_port_w_final.png` and `runs/are_port_s_final.png` (runs 37 and 38, signed off), and `runs/are_top_place.png` is the top placed on them (run 39).
+The routed partitions' own pictures are `runs/are_port_w_final.png` (run 37, which run 50 repeats) and `runs/are_port_s_final.png` (run 56), both signed off, and `runs/are_top_place.png` is the top placed on them (run 39).
 
 ## Status
 
-The design is **not signed off**: are_port_w is, are_port_s's layout as `make` now builds it is not (electrical), and the top level is not.
+The design is **not signed off**: both port partitions are, on the layouts that `make` now builds (are_port_w run 50, are_port_s run 56), and the top level is not.
 **RTL freeze is declared at commit 6882f4e**, the port's reset fixes: from there an RTL change needs a reason from a report, a review or a failing test, and the coverage check runs in CI.
 Two RTL changes have followed, each on a placement or timing report: the sum slice's ready into flops only (commit 62185b6) and the top's discard and abandon copies with the transmit word select (commit 4e3b75f).
 
@@ -23,7 +23,9 @@ On the same layouts the project's own scripts pass: clock insertion and skew, ut
 Those layouts were lost with the machine of run 49, and runs 50 and 51 rebuilt both partitions from synthesis on an empty build folder (Port partitions to GDS, fourth pass, section Rebuild on a new machine).
 are_port_w (run 50) came out as run 37 in every figure of its final report, and its signoff run was not repeated.
 are_port_s (run 51) did not repeat run 34's detailed route, and its ECO's incremental route stood at 292 violations; the ECO now routes the partition again whole when its incremental route leaves violations (commit 7276627), which ended clean, and every clock meets setup and hold in all three modes by the flow's own report (hold +2.2 ps at FF).
-Its whole `signoff run --record` passed 25 checks and failed electrical on slew: 18 scan enable pins of the transmit FIFO's entry gates at up to 347.0 ps against 320 ps, on the whole route's wires, after which no step repairs slew; the items are rows of signoff/pending.
+Its whole `signoff run --record` passed 25 checks and failed electrical on slew: 18 scan enable pins of the transmit FIFO's entry gates at up to 347.0 ps against 320 ps, on the whole route's wires, after which no step repaired slew.
+The ECO now runs its repair and route steps a second time after a whole route, and that pass splits each net still over the slew limit (commit e094fd9; Port partitions to GDS, fourth pass, section Second repair after a whole route). Run 56, that second pass on run 51's whole route, has no pin over the slew limit and meets every clock in all three modes (hold +4.8 ps at FF), and its whole `signoff run --record` ends in SIGNOFF PASS with 26 checks passed; its slew rows are out of signoff/pending.
+The whole `signoff run --record` on run 50's are_port_w also ends in SIGNOFF PASS with 26 checks passed, so both partitions as `make` now builds them are signed off.
 
 The top is placed on the signed-off partitions' views (run 39) and was taken to GDS three times: run 42 with no repair after the tree stage; run 46 with the flow of commit cf226e3 (Top level: repair after routing), which adds port buffers on core_clk and scan_clk, holds the clock tree's cells through every repair, routes globally with resistance-aware layer assignment and repairs setup there, and ends in a post-route ECO on extracted parasitics that routes the whole top again; and run 47, a second ECO round on run 46's wires that keeps setup in its hold repair and routes only what it changes (the scripts of commit 94611f2, run by hand in a scratch folder; the make flow now runs both rounds).
 Run 47 is the closest to closure and is not closed: extracted, core_clk misses setup by 29.8 ps on 4 endpoints (TNS -43.7 ps), all on the one reach from the pool banks through the multicast's head register to P0, and hold is met at +15.0 ps (SS) and +12.9 ps (FF); its incremental route left two shorts of top wires against the west partitions' M6 obstruction.
@@ -31,16 +33,18 @@ Run 46 missed setup by 73.5 ps on 86 endpoints with hold met, and run 42 by 140.
 Run 48 (commits 4066b06 and f9c8dca) set the multicast's head register down as a block north-west of the pool banks before global placement, built the tree with clock gate copies of at most 16 flops, repaired 40% under the slew limits and routed with keep-out strips beside the partitions' edges. Placed, its reach to P0 gained 98 ps and core_clk read -14.9 ps on one endpoint; the strips made the route stage's detailed route end with 179 violations at the west partitions' edges, and after the first ECO round the extracted setup read -2,325.8 ps over 829 endpoints, which comes from single nets of 133 to 170 fF on the worst path (gather_reader's capture into its head data), not yet traced further. Run 48 was stopped in its second ECO round with no GDS (Top level: repair after routing, section Run 48). The route stage no longer makes the strips.
 Run 49 traced run 48's long nets to detours of 500 to 1,000 um around the die's south edge, made by the incremental global route that closes the first ECO round's repair session, which reroutes every net after the repair takes the wires off all of them and ended with congestion, strips or none; a routing detour check now fails any such net, and the first round's route session global-routes the whole top again before its detailed route. On run 48's tree stage, run 49's route stage without strips still ended with 119 violations at the west partitions' edges, and the first round then routed with no overflow, no violation and no detour and extracted at -171.5 ps over 431 endpoints with hold -11.7 ps at FF (Top level: repair after routing, section Run 49). Its second round's route was cut off when the machine was replaced and the build cache lost, so runs 46 and 47 stay the top's figures.
 Run 52 rebuilds the top from synthesis on runs 50 and 51's views with the make flow of commit e8c7574 and 14 threads (Top level: repair after routing, section Run 52). Its tree stage's hold repair left setup at -213.1 ps over 17 endpoints, the worst through three delay cells on the shared address net of `staging.reduce_bank[0]`, padding for one register clocked 105 ps before the SRAM at FF; its global route had no overflow, and the repair there took setup to +10.0 ps with hold at -40.8 ps at FF left to the ECO. Its route stage's detailed route ended with no violation and no detour, and extracted at -138.7 ps over 643 endpoints with hold -62.2 ps at FF; the ECO's first round was in its repair session when this session's work was landed, so run 52 has no GDS.
+Run 52's ECO then ran end to end in the make flow (12 threads): its first round routed the whole top again with no overflow, no violation and no detour, and extracted at -452.9 ps over 786 endpoints, because its hold repair put up to seven delay cells on paths into the SRAMs' address inputs, five of them on the shared nets behind the address mux; its second round repaired that to +5.4 ps by its own view and routed the 1,004 nets it changed clean. The final layout and GDS read -105.7 ps over 270 endpoints extracted (TNS -9,058.5 ps), hold +1.3 ps (SS) and +4.6 ps (FF), every link clock met, 61,234 cells, and 30 pins over the slew limit in the flow's report (Top level: repair after routing, section Run 52: the ECO and the GDS; row 59 of the run table). Run 47 stays the top's closest result.
+The same padding at the tree stage now goes on legs: the tree stage puts a delay cell on the first load pin of each short path whose setup has room for it before its hold repair (commit 9ba6cb9), which on run 52's tree database took the stage's setup from -213.1 ps over 17 endpoints to -3.4 ps over 1 at the same area (runs 54 and 55, not routed). The same legs in the ECO's first round (run 57) left the worst slack of the repair session where it was and were not adopted.
 The top's whole `signoff run` has never completed. A partial run on run 47 (slack, electrical, corners, parasitics and more) agrees with the flow on slack: every hold item passes in every mode and corner, and setup fails only on those 4 endpoints; electrical fails slew on 28 scan enable pins of the transmit units' clock gate copies (433.3 ps against 320 ps) and, as a 'tool:' row of signoff/pending, port_buffers. Flat timing on run 47 reads -65.1 ps of setup over 307 endpoints and -6.2 ps of hold at SS (+2.9 ps at FF).
 
 The table gives the targets of the specification against what has been measured, with the run that measured each figure.
-The partitions' figures come from runs 37 and 38 (the stages of commit ed43bd9 on the RTL of commit 62185b6); the top's placed figures from run 39 and its routed figures from run 46 (the stages of commit cf226e3) and run 47 (its second ECO round) on their views.
+The partitions' figures come from runs 37 and 38 (the stages of commit ed43bd9 on the RTL of commit 62185b6); the layouts that `make` now builds are run 50 (equal to run 37 in every final figure) and run 56 (commit e094fd9, its figures in Port partitions to GDS, fourth pass, section Second repair after a whole route); the top's placed figures from run 39 and its routed figures from run 46 (the stages of commit cf226e3) and run 47 (its second ECO round) on their views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943.4 ps, met | partitions met: +16.9 ps (are_port_w) and +8.2 ps (are_port_s), all three modes. Top: -21.3 ps over 14 endpoints placed with ideal clocks; -103.2 ps over 65 endpoints after the tree (placement parasitics); routed, repaired and extracted -73.5 ps over 86 endpoints after one ECO round and -29.8 ps over 4 after two (run 42, without repair after the tree: -140.9 ps over 684) | signoff slack, runs 37 and 38; runs 39, 46 and 47 (the run table in runs/) |
+| Core clock, setup at SS with 5% OCV | 943.4 ps, met | partitions met: +16.9 ps (are_port_w, runs 37 and 50) and +8.2 ps (are_port_s, run 38; +7.1 ps on run 56), all three modes. Top: -21.3 ps over 14 endpoints placed with ideal clocks; -103.2 ps over 65 endpoints after the tree (placement parasitics); routed, repaired and extracted -73.5 ps over 86 endpoints after one ECO round and -29.8 ps over 4 after two (run 42, without repair after the tree: -140.9 ps over 684; run 52 through the make flow's two rounds: -105.7 ps over 270) | signoff slack, runs 37, 38, 50 and 56; runs 39, 46, 47 and 52 (the run table in runs/) |
 | Link clocks, setup at SS | 1,000 / 1,333.3 ps, met | met on both partitions at both rates and every corner; the top's link groups met, routed and extracted | signoff slack, runs 37 and 38; run 46 |
-| Hold, every corner and mode | met | partitions met: +3.7 ps (are_port_w) and +4.9 ps (are_port_s) at worst. Top routed, repaired and extracted: +15.0 ps at SS and +12.9 ps at FF in func_full by the flow's own report (run 46: +12.4 and +8.2 ps) | signoff slack, runs 37 and 38; runs 46 and 47 |
+| Hold, every corner and mode | met | partitions met: +3.7 ps (are_port_w) and +4.9 ps (are_port_s; +4.8 ps on run 56) at worst. Top routed, repaired and extracted: +15.0 ps at SS and +12.9 ps at FF in func_full by the flow's own report (run 46: +12.4 and +8.2 ps) | signoff slack, runs 37, 38, 50 and 56; runs 46 and 47 |
 | Ring throughput (`ring_permille`) | 1000 | 1000 | bench workload in signoff's bench check, runs 37 and 38 |
 | Ring cut-through | 10 core cycles at most | 8 by design (FIFO read, three add stages, port output, one top register, P7 input, FIFO write) | port and top RTL, not yet measured by the bench |
 | Utilization | 58% partitions, 52% top | 57.3% (are_port_w) and 56.0% (are_port_s); top 51.5% of the L routed | `make measure-cells` on runs 37, 38 and 46 |
@@ -61,9 +65,10 @@ Figures that rest on the fakeram macros rest on their typical-only timing model 
 In place: the interface specification, the plan, the design review, the bench (twelve runs, all passing, which cover every link cycle of the two windows in which the Interface specification allows either outcome, and a partition bench of four runs in each partition's configuration; signoff's coverage check passes and runs in CI), the protocol models (`make model`, the scheduler with the RTL's eight slots), the flow from synthesis to GDS at every level with content-hashed stages, the designed clock trees, hold repair in every mode in the partitions, the partitions' views from their routed layouts, one corner a session, the switch test, the scan flush and four-state simulations, the measurement scripts of `flow/measure`, both partitions signed off, and at the top repair at global route and a post-route ECO with the clock tree held through every repair.
 Open, in the order of the work:
 
-- are_port_s as `make` now builds it (run 51) fails sign-off's electrical check on 18 scan enable pins (347.0 ps against 320 ps) after the ECO's whole route; the ECO needs its repair step and an incremental route again after a whole route, and the partition then needs its whole signoff run again. The top's run 52 stands on run 51's views.
-- The make flow's ECO has not run end to end. On run 49 its first round, with the fresh global route, left -171.5 ps over 431 endpoints extracted (the worst at the address input of `staging.pool_bank[1]`, the rest not read), 98 ps worse than run 46's single round, and its second round was cut off in its route.
-- The top's setup: -29.8 ps over 4 endpoints after two ECO rounds (run 47, Top level: repair after routing), all on the reach from the pool banks through the multicast's head register (at about 293, 126 um) to P0's `core_tx_data` pins about 580 um away; one round (run 46) left -73.5 ps over 86, the event port's ready and the local writer's SRAM writes among them. Run 48 placed the head register as a block at about (190, 262) um, which at placement gave the reach to P0 +101.4 ps in place of +3.2 ps, but did not reach a routed result. The make flow's two rounds have not yet run end to end (run 47's second round was run by hand on run 46).
+- The top on the layouts that `make` now builds: run 52 stands on run 51's are_port_s views and on the tree stage before its hold legs, so the make flow rebuilds the top from placement on run 56's views, which has not run (about five hours at 14 threads to GDS).
+- The ECO's hold repair pads the SRAMs' shared input nets: run 52's first round (the make flow's ECO, end to end for the first time) read -452.9 ps over 786 endpoints once routed, through up to seven delay cells on one path into an SRAM's address, and its final layout -105.7 ps over 270 endpoints, the worst into a pool SRAM's `wd_in` through two delay cells. The tree stage now puts that padding on legs (runs 54 and 55); the ECO's first round with legs (run 57) was judged only at its repair session and not adopted.
+- The top's slew: 30 pins over 320 ps in run 52's final report (399.9 ps at worst on `_46113_/C2`, with transmit registers and the chain slices' clock gate copies among them), not traced.
+- The top's setup: -29.8 ps over 4 endpoints after two ECO rounds (run 47, Top level: repair after routing), all on the reach from the pool banks through the multicast's head register (at about 293, 126 um) to P0's `core_tx_data` pins about 580 um away; one round (run 46) left -73.5 ps over 86, the event port's ready and the local writer's SRAM writes among them. Run 48 placed the head register as a block at about (190, 262) um, which at placement gave the reach to P0 +101.4 ps in place of +3.2 ps, but did not reach a routed result. Run 47's second round was run by hand on run 46; the make flow's two rounds ran end to end on run 52 and ended 75.9 ps worse than run 47.
 - The top's core tree spans 110.5 ps across the hierarchy with the top's latest registers at 685.6 ps (run 46), against 100 ps and 595 ps; the partitions' own trees (about 300 ps) and branches to their pins (279 to 302 ps) already put their registers at 575 to 630 ps.
 - Shorts of top wires against the west partitions' M6 obstruction beside their pins, at x 116.9 to 117.2 um: one after run 42's route, two after run 47's incremental route, and three markers of sign-off's routing check on run 46 that the router had not reported; run 48's keep-out strips on M5 and M6 beside the west partitions' M4 pins made it worse (179 violations at those edges after the route stage), and are out of the flow again. Without them run 49's route stage still left 119 there (the first 5 um beside the edges is 41.1% cells by area on run 48's placement against 36.0% on run 46's, which is not shown to be the cause); the ECO's first round, routing the whole top again, ended with none.
 - The top's electrical port_buffers item: sign-off reads each partition as its timing view and counts the 4,152 top ports wired straight to partition pins as meeting logic with no buffer; `make measure-ports` shows a buffer behind every such pin and at every other port (run 46), and the item stands in signoff/pending with a reason that starts with 'tool:'. Tried again with signoff 1.6d on run 47, it reads the same 4,152 ports.
