@@ -509,3 +509,5 @@ SLVT of the top's cells              2.6% (run 46)           2.2% (1,363)
 The worst path runs from ``reduce_transmit.write_bank[0]_reg`` into ``staging.pool_bank[2].half_word[1]``'s ``wd_in[26]`` through two HB4 cells of the hold repairs (193.6 and 112.7 ps), one on the shared net behind the data mux.
 The final report lists 30 pins over the slew limit, the worst ``_46113_/C2`` and its neighbours at 399.9 ps against 320 ps, with transmit registers and the chain slices' clock gate copies among them; they were not traced this session.
 Run 52 stands on run 51's are_port_s views, which run 56 has since replaced, and on the tree stage before commit 9ba6cb9; the make flow now rebuilds the top from placement, with the legs at the tree stage.
+
+``signoff run signoff/are_top.toml --only electrical -j 4`` on run 52's final layout, to try the port_buffers 'tool:' row again, was started at 09:13 and stopped at 10:24, unfinished in its timing sessions (func_compat at TT), when this session's work was landed; it has no verdict.

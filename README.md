@@ -71,7 +71,7 @@ Open, in the order of the work:
 - The top's setup: -29.8 ps over 4 endpoints after two ECO rounds (run 47, Top level: repair after routing), all on the reach from the pool banks through the multicast's head register (at about 293, 126 um) to P0's `core_tx_data` pins about 580 um away; one round (run 46) left -73.5 ps over 86, the event port's ready and the local writer's SRAM writes among them. Run 48 placed the head register as a block at about (190, 262) um, which at placement gave the reach to P0 +101.4 ps in place of +3.2 ps, but did not reach a routed result. Run 47's second round was run by hand on run 46; the make flow's two rounds ran end to end on run 52 and ended 75.9 ps worse than run 47.
 - The top's core tree spans 110.5 ps across the hierarchy with the top's latest registers at 685.6 ps (run 46), against 100 ps and 595 ps; the partitions' own trees (about 300 ps) and branches to their pins (279 to 302 ps) already put their registers at 575 to 630 ps.
 - Shorts of top wires against the west partitions' M6 obstruction beside their pins, at x 116.9 to 117.2 um: one after run 42's route, two after run 47's incremental route, and three markers of sign-off's routing check on run 46 that the router had not reported; run 48's keep-out strips on M5 and M6 beside the west partitions' M4 pins made it worse (179 violations at those edges after the route stage), and are out of the flow again. Without them run 49's route stage still left 119 there (the first 5 um beside the edges is 41.1% cells by area on run 48's placement against 36.0% on run 46's, which is not shown to be the cause); the ECO's first round, routing the whole top again, ended with none.
-- The top's electrical port_buffers item: sign-off reads each partition as its timing view and counts the 4,152 top ports wired straight to partition pins as meeting logic with no buffer; `make measure-ports` shows a buffer behind every such pin and at every other port (run 46), and the item stands in signoff/pending with a reason that starts with 'tool:'. Tried again with signoff 1.6d on run 47, it reads the same 4,152 ports.
+- The top's electrical port_buffers item: sign-off reads each partition as its timing view and counts the 4,152 top ports wired straight to partition pins as meeting logic with no buffer; `make measure-ports` shows a buffer behind every such pin and at every other port (run 46), and the item stands in signoff/pending with a reason that starts with 'tool:'. Tried again with signoff 1.6d on run 47, it reads the same 4,152 ports. A run of the electrical check alone on run 52's layout (`--only electrical -j 4`) was started this session and stopped unfinished after 70 minutes, still in its timing sessions, at the session's landing, so the row has not been tried again on a routed top this session.
 - The top's whole `signoff run`: the attempt on the first pass's partitions passed ten checks and was ended by the out-of-memory killer in drc, which alone would take about 6.5 hours; the run needs the machine to itself (about 40 GB) and about seven hours (Top level to GDS, first pass).
 - Clock-pin slew at TT: 84.9 ps against 60 ps on 2,940 of the top's 8,194 register pins (run 47), behind clock gate copies that drive up to 32 flops each; signoff/pending lists the items. The flow now makes copies of at most 16 flops (run 48), not yet judged on a routed top.
 - The slew of the transmit units' clock gate copies' scan enables: 28 pins over 320 ps on run 47 (433.3 ps at worst; 518.4 ps on run 42), which neither the repair at global route nor the ECO mended; signoff/pending lists the items. The flow's electrical repair now aims 40% under each limit (run 48), not yet judged on a routed top.
