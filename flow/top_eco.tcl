@@ -139,14 +139,39 @@ global_route -start_incremental
 set tree_masters [clock_tree_masters]
 repair_design -slew_margin $slew_margin
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-# The first round lets hold repair cost setup, as the tree stage's does; a
-# second round on its wires keeps setup met, since the first put hold buffers
-# on shared input nets (evt_ready, run 46) and missed setup there once routed.
-if {$round == 1} {
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 5
-} else {
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+
+# Hold legs, then a hold repair that keeps setup
+# Run 52's first round let repair_timing -hold cost setup, and it put up to
+# seven HB4 cells on the SRAMs' shared address nets: -452.9 ps over 786
+# endpoints once routed. On the same database, legs on each short path's first
+# load pin with setup room mend all but 3 endpoints, and the repair keeping
+# setup mends those, at +10.2 ps of setup and +15.0 ps of hold (run 61, Top
+# level: repair after routing). A leg drives one pin, so it also avoids run
+# 52's second-round HB4 driving 11 loads at 399.9 ps of slew. Cells that the
+# repair did not change stay locked while the legs are legalized.
+set leg_locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name]} {
+    lassign [dict get $before_cells $name] master location width
+    if {[[$inst getMaster] getWidth] == $width && [$inst getLocation] eq $location} {
+      $inst setPlacementStatus LOCKED
+      lappend leg_locked $inst
+    }
+  }
 }
+set eco_leg_cells {
+  {HB4xp67_ASAP7_75t_R 115 48}
+  {HB3xp67_ASAP7_75t_R 95 39}
+  {HB2xp67_ASAP7_75t_R 76 30}
+  {HB1xp67_ASAP7_75t_R 60 23}
+  {BUFx2_ASAP7_75t_R 37 15}
+}
+pad_hold_legs $eco_leg_cells $hold_margin 20 {} $build/${prefix}.legs.txt
+foreach inst $leg_locked {
+  $inst setPlacementStatus PLACED
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 restore_clock_tree $tree_masters
 puts "repair [expr {[clock seconds] - $start}] s"
 
