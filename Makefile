@@ -216,9 +216,9 @@ $(TOP_DIR)/5_route.detours.txt: $(TOP_DIR)/5_route.odb flow/route_detours.py
 	$(call detours,$<,$@)
 
 # Post-route ECO in two rounds (flow/top_eco.tcl), each an extraction, a repair on its parasitics and a detailed
-# route, in sessions of their own. The first routes the whole top again; the second keeps setup in its hold repair
-# and routes only the nets that it changed, and the nets named in TOP_ECO_NETS (run 47 named the three that
-# sign-off's routing check marked on run 46).
+# route, in sessions of their own. Each pads hold on legs and keeps setup in its hold repair. The first routes the
+# whole top again, the second only the nets that it changed and the nets named in TOP_ECO_NETS (run 47 named the
+# three that sign-off's routing check marked on run 46).
 TOP_ECO_NETS ?=
 $(TOP_DIR)/5_eco.hash: $(TOP_DIR)/5_route.odb FORCE | $(TOP_DIR)/5_route.detours.txt
 	$(call hash,$< $(wildcard constraints/are_top/*.sdc) flow/top_eco.tcl $(TOP_STAGE_SETTINGS))
@@ -358,6 +358,7 @@ netlist-sims: scan-flush-port_w scan-flush-port_s scan-flush-top reset-x-port_w 
 
 # Netlist switch test of the link clock mux, outside CI
 include mk/switch.mk
+include mk/release.mk
 .PHONY: switch
 switch: switch-port_w switch-port_s
 

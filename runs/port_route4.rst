@@ -391,3 +391,27 @@ With the rows removed, the whole run again ended in SIGNOFF PASS, 26 checks pass
 
 The whole ``signoff run signoff/are_port_w.toml -j 3 --record`` on run 50's layout, which had not been signed off since it repeated run 37, also ended in SIGNOFF PASS, 26 checks passed (setup +16.9 ps, hold +3.7 ps), with the one surviving mutant that the README lists (``'~|f_active' stuck at 0``).
 runs/signoff.csv holds both runs' recorded figures.
+
+Timed release test
+------------------
+
+The survivor ``'~|f_active' stuck at 0`` (section Bench) now has a test that kills it: ``make release-port_w`` and ``make release-port_s`` simulate the routed partition netlist with its extracted delays in Icarus, on the switch test's SDF and annotation scripts, and release ``lnk_rst_n`` at 12 offsets after a raw ``lnk_f_clk`` edge, swept across the link tree's insertion.
+Each link reset follows the interface rules (``lnk_rst_n`` falls only once ``lnk_clk_ready`` is low and the link clock has stopped), and each release must give one rise of ``lnk_clk_ready``, first sampled high at the 24th edge and held, with no flit, credit or unknown on the link pins before it.
+The bench measures the insertion in the simulation, from the raw clock pin to the clock pins of the two release synchronizers:
+
+==========================  ===============  ===============  ===============  ===============
+Insertion                   are_port_w SS    are_port_w FF    are_port_s SS    are_port_s FF
+==========================  ===============  ===============  ===============  ===============
+link side's synchronizer    387.3 ps         200.0 ps         388.4 ps         199.4 ps
+mux's own synchronizer      122.0 ps         62.9 ps          114.6 ps         58.9 ps
+offsets swept               142.0-487.3 ps   82.9-300.0 ps    134.6-488.4 ps   78.9-299.4 ps
+result                      pass             pass             pass             pass
+==========================  ===============  ===============  ===============  ===============
+
+On run 50's and run 56's netlists ``lnk_clk_ready`` rises once at every offset, 23.0 to 23.3 ns after the release.
+``make release-case-mutant`` writes a copy of are_port_w's netlist with the mutant's effect (``tests/cases/release/tie_active_nor.py`` finds the cell whose inputs are the four ``mux_f_active_sync`` outputs and ties the term out of the stop) and runs it beside the unchanged netlist at both corners.
+The copy fails with the early pulse that the Bench section predicts at 7 of the 12 offsets at SS and 5 at FF, those up to 330.3 ps (SS) and 161.9 ps (FF), where the release reaches the link side's synchronizer before that flop's edge: ``lnk_clk_ready`` rises 12.1 to 12.3 ns after the release, falls a cycle later and rises again at the 24th edge.
+It also fails at every offset on a link clock still running 130 edges into the reset.
+The case passes only when the unchanged netlist passes and the copy fails on the early pulse. It runs on are_port_w; the script also finds the term in are_port_s's netlist, whose copy was not simulated.
+The simulation has no timing checks, so an offset where the release reaches the synchronizer within a picosecond of its edge (181.6 ps at FF) is decided by the delays alone, and the test runs at full rate only, without traffic, one netlist and corner in 2 to 3 minutes; it is outside CI, as the switch test is.
+Sign-off's mutants check runs only the design's own zero-delay bench, so it still lists the survivor.

@@ -77,7 +77,7 @@ Open, in the order of the work:
 - The slew of the transmit units' clock gate copies' scan enables: 28 pins over 320 ps on run 47 (433.3 ps at worst; 518.4 ps on run 42), which neither the repair at global route nor the ECO mended; signoff/pending lists the items. The flow's electrical repair now aims 40% under each limit (run 48), not yet judged on a routed top.
 - Flat timing across the hierarchy on run 47: -65.1 ps of setup over 307 endpoints (the multicast's head register into P0's transmit slice) and -6.2 ps of hold at SS in the functional modes, -6.3 ps in scan shift, met at FF (Top level: repair after routing, section Checks on run 47).
 - Flat timing across the hierarchy (`make measure-flat`) on run 46, with the top's netlist and parasitics from its partial `signoff run`: core_clk -68.4 ps of setup over 411 endpoints at SS and -5.9 ps (SS) and -1.6 ps (FF) of hold in the functional modes, -6.0 ps and -1.9 ps of hold in scan shift, every link clock's register paths met (Top level: repair after routing, section Checks on run 46; run 42 read -164.5 ps and -56.6 ps). The top's scan flush and four-state reset simulation pass on run 46's final netlist.
-- One mutant survives on each partition, `'~|f_active' stuck at 0` in the link clock's stop logic, which no zero-delay simulation can show at the partition's pins; only a timed netlist simulation that releases `lnk_rst_n` between the raw clock's and the link tree's edges would, and none is written (Port partitions to GDS, fourth pass, section Bench).
+- One mutant survives sign-off's mutants check on each partition, `'~|f_active' stuck at 0` in the link clock's stop logic, which no zero-delay simulation can show at the partition's pins. The timed netlist release test (`make release-port_w`, `release-port_s`) kills it: a copy of are_port_w's routed netlist with the term tied out pulses `lnk_clk_ready` early at 7 of 12 release offsets at SS and 5 at FF, and both unchanged netlists pass (`make release-case-mutant`; Port partitions to GDS, fourth pass, section Timed release test). Sign-off's check runs only the zero-delay bench, so it still lists the survivor.
 - Two mutants survive at the top and are argued, not tested, to be invisible at the pins: `lane_add` reset to 1 in the header parser, which is never read before a descriptor loads it, and `'~|c_active' stuck at 0`, which keeps the compatibility-rate gate open through a link reset (Port partitions to GDS, fourth pass, section Bench). The inverted test mux input is caught only by the test-mode bench, which a release run does not count.
 - A CONFIG packet that starts 13 to 23 link cycles after a core reset rises and whose header a port drops while it applies the later writes would leave the schedule as the whole packet does, so the reset_core run sees that case only when the port also loses the framing.
 - The bench has no ring of real engines, and the scheduler model fills its table only with one word a chunk and no MIDDLE entries (Protocol models, Sizes).
@@ -100,6 +100,7 @@ The flow uses Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator and Ica
 | `make measure` | clock insertion and skew of every tree, utilization, channels, SLVT share and hold padding, buffers at the top's ports (`make measure-ports`), and flat timing across the hierarchy (`flow/measure`) |
 | `make netlist-sims` | the scan flush of every chain and the four-state reset simulation, on each level's final netlist |
 | `make switch` | the link clock mux switch test on both routed partitions at SS and FF |
+| `make release-port_w`, `release-port_s` | the link reset release test on a routed partition at SS and FF, releasing `lnk_rst_n` across the link tree's insertion; `make release-case-mutant` is its bad input |
 | `make model` | the Murphi models of the link protocol and the scheduler (outside CI, about thirteen minutes) |
 | `make early` | `signoff run --early` on every level |
 
@@ -110,12 +111,12 @@ The flow uses Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator and Ica
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog: `port/` (the partition), `top/`, `lib/` (wrappers of synchronizers, clock gates, clock muxes and SRAMs) |
-| `tb/` | the top-level bench; `tb/models` holds simulation models of the fakeram macros, `tb/netlist` the scan flush and four-state reset simulations, `tb/switch` the switch test |
+| `tb/` | the top-level bench; `tb/models` holds simulation models of the fakeram macros, `tb/netlist` the scan flush and four-state reset simulations, `tb/switch` the switch test, `tb/release` the release test |
 | `model/` | Python reference model, and the Murphi models in `model/murphi` |
 | `tests/cases/` | vectors and flow cases that the project writes, with their generators |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, the floorplan and scan check; `flow/measure` holds the measurement scripts and `flow/switch` the switch test's netlist and SDF scripts |
-| `mk/` | make fragments: the protocol models, the measurements, the netlist simulations and the switch test |
+| `mk/` | make fragments: the protocol models, the measurements, the netlist simulations, the switch test and the release test |
 | `signoff/` | sign-off configurations and the locked limits |
 | `designs/` | design descriptions for `signoff` |
 | `doc/` | Design plan, Interface specification, Timing budgets, Design review, Protocol models, Integration notes |
