@@ -35,7 +35,7 @@ Run 49 traced run 48's long nets to detours of 500 to 1,000 um around the die's 
 Run 52 rebuilds the top from synthesis on runs 50 and 51's views with the make flow of commit e8c7574 and 14 threads (Top level: repair after routing, section Run 52). Its tree stage's hold repair left setup at -213.1 ps over 17 endpoints, the worst through three delay cells on the shared address net of `staging.reduce_bank[0]`, padding for one register clocked 105 ps before the SRAM at FF; its global route had no overflow, and the repair there took setup to +10.0 ps with hold at -40.8 ps at FF left to the ECO. Its route stage's detailed route ended with no violation and no detour, and extracted at -138.7 ps over 643 endpoints with hold -62.2 ps at FF; the ECO's first round was in its repair session when this session's work was landed, so run 52 has no GDS.
 Run 52's ECO then ran end to end in the make flow (12 threads): its first round routed the whole top again with no overflow, no violation and no detour, and extracted at -452.9 ps over 786 endpoints, because its hold repair put up to seven delay cells on paths into the SRAMs' address inputs, five of them on the shared nets behind the address mux; its second round repaired that to +5.4 ps by its own view and routed the 1,004 nets it changed clean. The final layout and GDS read -105.7 ps over 270 endpoints extracted (TNS -9,058.5 ps), hold +1.3 ps (SS) and +4.6 ps (FF), every link clock met, 61,234 cells, and 30 pins over the slew limit in the flow's report (Top level: repair after routing, section Run 52: the ECO and the GDS; row 59 of the run table). Run 47 stays the top's closest result.
 The same padding at the tree stage now goes on legs: the tree stage puts a delay cell on the first load pin of each short path whose setup has room for it before its hold repair (commit 9ba6cb9), which on run 52's tree database took the stage's setup from -213.1 ps over 17 endpoints to -3.4 ps over 1 at the same area (runs 54 and 55, not routed). The same legs in the ECO's first round (run 57) left the worst slack of the repair session where it was and were not adopted.
-Run 60 rebuilds the top from placement on run 56's views with those legs (Top level: repair after routing, section Run 60). Its tree stage read -14.5 ps over 18 endpoints with hold met, its global route had no overflow, and its route stage extracted at -115.2 ps over 399 endpoints (TNS -12,286.9 ps) with hold -52.8 ps (SS) and -43.7 ps (FF) left to the ECO, against run 52's -138.7 ps over 643 and -62.2 ps; its detailed route left 3 M6 shorts at u_port0's edge. The ECO now puts hold legs ahead of a hold repair that keeps setup in both rounds (commit 36a024b): on run 52's route stage its first round's repair session then reads +10.2 ps of setup and +15.0 ps of hold in place of -285.4 ps over 271 endpoints (run 61, not routed). Run 60's ECO began on that flow and was in its first round at this session's landing (see the run table for where it stood).
+Run 60 rebuilds the top from placement on run 56's views with those legs (Top level: repair after routing, section Run 60). Its tree stage read -14.5 ps over 18 endpoints with hold met, its global route had no overflow, and its route stage extracted at -115.2 ps over 399 endpoints (TNS -12,286.9 ps) with hold -52.8 ps (SS) and -43.7 ps (FF) left to the ECO, against run 52's -138.7 ps over 643 and -62.2 ps; its detailed route left 3 M6 shorts at u_port0's edge. The ECO now puts hold legs ahead of a hold repair that keeps setup in both rounds (commit 36a024b): on run 52's route stage its first round's repair session then reads +10.2 ps of setup and +15.0 ps of hold in place of -285.4 ps over 271 endpoints (run 61, not routed). Run 60's ECO began on that flow: its first round's fresh global route of the whole top read -88.3 ps over 209 endpoints with hold -37.7 ps at FF (run 52: -512.6 ps over 702), and the round was in its detailed route at this session's landing, so run 60 has no ECO result and no GDS yet.
 The top's whole `signoff run` has never completed. A partial run on run 47 (slack, electrical, corners, parasitics and more) agrees with the flow on slack: every hold item passes in every mode and corner, and setup fails only on those 4 endpoints; electrical fails slew on 28 scan enable pins of the transmit units' clock gate copies (433.3 ps against 320 ps) and, as a 'tool:' row of signoff/pending, port_buffers. Flat timing on run 47 reads -65.1 ps of setup over 307 endpoints and -6.2 ps of hold at SS (+2.9 ps at FF).
 
 The table gives the targets of the specification against what has been measured, with the run that measured each figure.
