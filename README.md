@@ -66,7 +66,7 @@ Figures that rest on the fakeram macros rest on their typical-only timing model 
 In place: the interface specification, the plan, the design review, the bench (twelve runs, all passing, which cover every link cycle of the two windows in which the Interface specification allows either outcome, and a partition bench of four runs in each partition's configuration; signoff's coverage check passes and runs in CI), the protocol models (`make model`, the scheduler with the RTL's eight slots), the flow from synthesis to GDS at every level with content-hashed stages, the designed clock trees, hold repair in every mode in the partitions, the partitions' views from their routed layouts, one corner a session, the switch test, the scan flush and four-state simulations, the measurement scripts of `flow/measure`, both partitions signed off, and at the top repair at global route and a post-route ECO with the clock tree held through every repair.
 Open, in the order of the work:
 
-- The top on the layouts that `make` now builds: run 60 stands on run 56's views with the tree stage's legs, through the route stage; its ECO (both rounds, about four hours at 14 threads), the final stage and the GDS have not completed, and `make top-final` goes on from the stage that it reached.
+- The top on the layouts that `make` now builds: run 60 stands on run 56's views with the tree stage's legs, through the route stage; its ECO (both rounds, about four hours at 14 threads), the final stage and the GDS have not completed, and `make top-final` runs the ECO stage again from its first round on run 60's route stage.
 - The ECO's hold repair padded the SRAMs' shared input nets: run 52's first round read -452.9 ps over 786 endpoints once routed, through up to seven delay cells on one path into an SRAM's address, and its final layout -105.7 ps over 270 endpoints. The ECO now pads on legs and keeps setup in its hold repair (commit 36a024b, run 61), which has been judged only at its repair session, not routed.
 - The top's slew: 30 pins over 320 ps in run 52's final report (399.9 ps at worst), all on the second ECO round's own edits: an HB4 hold buffer driving 11 pool SRAM write-data mux pins, repeaters on new, resistive scan enable wires of the transmit register and a chain slice's clock gate copies, and a hold buffer 40 um from its load (Top level: repair after routing, section Run 52's slew misses traced). Legs avoid the first; the others need a slew pass on the last wires, which the top's ECO does not have.
 - The top's setup: -29.8 ps over 4 endpoints after two ECO rounds (run 47, Top level: repair after routing), all on the reach from the pool banks through the multicast's head register (at about 293, 126 um) to P0's `core_tx_data` pins about 580 um away; one round (run 46) left -73.5 ps over 86, the event port's ready and the local writer's SRAM writes among them. Run 48 placed the head register as a block at about (190, 262) um, which at placement gave the reach to P0 +101.4 ps in place of +3.2 ps, but did not reach a routed result. Run 47's second round was run by hand on run 46; the make flow's two rounds ran end to end on run 52 and ended 75.9 ps worse than run 47.
