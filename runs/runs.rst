@@ -71,6 +71,7 @@ Run  Commit   Level       Stage       WNS       TNS        Hold   Overflow  DRC 
 59   e8c7574  are_top     GDS         -105.7    -9,058.5   +4.6   0         0    -               top_closure.rst
 60   44c744a  are_top     route       -115.2    -12,286.9  -52.8  0         3    51.3% of the L  top_closure.rst
 61   36a024b  are_top     ECO         +10.2     0          +15.0  -         -    -               top_closure.rst
+62   36a024b  are_top     ECO         -152.2    -13,342.2  -7.6   0         0    -               top_closure.rst
 ===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
 
 Run 5 used a constraint file with core_clk alone, since the partitions had no timing views yet.
@@ -112,3 +113,4 @@ Runs 57 and 58 are the top ECO's first-round repair session on a copy of run 52'
 Run 59 is run 52 taken on through both ECO rounds, the final stage and the GDS with 12 threads by the Makefile of commit e8c7574; its first round read -452.9 ps over 786 endpoints extracted (Top level: repair after routing, section Run 52: the ECO and the GDS).
 Run 60 rebuilds the top from placement on the views of runs 50 and 56 with 14 threads, with the tree stage's legs of commit 9ba6cb9 and the ECO of commit 36a024b; its figures are the route stage's, extracted, before the ECO, and its 3 DRCs are the detailed route's M6 shorts against u_port0's obstruction.
 Run 61 is the ECO's first-round repair session with legs and a hold repair that keeps setup (the change that commit 36a024b makes) on the copy of run 52's route stage that runs 57 and 58 used, two threads; its figures are the repair's own, with extracted parasitics on unchanged nets only, and it was not routed.
+Run 62 is run 60's first ECO round on the flow of commit 36a024b, routed whole and extracted; its second round began at the session's landing.

@@ -35,7 +35,7 @@ Run 49 traced run 48's long nets to detours of 500 to 1,000 um around the die's 
 Run 52 rebuilds the top from synthesis on runs 50 and 51's views with the make flow of commit e8c7574 and 14 threads (Top level: repair after routing, section Run 52). Its tree stage's hold repair left setup at -213.1 ps over 17 endpoints, the worst through three delay cells on the shared address net of `staging.reduce_bank[0]`, padding for one register clocked 105 ps before the SRAM at FF; its global route had no overflow, and the repair there took setup to +10.0 ps with hold at -40.8 ps at FF left to the ECO. Its route stage's detailed route ended with no violation and no detour, and extracted at -138.7 ps over 643 endpoints with hold -62.2 ps at FF; the ECO's first round was in its repair session when this session's work was landed, so run 52 has no GDS.
 Run 52's ECO then ran end to end in the make flow (12 threads): its first round routed the whole top again with no overflow, no violation and no detour, and extracted at -452.9 ps over 786 endpoints, because its hold repair put up to seven delay cells on paths into the SRAMs' address inputs, five of them on the shared nets behind the address mux; its second round repaired that to +5.4 ps by its own view and routed the 1,004 nets it changed clean. The final layout and GDS read -105.7 ps over 270 endpoints extracted (TNS -9,058.5 ps), hold +1.3 ps (SS) and +4.6 ps (FF), every link clock met, 61,234 cells, and 30 pins over the slew limit in the flow's report (Top level: repair after routing, section Run 52: the ECO and the GDS; row 59 of the run table). Run 47 stays the top's closest result.
 The same padding at the tree stage now goes on legs: the tree stage puts a delay cell on the first load pin of each short path whose setup has room for it before its hold repair (commit 9ba6cb9), which on run 52's tree database took the stage's setup from -213.1 ps over 17 endpoints to -3.4 ps over 1 at the same area (runs 54 and 55, not routed). The same legs in the ECO's first round (run 57) left the worst slack of the repair session where it was and were not adopted.
-Run 60 rebuilds the top from placement on run 56's views with those legs (Top level: repair after routing, section Run 60). Its tree stage read -14.5 ps over 18 endpoints with hold met, its global route had no overflow, and its route stage extracted at -115.2 ps over 399 endpoints (TNS -12,286.9 ps) with hold -52.8 ps (SS) and -43.7 ps (FF) left to the ECO, against run 52's -138.7 ps over 643 and -62.2 ps; its detailed route left 3 M6 shorts at u_port0's edge. The ECO now puts hold legs ahead of a hold repair that keeps setup in both rounds (commit 36a024b): on run 52's route stage its first round's repair session then reads +10.2 ps of setup and +15.0 ps of hold in place of -285.4 ps over 271 endpoints (run 61, not routed). Run 60's ECO began on that flow: its first round's fresh global route of the whole top read -88.3 ps over 209 endpoints with hold -37.7 ps at FF (run 52: -512.6 ps over 702), and the round was in its detailed route at this session's landing, so run 60 has no ECO result and no GDS yet.
+Run 60 rebuilds the top from placement on run 56's views with those legs (Top level: repair after routing, section Run 60). Its tree stage read -14.5 ps over 18 endpoints with hold met, its global route had no overflow, and its route stage extracted at -115.2 ps over 399 endpoints (TNS -12,286.9 ps) with hold -52.8 ps (SS) and -43.7 ps (FF) left to the ECO, against run 52's -138.7 ps over 643 and -62.2 ps; its detailed route left 3 M6 shorts at u_port0's edge. The ECO now puts hold legs ahead of a hold repair that keeps setup in both rounds (commit 36a024b): on run 52's route stage its first round's repair session then reads +10.2 ps of setup and +15.0 ps of hold in place of -285.4 ps over 271 endpoints (run 61, not routed). Run 60's ECO began on that flow: its first round's fresh global route of the whole top read -88.3 ps over 209 endpoints with hold -37.7 ps at FF (run 52: -512.6 ps over 702), and its detailed route ended clean with no detour; extracted, the first round reads -152.2 ps over 558 endpoints with hold -3.3 ps (SS) and -7.6 ps (FF), where run 52's read -452.9 ps over 786 and -21.3 and -17.9 ps (row 62 of the run table). Its second round began at this session's landing, so run 60 has no GDS yet.
 The top's whole `signoff run` has never completed. A partial run on run 47 (slack, electrical, corners, parasitics and more) agrees with the flow on slack: every hold item passes in every mode and corner, and setup fails only on those 4 endpoints; electrical fails slew on 28 scan enable pins of the transmit units' clock gate copies (433.3 ps against 320 ps) and, as a 'tool:' row of signoff/pending, port_buffers. Flat timing on run 47 reads -65.1 ps of setup over 307 endpoints and -6.2 ps of hold at SS (+2.9 ps at FF).
 
 The table gives the targets of the specification against what has been measured, with the run that measured each figure.
@@ -66,7 +66,7 @@ Figures that rest on the fakeram macros rest on their typical-only timing model 
 In place: the interface specification, the plan, the design review, the bench (twelve runs, all passing, which cover every link cycle of the two windows in which the Interface specification allows either outcome, and a partition bench of four runs in each partition's configuration; signoff's coverage check passes and runs in CI), the protocol models (`make model`, the scheduler with the RTL's eight slots), the flow from synthesis to GDS at every level with content-hashed stages, the designed clock trees, hold repair in every mode in the partitions, the partitions' views from their routed layouts, one corner a session, the switch test, the scan flush and four-state simulations, the measurement scripts of `flow/measure`, both partitions signed off, and at the top repair at global route and a post-route ECO with the clock tree held through every repair.
 Open, in the order of the work:
 
-- The top on the layouts that `make` now builds: run 60 stands on run 56's views with the tree stage's legs, through the route stage; its ECO (both rounds, about four hours at 14 threads), the final stage and the GDS have not completed, and `make top-final` runs the ECO stage again from its first round on run 60's route stage.
+- The top on the layouts that `make` now builds: run 60 stands on run 56's views with the tree stage's legs, through the ECO's first round (-152.2 ps over 558 endpoints, hold -7.6 ps at FF); its second round, the final stage and the GDS have not completed, and `make top-final` runs the ECO stage again from its first round on run 60's route stage.
 - The ECO's hold repair padded the SRAMs' shared input nets: run 52's first round read -452.9 ps over 786 endpoints once routed, through up to seven delay cells on one path into an SRAM's address, and its final layout -105.7 ps over 270 endpoints. The ECO now pads on legs and keeps setup in its hold repair (commit 36a024b, run 61), which has been judged only at its repair session, not routed.
 - The top's slew: 30 pins over 320 ps in run 52's final report (399.9 ps at worst), all on the second ECO round's own edits: an HB4 hold buffer driving 11 pool SRAM write-data mux pins, repeaters on new, resistive scan enable wires of the transmit register and a chain slice's clock gate copies, and a hold buffer 40 um from its load (Top level: repair after routing, section Run 52's slew misses traced). Legs avoid the first; the others need a slew pass on the last wires, which the top's ECO does not have.
 - The top's setup: -29.8 ps over 4 endpoints after two ECO rounds (run 47, Top level: repair after routing), all on the reach from the pool banks through the multicast's head register (at about 293, 126 um) to P0's `core_tx_data` pins about 580 um away; one round (run 46) left -73.5 ps over 86, the event port's ready and the local writer's SRAM writes among them. Run 48 placed the head register as a block at about (190, 262) um, which at placement gave the reach to P0 +101.4 ps in place of +3.2 ps, but did not reach a routed result. Run 47's second round was run by hand on run 46; the make flow's two rounds ran end to end on run 52 and ended 75.9 ps worse than run 47.
