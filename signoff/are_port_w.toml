@@ -59,14 +59,14 @@ against = "pin"
 [[timing.port]]
 name = ["lnk_rx_credit", "lnk_tx_valid", "lnk_tx_data*", "lnk_clk_ready"]
 modes = ["func_full"]
-output_ns = [-0.030, 0.420]
+output_ns = [-0.040, 0.420]
 load_ff = 10
 against = "pin"
 
 [[timing.port]]
 name = ["lnk_rx_credit", "lnk_tx_valid", "lnk_tx_data*", "lnk_clk_ready"]
 modes = ["func_compat"]
-output_ns = [-0.030, 0.540]
+output_ns = [-0.040, 0.540]
 load_ff = 10
 against = "pin"
 

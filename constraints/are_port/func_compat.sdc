@@ -39,7 +39,7 @@ source [file join [file dirname [info script]] common.sdc]
 set_input_delay -clock lnk_c -max 575.0 $link_inputs
 set_input_delay -clock lnk_c -min 65.0 $link_inputs
 set_output_delay -clock lnk_c -max 540.0 $link_outputs
-set_output_delay -clock lnk_c -min -30.0 $link_outputs
+set_output_delay -clock lnk_c -min -40.0 $link_outputs
 
 # core side to link tree
 # The two sides meet only in two-flop synchronizers and in FIFO entries that a synchronized pointer qualifies.

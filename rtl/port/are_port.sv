@@ -95,6 +95,7 @@ module are_port #(
     .core_clk    (core_clk),
     .test_mode   (test_mode),
     .lnk_rst_n   (lnk_rst_n),
+    .lnk_rate    (lnk_rate),
     .select      (select),
     .link_active ({link_alive, lnk_clk_ready, lnk_rx_credit, lnk_tx_valid}),
     .link_clk    (link_clk),

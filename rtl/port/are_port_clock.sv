@@ -3,7 +3,7 @@
 // enable, synchronized into this clock, has been seen low, so the two gated clocks never overlap and every output
 // pulse is a whole phase of one raw clock. The select comes from the link side, which quiesces before it changes.
 // After reset the full-rate clock always starts first, because the link side's select is unknown until that side
-// has been clocked in reset. A clock stops in reset only once the link side is seen in reset with its three link
+// has been clocked in reset; in reset the clock that lnk_rate selects runs. A clock stops in reset only once the link side is seen in reset with its three link
 // outputs low. Every flop here runs on a raw clock and stays out of the scan chains (names mux_*).
 module are_port_clock (
   input  logic lnk_f_clk,
@@ -11,6 +11,7 @@ module are_port_clock (
   input  logic core_clk,
   input  logic test_mode,
   input  logic lnk_rst_n,
+  input  logic lnk_rate,
   input  logic select,
   input  logic [3:0] link_active,
   output logic link_clk,
@@ -35,6 +36,10 @@ module are_port_clock (
   logic                   c_stop;
   logic                   f_select;
   logic                   c_select;
+  logic                   f_rate;
+  logic                   c_rate;
+  logic                   f_turn;
+  logic                   c_turn;
   logic                   f_other_enable;
   logic                   c_other_enable;
   logic                   c_started;
@@ -108,6 +113,18 @@ module are_port_clock (
     .q   (c_select)
   );
 
+  are_sync mux_f_rate_sync (
+    .clk (lnk_f_clk),
+    .d   (lnk_rate),
+    .q   (f_rate)
+  );
+
+  are_sync mux_c_rate_sync (
+    .clk (lnk_c_clk),
+    .d   (lnk_rate),
+    .q   (c_rate)
+  );
+
   are_sync mux_f_other_sync (
     .clk (lnk_f_clk),
     .d   (mux_c_enable),
@@ -127,8 +144,13 @@ module are_port_clock (
   );
 
   // Requests
-  assign f_request = ~f_other_enable & (~mux_f_started | ~f_select);
-  assign c_request = ~c_other_enable & c_started & c_select;
+  // Out of reset the turn follows the link side's select. In reset it follows lnk_rate, which the controller holds
+  // through a link reset and through a rate change, so a rate change cut by the reset still opens the new clock,
+  // and at power-up the select and the start flag, which are not yet reset, cannot open the other clock first.
+  assign f_turn = f_reset_n ? ~f_select : ~f_rate;
+  assign c_turn = c_reset_n ? c_select : c_rate;
+  assign f_request = ~f_other_enable & (~mux_f_started | f_turn);
+  assign c_request = ~c_other_enable & c_started & c_turn;
 
   // Enables
   // From reset assertion until the stop an enable can only rise. A link reset can fall while a rate change has both

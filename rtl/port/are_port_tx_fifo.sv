@@ -46,6 +46,7 @@ module are_port_tx_fifo #(
   logic                    credit_in;
   logic [CREDIT_WIDTH-1:0] credits;
   logic [8:0]              remaining;
+  logic [8:0]              remaining_next;
   logic                    padding;
   logic                    launch;
   logic                    pop;
@@ -170,25 +171,34 @@ module are_port_tx_fifo #(
   assign header_count = head[40:32];
   assign header_malformed = header_count == '0 || header_count > 9'd256;
 
-  always_ff @(posedge link_clk) begin
-    if (link_reset) begin
-      remaining <= '0;
-    end else if (launch) begin
+  // The data flits that remain of the packet after this cycle's launch
+  always_comb begin
+    remaining_next = remaining;
+    if (launch) begin
       if (!padding && head[256])
-        remaining <= header_malformed ? '0 : header_count;
+        remaining_next = header_malformed ? '0 : header_count;
       else if (remaining != '0)
-        remaining <= remaining - 1'b1;
+        remaining_next = remaining - 1'b1;
     end
   end
 
+  always_ff @(posedge link_clk) begin
+    if (link_reset)
+      remaining <= '0;
+    else
+      remaining <= remaining_next;
+  end
+
   // Zero fill after a core reset
+  // The flag follows the count left after this cycle's launch: the link side still launches in the first cycle of
+  // link_fifo_reset, and a packet whose last flit goes out in that cycle was not cut.
   always_ff @(posedge link_clk) begin
     if (link_reset)
       padding <= 1'b0;
-    else if (link_fifo_reset && remaining != '0)
-      padding <= 1'b1;
-    else if (launch && remaining == 9'd1)
+    else if (remaining_next == '0)
       padding <= 1'b0;
+    else if (link_fifo_reset)
+      padding <= 1'b1;
   end
 
   // One bit a core step

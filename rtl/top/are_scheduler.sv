@@ -119,6 +119,7 @@ module are_scheduler
   logic          final_pending;
   logic          abandon;
   logic          abandon_request;
+  logic          abandon_clear;
 
   logic [7:0]    port_up_now;
   logic [7:0]    port_fall;
@@ -215,6 +216,15 @@ module are_scheduler
       abandon <= abandon_request;
   end
 
+  // Only an abandon for a port reset clears run. One for a write of run 0 has nothing to clear, and a clear then
+  // would undo a run 1 that the decoder took after the run 0.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      abandon_clear <= 1'b0;
+    else
+      abandon_clear <= abandon_request & run;
+  end
+
   // Abandon copies
   // Each datapath unit takes the abandon from a copy of its own, because the one register reaches
   // over a thousand endpoints in every unit through a deep buffer tree. The keep stops synthesis
@@ -240,7 +250,7 @@ module are_scheduler
       STATE_RUN: begin
         if (abandon) begin
           state_next = STATE_DRAIN;
-          run_clear = 1'b1;
+          run_clear = abandon_clear;
         end else if (final_pending && final_ready) begin
           state_next = STATE_IDLE;
           run_clear = 1'b1;
