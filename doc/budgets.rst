@@ -47,25 +47,26 @@ Its earliest arrival at 80 ps must still clear the flop's hold at the end of the
 Link pins at a partition
 ------------------------
 
-A partition stands against the die edge with its link pins facing out, so each top pin reaches its partition pin through the top's port buffer and a short wire.
-The top gets at most 20 ps and at least 5 ps for that stretch, on the data pins and on each link clock pin alike.
-A later clock at the partition helps its inputs and hurts its outputs, so each bound pairs the data's extreme with the clock's opposite extreme (Timequest...need expert, the first reply on clock delays to both devices), and on the way out both delays add (Timequest & Output delay problem, the reply that counts the board delay twice):
+A partition stands against the die edge with its link pins facing out, and each top pin stands straight in front of its partition pin, with no buffer of the top on the link nets.
+The requirements give the link figures at the partition edge, against the selected clock's edge there, so the partition's link pins take them as they stand.
+The partition keeps 15 ps of margin on each input bound and 40 ps on the output -max, so that the short wires from the top's pins, on the data and on the link clock alike, fit inside the requirements' figures at the top.
+The output -min has no margin, because any wire at the top only delays the output and its clock and so helps the hold at the top's pin:
 
-* input -max = 420 + 20 - 5 = 435
-* input -min = 80 + 5 - 20 = 65
-* output -max = 380 + 20 + 20 = 420
-* output -min = -40 + 5 + 5 = -30
+* input -max = 420 + 15 = 435 (560 + 15 = 575 at compatibility rate)
+* input -min = 80 - 15 = 65
+* output -max = 380 + 40 = 420 (500 + 40 = 540 at compatibility rate)
+* output -min = -40
 
 ========================================================  ===========  =====  =====  =====
 Pins                                                      Mode         Clock  -max   -min
 ========================================================  ===========  =====  =====  =====
 lnk_rx_valid, lnk_rx_data, lnk_tx_credit                  func_full    lnk_f  435    65
 lnk_rx_valid, lnk_rx_data, lnk_tx_credit                  func_compat  lnk_c  575    65
-lnk_rx_credit, lnk_tx_valid, lnk_tx_data, lnk_clk_ready   func_full    lnk_f  420    -30
-lnk_rx_credit, lnk_tx_valid, lnk_tx_data, lnk_clk_ready   func_compat  lnk_c  540    -30
+lnk_rx_credit, lnk_tx_valid, lnk_tx_data, lnk_clk_ready   func_full    lnk_f  420    -40
+lnk_rx_credit, lnk_tx_valid, lnk_tx_data, lnk_clk_ready   func_compat  lnk_c  540    -40
 ========================================================  ===========  =====  =====  =====
 
-The top's own run times its pins with the requirements' figures through the partition's timing view, so a stretch longer than 20 ps shows up at the top.
+The top's own run times its pins with the requirements' figures through the partition's timing view, so a wire that takes more than the margin shows up at the top.
 
 That view is written from a constraint set of its own, in which both raw link clocks reach the link flops through the mux, so it carries each link pin's arcs against lnk_f_clk and against lnk_c_clk.
 The sign-off modes of the partition instead name the mux output's clock lnk_tree, and a view written from them would have no link arcs at all, since a view times only against its own clock pins.

@@ -93,17 +93,17 @@ Rows L1 to L4 were found later, by the protocol models and the workload run, and
    * - L1
      - Each side of a port saw only its own synchronized reset. After a core reset the link side left reset, sampled a write pointer of 1 and only then saw the core side clear it to 0, so it sent the old entry 0 and then read entry 1, which was never written.
      - high
-     - The core side passes a core reset as a toggled request that the link side echoes, and a side leaves reset only when its own input is released, the request is echoed and the other side is out of reset. A link reset reaches the core side as a level that holds it in reset and clears both toggles, so the toggles need no reset of their own.
+     - The core side passes a core reset as a toggled request that the link side echoes, and a side starts to move flits and credits only when its own input is released, the request is echoed and the other side is out of its own reset. A link reset reaches the core side as a level that holds it in reset and clears both toggles, so the toggles need no reset of their own.
      - ``make model`` (messages model, and its control run without the handshake), reset_core, reset_link, the four-state reset simulation of each partition
    * - L2
      - A controller that changed ``lnk_rate`` and back before the port sampled it waited for a fall of ``lnk_clk_ready`` that never came, and the link stopped with words queued.
      - medium
-     - The controller holds ``lnk_rate`` until it sees ``lnk_clk_ready`` fall. If ``lnk_rate`` no longer selects the new clock when it starts, the port keeps ``lnk_clk_ready`` low and changes again.
+     - The controller holds ``lnk_rate`` from its change until it samples ``lnk_clk_ready`` high on the new clock.
      - ``make model`` (messages model), rate_switch
    * - L3
      - A link reset that came during a rate change and ended before the clock stopped made the port come back on the old clock and then carry out the change, so ``lnk_clk_ready`` fell while the controller ran and a credit was lost.
      - medium
-     - ``lnk_rst_n`` is held low until ``lnk_clk_ready`` is low and the clock has stopped, a rate change in progress is dropped by a link reset, and the link side is always clocked in reset on a running clock.
+     - ``lnk_rst_n`` is held low for at least twelve edges of the clock that ``lnk_rate`` selects, a rate change in progress is dropped by a link reset, and the link side is always clocked in reset on a running clock.
      - ``make model`` (messages model), reset_link
    * - L4
      - In a ring of real engines a FIRST package's chunk lives for about five chunk times, because the LAST package waits for its whole reduce lap before it starts the gather lap, and the scheduler's table held four chunks. Each new chunk waited for a slot, and a three-engine ring sent 872 flits per thousand.

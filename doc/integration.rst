@@ -62,8 +62,9 @@ Pin                 Frequency     Source                           Note
 ``scan_clk``        100 MHz       test controller                  used only while ``test_mode`` is 1
 ==================  ============  ===============================  =====================================================
 
-A port's link clocks must keep running around a reset and a rate change, because the mux's enable flops and their synchronizers run on the raw clocks.
-The selected clock must run for at least eight edges after ``p<i>_lnk_rst_n`` falls, and the clock that ``p<i>_lnk_rate`` selects must run when the reset is released.
+A port's link clocks must run around a link reset and a rate change as follows, because the mux's enable flops and their synchronizers run on the raw clocks.
+The selected clock must run for at least eight edges after ``p<i>_lnk_rst_n`` falls, and the clock that ``p<i>_lnk_rate`` selects while the reset is low.
+Both link clocks of a port must run from the release of ``p<i>_lnk_rst_n`` until ``p<i>_lnk_clk_ready`` is high, at either rate, because the port restarts on ``lnk_f_clk``.
 During a rate change both clocks must run until ``p<i>_lnk_clk_ready`` is high again.
 The mux never gives a pulse shorter than the shorter phase of the two clocks, which assumes that the controller's clocks have a duty cycle near 50%.
 
@@ -77,7 +78,7 @@ A start from power-up runs as follows.
 2. Release the resets in any order. The block holds the core side of each port in reset until its link side has been clocked in reset.
 3. Each port raises ``p<i>_lnk_clk_ready`` when its link side leaves reset, and it starts to grant receive credits once both of its sides are out of reset.
 4. Write the schedule entries and ``CTRL`` with ``run`` 1 in CONFIG packets on any port.
-5. Only then may the dies and the neighbouring packages send DATA, REDUCE and GATHER packets, because the engine discards them while ``run`` is 0.
+5. The dies and the neighbouring packages send DATA, REDUCE and GATHER packets only from 11 link cycles of their own port after the CTRL flit that sets ``run``, because the engine discards them while ``run`` is 0.
 
 A link reset of one port alone, or a core reset alone, may come at any time.
 A link reset during a running schedule abandons the schedule with a PORT_RESET event, and the schedule must then be started again.
@@ -94,7 +95,7 @@ A port's link controller changes the port's rate as follows, with cycle-level de
 4. The controller resumes once it samples ``p<i>_lnk_clk_ready`` high on the new clock.
 
 Credits held on either side stay valid across the change.
-A change back before ``p<i>_lnk_clk_ready`` has risen is taken as a second change.
+The controller holds ``p<i>_lnk_rate`` from its change until it samples ``p<i>_lnk_clk_ready`` high on the new clock.
 
 Power
 -----

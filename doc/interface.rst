@@ -27,7 +27,7 @@ Pin                               Direction  Function
 ``p<i>_lnk_c_clk``                in         compatibility-rate link clock, 750 MHz
 ``p<i>_lnk_rate``                 in         0 selects ``lnk_f``, 1 selects ``lnk_c``; asynchronous
 ``p<i>_lnk_rst_n``                in         link reset of the port, active low, asynchronous
-``p<i>_lnk_clk_ready``            out        the port's link clock runs and the port can exchange flits
+``p<i>_lnk_clk_ready``            out        the port's link clock runs and its link side is out of reset
 ``p<i>_rx_valid``                 in         a flit is on ``p<i>_rx_data``
 ``p<i>_rx_data[255:0]``           in         receive flit
 ``p<i>_rx_credit``                out        one receive credit returned to the controller
@@ -79,9 +79,9 @@ Bits        Field        Meaning
 255:41      reserved     sent as 0, ignored on receive
 ==========  ===========  ===========================================================
 
-A header with a count of 0 or above 256 is malformed.
+A header with a count of 0 or above 256 is malformed, whatever its type.
 The port discards the header alone, and a HEADER_ERROR event reports it.
-A header of an unknown type, or of type RESULT, is discarded with the data flits that its count gives, and a HEADER_ERROR event reports it.
+A header of an unknown type, or of type RESULT, with a count of 1 to 256 is discarded with the data flits that its count gives, and a HEADER_ERROR event reports it.
 
 ============  ===========  ==================================================================
 Type          Direction    Use
@@ -92,7 +92,7 @@ REDUCE        P7 out, P6   reduce lap: partial sums travel downstream, from P7 t
 GATHER        P6 out, P7   gather lap: the global sum travels upstream, from P6 to the next
               in           package's P7
 RESULT        P0-5 to die  the global sum of one chunk, multicast to every die
-CONFIG        any port in  register writes, one per data flit
+CONFIG        any port in  register writes, one per data flit. The chunk field is ignored.
 ============  ===========  ==================================================================
 
 A data flit of a DATA, REDUCE, GATHER or RESULT packet holds sixteen BF16 lanes.
@@ -114,9 +114,7 @@ The sequence is:
 5. The controller resumes once it samples ``lnk_clk_ready`` high on the new clock.
 
 Credits held on either side before the change stay valid after it, and no flit or credit is lost or repeated.
-The controller holds ``lnk_rate`` until it has seen ``lnk_clk_ready`` fall.
-A change back after that is a second change, and the controller waits for a second fall and rise.
-If ``lnk_rate`` no longer selects the new clock when that clock starts, the port keeps ``lnk_clk_ready`` low and changes again.
+The controller holds ``lnk_rate`` from its change until it samples ``lnk_clk_ready`` high on the new clock.
 
 Events
 ------
@@ -137,7 +135,7 @@ Bits        Field        Meaning
 63          lost         1 if one or more error events were dropped before this one
 ==========  ===========  ===========================================================
 
-For SCHEDULE_DONE the chunk and index fields are those of the last entry, and for PORT_RESET those of the oldest entry in flight (with none in flight, chunk 0 and the next entry's index).
+For SCHEDULE_DONE the chunk and index fields are those of the last entry, and for PORT_RESET those of the oldest entry whose CHUNK_DONE was not queued before the event's cycle (with none in flight, chunk 0 and the next entry's index).
 HEADER_ERROR gives index 0.
 CHUNK_DONE is posted when the last RESULT flit of a chunk has been written into every transmit FIFO of P0 to P5.
 SCHEDULE_DONE follows the CHUNK_DONE of the last entry.
@@ -145,7 +143,7 @@ The queue holds eight events.
 When it is full, the scheduler holds CHUNK_DONE and SCHEDULE_DONE back, and so stalls, while HEADER_ERROR and PORT_RESET events are dropped and counted by the ``lost`` bit of the next event that is queued.
 The queue takes at most one error event from each port a cycle, and a second one from the same port in that cycle is also counted as lost.
 Events raised in one cycle are queued in this order: PORT_RESET, then CHUNK_DONE or SCHEDULE_DONE, then HEADER_ERROR by port number.
-Malformed and unknown headers that arrive while ``run`` is 0 are discarded with no event, like every other header then.
+Malformed, RESULT and unknown headers that arrive while ``run`` is 0 are discarded with no event, like every other header then, except in the window around a CTRL flit given in Outcome where requests meet.
 
 Registers
 ---------
@@ -164,13 +162,13 @@ Address         Name             Contents
 A write to any other address is ignored.
 
 Writing CTRL with ``run`` 1 starts the schedule at entry 0.
-The engine clears ``run`` itself after SCHEDULE_DONE, or when it abandons the schedule after a port reset.
+A CTRL write with ``run`` 1 while ``run`` is 1, or with ``run`` 1 and ``entries`` of 0 or above 512, is ignored.
+The engine clears ``run`` itself after SCHEDULE_DONE, or when a port reset abandons the schedule while ``run`` is 1.
 Writing ``run`` 0 while the schedule runs abandons it at once, like a port reset but with no event.
-A CTRL write with ``run`` 1 while the schedule runs, or with ``run`` 1 and ``entries`` of 0 or above 512, is ignored.
 After an abandon the engine drains for 32 core cycles, in which it takes and drops every sum word still in flight and keeps ``core_ctl_discard`` at 1.
-A write of ``run`` 1 during the drain takes effect when the drain ends.
+A write of ``run`` 1 taken while ``run`` is 0 and the schedule is being abandoned or drained is kept, and takes effect when the drain ends, so DATA, REDUCE and GATHER packets that arrive before then are still discarded.
 A CHUNK_DONE not yet queued when the schedule is abandoned is dropped.
-While ``run`` is 0, every DATA, REDUCE and GATHER packet that a port receives is discarded with no event, so the dies and the neighbouring packages must not send before they have seen the engine started.
+While ``run`` is 0, every DATA, REDUCE and GATHER packet that a port receives is discarded with no event, so the dies and the neighbouring packages send them only from 11 link cycles of their own port after the CTRL flit that sets ``run``.
 CONFIG packets are taken whatever ``run`` is.
 
 Schedule entry:
@@ -232,6 +230,7 @@ Multicast
 Once a chunk's global sum is complete in the engine, P0 to P5 each send one RESULT packet with the chunk number and the word count.
 The six packets carry the same words.
 A word is offered to all six transmit FIFOs at once, and the next word follows when all six have taken it, so a slow die holds back the others.
+Chunks are multicast, and their CHUNK_DONE events posted, in schedule order.
 
 Outcome where requests meet
 ---------------------------
@@ -255,10 +254,11 @@ one the port expects next                              returned, and a HEADER_ER
                                                        chunk. The port then waits for the expected packet.
 A header that arrives before the engine expects it     The port holds it in its FIFO until the scheduler reaches it, so
                                                        the link backs up.
-A malformed, RESULT or unknown header that reaches     Either outcome. A header is judged by ``run`` about five link
-a port within eight link cycles after the CTRL flit    cycles after it reaches the port's pins, and ``run`` changes
-that sets or clears ``run``                            about eight link cycles after the CTRL flit, so in that window
-                                                       the header may raise HEADER_ERROR or be discarded with no event.
+A malformed, RESULT or unknown header that reaches     It may raise HEADER_ERROR or be discarded with no event. Outside
+its port from 3 link cycles before to 11 after the     that window it is judged by the new value of ``run``.
+CTRL flit that sets or clears ``run``, counted in
+link cycles of the header's own port and with no
+other port delivering configuration writes
 Link reset of port i in the middle of a chunk          See Resets.
 =====================================================  ==================================================================
 
@@ -271,7 +271,8 @@ No port takes or sends a flit, nor grants a credit, while either side of it is i
 
 The core side of a port passes a core reset to the link side as a request.
 The link side clears its FIFO pointers and echoes the request back.
-A side leaves reset only when its own reset input is released, the link side has echoed the core side's latest request, and the other side is out of reset.
+A side starts to move flits and credits only when its own reset input is released, the link side has echoed the core side's latest request, and the other side has left its own reset.
+``lnk_clk_ready`` rises once the link side has left its own reset, whatever the core side does, and the port grants credits and moves flits only once both sides are out of reset.
 The request and the echo are toggles, so a second core reset that arrives before the first is answered is not lost.
 A link reset clears the whole port, so it reaches the core side as a level instead.
 The level holds the core side in reset, with its FIFO pointers cleared and both toggles at 0, until the link clock runs again after the release.
@@ -287,16 +288,18 @@ Link reset of one port alone
 After ``p<i>_lnk_rst_n`` falls, the port's selected link clock keeps running for eight edges, so that the reset reaches every link flop, and ``rx_credit``, ``tx_valid`` and ``lnk_clk_ready`` are low before the clock stops.
 At power-up these three outputs are low within eight edges of the clock that ``lnk_rate`` selects, whatever state the port starts in, and the port stops its link clock only after the link side has been seen in reset with the three outputs low.
 The reset clears the link side of the port, both FIFOs on both sides, the receive credits that the controller holds, the transmit credits that the port holds and the packet framing.
-Once ``lnk_rst_n`` is high again, the gate of the clock chosen by ``lnk_rate`` opens, the link side leaves reset, ``lnk_clk_ready`` rises, and the port starts to grant receive credits.
+``lnk_rst_n`` is held low for at least twelve edges of the clock that ``lnk_rate`` selects.
+While it is low the mux gives its turn to the clock that ``lnk_rate`` selects, so if the clock is stopped for a rate change when ``lnk_rst_n`` falls, the port runs that clock until the link side has been clocked in reset.
+Once ``lnk_rst_n`` is high again the full-rate gate opens first, at either rate, and the link side leaves reset on ``lnk_f_clk``.
+At compatibility rate the port then changes to ``lnk_c_clk`` with ``lnk_clk_ready`` still low.
+``lnk_clk_ready`` rises on the clock that ``lnk_rate`` selects, and the port starts to grant receive credits once both sides are out of reset.
 At full rate, the first edge of ``lnk_f_clk`` that samples ``lnk_clk_ready`` high is the 24th after the release: two edges synchronize the release, six are the stop delay, one opens the gate, seven are start edges, two bring the start into the link side, one sets its reset flag, and the last of four settling edges raises ``lnk_clk_ready``.
 The core side of the port leaves reset only after the link side has been clocked in reset.
-``lnk_rst_n`` is held low until ``lnk_clk_ready`` is low and the port has stopped its link clock.
-If the clock is stopped for a rate change when ``lnk_rst_n`` falls, the port runs the clock that ``lnk_rate`` selects until the link side has been clocked in reset.
 After a link reset the port runs on the clock that ``lnk_rate`` selects, and a rate change in progress is dropped.
 The controller ignores ``rx_credit`` and ``tx_valid`` from the fall of ``lnk_rst_n`` until it samples ``lnk_clk_ready`` high, and does not change ``lnk_rate`` in that time.
 
-If the schedule is running, the top sees the port go into reset, abandons every chunk in flight, posts one PORT_RESET event with the port number and the oldest chunk in flight, and clears ``run``.
-Every other port discards the rest of any packet in progress and every packet after it until ``run`` is set again.
+If the schedule is running, the top sees the port go into reset, abandons every chunk in flight, posts one PORT_RESET event with the port number and the chunk and index given in Events, and clears ``run``.
+Every other port discards the rest of any packet in progress and every packet after it until the schedule starts again.
 Transmit packets that the other ports have started are completed with zero data flits, so the far side keeps its framing.
 
 Core reset alone
@@ -311,6 +314,7 @@ From then on the port grants credits for every free entry, as the controller's c
 A packet that starts within 12 link cycles of the rise is discarded whole, and one that starts later but before the 24th cycle may be discarded or taken, since the link side comes up 15 to 21 link cycles after the rise.
 A controller that waits the 24 cycles sees neither case.
 After release the link side first completes a transmit packet that was cut by the reset with zero data flits, and then sends new packets.
+A packet whose last data flit leaves in the cycle in which the reset reaches the link side is complete and gets no zero flits.
 
 Internal bus between a port and the top
 ---------------------------------------
@@ -351,14 +355,15 @@ Partition pin                  Direction  Function
 =============================  =========  ================================================================
 
 The top hands the port one descriptor (``core_ctl_*``) for every DATA, REDUCE or GATHER packet that the port is to accept, in the order of the packets.
-The port holds up to two descriptors, so the next one is in place before a packet ends and packets pass back to back.
+The header unit holds two descriptors, and the input register slice of ``core_ctl_*`` up to two more, so the next one is in place before a packet ends and packets pass back to back.
 When a DATA, REDUCE or GATHER header reaches the head of the receive FIFO, the port compares it with its oldest descriptor and retires that descriptor if they match.
 While it holds no descriptor, such a header waits at the head of the FIFO, unless ``core_ctl_discard`` is 1.
 ``core_ctl_discard`` is a level, and while it is 1 the port also drops every descriptor it holds, drops the operand words it holds, and takes and drops every word offered on ``core_opd_*``.
 A DATA, REDUCE or GATHER header dropped while ``core_ctl_discard`` is 1 gives no ``core_hdr_valid`` pulse.
 A malformed header, or one of type RESULT or of an unknown type, gives its pulse with ``core_hdr_error`` at 1 whatever ``core_ctl_discard`` is, and the top ignores a port's header pulses while its discard to that port is set, so that such headers raise no event while ``run`` is 0.
 After any reset of the core side, ``core_hdr_error``, ``core_hdr_type`` and ``core_hdr_chunk`` are 0 until the next header.
-Every ``core_ctl_*`` input is sampled into a flop at the partition edge like the other core-side pins, so a descriptor is taken at the earliest two cycles after it is offered.
+Every ``core_ctl_*`` input is sampled into a flop at the partition edge like the other core-side pins.
+``core_ctl_ready`` may be 1 in the first cycle of ``core_ctl_valid``, and a descriptor reaches the header check two cycles after its transfer.
 The sum words of a packet leave on ``core_sum_*`` in order, and with ``core_ctl_add`` at 1 each one waits for its operand word on ``core_opd_*``.
 CONFIG packets are unpacked whatever ``core_ctl_*`` say.
 The partition's link pins are ``lnk_f_clk``, ``lnk_c_clk``, ``lnk_rate``, ``lnk_rst_n``, ``lnk_clk_ready``, ``lnk_rx_valid``, ``lnk_rx_data[255:0]``, ``lnk_rx_credit``, ``lnk_tx_valid``, ``lnk_tx_data[255:0]`` and ``lnk_tx_credit``, wired to the top's ``p<i>_`` pins of the same function (``p3_rx_data`` to ``lnk_rx_data`` of P3).

@@ -187,10 +187,10 @@ Run ``link_no_rate_hold`` fails.
 The controller changes ``lnk_rate`` and changes it back before the port's synchronizer has sampled the first change.
 The port sees no change, so ``lnk_clk_ready`` never falls, while the controller waits for it to fall and sends no flit and no credit from then on.
 The link stops for good with words in the transmit FIFO.
-The specification's sentence on a change back before step 4 assumes that the port has taken up the first change.
+The controller cannot see when the port takes up a change, which is why the interface specification has it hold ``lnk_rate`` until it samples ``lnk_clk_ready`` high on the new clock.
 
-Bench test: the controller model changes ``lnk_rate`` and, one link cycle later, changes it back, with traffic in both directions.
-The test requires either that the controller model refuses the second change until ``lnk_clk_ready`` has fallen (the rule the interface specification now states) or two full handshakes, and it fails if ``lnk_clk_ready`` has not fallen within 16 link cycles of a change.
+Bench test: the controller model changes ``lnk_rate`` and changes it back once ``lnk_clk_ready`` has fallen, with traffic in both directions.
+That change back is outside what the interface specification allows, so the test accepts either a rise of ``lnk_clk_ready`` on the clock of the change back or a rise on the other clock followed by a second fall and rise, and it fails if ``lnk_clk_ready`` has not fallen within 16 link cycles of a change.
 
 Link reset during a rate change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -205,9 +205,9 @@ Run ``link_no_reset_width`` fails.
 6. The port then carries out the rate change it had sampled, and ``lnk_clk_ready`` falls while the controller is not changing the rate, which the controller does not expect.
 7. A transmit credit that the controller sends after this point reaches a stopped clock and is lost, so the credits never all return.
 
-The specification says the clock keeps running for eight edges after ``lnk_rst_n`` falls, but not that ``lnk_rst_n`` stays low until the clock has stopped, nor what happens to a rate change in progress.
+The eight edges that the clock runs after ``lnk_rst_n`` falls do not prevent this, and the interface specification therefore sets a minimum length of ``lnk_rst_n`` and drops a rate change in progress.
 
-Bench test: start a rate change on P6 under traffic, pulse ``lnk_rst_n`` for two link cycles before ``lnk_clk_ready`` falls, and check that the port comes back on the clock that ``lnk_rate`` selects with one rise of ``lnk_clk_ready``, no later fall, and credits counted from zero.
+Bench test: start a rate change on P6 under traffic, assert ``lnk_rst_n`` one link cycle after the change, before ``lnk_clk_ready`` falls, hold it low for at least twelve link cycles, and check that the port comes back on the clock that ``lnk_rate`` selects with one rise of ``lnk_clk_ready``, no later fall, and credits counted from zero.
 
 Controls
 ~~~~~~~~
@@ -267,27 +267,30 @@ Decisions
 
 These points were not stated by the interface specification when the models were written, and the models take them as follows.
 The first three are needed for the models to pass, and the interface specification now states each of them.
+For ``RATE_HOLD`` and ``RESET_WIDTH`` the wording below is the specification's, and the row says how the model differs.
 
 =====================================  ===================================================================================
 Point                                  Wording
 =====================================  ===================================================================================
 Reset order between the two sides      "A reset of either side is passed to the other side of the port as a request. The
-of a port (``HANDSHAKE``)              side that receives it clears its FIFO pointers and echoes the request. A side leaves
-                                       the reset only when its own reset input is released, the other side has echoed the
-                                       current request, and the other side is no longer in reset. Neither side grants a
-                                       credit or moves a flit before then."
-Holding ``lnk_rate`` (``RATE_HOLD``)   "The controller holds ``lnk_rate`` until it has seen ``lnk_clk_ready`` fall. A change
-                                       back after that is a second change, and the controller waits for a second fall and
-                                       rise of ``lnk_clk_ready``."
-Length of ``lnk_rst_n`` and a rate     "``lnk_rst_n`` stays low until ``lnk_clk_ready`` is low and the port has stopped its
-change in progress (``RESET_WIDTH``)   link clock. If the clock is stopped for a rate change when ``lnk_rst_n`` falls, the
+of a port (``HANDSHAKE``)              side that receives it clears its FIFO pointers and echoes the request. A side starts
+                                       to grant credits and move flits only when its own reset input is released, the
+                                       other side has echoed the current request, and the other side is no longer in
+                                       reset."
+Holding ``lnk_rate`` (``RATE_HOLD``)   "The controller holds ``lnk_rate`` from its change until it samples
+                                       ``lnk_clk_ready`` high on the new clock." The model's controller holds it only
+                                       until ``lnk_clk_ready`` falls, and may change it back before the rise and wait for
+                                       a second fall and rise, which the specification does not allow.
+Length of ``lnk_rst_n`` and a rate     "``lnk_rst_n`` is held low for at least twelve edges of the clock that ``lnk_rate``
+change in progress (``RESET_WIDTH``)   selects. If the clock is stopped for a rate change when ``lnk_rst_n`` falls, the
                                        port runs the clock that ``lnk_rate`` selects until the link side has been clocked
                                        in reset. After a link reset the port runs on the clock that ``lnk_rate`` selects,
                                        and a rate change in progress is dropped. ``core_rst_n`` stays low for at least two
-                                       ``core_clk`` cycles."
+                                       ``core_clk`` cycles." The model counts no edges, and it holds ``lnk_rst_n`` low
+                                       until ``lnk_clk_ready`` is low and the port has stopped its link clock.
 Controller outputs around a link       "The controller ignores ``rx_credit`` and ``tx_valid`` from the fall of
 reset                                  ``lnk_rst_n`` until it samples ``lnk_clk_ready`` high, because the port's outputs run
-                                       for up to two link cycles after the fall. It does not change ``lnk_rate`` in that
+                                       for up to three link cycles after the fall. It does not change ``lnk_rate`` in that
                                        time."
 Cut transmit packet after a core       "After release the link side first completes a transmit packet cut by the reset with
 reset                                  zero data flits, and then sends new packets."
@@ -295,8 +298,8 @@ Reader count of a LAST chunk's         "The result bank of a LAST chunk has two 
 result bank                            transmit, and is freed after the later of the two."
 GATHER before REDUCE has finished      "A FIRST or MIDDLE package takes a chunk's GATHER packet from the time the chunk's
                                        reduce lap starts. A GATHER word never overtakes the REDUCE word of the same index."
-Reset assertion                        The interface specification asserts a reset through a two-flop synchronizer, and
-                                       the plan asserts it asynchronously. The models follow the interface specification.
+Reset assertion                        The interface specification and the plan assert and release every reset through a
+                                       two-flop synchronizer, and the models follow them.
 =====================================  ===================================================================================
 
 With eight slots, up to eight chunks are in flight against four result banks, so chunks do wait for a bank, and the order of hand-out decides whether the schedule completes (see Result banks in schedule order).

@@ -184,11 +184,12 @@ A reset of either domain clears both sides of the port's two FIFOs, because poin
 While either side of a port is in reset, the port takes no flit, sends no flit and grants no credit.
 
 After ``lnk_rst_n`` falls, the port keeps its selected link clock running for eight more edges.
-Two of them carry the reset through its synchronizer and the next one applies it, and the rest are margin, so that ``rx_credit``, ``tx_valid`` and ``lnk_clk_ready`` are low before the gate closes.
+Two carry the reset through its synchronizer, the third takes the link side into reset, the fourth drives ``rx_credit``, ``tx_valid`` and ``lnk_clk_ready`` low, and the rest are margin.
 The gate closes only once the link side is seen in reset with those three outputs low, through a synchronizer in each raw clock, since at power-up the count of edges may start full.
 The link reset reaches the core side as a level from the mux, which holds the core side in reset and clears the reset handshake's toggles until the link clock runs again, so the toggles need no reset of their own and the resets may be released in any order.
 The link reset also clears the receive credits that the controller holds, the transmit credits that the port holds and the packet framing.
-When ``lnk_rst_n`` rises, the gate of the clock chosen by ``lnk_rate`` opens, the link side leaves reset and ``lnk_clk_ready`` rises.
+When ``lnk_rst_n`` rises, the full-rate gate opens first and the link side leaves reset on ``lnk_f_clk``.
+At compatibility rate the port then changes to ``lnk_c_clk``, and ``lnk_clk_ready`` rises once the clock that ``lnk_rate`` selects runs.
 The core side of the port leaves reset only after the link side has been clocked in reset.
 
 A core reset leaves the link-side credit counts and framing as they are, because the link controllers do not see it.
@@ -196,7 +197,8 @@ It clears the top, the control register and the core side and FIFO pointers of e
 A flit that arrives during the core reset is discarded and frees the credit that it used.
 After release the port grants credits for every free entry, as far as the controller's count allows, and takes the first whole packet that starts after release.
 
-The link clock mux's enable flops run on the raw ``lnk_f`` and ``lnk_c``, take ``lnk_rst_n`` through a synchronizer in each raw clock and are left out of the scan chains.
+The link clock mux's enable flops run on the raw ``lnk_f`` and ``lnk_c``, take ``lnk_rst_n`` and ``lnk_rate`` through a synchronizer in each raw clock and are left out of the scan chains.
+In reset the mux gives its turn to the clock that ``lnk_rate`` selects, and out of reset to the link side's select, because at power-up the select and the start flag are not yet reset and could open the other clock.
 The outcome of each reset for the chain, the ring and the events is given in the Interface specification, section Resets.
 
 Rate change
@@ -323,6 +325,7 @@ Total                                                             about 6 to 7
 With ``DEPTH`` credits a port carries ``DEPTH`` flits per loop.
 ``DEPTH`` 8 covers the loop's long end of 6.8 cycles with more than a cycle to spare, and its sixteen pointer states are a plain Gray count.
 ``DEPTH`` 6 gives 6 / 6.8, about 0.9 of full rate, and ``DEPTH`` 5 about 0.74, which matches the three words in four expected below 6.
+``DEPTH`` 4 gives about 4 / 6.8, 0.59 of full rate, below the three words in four that the requirements expect below 6.
 ``DEPTH`` is 8 because 7 would only just cover the long end.
 The transmit refill loop is about 5 to 6 link cycles and is covered by ``DEPTH`` 8 as well.
 The extra two entries in each FIFO cost about 1,000 flops a partition.
