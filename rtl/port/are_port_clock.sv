@@ -3,8 +3,8 @@
 // enable, synchronized into this clock, has been seen low, so the two gated clocks never overlap and every output
 // pulse is a whole phase of one raw clock. The select comes from the link side, which quiesces before it changes.
 // After reset the full-rate clock always starts first, because the link side's select is unknown until that side
-// has been clocked in reset; in reset the clock that lnk_rate selects runs. A clock stops in reset only once the link side is seen in reset with its three link
-// outputs low. Every flop here runs on a raw clock and stays out of the scan chains (names mux_*).
+// has been clocked in reset. In reset the clock that lnk_rate selects runs, and it stops only once the link side
+// is seen in reset with its three link outputs low. Every flop here runs on a raw clock and stays out of scan (mux_*).
 module are_port_clock (
   input  logic lnk_f_clk,
   input  logic lnk_c_clk,
