@@ -15,7 +15,7 @@ gds = "$build/are_port_s/6_final.gds"
 top = "are_port_tb"
 files = ["tb/are_port_tb.sv"]
 defines = ["PORT_SOUTH"]
-plusargs = ["+test=headers", "+test=lanes", "+test=link_reset", "+test=discard"]
+plusargs = ["+test=headers", "+test=lanes", "+test=link_reset", "+test=discard", "+test=core_reset_sweep", "+test=power_up"]
 timescale = "1ns/100fs"
 
 # Modes

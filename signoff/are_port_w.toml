@@ -14,7 +14,7 @@ gds = "$build/are_port_w/6_final.gds"
 [[extra_bench]]
 top = "are_port_tb"
 files = ["tb/are_port_tb.sv"]
-plusargs = ["+test=headers", "+test=lanes", "+test=link_reset", "+test=discard"]
+plusargs = ["+test=headers", "+test=lanes", "+test=link_reset", "+test=discard", "+test=core_reset_sweep", "+test=power_up"]
 timescale = "1ns/100fs"
 
 # Modes

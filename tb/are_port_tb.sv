@@ -109,10 +109,8 @@ module are_port_tb;
     .core_stat_up     (core_stat_up)
   );
 
-  assign test_mode = 1'b0;
   assign scan_en = 1'b0;
   assign scan_in = '0;
-  assign lnk_rate = 1'b0;
 
   // Checks
   string name;
@@ -149,16 +147,27 @@ module are_port_tb;
   endfunction
 
   // Clocks
+  // A clock whose run flag is cleared stops low after its current cycle, and starts with a rising edge when the
+  // flag is set again.
   real    period_ns = 0.9434;
   longint core_cycles = 0;
+  bit     core_clock_on = 1'b1;
+  bit     f_clock_on = 1'b1;
+  bit     c_clock_on = 1'b1;
+  real    core_edge_time = -1.0;
+  real    f_edge_time = -1.0;
+  longint f_edges = 0;
+  real    c_edge_time = -1.0;
 
   initial begin
     core_clk = 1'b0;
     wait (setup_done);
     #0.3;
     forever begin
-      core_clk = 1'b1;
+      wait (core_clock_on);
+      core_edge_time = $realtime;
       core_cycles++;
+      core_clk = 1'b1;
       #(period_ns / 2.0);
       core_clk = 1'b0;
       #(period_ns / 2.0);
@@ -170,6 +179,9 @@ module are_port_tb;
     wait (setup_done);
     #0.05;
     forever begin
+      wait (f_clock_on);
+      f_edge_time = $realtime;
+      f_edges++;
       lnk_f_clk = 1'b1;
       #0.5;
       lnk_f_clk = 1'b0;
@@ -182,6 +194,8 @@ module are_port_tb;
     wait (setup_done);
     #0.11;
     forever begin
+      wait (c_clock_on);
+      c_edge_time = $realtime;
       lnk_c_clk = 1'b1;
       #0.6667;
       lnk_c_clk = 1'b0;
@@ -203,6 +217,60 @@ module are_port_tb;
   int           core_low_edges = 0;
   logic [255:0] rx_queue [$];
   logic [255:0] tx_expected [$];
+  bit           controller_on = 1'b1;
+  bit           grant_on_up = 1'b1;
+  longint       grant_edge = -1;
+  int           grant_count = 0;
+
+  // Transmit framing as the far side reads it
+  int           tx_left = 0;
+  int           tx_due = 0;
+  bit           tx_filling = 1'b0;
+  bit           tx_cut_allowed = 1'b0;
+  bit           tx_released = 1'b0;
+  int           tx_headers = 0;
+  int           tx_words = 0;
+  int           tx_zeros = 0;
+
+  // A header must be the next one that the top sent. A packet that a core reset cuts may end in zero data flits,
+  // and once the reset is over no data flit from before it may follow.
+  function automatic void check_transmit(logic [255:0] data);
+    int count;
+    if (tx_left == 0) begin
+      count = int'(data[40:32]);
+      if (tx_expected.size() == 0) begin
+        fail($sformatf("transmit flit %h that the top did not send", data[63:0]));
+      end else if (data != tx_expected[0]) begin
+        fail($sformatf("transmit flit %h, expected the header %h", data, tx_expected[0]));
+      end else begin
+        void'(tx_expected.pop_front());
+        tx_left = count >= 1 && count <= 256 ? count : 0;
+        tx_due = tx_left;
+        tx_filling = 1'b0;
+        tx_headers++;
+      end
+      return;
+    end
+
+    tx_left--;
+    if (!tx_filling && tx_due > 0 && data == tx_expected[0]) begin
+      if (tx_released)
+        fail($sformatf("data flit %h from before the core reset sent after core_rst_n rose", data[63:0]));
+      void'(tx_expected.pop_front());
+      tx_due--;
+      tx_words++;
+    end else if (tx_cut_allowed && data == '0) begin
+      tx_filling = 1'b1;
+      tx_zeros++;
+    end else begin
+      fail($sformatf("transmit flit %h, expected %h", data, tx_filling ? 256'h0 : tx_expected[0]));
+    end
+    if (tx_left == 0) begin
+      repeat (tx_due)
+        void'(tx_expected.pop_front());
+      tx_due = 0;
+    end
+  endfunction
 
   task automatic link_step(logic ready, logic credit, logic valid, logic [255:0] data);
     logic         drive_reset_n;
@@ -242,7 +310,7 @@ module are_port_tb;
       release_edges++;
       if (ready) begin
         link_up = 1'b1;
-        tx_grants = DEPTH;
+        tx_grants = grant_on_up ? DEPTH : 0;
         note($sformatf("lnk_clk_ready sampled high %0d full-rate edges after the release", release_edges));
         if (release_edges < READY_EDGES)
           fail($sformatf("lnk_clk_ready rose %0d full-rate edges after lnk_rst_n, before the port's start sequence of %0d edges had run",
@@ -267,18 +335,15 @@ module are_port_tb;
         if (tx_credits <= 0)
           fail("transmit flit without a transmit credit");
         tx_credits--;
-        if (tx_expected.size() == 0)
-          fail($sformatf("transmit flit %h that the top did not send", data[63:0]));
-        else if (data != tx_expected[0])
-          fail($sformatf("transmit flit %h, expected %h", data, tx_expected[0]));
-        else
-          void'(tx_expected.pop_front());
+        check_transmit(data);
       end
       if (rx_credits > 0 && rx_queue.size() > 0) begin
         drive_valid = 1'b1;
         drive_data = rx_queue.pop_front();
         rx_credits--;
       end
+      if (link_edges == grant_edge)
+        tx_grants += grant_count;
       if (tx_grants > 0) begin
         drive_credit = 1'b1;
         tx_grants--;
@@ -296,6 +361,8 @@ module are_port_tb;
   initial begin
     logic [258:0] sampled;
     lnk_rst_n = 1'b0;
+    lnk_rate = 1'b0;
+    test_mode = 1'b0;
     lnk_rx_valid = 1'b0;
     lnk_rx_data = '0;
     lnk_tx_credit = 1'b0;
@@ -304,7 +371,8 @@ module are_port_tb;
       @(negedge lnk_f_clk);
       sampled = {lnk_clk_ready, lnk_rx_credit, lnk_tx_valid, lnk_tx_data};
       @(posedge lnk_f_clk);
-      link_step(sampled[258], sampled[257], sampled[256], sampled[255:0]);
+      if (controller_on)
+        link_step(sampled[258], sampled[257], sampled[256], sampled[255:0]);
     end
   end
 
@@ -719,6 +787,247 @@ module are_port_tb;
     wait_credits("after the discard ends");
   endtask
 
+  // Core reset across a transmit packet
+  // A RESULT packet waits in the transmit FIFO with no credit. The controller then grants a credit for each of its
+  // flits, and core_rst_n falls at a set offset from that grant, in steps of a quarter link cycle. The fall is
+  // placed on a core edge, so each offset comes from the core edge and link edge whose distance is closest to it.
+  int sweep_dropped = 0;
+  int sweep_cut = 0;
+  int sweep_whole = 0;
+
+  task automatic wait_transmitted(string what);
+    int step;
+    for (step = 0; step < 400 && (tx_expected.size() != 0 || transmit.size() != 0 || tx_left != 0); step++)
+      #1;
+    if (step == 400)
+      fail($sformatf("%s: %0d flits not sent, %0d words not taken, %0d data flits due", what, tx_expected.size(),
+                     transmit.size(), tx_left));
+  endtask
+
+  task automatic core_reset_at(int words, real offset, int seed);
+    logic [15:0] chunk;
+    longint      fall_edge;
+    real         fall_time;
+    real         grant_time;
+    real         error;
+    real         best;
+    real         link_time;
+    longint      link_edge;
+    int          headers;
+    int          sent;
+    int          zeros;
+    int          owed;
+    int          extra;
+    string       outcome;
+
+    chunk = 16'(16'h5000 + seed);
+    headers = tx_headers;
+    transmit.push_back({1'b1, header(TYPE_RESULT, chunk, words)});
+    tx_expected.push_back(header(TYPE_RESULT, chunk, words));
+    for (int word = 0; word < words; word++) begin
+      transmit.push_back({1'b0, spread(32'(4000 + 16 * seed + word))});
+      tx_expected.push_back(spread(32'(4000 + 16 * seed + word)));
+    end
+    for (int step = 0; step < 100 && transmit.size() != 0; step++)
+      #1;
+    #10;
+    if (transmit.size() != 0 || tx_headers != headers || tx_credits != 0)
+      fail("testbench timing: the packet did not wait in the transmit FIFO");
+
+    // Core edge and link edge for this offset
+    @(negedge lnk_f_clk);
+    best = 10.0;
+    fall_edge = -1;
+    link_edge = -1;
+    for (longint edge_number = core_cycles + 20; edge_number < core_cycles + 60; edge_number++) begin
+      fall_time = core_edge_time + real'(edge_number - core_cycles) * period_ns;
+      link_time = f_edge_time + $floor(fall_time - offset - f_edge_time + 0.5);
+      error = fall_time - link_time - offset;
+      if (error < 0.0)
+        error = -error;
+      if (link_time > $realtime + 2.0 && error < best) begin
+        best = error;
+        fall_edge = edge_number;
+        link_edge = link_edges + longint'(link_time - f_edge_time);
+      end
+    end
+    if (fall_edge < 0)
+      fail($sformatf("testbench timing: no core edge %0.3f ns from a link edge", offset));
+    fall_time = core_edge_time + real'(fall_edge - core_cycles) * period_ns + 0.1;
+    grant_time = f_edge_time + real'(link_edge - link_edges) + 0.1;
+    grant_count = words + 1;
+    grant_edge = link_edge;
+    tx_cut_allowed = 1'b1;
+    headers = tx_headers;
+    sent = tx_words;
+    zeros = tx_zeros;
+
+    #(fall_time - $realtime);
+    core_rst_n = 1'b0;
+    repeat (12)
+      @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b1;
+    tx_released = 1'b1;
+    repeat (CORE_RESET_END)
+      @(posedge lnk_f_clk);
+    wait_up("a core reset across a transmit packet");
+    for (int step = 0; step < 100 && tx_left != 0; step++)
+      #1;
+    if (tx_left != 0)
+      fail($sformatf("packet of chunk %04h cut by the core reset was not completed: %0d data flits due", chunk,
+                     tx_left));
+
+    // What left the port
+    headers = tx_headers - headers;
+    sent = tx_words - sent;
+    zeros = tx_zeros - zeros;
+    if (headers == 0) begin
+      tx_expected.delete();
+      sweep_dropped++;
+      outcome = "dropped whole";
+    end else if (zeros > 0) begin
+      sweep_cut++;
+      outcome = $sformatf("header and %0d data flits, then %0d zero flits", sent, zeros);
+    end else begin
+      sweep_whole++;
+      outcome = "whole";
+    end
+    tx_cut_allowed = 1'b0;
+    tx_released = 1'b0;
+    note($sformatf("%0d-word packet, core_rst_n fell %0.3f ns after the grant: %s", words, fall_time - grant_time,
+                   outcome));
+
+    // More credits and nothing to send, then a packet that must start with its header
+    owed = tx_credits;
+    extra = 3;
+    tx_grants += extra;
+    repeat (40)
+      @(posedge lnk_f_clk);
+    transmit.push_back({1'b1, header(TYPE_RESULT, chunk ^ 16'h0800, owed + extra - 1)});
+    tx_expected.push_back(header(TYPE_RESULT, chunk ^ 16'h0800, owed + extra - 1));
+    for (int word = 0; word < owed + extra - 1; word++) begin
+      transmit.push_back({1'b0, spread(32'(9000 + 16 * seed + word))});
+      tx_expected.push_back(spread(32'(9000 + 16 * seed + word)));
+    end
+    wait_transmitted($sformatf("packet after the core reset at offset %0.3f ns", fall_time - grant_time));
+    #5;
+    if (tx_credits != 0)
+      fail($sformatf("the port holds %0d transmit credits after the packet that used them", tx_credits));
+  endtask
+
+  task automatic run_core_reset_sweep();
+    int seed;
+    seed = 0;
+    for (int step = 0; step <= 40; step++) begin
+      core_reset_at(6, -4.0 + 0.25 * step, seed);
+      seed++;
+    end
+    for (int step = 0; step <= 20; step++) begin
+      core_reset_at(1, -4.0 + 0.25 * step, seed);
+      seed++;
+    end
+    note($sformatf("%0d falls: %0d packets dropped whole, %0d cut and completed with zero flits, %0d sent whole",
+                   seed, sweep_dropped, sweep_cut, sweep_whole));
+    if (sweep_dropped == 0 || sweep_cut == 0 || sweep_whole == 0)
+      fail("testbench timing: the sweep does not reach from a packet dropped whole to one sent whole");
+    config_packet(16'h0C07, 1, 1700);
+    wait_drained("CONFIG packet after the sweep");
+  endtask
+
+  // Power-up at lnk_rate 0 with the mux's enables low, its start flag and the link side's select high, and
+  // lnk_clk_ready high, reached at the pins. The port first runs at compatibility rate. Test mode then parks the
+  // link side on the stopped core clock and lnk_f_clk stops, so the full-rate side keeps its start flag. A short
+  // link reset on lnk_c_clk alone closes the compatibility gate in the stop delay after the release, where lnk_c_clk
+  // stops too. Every synchronizer holds what it last sampled.
+  bit     power_watch = 1'b0;
+  longint power_start = 0;
+
+  always @(lnk_clk_ready or lnk_rx_credit or lnk_tx_valid) begin
+    if (power_watch && $realtime != f_edge_time)
+      fail($sformatf("lnk_clk_ready %b rx_credit %b tx_valid %b changed off the edges of lnk_f_clk, %0d of its edges after power-up",
+                     lnk_clk_ready, lnk_rx_credit, lnk_tx_valid, f_edges - power_start));
+  end
+
+  task automatic run_power_up();
+    logic [2:0] sampled;
+    int         step;
+    controller_on = 1'b0;
+    lnk_rate = 1'b1;
+    #40;
+    lnk_rst_n = 1'b1;
+    for (step = 0; step < 400 && !lnk_clk_ready; step++)
+      #1;
+    if (!lnk_clk_ready)
+      fail("lnk_clk_ready did not rise at compatibility rate");
+    #20;
+    note("port running at compatibility rate");
+
+    // Link side parked
+    core_clock_on = 1'b0;
+    #2;
+    @(negedge lnk_c_clk);
+    #0.1;
+    test_mode = 1'b1;
+    lnk_rate = 1'b0;
+    repeat (4)
+      @(posedge lnk_c_clk);
+    f_clock_on = 1'b0;
+    #2;
+
+    // Compatibility gate closed
+    @(negedge lnk_c_clk);
+    lnk_rst_n = 1'b0;
+    repeat (10)
+      @(posedge lnk_c_clk);
+    @(negedge lnk_c_clk);
+    lnk_rst_n = 1'b1;
+    repeat (4)
+      @(posedge lnk_c_clk);
+    c_clock_on = 1'b0;
+    #3;
+    if (lnk_clk_ready !== 1'b1)
+      fail("testbench timing: lnk_clk_ready is not high in the start state");
+
+    // Power-up with every reset low and both link clocks running
+    lnk_rst_n = 1'b0;
+    test_mode = 1'b0;
+    #1;
+    note("power-up at lnk_rate 0 with lnk_clk_ready high");
+    power_watch = 1'b1;
+    power_start = f_edges;
+    sampled = {lnk_clk_ready, lnk_rx_credit, lnk_tx_valid};
+    core_clock_on = 1'b1;
+    fork
+      begin
+        #0.05;
+        f_clock_on = 1'b1;
+        #0.06;
+        c_clock_on = 1'b1;
+      end
+    join_none
+
+    // Outputs sampled half a cycle before each edge, from the start state before the first
+    for (int edge_number = 1; edge_number <= 40; edge_number++) begin
+      if (edge_number > 1) begin
+        @(negedge lnk_f_clk);
+        sampled = {lnk_clk_ready, lnk_rx_credit, lnk_tx_valid};
+      end
+      @(posedge lnk_f_clk);
+      if (edge_number > 8 && sampled != '0)
+        fail($sformatf("lnk_clk_ready %b rx_credit %b tx_valid %b sampled on lnk_f_clk edge %0d after power-up",
+                       sampled[2], sampled[1], sampled[0], edge_number));
+    end
+    power_watch = 1'b0;
+    note("link outputs low within eight lnk_f_clk edges and changed only on its edges");
+
+    // The port comes up as from any reset
+    controller_on = 1'b1;
+    power_on();
+    config_packet(16'h0C08, 2, 1800);
+    wait_drained("CONFIG packet after the power-up");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", name))
       name = "headers";
@@ -728,12 +1037,17 @@ module are_port_tb;
     setup_done = 1'b1;
     note($sformatf("run %s, core clock period %0.4f ns", name, period_ns));
 
-    power_on();
+    if (name == "core_reset_sweep")
+      grant_on_up = 1'b0;
+    if (name != "power_up")
+      power_on();
     case (name)
       "headers": run_headers();
       "lanes": run_lanes();
       "link_reset": run_link_reset();
       "discard": run_discard();
+      "core_reset_sweep": run_core_reset_sweep();
+      "power_up": run_power_up();
       default: fail($sformatf("unknown run %s", name));
     endcase
     if (reports_seen == 0)

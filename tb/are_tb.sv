@@ -648,6 +648,46 @@ module are_tb;
       run_stray_round(2 + round, round);
     start_phase(4, 0);
     wait_phase(4);
+    run_ctrl_pair(5);
+  endtask
+
+  // CTRL with run 0 and then run 1 in one CONFIG packet while the schedule runs. The dies hold their DATA packets
+  // until the drain is over. The run 1 write must stay, so a malformed header then raises HEADER_ERROR, and the
+  // schedule runs again from entry 0.
+  task automatic run_ctrl_pair(int phase);
+    logic [15:0]  addresses [$];
+    logic [63:0]  values [$];
+    logic [255:0] flits [$];
+    int           step;
+    prepare_phase(phase);
+    queue_schedule(phase, 0, -1);
+    wait_config_taken(0);
+
+    addresses.push_back(ADDR_CTRL);
+    values.push_back(64'h0);
+    addresses.push_back(ADDR_CTRL);
+    values.push_back(ctrl_value(phase_count(phase)));
+    inject_config(0, addresses, values);
+    wait_config_taken(0);
+    note("CTRL written with run 0 and then run 1 in one CONFIG packet while the schedule runs");
+
+    flits.push_back(header(TYPE_DATA, 16'h0BAE, 0));
+    inject(4, flits);
+    expect_error(4, 16'h0BAE);
+    wait_config_taken(4);
+    for (step = 0; step < 500 && expected_errors_port.size() != 0; step++)
+      #1;
+    if (expected_errors_port.size() != 0)
+      fail("no HEADER_ERROR for a malformed header after CTRL run 0 and run 1 in one packet, so run was left at 0");
+
+    phase_go = phase;
+    for (step = 0; step < 1500 && done_next == phase_first(phase); step++)
+      #1;
+    if (done_next == phase_first(phase)) begin
+      dump_status();
+      fail("no CHUNK_DONE within 1.5 us of the dies' packets after CTRL run 0 and run 1 in one packet: the schedule did not run again");
+    end
+    wait_phase(phase);
   endtask
 
   // A header that starts at a given link edge after the CTRL flit, with data flits that read as malformed headers

@@ -47,7 +47,7 @@ TESTS = {
     "bf16": (11, [[(32, L), (32, S)]]),
     "abandon": (12, [[(32, r) for r in (M, L, F, M, L, M)], [(32, r) for r in (M, F, L)],
                      [(16, r) for r in (M, L, F, M)] + [(1, S)], [(16, r) for r in (L, F, M, L)] + [(1, S)],
-                     [(16, r) for r in (M, F, L)]]),
+                     [(16, r) for r in (M, F, L)], [(2, S)]]),
 }
 
 
