@@ -290,6 +290,7 @@ At power-up these three outputs are low within eight edges of the clock that ``l
 The reset clears the link side of the port, both FIFOs on both sides, the receive credits that the controller holds, the transmit credits that the port holds and the packet framing.
 ``lnk_rst_n`` is held low for at least twelve edges of the clock that ``lnk_rate`` selects.
 While it is low the mux gives its turn to the clock that ``lnk_rate`` selects, so if the clock is stopped for a rate change when ``lnk_rst_n`` falls, the port runs that clock until the link side has been clocked in reset.
+At power-up the full-rate gate can also open in reset while the mux's start flag holds its power-up value, and a synchronizer or enable of the mux that powers up holding the other clock's turn can open that clock's gate in reset, so the three outputs can then change on the edges of the clock that ``lnk_rate`` does not select.
 Once ``lnk_rst_n`` is high again the full-rate gate opens first, at either rate, and the link side leaves reset on ``lnk_f_clk``.
 At compatibility rate the port then changes to ``lnk_c_clk`` with ``lnk_clk_ready`` still low.
 ``lnk_clk_ready`` rises on the clock that ``lnk_rate`` selects, and the port starts to grant receive credits once both sides are out of reset.

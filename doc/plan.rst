@@ -199,6 +199,7 @@ After release the port grants credits for every free entry, as far as the contro
 
 The link clock mux's enable flops run on the raw ``lnk_f`` and ``lnk_c``, take ``lnk_rst_n`` and ``lnk_rate`` through a synchronizer in each raw clock and are left out of the scan chains.
 In reset the mux gives its turn to the clock that ``lnk_rate`` selects, and out of reset to the link side's select, because at power-up the select and the start flag are not yet reset and could open the other clock.
+The full-rate request in reset still holds the start flag, so at power-up at compatibility rate the full-rate gate can open first, and the mux's own synchronizers and enables can start holding either turn.
 The outcome of each reset for the chain, the ring and the events is given in the Interface specification, section Resets.
 
 Rate change

@@ -161,6 +161,93 @@ With ``+test=core_reset_sweep`` and ``+test=power_up`` added to the partition be
 ``signoff/are_port_w.toml`` and ``signoff/are_port_s.toml`` outside the checkout, the same four checks passed on each
 partition, both new runs passed under coverage, and branch coverage rose from 97.8% to 98.3%.
 
+Random power-ups
+----------------
+
+The start states above were reached at the pins, so ``are_port_w`` alone was also powered up from random flop states
+to see how often a start state fails.
+The harness in ``tests/cases/power_up/`` is built with Verilator 5.046 and ``--x-initial unique`` and run with
+``+verilator+rand+reset+2`` and ``+verilator+seed+N``, so every flop and latch of the partition starts at a random
+value, the mux's synchronizers, stop delays, start flag and enables included.
+``lnk_rst_n`` and ``core_rst_n`` stay low and ``test_mode`` at 0 for 120 ns, while ``lnk_f_clk``, ``lnk_c_clk`` and
+``core_clk`` run from time 0, each with its first rising edge at a random point within one period.
+The three link outputs are sampled just before each edge of the clock that ``lnk_rate`` selects.
+A power-up is late if any of them is sampled high at the ninth edge or later, and off edge if any of them changes
+at a time that is not an edge of that clock.
+The harness reads ``mux_f_enable`` and ``mux_c_enable`` hierarchically and records how long both are 1.
+In the start condition "enables 0" it writes both enables to 0 at time 0 and leaves every other flop as it was, so
+each seed gives the same start state as in "random" apart from the enables.
+The harness writes the enables rather than forcing them, because Verilator 5.046 gave a released variable back its
+value from before the force.
+The RTL is taken with ``git archive`` at 8a30dc0 and at 745bd84, whose ``rtl/`` differs from eef04bd in one
+comment.
+The run is outside CI::
+
+    python3 tests/cases/power_up/run_power_up.py --runs 20000
+
+It uses seeds 1 to 20,000 for every row, on two cores in 4 minutes 14 seconds.
+A second run gave every result line identical.
+Each row below counts 20,000 power-ups.
+"Other gate opened" counts power-ups in which the enable of the clock that ``lnk_rate`` does not select rose, and
+"both enables" those in which both enables were 1 at some time.
+
+=======  ========  =========  ====  ========  ===============  ==========  ============  ===============
+RTL      lnk_rate  Start      Late  Off edge  Off edge after   Other gate  Both enables  Longest time of
+                                              the eighth edge  opened                    both enables
+=======  ========  =========  ====  ========  ===============  ==========  ============  ===============
+8a30dc0  0         random     4     6,989     11               3,663       9,032         8.0 ns
+8a30dc0  0         enables 0  10    2,988     38               6,305       4,329         8.0 ns
+8a30dc0  1         random     0     11,785    0                16,388      9,032         8.0 ns
+8a30dc0  1         enables 0  0     14,951    0                18,459      4,329         8.0 ns
+745bd84  0         random     0     6,596     0                2,174       8,311         8.0 ns
+745bd84  0         enables 0  0     1,733     0                3,439       2,786         8.0 ns
+745bd84  1         random     0     11,442    0                15,464      9,878         8.0 ns
+745bd84  1         enables 0  0     13,833    0                17,096      5,811         8.0 ns
+=======  ========  =========  ====  ========  ===============  ==========  ============  ===============
+
+Every late power-up was also off edge, so the off-edge column is the count of failing power-ups.
+On 8a30dc0 at ``lnk_rate`` 0 the 14 late power-ups are the failure described under Link clock at power-up: the
+compatibility gate opened first, ``lnk_clk_ready`` was sampled high on the ninth or tenth ``lnk_f_clk`` edge, and it
+fell on ``lnk_c_clk``.
+Seed 8 with the enables at 0 is one of them::
+
+    POWER-UP seed=8 rate=0 start=enables_low late=1 first_late_edge=9 last_high_edge=9 off_edge=1 ...
+    first failing check: lnk_clk_ready 1 rx_credit 0 tx_valid 0 sampled on lnk_f_clk edge 9 after power-up
+    first failing check: link outputs changed at 8.5539 ns, off the edges of lnk_f_clk (on lnk_c_clk)
+    POWER-UP FAIL
+
+The same seed passes on 745bd84.
+On 745bd84 no power-up was late and no output changed off edge after the eighth edge.
+The latest high sample was on the eighth ``lnk_f_clk`` edge (4 power-ups) and on the seventh ``lnk_c_clk`` edge.
+
+The mend does not keep the other gate shut in reset.
+At ``lnk_rate`` 0 with the enables at 0, the compatibility gate still opened in 3,439 power-ups, and the outputs fell
+on ``lnk_c_clk`` in 1,733 of them, which is 8.7%.
+A copy of the harness that also printed the mux's synchronizers at time 0 found that the gate opened only where a
+stage of ``mux_c_rate_sync`` started at 1 or a stage of ``mux_c_reset_sync`` started reading the reset released.
+None of the 1,247 power-ups with all four stages at 0 opened it, which agrees with the second and third start
+states in the table above.
+With random enables both are 1 at time 0 in about a quarter of the power-ups (5,058 at ``lnk_rate`` 0 on 745bd84).
+Because an enable can only rise in reset, both gates then stay open until the stop delays close them, up to 8.0 ns.
+At ``lnk_rate`` 1 the full-rate gate opened in reset in 77% to 92% of the power-ups, on either RTL.
+Its request holds ``~mux_f_started``, and the start flag is random at power-up.
+The outputs then fall on ``lnk_f_clk`` in 57% to 75%.
+
+So the Interface specification's rule for power-up, outputs low within eight edges of the clock that ``lnk_rate``
+selects, held in all 80,000 power-ups on 745bd84 and failed in 14 of 40,000 at ``lnk_rate`` 0 on 8a30dc0.
+The rule that the link pins change only on the selected clock's edges failed in 8.7% to 75% of the power-ups on
+both versions, depending on the rate and the start.
+Both gates open together in reset in 14% to 49% of them.
+A copy of the harness with a probe on the link clock (3,000 power-ups for each rate and start, on 745bd84 only)
+saw low pulses as short as 0.05 ps on the link clock while both gates were open.
+Without both open the shortest low pulse was 0.34 ns, also under the 450 ps of the switch test.
+
+The partition's own assertions ``write_pointer_step`` in ``are_port_rx_fifo`` and ``read_pointer_step`` in
+``are_port_tx_fifo`` failed in 25 (random) and 31 (enables 0) power-ups of every row, alike on both versions.
+The harness runs on past them, and the table counts only the link outputs.
+They fail at 2 or 3 ns, in the first three core cycles, while ``core_up`` and the flops behind ``core_fifo_reset``
+still hold their random start values.
+
 Not run or not covered
 ----------------------
 

@@ -15,7 +15,7 @@ The routed partitions' own pictures are `runs/are_port_w_final.png` (run 63) and
 The design is **not signed off**: both port partitions are signed off on the layouts that `make` now builds (are_port_w run 63, are_port_s run 64), and the top level is not.
 **RTL freeze is declared at commit 6882f4e**, the port's reset fixes: from there an RTL change needs a reason from a report, a review or a failing test, and the coverage check runs in CI.
 Three RTL changes have followed: the sum slice's ready into flops only (commit 62185b6) and the top's discard and abandon copies with the transmit word select (commit 4e3b75f), both on timing reports, and the mends of commit eef04bd on three failing directed simulations (RTL repairs).
-The mends make the transmit FIFO's zero fill follow the data flits left after the cycle's launch, so a packet that leaves whole as a core reset reaches the link side is not followed by zero flits; give the link clock mux's turn in reset to the clock that `lnk_rate` selects, so that at power-up at `lnk_rate` 0 a start flag and select that are not yet reset no longer run the link side on `lnk_c_clk`; and clear `run` on an abandon only when a port reset caused it, so that CTRL `run` 0 and `run` 1 in one CONFIG packet restart the schedule.
+The mends make the transmit FIFO's zero fill follow the data flits left after the cycle's launch, so a packet that leaves whole as a core reset reaches the link side is not followed by zero flits; give the link clock mux's turn in reset to the clock that `lnk_rate` selects, so that at power-up at `lnk_rate` 0 a start flag and select that are not yet reset no longer give the compatibility gate the turn (the mux's own synchronizers and enables still can, as the open list says); and clear `run` on an abandon only when a port reset caused it, so that CTRL `run` 0 and `run` 1 in one CONFIG packet restart the schedule.
 The same commit holds the partitions' link outputs 40 ps after the edge at the partition edge, as the requirements give, in place of 30 ps.
 
 **Partitions.** Both were built from synthesis on the mended RTL, on an empty build folder (runs 63 and 64, at commit eef04bd; `make` at later commits takes the same stages, since commit 70a2672 changes only a comment and the synthesized netlists are byte for byte the same).
@@ -64,7 +64,7 @@ Open, in the order of the work:
 - Shorts of top wires against the west partitions' M6 obstruction at x 116.9 to 117.2 um, which the route stage's detailed route left on runs 42, 47 and 60 and which the ECO's whole reroute took up on runs 49, 52 and 60.
 - The top's electrical port_buffers item, a 'tool:' row of signoff/pending: sign-off reads each partition as its timing view and counts the 4,152 top ports wired straight to partition pins as meeting logic with no buffer, where `make measure-ports` shows a buffer behind every such pin (run 46). Tried again with signoff 1.6d on run 52's final layout, it read the same 4,152 ports.
 - The top's whole `signoff run` has never completed. The attempt on the first pass was ended by the out-of-memory killer in drc, which alone takes about 6.5 hours; the run needs the machine to itself (about 40 GB) and about seven hours. Flat timing across the hierarchy (`make measure-flat`) read -65.1 ps of setup and -6.2 ps of hold at SS on run 47.
-- Power-up from every start state. The mend of the mux's turn holds from the start state of the bench's `power_up` run, in which the mux's synchronizers read what they last sampled, but not from every state of those synchronizers: a reset synchronizer that powers up reading the reset as released, or a rate synchronizer that powers up reading 1, still gives the compatibility gate its turn in reset. In one such state, run on a copy of the bench, `lnk_clk_ready` fell on `lnk_c_clk` 4.1 ns in, against the Interface specification's eight edges whatever the start state, and in another both gate enables were 1 together for 6 ns in reset (RTL repairs, section Link clock at power-up). By reading the RTL, both enable flops powering up at 1 open both gates in reset in the same way, on the RTL before the mend as after it.
+- Power-up from every start state. The mend of the mux's turn holds from the start state of the bench's `power_up` run, but not from every start state. In 20,000 random power-ups of are_port_w for each rate and start (`python3 tests/cases/power_up/run_power_up.py --runs 20000`, outside CI; RTL repairs, section Random power-ups), no link output was sampled high at the ninth edge on the mended RTL (14 of 40,000 at `lnk_rate` 0 before it), but the outputs changed off the selected clock's edges in 8.7% to 75% of the power-ups, on both versions: at `lnk_rate` 0 the compatibility gate still opens in reset where a stage of `mux_c_rate_sync` or `mux_c_reset_sync` powers up holding its turn, at `lnk_rate` 1 the full-rate request still holds the random start flag and opens its gate in 77% to 92% of the power-ups, and where both enables power up at 1 (about a quarter) both gates stay open until the stop, for up to 8.0 ns, with link clock pulses down to 0.05 ps in reset. The Interface specification's rule that the link pins change only on the selected clock's edges is therefore not met at power-up.
 - One mutant survives sign-off's mutants check on each partition, `'~|f_active' stuck at 0` in the link clock's stop logic, which no zero-delay simulation can show at the partition's pins; the timed release test kills it (`make release-case-mutant` on run 63: `lnk_clk_ready` early at 7 of 12 offsets at SS and 5 at FF). Two mutants survive at the top and are argued, not tested, to be invisible at the pins: `lane_add` reset to 1 in the header parser and `'~|c_active' stuck at 0` (Port partitions to GDS, fourth pass, section Bench). The inverted test mux input is caught only by the test-mode bench, which a release run does not count.
 - The bench's `rate_switch` run also changes `lnk_rate` back once `lnk_clk_ready` has fallen, which the Interface specification now forbids, and the Murphi models allow that change back and hold the link reset until the clock has stopped rather than for twelve edges (Protocol models, Decisions).
 - A CONFIG packet that starts 13 to 23 link cycles after a core reset rises and whose header a port drops while it applies the later writes would leave the schedule as the whole packet does, so the reset_core run sees that case only when the port also loses the framing.
