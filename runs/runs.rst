@@ -74,7 +74,7 @@ Run  Commit   Level       Stage       WNS       TNS        Hold   Overflow  DRC 
 62   36a024b  are_top     ECO         -152.2    -13,342.2  -7.6   0         0    -               top_closure.rst
 63   eef04bd  are_port_w  GDS         +10.0     0          +5.0   0         0    6,742.1 um2     port_route5.rst
 64   eef04bd  are_port_s  GDS         +10.2     0          +4.7   0         0    6,652.1 um2     port_route5.rst
-65   70a2672  are_top     placement   -54.9     -395.9     +37.9  -         -    51.3% of the L  port_route5.rst
+65   70a2672  are_top     route       -95.7     -8,129.5   -47.1  0         0    51.3% of the L  top_closure.rst
 ===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
 
 Run 5 used a constraint file with core_clk alone, since the partitions had no timing views yet.
@@ -118,4 +118,4 @@ Run 60 rebuilds the top from placement on the views of runs 50 and 56 with 14 th
 Run 61 is the ECO's first-round repair session with legs and a hold repair that keeps setup (the change that commit 36a024b makes) on the copy of run 52's route stage that runs 57 and 58 used, two threads; its figures are the repair's own, with extracted parasitics on unchanged nets only, and it was not routed.
 Run 62 is run 60's first ECO round on the flow of commit 36a024b, routed whole and extracted; its second round began at the session's landing.
 Runs 63 and 64 rebuild both partitions from synthesis on the mended RTL of commit eef04bd, on an empty build folder, six threads each (Port partitions on the mended RTL).
-Run 65 rebuilds the top from synthesis on the views of runs 63 and 64 with the make flow of commit 70a2672 and eight threads; its row is the placement's, with ideal clocks.
+Run 65 rebuilds the top from synthesis on the views of runs 63 and 64 with the make flow of commit 70a2672 and eight threads; its figures are the route stage's, extracted, before the ECO, whose first round began at the session's landing.

@@ -24,7 +24,8 @@ On the same layouts the project's own scripts pass: `make measure-clocks` and `m
 The command's notes stand beside the verdict: its drc deck runs on 36 of the die's 132 windows, asap7 has no LVS deck (lvs traces metal and vias to the cells' pins), ir is static with ideal supplies at the partition's pins, and its mutants check runs only the zero-delay bench.
 
 **Top.** The top is being laid out again on the views of runs 63 and 64 (run 65, `make THREADS=8 top-final` from synthesis at commit 70a2672).
-At landing it was placed (-54.9 ps over 10 endpoints with ideal clocks), through its tree stage (-44.2 ps over 41 endpoints with hold met, placement parasitics), and in its route stage; its ECO, final stage and GDS have not run, and it has no routed figure yet.
+It was placed (-54.9 ps over 10 endpoints with ideal clocks), taken through its tree stage (-44.2 ps over 41 endpoints with hold met, placement parasitics) and routed with no overflow, no router violation and no detour; extracted, its route stage reads core_clk setup -95.7 ps over 363 endpoints (TNS -8,129.5 ps) and hold -47.1 ps (SS) and -35.3 ps (FF), left to the ECO, with every link clock met (Top level: repair after routing, section Run 65).
+Its ECO's first round began at landing; the ECO's two rounds, the final stage and the GDS have not run.
 Every earlier top layout (runs 39 to 62) was on the RTL before the mends and on older partition layouts, and was lost with its machine; their figures are in the run records (Top level: repair after routing).
 The closest of them, run 47, missed core_clk setup by 29.8 ps over 4 endpoints with hold met, and the last that `make` took to GDS, run 59, missed it by 105.7 ps over 270 endpoints with 30 pins over the slew limit.
 The top's whole `signoff run` has never completed.
@@ -34,7 +35,7 @@ The partitions' figures come from runs 63 and 64, on the mended RTL; the top's f
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943.4 ps, met | partitions met: +10.1 ps (are_port_w) and +12.6 ps (are_port_s) by sign-off, all three modes. Top: -54.9 ps over 10 endpoints placed with ideal clocks and -44.2 ps over 41 after the tree with placement parasitics (run 65). Before the mends, routed and extracted: -29.8 ps over 4 after two ECO rounds (run 47), -105.7 ps over 270 through the make flow (run 59) | signoff slack, runs 63 and 64; run 65; runs 47 and 59 (the run table in runs/) |
+| Core clock, setup at SS with 5% OCV | 943.4 ps, met | partitions met: +10.1 ps (are_port_w) and +12.6 ps (are_port_s) by sign-off, all three modes. Top: -54.9 ps over 10 endpoints placed with ideal clocks, -44.2 ps over 41 after the tree with placement parasitics, and -95.7 ps over 363 routed and extracted before the ECO (run 65). Before the mends, routed and extracted: -29.8 ps over 4 after two ECO rounds (run 47), -105.7 ps over 270 through the make flow (run 59) | signoff slack, runs 63 and 64; run 65; runs 47 and 59 (the run table in runs/) |
 | Link clocks, setup at SS | 1,000 / 1,333.3 ps, met | met on both partitions at both rates and every corner; the top's link groups met after the tree (run 65) and routed and extracted (run 46) | signoff slack, runs 63 and 64; runs 65 and 46 |
 | Hold, every corner and mode | met | partitions met: +5.0 ps (are_port_w) and +4.7 ps (are_port_s) at worst. Top: +3.7 ps at FF after the tree (run 65, placement parasitics); +15.0 ps (SS) and +12.9 ps (FF) routed and extracted before the mends (run 47) | signoff slack, runs 63 and 64; runs 65 and 47 |
 | Ring throughput (`ring_permille`) | 1000 | 1000 | bench workload in signoff's bench check, runs 63 and 64 |
@@ -57,14 +58,14 @@ Figures that rest on the fakeram macros rest on their typical-only timing model 
 In place: the interface specification, the plan, the design review, the bench (twelve runs at the top, all passing, which cover every link cycle of the two windows in which the Interface specification allows either outcome, and a partition bench of six runs in each partition's configuration; signoff's coverage check passes and runs in CI), the protocol models (`make model`, the scheduler with the RTL's eight slots), the flow from synthesis to GDS at every level with content-hashed stages, the designed clock trees, hold repair in every mode in the partitions, the partitions' views from their routed layouts, one corner a session, the switch test, the release test, the scan flush and four-state simulations, the measurement scripts of `flow/measure`, both partitions signed off on the mended RTL, and at the top repair at global route and a post-route ECO with the clock tree held through every repair.
 Open, in the order of the work:
 
-- The top on the mended RTL (run 65): its route stage was running at landing, and its ECO's two rounds, final stage and GDS have not run. `make top-final` goes on from the last stage that the build folder holds.
+- The top on the mended RTL (run 65): routed and extracted at -95.7 ps over 363 endpoints with hold -47.1 ps left to the ECO; its ECO's two rounds, final stage and GDS have not run, and its whole `signoff run` and the project's scripts at the top have not run on it. `make top-final` goes on from the route stage, which the build folder holds.
 - The top's setup. On the RTL before the mends the closest result was -29.8 ps over 4 endpoints after two ECO rounds (run 47), on the reach from the pool banks through the multicast's head register to P0's `core_tx_data` pins about 580 um away, and the make flow's last GDS (run 59) read -105.7 ps over 270 endpoints, through hold delay cells that its ECO put on the pool SRAMs' shared input nets. The ECO now pads hold on legs and keeps setup in its hold repair (commit 36a024b); on run 60 its first round read -152.2 ps over 558 endpoints extracted, and its second round never ran (Top level: repair after routing).
 - The top's slew: run 59's final report had 30 pins over 320 ps, all on the second ECO round's own edits (a hold buffer driving 11 SRAM write-data mux pins, repeaters on new, resistive scan enable wires, a hold buffer 40 um from its load). The top's ECO has no slew pass on its last wires. Clock-pin slew at TT was 84.9 ps against 60 ps on 2,940 register pins behind clock gate copies of 32 flops (run 47); the flow now makes copies of at most 16 flops, not yet judged on a routed top.
 - The top's core tree across the hierarchy: 575.2 to 685.6 ps, a span of 110.5 ps (run 46), against 595 ps and 100 ps. The partitions' own trees from their pins reach 361.6 ps (are_port_w, run 63) and 342.0 ps (are_port_s, run 64), where runs 37 and 38 read 357.9 and 337.1 ps.
 - Shorts of top wires against the west partitions' M6 obstruction at x 116.9 to 117.2 um, which the route stage's detailed route left on runs 42, 47 and 60 and which the ECO's whole reroute took up on runs 49, 52 and 60.
 - The top's electrical port_buffers item, a 'tool:' row of signoff/pending: sign-off reads each partition as its timing view and counts the 4,152 top ports wired straight to partition pins as meeting logic with no buffer, where `make measure-ports` shows a buffer behind every such pin (run 46). Tried again with signoff 1.6d on run 52's final layout, it read the same 4,152 ports.
 - The top's whole `signoff run` has never completed. The attempt on the first pass was ended by the out-of-memory killer in drc, which alone takes about 6.5 hours; the run needs the machine to itself (about 40 GB) and about seven hours. Flat timing across the hierarchy (`make measure-flat`) read -65.1 ps of setup and -6.2 ps of hold at SS on run 47.
-- Power-up from every start state. The mend of the mux's turn holds from the start state of the bench's `power_up` run, but not from every start state. In 20,000 random power-ups of are_port_w for each rate and start (`python3 tests/cases/power_up/run_power_up.py --runs 20000`, outside CI; RTL repairs, section Random power-ups), no link output was sampled high at the ninth edge on the mended RTL (14 of 40,000 at `lnk_rate` 0 before it), but the outputs changed off the selected clock's edges in 8.7% to 75% of the power-ups, on both versions: at `lnk_rate` 0 the compatibility gate still opens in reset where a stage of `mux_c_rate_sync` or `mux_c_reset_sync` powers up holding its turn, at `lnk_rate` 1 the full-rate request still holds the random start flag and opens its gate in 77% to 92% of the power-ups, and where both enables power up at 1 (about a quarter) both gates stay open until the stop, for up to 8.0 ns, with link clock pulses down to 0.05 ps in reset. The Interface specification's rule that the link pins change only on the selected clock's edges is therefore not met at power-up. Taking the start flag out of both requests while `lnk_rst_n` is low would remove the `lnk_rate` 1 case; that change has not been made, because it would take both signed-off partitions through layout and sign-off again. Enables that power up at 1 cannot be mended by synchronous logic.
+- Power-up from every start state. The mend of the mux's turn holds from the start state of the bench's `power_up` run, but not from every start state. In 20,000 random power-ups of are_port_w for each rate and start (`python3 tests/cases/power_up/run_power_up.py --runs 20000`, outside CI; RTL repairs, section Random power-ups), no link output was sampled high at the ninth edge on the mended RTL (14 of 40,000 at `lnk_rate` 0 before it), but the outputs changed off the selected clock's edges in 8.7% to 75% of the power-ups, on both versions: at `lnk_rate` 0 the compatibility gate still opens in reset where a stage of `mux_c_rate_sync` or `mux_c_reset_sync` powers up holding its turn, at `lnk_rate` 1 the full-rate request still holds the random start flag and opens its gate in 77% to 92% of the power-ups, and where both enables power up at 1 (about a quarter) both gates stay open until the stop, for up to 8.0 ns, with link clock pulses down to 0.05 ps in reset. The Interface specification's rule that the link pins change only on the selected clock's edges is therefore not met at power-up. By reading the RTL, taking the start flag out of both requests while `lnk_rst_n` is low would remove the `lnk_rate` 1 case; that change has not been made, because it would take both signed-off partitions through layout and sign-off again. Enables that power up at 1 cannot be mended by synchronous logic.
 - One mutant survives sign-off's mutants check on each partition, `'~|f_active' stuck at 0` in the link clock's stop logic, which no zero-delay simulation can show at the partition's pins; the timed release test kills it (`make release-case-mutant` on run 63: `lnk_clk_ready` early at 7 of 12 offsets at SS and 5 at FF). Two mutants survive at the top and are argued, not tested, to be invisible at the pins: `lane_add` reset to 1 in the header parser and `'~|c_active' stuck at 0` (Port partitions to GDS, fourth pass, section Bench). The inverted test mux input is caught only by the test-mode bench, which a release run does not count.
 - The bench's `rate_switch` run also changes `lnk_rate` back once `lnk_clk_ready` has fallen, which the Interface specification now forbids, and the Murphi models allow that change back and hold the link reset until the clock has stopped rather than for twelve edges (Protocol models, Decisions).
 - A CONFIG packet that starts 13 to 23 link cycles after a core reset rises and whose header a port drops while it applies the later writes would leave the schedule as the whole packet does, so the reset_core run sees that case only when the port also loses the framing.
