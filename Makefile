@@ -218,23 +218,43 @@ $(TOP_DIR)/5_route.detours.txt: $(TOP_DIR)/5_route.odb flow/route_detours.py
 # Post-route ECO in two rounds (flow/top_eco.tcl), each an extraction, a repair on its parasitics and a detailed
 # route, in sessions of their own. Each pads hold on legs and keeps setup in its hold repair. The first routes the
 # whole top again, the second only the nets that it changed and the nets named in TOP_ECO_NETS (run 47 named the
-# three that sign-off's routing check marked on run 46).
+# three that sign-off's routing check marked on run 46). Each round is a stage of its own.
 TOP_ECO_NETS ?=
-$(TOP_DIR)/5_eco.hash: $(TOP_DIR)/5_route.odb FORCE | $(TOP_DIR)/5_route.detours.txt
+$(TOP_DIR)/5_eco1.hash: $(TOP_DIR)/5_route.odb FORCE | $(TOP_DIR)/5_route.detours.txt
 	$(call hash,$< $(wildcard constraints/are_top/*.sdc) flow/top_eco.tcl $(TOP_STAGE_SETTINGS))
 
-$(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_eco.hash
+$(TOP_DIR)/5_eco1.odb: $(TOP_DIR)/5_eco1.hash
 	ECO_STEP=extract ECO_IN=5_route $(OPENROAD) flow/top_eco.tcl > $(TOP_DIR)/5_eco.extract.log 2>&1
 	ECO_STEP=repair ECO_IN=5_route ECO_OUT=5_eco_edit $(OPENROAD) flow/top_eco.tcl > $(TOP_DIR)/5_eco.repair.log 2>&1
 	ECO_STEP=route ECO_IN=5_eco_edit ECO_OUT=5_eco1 $(OPENROAD) flow/top_eco.tcl > $(TOP_DIR)/5_eco.route.log 2>&1
 	$(call detours,$(TOP_DIR)/5_eco1.odb,$(TOP_DIR)/5_eco1.detours.txt)
+
+# The second round first swaps cell flavours on the first round's wires (flow/top_swap.tcl), which changes no
+# wire, so that its repair has setup met and changes only the nets that hold and slew need: on run 65's route
+# stage the swaps alone took setup from -95.7 ps over 363 endpoints to +10.0 ps with 422 cells (Top level:
+# repair after routing, section Threshold swaps). The swapped database keeps the first round's extraction.
+$(TOP_DIR)/5_eco.hash: $(TOP_DIR)/5_eco1.odb FORCE
+	$(call hash,$< $(wildcard constraints/are_top/*.sdc) flow/top_eco.tcl flow/top_swap.tcl $(TOP_STAGE_SETTINGS))
+
+$(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_eco.hash
 	ECO_ROUND=2 ECO_STEP=extract ECO_IN=5_eco1 $(OPENROAD) flow/top_eco.tcl > $(TOP_DIR)/5_eco2.extract.log 2>&1
-	ECO_ROUND=2 ECO_NETS='$(TOP_ECO_NETS)' ECO_STEP=repair ECO_IN=5_eco1 ECO_OUT=5_eco2_edit $(OPENROAD) \
+	SWAP_IN=5_eco1 SWAP_OUT=5_eco1_swap $(OPENROAD) flow/top_swap.tcl > $(TOP_DIR)/5_eco1_swap.log 2>&1
+	cp $(TOP_DIR)/5_eco1.spef $(TOP_DIR)/5_eco1_swap.spef
+	ECO_ROUND=2 ECO_NETS='$(TOP_ECO_NETS)' ECO_STEP=repair ECO_IN=5_eco1_swap ECO_OUT=5_eco2_edit $(OPENROAD) \
 	  flow/top_eco.tcl > $(TOP_DIR)/5_eco2.repair.log 2>&1
 	ECO_ROUND=2 ECO_STEP=route ECO_IN=5_eco2_edit ECO_OUT=5_eco $(OPENROAD) flow/top_eco.tcl \
 	  > $(TOP_DIR)/5_eco2.route.log 2>&1
 
-$(TOP_DIR)/6_final.hash: $(TOP_DIR)/5_eco.odb FORCE
+# Threshold swaps on the second round's wires and their own extraction (flow/top_swap.tcl): the last repair,
+# which changes no wire, for the setup, hold and slew that the second round's new wires cost.
+$(TOP_DIR)/5_swap.hash: $(TOP_DIR)/5_eco.odb FORCE
+	$(call hash,$< $(wildcard constraints/are_top/*.sdc) flow/top_eco.tcl flow/top_swap.tcl $(TOP_STAGE_SETTINGS))
+
+$(TOP_DIR)/5_swap.odb: $(TOP_DIR)/5_swap.hash
+	ECO_STEP=extract ECO_IN=5_eco $(OPENROAD) flow/top_eco.tcl > $(TOP_DIR)/5_swap.extract.log 2>&1
+	SWAP_IN=5_eco SWAP_OUT=5_swap $(OPENROAD) flow/top_swap.tcl > $(TOP_DIR)/5_swap.log 2>&1
+
+$(TOP_DIR)/6_final.hash: $(TOP_DIR)/5_swap.odb FORCE
 	$(call hash,$< $(wildcard constraints/are_top/*.sdc) flow/top_final.tcl $(TOP_STAGE_SETTINGS))
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.hash
@@ -253,7 +273,7 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_PARTITION_GDS)
 .PHONY: top-cts top-route top-eco top-final
 top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.detours.txt
-top-eco: $(TOP_DIR)/5_eco.odb
+top-eco: $(TOP_DIR)/5_swap.odb
 top-final: $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.png $(TOP_DIR)/6_final.detours.txt
 
 .PHONY: top-synth top-floorplan top-place
