@@ -75,6 +75,7 @@ Run  Commit   Level       Stage       WNS       TNS        Hold   Overflow  DRC 
 63   eef04bd  are_port_w  GDS         +10.0     0          +5.0   0         0    6,742.1 um2     port_route5.rst
 64   eef04bd  are_port_s  GDS         +10.2     0          +4.7   0         0    6,652.1 um2     port_route5.rst
 65   70a2672  are_top     route       -95.7     -8,129.5   -47.1  0         0    51.3% of the L  top_closure.rst
+66   e05f047  are_top     swap        +10.0     0          -47.1  -         -    -               top_closure.rst
 ===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
 
 Run 5 used a constraint file with core_clk alone, since the partitions had no timing views yet.
@@ -118,4 +119,5 @@ Run 60 rebuilds the top from placement on the views of runs 50 and 56 with 14 th
 Run 61 is the ECO's first-round repair session with legs and a hold repair that keeps setup (the change that commit 36a024b makes) on the copy of run 52's route stage that runs 57 and 58 used, two threads; its figures are the repair's own, with extracted parasitics on unchanged nets only, and it was not routed.
 Run 62 is run 60's first ECO round on the flow of commit 36a024b, routed whole and extracted; its second round began at the session's landing.
 Runs 63 and 64 rebuild both partitions from synthesis on the mended RTL of commit eef04bd, on an empty build folder, six threads each (Port partitions on the mended RTL).
-Run 65 rebuilds the top from synthesis on the views of runs 63 and 64 with the make flow of commit 70a2672 and eight threads; its figures are the route stage's, extracted, before the ECO, whose first round began at the session's landing.
+Run 65 rebuilds the top from synthesis on the views of runs 63 and 64 with the make flow of commit 70a2672 and eight threads; its figures are the route stage's, extracted, before the ECO.
+Run 66 is the threshold swaps of commit e05f047 on run 65's route stage and its extraction, one thread, in a scratch folder; its figures are the script's own on those parasitics, which swaps do not change.
