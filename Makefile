@@ -233,20 +233,39 @@ $(TOP_DIR)/5_eco1.odb: $(TOP_DIR)/5_eco1.hash
 # wire, so that its repair has setup met and changes only the nets that hold and slew need: on run 65's route
 # stage the swaps alone took setup from -95.7 ps over 363 endpoints to +10.0 ps with 422 cells (Top level:
 # repair after routing, section Threshold swaps). The swapped database keeps the first round's extraction.
-$(TOP_DIR)/5_eco.hash: $(TOP_DIR)/5_eco1.odb FORCE
-	$(call hash,$< $(wildcard constraints/are_top/*.sdc) flow/top_eco.tcl flow/top_swap.tcl $(TOP_STAGE_SETTINGS))
+# TOP_ECO_ROUNDS = 1 takes the swapped first round on as the ECO's result, with no second repair or route:
+# run 65's second-round detailed route, of 873 nets around 1,170 new cells, restarted three times on DRT-1231,
+# and its fourth attempt then stood between 10,833 and 10,794 violations from its fourth to its fifteenth
+# iteration (Top level: repair after routing, section Run 65's ECO), so 1 is the default. The value is a stage input, through 5_eco.rounds.
+TOP_ECO_ROUNDS ?= 1
+ifeq ($(filter 1 2,$(TOP_ECO_ROUNDS)),)
+$(error TOP_ECO_ROUNDS must be 1 or 2, not '$(TOP_ECO_ROUNDS)')
+endif
+$(TOP_DIR)/5_eco.rounds: FORCE
+	@mkdir -p $(@D)
+	@echo $(TOP_ECO_ROUNDS) > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+
+$(TOP_DIR)/5_eco.hash: $(TOP_DIR)/5_eco1.odb $(TOP_DIR)/5_eco.rounds FORCE
+	$(call hash,$< $(TOP_DIR)/5_eco.rounds $(wildcard constraints/are_top/*.sdc) flow/top_eco.tcl flow/top_swap.tcl \
+	  $(TOP_STAGE_SETTINGS))
 
 $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_eco.hash
 	ECO_ROUND=2 ECO_STEP=extract ECO_IN=5_eco1 $(OPENROAD) flow/top_eco.tcl > $(TOP_DIR)/5_eco2.extract.log 2>&1
 	SWAP_IN=5_eco1 SWAP_OUT=5_eco1_swap $(OPENROAD) flow/top_swap.tcl > $(TOP_DIR)/5_eco1_swap.log 2>&1
 	cp $(TOP_DIR)/5_eco1.spef $(TOP_DIR)/5_eco1_swap.spef
+ifeq ($(TOP_ECO_ROUNDS),2)
 	ECO_ROUND=2 ECO_NETS='$(TOP_ECO_NETS)' ECO_STEP=repair ECO_IN=5_eco1_swap ECO_OUT=5_eco2_edit $(OPENROAD) \
 	  flow/top_eco.tcl > $(TOP_DIR)/5_eco2.repair.log 2>&1
 	ECO_ROUND=2 ECO_STEP=route ECO_IN=5_eco2_edit ECO_OUT=5_eco $(OPENROAD) flow/top_eco.tcl \
 	  > $(TOP_DIR)/5_eco2.route.log 2>&1
+else
+	cp $(TOP_DIR)/5_eco1_swap.odb $(TOP_DIR)/5_eco.odb
+endif
 
-# Threshold swaps on the second round's wires and their own extraction (flow/top_swap.tcl): the last repair,
-# which changes no wire, for the setup, hold and slew that the second round's new wires cost.
+# Threshold swaps on the ECO's last wires and their own extraction (flow/top_swap.tcl): the last repair, which
+# changes no wire, for the setup, hold and slew that a second round's new wires cost. After one round it finds
+# what the second round's swaps found.
 $(TOP_DIR)/5_swap.hash: $(TOP_DIR)/5_eco.odb FORCE
 	$(call hash,$< $(wildcard constraints/are_top/*.sdc) flow/top_eco.tcl flow/top_swap.tcl $(TOP_STAGE_SETTINGS))
 
