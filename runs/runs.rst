@@ -76,6 +76,8 @@ Run  Commit   Level       Stage       WNS       TNS        Hold   Overflow  DRC 
 64   eef04bd  are_port_s  GDS         +10.2     0          +4.7   0         0    6,652.1 um2     port_route5.rst
 65   70a2672  are_top     route       -95.7     -8,129.5   -47.1  0         0    51.3% of the L  top_closure.rst
 66   e05f047  are_top     swap        +10.0     0          -47.1  -         -    -               top_closure.rst
+67   70a2672  are_top     ECO         -128.5    -5,868.8   -6.9   0         1    -               top_closure.rst
+68   34374a7  are_top     GDS         -10.4     -21.8      -6.9   -         1    -               top_closure.rst
 ===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
 
 Run 5 used a constraint file with core_clk alone, since the partitions had no timing views yet.
@@ -121,3 +123,5 @@ Run 62 is run 60's first ECO round on the flow of commit 36a024b, routed whole a
 Runs 63 and 64 rebuild both partitions from synthesis on the mended RTL of commit eef04bd, on an empty build folder, six threads each (Port partitions on the mended RTL).
 Run 65 rebuilds the top from synthesis on the views of runs 63 and 64 with the make flow of commit 70a2672 and eight threads; its figures are the route stage's, extracted, before the ECO.
 Run 66 is the threshold swaps of commit e05f047 on run 65's route stage and its extraction, one thread, in a scratch folder; its figures are the script's own on those parasitics, which swaps do not change.
+Run 67 is run 65's first ECO round: its repair session with eight threads on the flow of commit 70a2672, cut off at the previous session's stop after it had written its database, and its route session with 14 threads by the Makefile's command; the first round's script is unchanged through commit 34374a7. Its figures are the round's, extracted, and its one DRC is an M6 short against ``u_port1``'s obstruction.
+Run 68 takes run 67 through the swaps, the final stage and the GDS with ``make THREADS=14 top-final`` at commit 34374a7 (one ECO round, ``TOP_ECO_ROUNDS`` = 1), after the second round of commit e05f047 was stopped in a detailed route that did not converge; its figures are the final stage's own, extracted, and its one DRC is run 67's short.
