@@ -133,10 +133,12 @@ modes = ["scan_shift"]
 reason = "each rate select goes straight to its partition's pin, and the partition's own sign-off checks its synchronizer"
 
 # Scan links carry data only in scan shift, where scan_clk clocks the flops at both ends through each partition's
-# test mux. The partitions' views are written for the functional modes and show their chain ends on the link clocks.
+# test mux. The scan inputs reach the partitions' pins straight from the top's ports. The partitions' views of runs
+# 63 and 64 time their scan_out pins on core_clk, so the chain links from them into the top's segments are no
+# crossing (sign-off's crossings check on run 68 found none).
 [[crossing]]
 scheme = "other"
-from = ["scan_in", "u_port*.scan_out"]
+from = ["scan_in"]
 reason = "scan links between chains, used only in scan shift, where scan_clk clocks both ends"
 
 # Scan

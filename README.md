@@ -7,7 +7,7 @@ Two link-rate modes (`func_full`, `func_compat`) and scan shift (`scan_shift`) a
 
 <img src="runs/are_top_final.png" width="320" alt="Routed are_top: the L-shaped top with the four west and four south partitions, the staging banks and the scheduler SRAMs, and the top's cells">
 
-The picture is the routed top level, drawn by `flow/picture.py` from its final layout (run 46, on the RTL before the mends and the partitions of that time): the partitions and SRAMs drawn as plain blocks, the top's cells in blue.
+The picture is the routed top level, drawn by `flow/picture.py` from its final layout (run 68, on the mended RTL and the partitions of runs 63 and 64): the partitions and SRAMs drawn as plain blocks, the top's cells in blue.
 The routed partitions' own pictures are `runs/are_port_w_final.png` (run 63) and `runs/are_port_s_final.png` (run 64), both signed off, and `runs/are_top_place.png` is the top placed on them (run 65).
 
 ## Status
@@ -23,48 +23,45 @@ Each meets every clock in all three modes by the flow's own report (setup +10.0 
 On the same layouts the project's own scripts pass: `make measure-clocks` and `measure-cells` on the partitions, the scan flush of all eight chains and the four-state reset simulation of each, the link clock mux switch test and the link reset release test at SS and FF (Port partitions on the mended RTL).
 The command's notes stand beside the verdict: its drc deck runs on 36 of the die's 132 windows, asap7 has no LVS deck (lvs traces metal and vias to the cells' pins), ir is static with ideal supplies at the partition's pins, and its mutants check runs only the zero-delay bench.
 
-**Top.** The top is being laid out again on the views of runs 63 and 64 (run 65, `make THREADS=8 top-final` from synthesis at commit 70a2672).
-It was placed (-54.9 ps over 10 endpoints with ideal clocks), taken through its tree stage (-44.2 ps over 41 endpoints with hold met, placement parasitics) and routed with no overflow, no router violation and no detour; extracted, its route stage reads core_clk setup -95.7 ps over 363 endpoints (TNS -8,129.5 ps) and hold -47.1 ps (SS) and -35.3 ps (FF), left to the ECO, with every link clock met (Top level: repair after routing, section Run 65).
-Its ECO's first round began at landing; the ECO's two rounds, the final stage and the GDS have not run.
-Every earlier top layout (runs 39 to 62) was on the RTL before the mends and on older partition layouts, and was lost with its machine; their figures are in the run records (Top level: repair after routing).
-The closest of them, run 47, missed core_clk setup by 29.8 ps over 4 endpoints with hold met, and the last that `make` took to GDS, run 59, missed it by 105.7 ps over 270 endpoints with 30 pins over the slew limit.
-The top's whole `signoff run` has never completed.
+**Top.** The top was laid out again on the views of runs 63 and 64, through the GDS: run 65 (`make THREADS=8 top-final` from synthesis at commit 70a2672) placed it, built its tree and routed it with no overflow, no router violation and no detour; its ECO's first round followed (run 67), and `make THREADS=14 top-final` at commit 34374a7 took it through threshold swaps, the final stage and the GDS (run 68).
+The threshold swaps (`flow/top_swap.tcl`, commit e05f047) change only cell flavours, which share footprint and pins, so no wire changes: on run 65's route stage they alone took setup from -95.7 ps over 363 endpoints to +10.0 ps with 422 cells (run 66), and on the ECO's first round from -128.5 ps over 299 endpoints to -10.4 ps over 5 with 320 cells.
+The ECO's second round was stopped: its detailed route of 873 nets around 1,170 new cells restarted three times on DRT-1231 and then stood at about 10,800 violations for twelve iterations, so the flow now takes one round by default (`TOP_ECO_ROUNDS`, commit 34374a7).
+By the final stage's own report, extracted, run 68 misses core_clk setup by 10.4 ps over 5 endpoints (TNS -21.8 ps) and hold by 5.3 ps at SS over 8 endpoints and 6.9 ps at FF over 51, meets every link clock with at least 90.7 ps, has 8 pins over the slew limit (up to 347.8 ps against 320 ps) and one router violation, an M6 short against `u_port1`'s obstruction; the detour check finds none of 71,322 nets over its limit (Top level: repair after routing, section Run 65's ECO with threshold swaps, final stage and GDS).
+So the top is not signed off. Sign-off's checks on run 68 are in the same record, section Sign-off on run 68: its checks ran in groups with `--only`: gatesim, equivalence, structure, placement, grid, crossings (once the scan link entry no longer named the partitions' scan outputs, which the views of runs 63 and 64 time on core_clk), corners and parasitics pass; slack fails on the setup and hold above in every mode (hold at every corner, -5.3 to -7.6 ps); electrical is open on the slew pins and the port_buffers 'tool:' row; lock, design, size, bench (32 of 32), coverage and mutants pass on the same RTL. Clocks, macros, routing and lvs had not ended at landing, and drc, ir, power, antenna, rtl, sdc, constrained, exceptions and the project checks have not run on it.
+The top's whole `signoff run` has never completed: its drc alone takes about 6.5 hours.
 
 The table gives the targets of the specification against what has been measured, with the run that measured each figure.
-The partitions' figures come from runs 63 and 64, on the mended RTL; the top's from run 65 where it has them, and otherwise from runs 46, 47 and 59, which were on the RTL before the mends and on earlier partition layouts.
+The partitions' figures come from runs 63 and 64, on the mended RTL; the top's from runs 65 to 68 where they have them, and otherwise from runs 46 and 47, which were on the RTL before the mends and on earlier partition layouts.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943.4 ps, met | partitions met: +10.1 ps (are_port_w) and +12.6 ps (are_port_s) by sign-off, all three modes. Top: -54.9 ps over 10 endpoints placed with ideal clocks, -44.2 ps over 41 after the tree with placement parasitics, and -95.7 ps over 363 routed and extracted before the ECO (run 65). Before the mends, routed and extracted: -29.8 ps over 4 after two ECO rounds (run 47), -105.7 ps over 270 through the make flow (run 59) | signoff slack, runs 63 and 64; run 65; runs 47 and 59 (the run table in runs/) |
-| Link clocks, setup at SS | 1,000 / 1,333.3 ps, met | met on both partitions at both rates and every corner; the top's link groups met after the tree (run 65) and routed and extracted (run 46) | signoff slack, runs 63 and 64; runs 65 and 46 |
-| Hold, every corner and mode | met | partitions met: +5.0 ps (are_port_w) and +4.7 ps (are_port_s) at worst. Top: +3.7 ps at FF after the tree (run 65, placement parasitics); +15.0 ps (SS) and +12.9 ps (FF) routed and extracted before the mends (run 47) | signoff slack, runs 63 and 64; runs 65 and 47 |
+| Core clock, setup at SS with 5% OCV | 943.4 ps, met | partitions met: +10.1 ps (are_port_w) and +12.6 ps (are_port_s) by sign-off, all three modes. Top: -10.4 ps over 5 endpoints, final and extracted, by the flow's report (run 68); -95.7 ps over 363 at the route stage before the ECO (run 65) | signoff slack, runs 63 and 64; runs 65 and 68 (the run table in runs/) |
+| Link clocks, setup at SS | 1,000 / 1,333.3 ps, met | met on both partitions at both rates and every corner; the top's link groups met, +90.7 ps at worst, final and extracted (run 68) | signoff slack, runs 63 and 64; run 68 |
+| Hold, every corner and mode | met | partitions met: +5.0 ps (are_port_w) and +4.7 ps (are_port_s) at worst. Top: -5.3 ps at SS over 8 endpoints and -6.9 ps at FF over 51, final and extracted (run 68) | signoff slack, runs 63 and 64; run 68 |
 | Ring throughput (`ring_permille`) | 1000 | 1000 | bench workload in signoff's bench check, runs 63 and 64 |
 | Ring cut-through | 10 core cycles at most | 8 by design (FIFO read, three add stages, port output, one top register, P7 input, FIFO write) | port and top RTL, not yet measured by the bench |
-| Utilization | 58% partitions, 52% top | 56.1% (are_port_w) and 55.4% (are_port_s); top 51.3% of the L placed | `make measure-cells` on runs 63 and 64; run 65's placement report |
-| Channels between partitions | 12 um at most | 5.41 um (west column) and 5.57 um (south row), on the floorplan that run 65 keeps | `make measure-cells` on run 46 |
-| SLVT share | 25% of cells at most | 1.39% (are_port_w) and 1.73% (are_port_s); top 2.6% before the mends | `make measure-cells` on runs 63 and 64; run 46 |
+| Utilization | 58% partitions, 52% top | 56.1% (are_port_w) and 55.4% (are_port_s); top 51.7% of the L, routed | `make measure-cells` on runs 63, 64 and 68 |
+| Channels between partitions | 12 um at most | 5.41 um (west column) and 5.63 um (south row) | `make measure-cells` on run 68 |
+| SLVT share | 25% of cells at most | 1.39% (are_port_w) and 1.73% (are_port_s); top 1.1% (663 cells) by the final stage's count | `make measure-cells` on runs 63 and 64; run 68's final report |
 | Link tree insertion and skew | 420 ps, 80 ps | 369.4 to 402.8 ps with 33.4 ps of skew (are_port_w), 373.5 to 404.0 ps with 30.5 ps (are_port_s), full rate; 368.8 to 402.2 ps and 373.2 to 403.7 ps at the compatibility rate | `make measure-clocks` on runs 63 and 64 |
-| core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | partitions from the pin: 329.9 to 361.6 ps (are_port_w, 31.6 ps of skew) and 312.1 to 342.0 ps (are_port_s, 29.9 ps). Top not yet measured on the mended RTL; before the mends the hierarchy spanned 575.2 to 685.6 ps, 110.5 ps, and missed both limits | `make measure-clocks` on runs 63 and 64; run 46 |
+| core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | partitions from the pin: 329.9 to 361.6 ps (are_port_w, 31.6 ps of skew) and 312.1 to 342.0 ps (are_port_s, 29.9 ps). The hierarchy spans 575.6 to 692.7 ps, 117.1 ps, and misses both limits (the top's own registers the latest) | `make measure-clocks` on runs 63, 64 and 68 |
 | Static IR drop | 1% partition, 2% top | partitions pass signoff's ir check: 0.83% (VDD) and 0.38% (VSS) on are_port_w, 0.54% and 0.43% on are_port_s; top not yet run | signoff ir, runs 63 and 64 |
 | Link clock mux pulses | none under 450 ps | shortest 484.6 ps at SS and 494.9 ps at FF (are_port_w), 484.7 and 494.8 ps (are_port_s), 10 switches each way, every word received and sent | `make switch` on runs 63 and 64 |
 | Scan chains | eight a level, flushed | partitions 8 chains of 1,014 to 1,016 flops, flushed clean; top 8 chains of 9,135 to 9,152 flops, 8,879 bits compared with no mismatch on run 46's final netlist | `make scan-flush-port_w`, `scan-flush-port_s` on runs 63 and 64; `make scan-flush-top` on run 46 |
-| Four-state reset | no control output unknown after reset | pass on both (port up 23.4 and 34.7 ns after release); top passes on run 46's final netlist | `make reset-x-port_w`, `reset-x-port_s` on runs 63 and 64; `make reset-x-top` on run 46 |
-| Cells | 25,000 a partition, 18,000 top logic, 218,000 in all | 41,285 and 41,465 routed partitions; top 57,219 routed before the mends, 4,217 of them hold buffers, taps included | runs 63 and 64; run 46 |
+| Four-state reset | no control output unknown after reset | pass on both (port up 23.4 and 34.7 ns after release); the top passes (no control output unknown from 135.0 ns on, every link up 34.7 ns after release) | `make reset-x-port_w`, `reset-x-port_s` on runs 63 and 64; `make reset-x-top` on run 68 |
+| Cells | 25,000 a partition, 18,000 top logic, 218,000 in all | 41,285 and 41,465 routed partitions; top 62,632 routed, 7,165 of them hold cells, without taps and fillers | runs 63 and 64; run 68 |
 
 Figures that rest on the fakeram macros rest on their typical-only timing model and are estimates.
 
 ### Closed and open
 
-In place: the interface specification, the plan, the design review, the bench (twelve runs at the top, all passing, which cover every link cycle of the two windows in which the Interface specification allows either outcome, and a partition bench of six runs in each partition's configuration; signoff's coverage check passes and runs in CI), the protocol models (`make model`, the scheduler with the RTL's eight slots), the flow from synthesis to GDS at every level with content-hashed stages, the designed clock trees, hold repair in every mode in the partitions, the partitions' views from their routed layouts, one corner a session, the switch test, the release test, the scan flush and four-state simulations, the measurement scripts of `flow/measure`, both partitions signed off on the mended RTL, and at the top repair at global route and a post-route ECO with the clock tree held through every repair.
+In place: the interface specification, the plan, the design review, the bench (twelve runs at the top, all passing, which cover every link cycle of the two windows in which the Interface specification allows either outcome, and a partition bench of six runs in each partition's configuration; signoff's coverage check passes and runs in CI), the protocol models (`make model`, the scheduler with the RTL's eight slots), the flow from synthesis to GDS at every level with content-hashed stages, the designed clock trees, hold repair in every mode in the partitions, the partitions' views from their routed layouts, one corner a session, the switch test, the release test, the scan flush and four-state simulations, the measurement scripts of `flow/measure`, both partitions signed off on the mended RTL, and at the top repair at global route, a post-route ECO with the clock tree held through every repair, and threshold swaps on the routed wires that change no wire (`flow/top_swap.tcl`).
 Open, in the order of the work:
 
-- The top on the mended RTL (run 65): routed and extracted at -95.7 ps over 363 endpoints with hold -47.1 ps left to the ECO; its ECO's two rounds, final stage and GDS have not run, and its whole `signoff run` and the project's scripts at the top have not run on it. `make top-final` goes on from the route stage, which the build folder holds.
-- The top's setup. On the RTL before the mends the closest result was -29.8 ps over 4 endpoints after two ECO rounds (run 47), on the reach from the pool banks through the multicast's head register to P0's `core_tx_data` pins about 580 um away, and the make flow's last GDS (run 59) read -105.7 ps over 270 endpoints, through hold delay cells that its ECO put on the pool SRAMs' shared input nets. The ECO now pads hold on legs and keeps setup in its hold repair (commit 36a024b); on run 60 its first round read -152.2 ps over 558 endpoints extracted, and its second round never ran (Top level: repair after routing).
-- The top's slew: run 59's final report had 30 pins over 320 ps, all on the second ECO round's own edits (a hold buffer driving 11 SRAM write-data mux pins, repeaters on new, resistive scan enable wires, a hold buffer 40 um from its load). The top's ECO has no slew pass on its last wires. Clock-pin slew at TT was 84.9 ps against 60 ps on 2,940 register pins behind clock gate copies of 32 flops (run 47); the flow now makes copies of at most 16 flops, not yet judged on a routed top.
-- The top's core tree across the hierarchy: 575.2 to 685.6 ps, a span of 110.5 ps (run 46), against 595 ps and 100 ps. The partitions' own trees from their pins reach 361.6 ps (are_port_w, run 63) and 342.0 ps (are_port_s, run 64), where runs 37 and 38 read 357.9 and 337.1 ps.
-- Shorts of top wires against the west partitions' M6 obstruction at x 116.9 to 117.2 um, which the route stage's detailed route left on runs 42, 47 and 60 and which the ECO's whole reroute took up on runs 49, 52 and 60.
-- The top's electrical port_buffers item, a 'tool:' row of signoff/pending: sign-off reads each partition as its timing view and counts the 4,152 top ports wired straight to partition pins as meeting logic with no buffer, where `make measure-ports` shows a buffer behind every such pin (run 46). Tried again with signoff 1.6d on run 52's final layout, it read the same 4,152 ports.
-- The top's whole `signoff run` has never completed. The attempt on the first pass was ended by the out-of-memory killer in drc, which alone takes about 6.5 hours; the run needs the machine to itself (about 40 GB) and about seven hours. Flat timing across the hierarchy (`make measure-flat`) read -65.1 ps of setup and -6.2 ps of hold at SS on run 47.
+- The top's last violations (run 68, by the final stage's report; Top level: repair after routing, section Run 65's ECO with threshold swaps, final stage and GDS): core_clk setup -10.4 ps over 5 endpoints, the worst from `u_port7`'s core output through five repeaters, already SLVT, into a clock gate copy's enable of `reduce_transmit.hold_register`, the next two scan inputs into `u_port0`; hold -5.3 ps at SS over 8 endpoints and -6.9 ps at FF over 51, partition outputs such as `u_port3`'s `core_sum_data` straight into the chain slices' skid registers, whose legs the ECO's first round sized on the route stage's wires; 8 pins over the slew limit, up to 347.8 ps against 320 ps, the scan enables of seven clock gate copies of `chain[0].slice`; and one M6 short of a top net against `u_port1`'s obstruction at x 116.92 um, the west partitions' edge, which runs 42, 47 and 60 also had. No swap is left that mends them: they need new cells and wires. The ECO's second round, which would place them, did not converge on this layout (its detailed route restarted three times on DRT-1231 and then stood at about 10,800 violations); `make TOP_ECO_ROUNDS=2 top-final` runs it, on the flow of commit 34374a7. No smaller scripted ECO for the last few endpoints exists yet.
+- The top's core tree across the hierarchy misses both limits: 575.6 to 692.7 ps, a span of 117.1 ps, against 595 ps and 100 ps (`make measure-clocks` on run 68; run 46 read 575.2 to 685.6 ps). The top's own registers reach the latest (`gather_transmit.write_data`, 692.7 ps) and the partitions' registers the earliest (from 575.6 ps); every partition's own link and core trees pass.
+- The top's electrical port_buffers item, a 'tool:' row of signoff/pending: sign-off reads each partition as its timing view and counts the 4,152 top ports wired straight to partition pins as meeting logic with no buffer, where `make measure-ports` shows a buffer behind every such pin (run 68: 87 ports meet a buffer at the top, 4,152 a buffered partition port, 16 a partition's clock input, none fails). Tried again with signoff 1.6d on run 68's final layout, it read the same 4,152 ports.
+- The top's whole `signoff run` has never completed. The attempt on the first pass was ended by the out-of-memory killer in drc, which alone takes about 6.5 hours; the run needs the machine to itself (about 40 GB) and about seven hours, more than a session leaves after a layout. On run 68 its checks ran in groups with `--only`, each ending in SIGNOFF PARTIAL, and drc, ir, power, antenna, rtl, sdc, constrained, exceptions and the project checks did not run (Top level: repair after routing, section Sign-off on run 68). Flat timing across the hierarchy (`make measure-flat`) has not run on run 68; on run 47 it read -65.1 ps of setup and -6.2 ps of hold at SS.
 - Power-up from every start state. The mend of the mux's turn holds from the start state of the bench's `power_up` run, but not from every start state. In 20,000 random power-ups of are_port_w for each rate and start (`python3 tests/cases/power_up/run_power_up.py --runs 20000`, outside CI; RTL repairs, section Random power-ups), no link output was sampled high at the ninth edge on the mended RTL (14 of 40,000 at `lnk_rate` 0 before it), but the outputs changed off the selected clock's edges in 8.7% to 75% of the power-ups, on both versions: at `lnk_rate` 0 the compatibility gate still opens in reset where a stage of `mux_c_rate_sync` or `mux_c_reset_sync` powers up holding its turn, at `lnk_rate` 1 the full-rate request still holds the random start flag and opens its gate in 77% to 92% of the power-ups, and where both enables power up at 1 (about a quarter) both gates stay open until the stop, for up to 8.0 ns, with link clock pulses down to 0.05 ps in reset. The Interface specification's rule that the link pins change only on the selected clock's edges is therefore not met at power-up. By reading the RTL, taking the start flag out of both requests while `lnk_rst_n` is low would remove the `lnk_rate` 1 case; that change has not been made, because it would take both signed-off partitions through layout and sign-off again. Enables that power up at 1 cannot be mended by synchronous logic.
 - One mutant survives sign-off's mutants check on each partition, `'~|f_active' stuck at 0` in the link clock's stop logic, which no zero-delay simulation can show at the partition's pins; the timed release test kills it (`make release-case-mutant` on run 63: `lnk_clk_ready` early at 7 of 12 offsets at SS and 5 at FF). Two mutants survive at the top and are argued, not tested, to be invisible at the pins: `lane_add` reset to 1 in the header parser and `'~|c_active' stuck at 0` (Port partitions to GDS, fourth pass, section Bench). The inverted test mux input is caught only by the test-mode bench, which a release run does not count.
 - The bench's `rate_switch` run also changes `lnk_rate` back once `lnk_clk_ready` has fallen, which the Interface specification now forbids, and the Murphi models allow that change back and hold the link reset until the clock has stopped rather than for twelve edges (Protocol models, Decisions).
@@ -83,7 +80,7 @@ The flow uses Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator and Ica
 |---|---|
 | `make test` | the landing checks that CI runs: reference model tests, generated vectors, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench,coverage` on each partition (the partition bench runs only under coverage and mutants), the flow of are_port_w through global placement with its checks, the floorplan and scan check, and `signoff run --early` on every level |
 | `make` | every result so far: each level through placement, the partitions' timing views and the pictures |
-| `make port_w-final`, `port_s-final`, `top-final` | one level to GDS (clock tree, routing, post-route ECO, filler, extraction, GDS; the top also repairs at global route); each stage reruns only when the content of its inputs changes |
+| `make port_w-final`, `port_s-final`, `top-final` | one level to GDS (clock tree, routing, post-route ECO, filler, extraction, GDS; the top also repairs at global route, and swaps cell flavours on its routed wires after the ECO's round; `TOP_ECO_ROUNDS=2` adds the ECO's second round); each stage reruns only when the content of its inputs changes |
 | `make port_w-views`, `port_s-views` | a partition's timing views from its routed layout, one corner a session |
 | `make signoff` | every level to GDS, the whole `signoff run` of each level (partitions first), then the project's own scripts: `make measure`, `make netlist-sims` and `make switch` |
 | `make measure` | clock insertion and skew of every tree, utilization, channels, SLVT share and hold padding, buffers at the top's ports (`make measure-ports`), and flat timing across the hierarchy (`flow/measure`) |
