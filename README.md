@@ -27,7 +27,7 @@ The command's notes stand beside the verdict: its drc deck runs on 36 of the die
 The threshold swaps (`flow/top_swap.tcl`, commit e05f047) change only cell flavours, which share footprint and pins, so no wire changes: on run 65's route stage they alone took setup from -95.7 ps over 363 endpoints to +10.0 ps with 422 cells (run 66), and on the ECO's first round from -128.5 ps over 299 endpoints to -10.4 ps over 5 with 320 cells.
 The ECO's second round was stopped: its detailed route of 873 nets around 1,170 new cells restarted three times on DRT-1231 and then stood at about 10,800 violations for twelve iterations, so the flow now takes one round by default (`TOP_ECO_ROUNDS`, commit 34374a7).
 By the final stage's own report, extracted, run 68 misses core_clk setup by 10.4 ps over 5 endpoints (TNS -21.8 ps) and hold by 5.3 ps at SS over 8 endpoints and 6.9 ps at FF over 51, meets every link clock with at least 90.7 ps, has 8 pins over the slew limit (up to 347.8 ps against 320 ps) and one router violation, an M6 short against `u_port1`'s obstruction; the detour check finds none of 71,322 nets over its limit (Top level: repair after routing, section Run 65's ECO with threshold swaps, final stage and GDS).
-So the top is not signed off. Sign-off's checks on run 68 are in the same record, section Sign-off on run 68: its checks ran in groups with `--only`: gatesim, equivalence, structure, placement, grid, crossings (once the scan link entry no longer named the partitions' scan outputs, which the views of runs 63 and 64 time on core_clk), corners and parasitics pass; slack fails on the setup and hold above in every mode (hold at every corner, -5.3 to -7.6 ps); electrical is open on the slew pins and the port_buffers 'tool:' row; lock, design, size, bench (32 of 32), coverage and mutants pass on the same RTL. Clocks, macros, routing and lvs had not ended at landing, and drc, ir, power, antenna, rtl, sdc, constrained, exceptions and the project checks have not run on it.
+So the top is not signed off. Sign-off's checks on run 68 ran in groups with `--only` (same record, section Sign-off on run 68): gatesim, equivalence, structure, placement, grid, crossings (once the scan link entry no longer named the partitions' scan outputs, which the views of runs 63 and 64 time on core_clk), corners and parasitics pass; slack fails on the setup and hold above in every mode (hold at every corner, -5.3 to -7.6 ps); electrical is open on the slew pins and the port_buffers 'tool:' row; lock, design, size, bench (32 of 32), coverage and mutants pass on the same RTL. Clocks, macros, routing and lvs had not ended at landing, and drc, ir, power, antenna, rtl, sdc, constrained, exceptions and the project checks have not run on it.
 The top's whole `signoff run` has never completed: its drc alone takes about 6.5 hours.
 
 The table gives the targets of the specification against what has been measured, with the run that measured each figure.
@@ -47,7 +47,7 @@ The partitions' figures come from runs 63 and 64, on the mended RTL; the top's f
 | core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | partitions from the pin: 329.9 to 361.6 ps (are_port_w, 31.6 ps of skew) and 312.1 to 342.0 ps (are_port_s, 29.9 ps). The hierarchy spans 575.6 to 692.7 ps, 117.1 ps, and misses both limits (the top's own registers the latest) | `make measure-clocks` on runs 63, 64 and 68 |
 | Static IR drop | 1% partition, 2% top | partitions pass signoff's ir check: 0.83% (VDD) and 0.38% (VSS) on are_port_w, 0.54% and 0.43% on are_port_s; top not yet run | signoff ir, runs 63 and 64 |
 | Link clock mux pulses | none under 450 ps | shortest 484.6 ps at SS and 494.9 ps at FF (are_port_w), 484.7 and 494.8 ps (are_port_s), 10 switches each way, every word received and sent | `make switch` on runs 63 and 64 |
-| Scan chains | eight a level, flushed | partitions 8 chains of 1,014 to 1,016 flops, flushed clean; top 8 chains of 9,135 to 9,152 flops, 8,879 bits compared with no mismatch on run 46's final netlist | `make scan-flush-port_w`, `scan-flush-port_s` on runs 63 and 64; `make scan-flush-top` on run 46 |
+| Scan chains | eight a level, flushed | partitions 8 chains of 1,014 to 1,016 flops, flushed clean; top 8 chains of 9,135 to 9,152 flops, 10,252 shift cycles, 8,878 bits compared with no mismatch | `make scan-flush-port_w`, `scan-flush-port_s` on runs 63 and 64; `make scan-flush-top` on run 68 |
 | Four-state reset | no control output unknown after reset | pass on both (port up 23.4 and 34.7 ns after release); the top passes (no control output unknown from 135.0 ns on, every link up 34.7 ns after release) | `make reset-x-port_w`, `reset-x-port_s` on runs 63 and 64; `make reset-x-top` on run 68 |
 | Cells | 25,000 a partition, 18,000 top logic, 218,000 in all | 41,285 and 41,465 routed partitions; top 62,632 routed, 7,165 of them hold cells, without taps and fillers | runs 63 and 64; run 68 |
 
@@ -59,6 +59,7 @@ In place: the interface specification, the plan, the design review, the bench (t
 Open, in the order of the work:
 
 - The top's last violations (run 68, by the final stage's report; Top level: repair after routing, section Run 65's ECO with threshold swaps, final stage and GDS): core_clk setup -10.4 ps over 5 endpoints, the worst from `u_port7`'s core output through five repeaters, already SLVT, into a clock gate copy's enable of `reduce_transmit.hold_register`, the next two scan inputs into `u_port0`; hold -5.3 ps at SS over 8 endpoints and -6.9 ps at FF over 51, partition outputs such as `u_port3`'s `core_sum_data` straight into the chain slices' skid registers, whose legs the ECO's first round sized on the route stage's wires; 8 pins over the slew limit, up to 347.8 ps against 320 ps, the scan enables of seven clock gate copies of `chain[0].slice`; and one M6 short of a top net against `u_port1`'s obstruction at x 116.92 um, the west partitions' edge, which runs 42, 47 and 60 also had. No swap is left that mends them: they need new cells and wires. The ECO's second round, which would place them, did not converge on this layout (its detailed route restarted three times on DRT-1231 and then stood at about 10,800 violations); `make TOP_ECO_ROUNDS=2 top-final` runs it, on the flow of commit 34374a7. No smaller scripted ECO for the last few endpoints exists yet.
+- The top's clock-pin slew at TT: 84.9 ps against 60 ps on 2,940 register pins behind clock gate copies of 32 flops on run 47; the flow now makes copies of at most 16 flops, and sign-off's clocks check on run 68 had not ended at landing, so signoff/pending keeps run 47's rows.
 - The top's core tree across the hierarchy misses both limits: 575.6 to 692.7 ps, a span of 117.1 ps, against 595 ps and 100 ps (`make measure-clocks` on run 68; run 46 read 575.2 to 685.6 ps). The top's own registers reach the latest (`gather_transmit.write_data`, 692.7 ps) and the partitions' registers the earliest (from 575.6 ps); every partition's own link and core trees pass.
 - The top's electrical port_buffers item, a 'tool:' row of signoff/pending: sign-off reads each partition as its timing view and counts the 4,152 top ports wired straight to partition pins as meeting logic with no buffer, where `make measure-ports` shows a buffer behind every such pin (run 68: 87 ports meet a buffer at the top, 4,152 a buffered partition port, 16 a partition's clock input, none fails). Tried again with signoff 1.6d on run 68's final layout, it read the same 4,152 ports.
 - The top's whole `signoff run` has never completed. The attempt on the first pass was ended by the out-of-memory killer in drc, which alone takes about 6.5 hours; the run needs the machine to itself (about 40 GB) and about seven hours, more than a session leaves after a layout. On run 68 its checks ran in groups with `--only`, each ending in SIGNOFF PARTIAL, and drc, ir, power, antenna, rtl, sdc, constrained, exceptions and the project checks did not run (Top level: repair after routing, section Sign-off on run 68). Flat timing across the hierarchy (`make measure-flat`) has not run on run 68; on run 47 it read -65.1 ps of setup and -6.2 ps of hold at SS.
