@@ -273,7 +273,50 @@ $(TOP_DIR)/5_swap.odb: $(TOP_DIR)/5_swap.hash
 	ECO_STEP=extract ECO_IN=5_eco $(OPENROAD) flow/top_eco.tcl > $(TOP_DIR)/5_swap.extract.log 2>&1
 	SWAP_IN=5_eco SWAP_OUT=5_swap $(OPENROAD) flow/top_swap.tcl > $(TOP_DIR)/5_swap.log 2>&1
 
-$(TOP_DIR)/6_final.hash: $(TOP_DIR)/5_swap.odb FORCE
+# Last repair on the routed top (flow/top_fix.tcl), in rounds: each other mode's hold paths under the margin in a
+# session of its own, then one edit session in func_full (setup on the failing endpoints, electrical repair at the
+# kit's slew limit, a hold leg on each listed path), a detailed route of the whole top on its guides, its extraction
+# and threshold swaps on its wires. Each round reads the last one's result and extraction. It reads SS, TT and FF,
+# so the partitions' typical views are inputs too. On run 69 the first round took setup from -10.4 ps over 5
+# endpoints to -3.9 ps over 1 and hold to +1.7 ps at FF, and its whole route moved other scan enables over the slew
+# limit (Top level: repair after routing, section The last repair); TOP_FIX_ROUNDS, a stage input through
+# 5_fix.rounds, is 2 by default.
+TOP_FIX_MODES := func_compat scan_shift
+TOP_FIX_ROUNDS ?= 2
+ifeq ($(filter 1 2 3,$(TOP_FIX_ROUNDS)),)
+$(error TOP_FIX_ROUNDS must be 1, 2 or 3, not '$(TOP_FIX_ROUNDS)')
+endif
+TOP_TYPICAL_PARTITION_LIBS := build/are_port_w/are_port_w_TT.lib build/are_port_s/are_port_s_TT.lib
+TOP_LAST_DRC := $(if $(filter 2,$(TOP_ECO_ROUNDS)),5_eco2.drc.rpt,5_eco.drc.rpt)
+$(TOP_DIR)/5_fix.rounds: FORCE
+	@mkdir -p $(@D)
+	@echo $(TOP_FIX_ROUNDS) > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+
+$(TOP_DIR)/5_fix.hash: $(TOP_DIR)/5_swap.odb $(TOP_DIR)/5_fix.rounds $(TOP_TYPICAL_PARTITION_LIBS) FORCE
+	$(call hash,$< $(TOP_DIR)/5_fix.rounds $(TOP_DIR)/5_eco.spef $(TOP_DIR)/$(TOP_LAST_DRC) \
+	  $(TOP_TYPICAL_PARTITION_LIBS) $(wildcard constraints/are_top/*.sdc) flow/top_fix.tcl flow/top_eco.tcl \
+	  flow/top_swap.tcl $(TOP_STAGE_SETTINGS))
+
+$(TOP_DIR)/5_fix.odb: $(TOP_DIR)/5_fix.hash
+	in=5_swap; spef=5_eco; drc=$(TOP_LAST_DRC); \
+	for round in $$(seq 1 $(TOP_FIX_ROUNDS)); do \
+	  out=5_fix$$round; pids=; \
+	  for mode in $(TOP_FIX_MODES); do \
+	    FIX_STEP=find FIX_MODE=$$mode FIX_IN=$$in FIX_SPEF=$$spef FIX_OUT=$${out}_edit $(OPENROAD) flow/top_fix.tcl \
+	      > $(TOP_DIR)/$$out.find_$$mode.log 2>&1 & pids="$$pids $$!"; done; \
+	  for pid in $$pids; do wait $$pid || exit 1; done; \
+	  FIX_STEP=edit FIX_IN=$$in FIX_SPEF=$$spef FIX_OUT=$${out}_edit FIX_MODES='$(TOP_FIX_MODES)' FIX_DRC=$$drc \
+	    $(OPENROAD) flow/top_fix.tcl > $(TOP_DIR)/$$out.edit.log 2>&1 || exit 1; \
+	  FIX_STEP=route FIX_IN=$${out}_edit FIX_OUT=$${out}_route $(OPENROAD) flow/top_fix.tcl \
+	    > $(TOP_DIR)/$$out.route.log 2>&1 || exit 1; \
+	  ECO_STEP=extract ECO_IN=$${out}_route $(OPENROAD) flow/top_eco.tcl > $(TOP_DIR)/$$out.extract.log 2>&1 || exit 1; \
+	  SWAP_IN=$${out}_route SWAP_OUT=$$out $(OPENROAD) flow/top_swap.tcl > $(TOP_DIR)/$$out.swap.log 2>&1 || exit 1; \
+	  in=$$out; spef=$${out}_route; drc=$${out}_route.drc.rpt; \
+	done; \
+	cp $(TOP_DIR)/$$in.odb $(TOP_DIR)/5_fix.odb
+
+$(TOP_DIR)/6_final.hash: $(TOP_DIR)/5_fix.odb FORCE
 	$(call hash,$< $(wildcard constraints/are_top/*.sdc) flow/top_final.tcl $(TOP_STAGE_SETTINGS))
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.hash
@@ -292,7 +335,7 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_PARTITION_GDS)
 .PHONY: top-cts top-route top-eco top-final
 top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.detours.txt
-top-eco: $(TOP_DIR)/5_swap.odb
+top-eco: $(TOP_DIR)/5_fix.odb
 top-final: $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.png $(TOP_DIR)/6_final.detours.txt
 
 .PHONY: top-synth top-floorplan top-place

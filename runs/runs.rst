@@ -121,7 +121,7 @@ Run 60 rebuilds the top from placement on the views of runs 50 and 56 with 14 th
 Run 61 is the ECO's first-round repair session with legs and a hold repair that keeps setup (the change that commit 36a024b makes) on the copy of run 52's route stage that runs 57 and 58 used, two threads; its figures are the repair's own, with extracted parasitics on unchanged nets only, and it was not routed.
 Run 62 is run 60's first ECO round on the flow of commit 36a024b, routed whole and extracted; its second round began at the session's landing.
 Runs 63 and 64 rebuild both partitions from synthesis on the mended RTL of commit eef04bd, on an empty build folder, six threads each (Port partitions on the mended RTL).
-Run 65 rebuilds the top from synthesis on the views of runs 63 and 64 with the make flow of commit 70a2672 and eight threads; its figures are the route stage's, extracted, before the ECO.
+Run 65 rebuilds the top from synthesis on the views of runs 63 and 64 with the make flow of commit 70a2672 and ``THREADS=8``, whose OpenROAD stages ran on four threads (the top's ``TOP_THREADS``, 4 in flow/are_top.mk, which ``THREADS`` does not set; each log's ORD-0030 line reads 4); its figures are the route stage's, extracted, before the ECO.
 Run 66 is the threshold swaps of commit e05f047 on run 65's route stage and its extraction, one thread, in a scratch folder; its figures are the script's own on those parasitics, which swaps do not change.
-Run 67 is run 65's first ECO round: its repair session with eight threads on the flow of commit 70a2672, cut off at the previous session's stop after it had written its database, and its route session with 14 threads by the Makefile's command; the first round's script is unchanged through commit 34374a7. Its figures are the round's, extracted, and its one DRC is an M6 short against ``u_port1``'s obstruction.
-Run 68 takes run 67 through the swaps, the final stage and the GDS with ``make THREADS=14 top-final`` at commit 34374a7 (one ECO round, ``TOP_ECO_ROUNDS`` = 1), after the second round of commit e05f047 was stopped in a detailed route that did not converge; its figures are the final stage's own, extracted, and its one DRC is run 67's short.
+Run 67 is run 65's first ECO round: its repair session on the flow of commit 70a2672, cut off at the previous session's stop after it had written its database, and its route session by the Makefile's command, both on four threads (``TOP_THREADS``, as run 65); the first round's script is unchanged through commit 34374a7. Its figures are the round's, extracted, and its one DRC is an M6 short against ``u_port1``'s obstruction.
+Run 68 takes run 67 through the swaps, the final stage and the GDS with ``make THREADS=14 top-final`` at commit 34374a7, on four threads (``TOP_THREADS``, as run 65) (one ECO round, ``TOP_ECO_ROUNDS`` = 1), after the second round of commit e05f047 was stopped in a detailed route that did not converge; its figures are the final stage's own, extracted, and its one DRC is run 67's short.

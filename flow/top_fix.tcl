@@ -1,0 +1,389 @@
+# Last repair on the routed top: only what sign-off's modes and corners fail
+# The ECO's second round, which repaired every net within its margins, added
+# 1,170 cells on 873 nets, and its incremental detailed route did not converge
+# (Top level: repair after routing, section Run 65's ECO). This stage edits
+# only the endpoints and pins that miss, in every mode at SS, TT and FF, and
+# then routes the top again on its guides, in three kinds of session:
+#   find    one mode's hold paths under the margin (FIX_MODE), read in a
+#           session of its own, since a session holds one set of constraints;
+#   edit    in func_full, the flow's constraints: setup repair on the failing
+#           endpoints, electrical repair at the kit's own slew limit, and a
+#           hold leg on each path that any mode's find session listed or that
+#           fails here, each on a load pin with func_full setup room;
+#   route   the detailed route of every net, on the guides that the edit
+#           session kept and made;
+# and the extraction of flow/top_eco.tcl between them. FIX_IN names the
+# database, FIX_SPEF its extraction, FIX_OUT the result. The Makefile runs the
+# stage in rounds (TOP_FIX_ROUNDS), each on the last one's result, since each
+# whole route moves slack and slew by a few ps.
+source flow/top_setup.tcl
+source flow/top_stages.tcl
+set step $::env(FIX_STEP)
+read_db $build/$::env(FIX_IN).odb
+
+# Sign-off times hold at TT as well, where run 68 missed by up to 6.2 ps on
+# the same endpoints as at FF, so the typical corner is read here too.
+set ::corner_names {SS TT FF}
+proc read_fix_corners {} {
+  define_corners {*}$::corner_names
+  foreach {corner libs} [list SS $::env(SLOW_LIBS) TT $::env(TYPICAL_LIBS) FF $::env(FAST_LIBS)] {
+    foreach lib [concat $libs $::env(TOP_SRAM_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
+    foreach partition $::env(TOP_PARTITIONS) {
+      read_liberty -corner $corner build/$partition/${partition}_$corner.lib
+    }
+  }
+}
+
+proc read_fix_parasitics {} {
+  foreach corner $::corner_names {
+    read_spef -corner $corner $::build/$::env(FIX_SPEF).spef
+  }
+}
+
+# Hold paths under this margin get a leg, ps. The extraction after the edits
+# has moved hold by a few ps either way: legs land beside their loads, and the
+# nets that they split are routed again.
+set fix_hold_margin 5
+# Electrical repair's margin under the kit's slew limit, percent. Sign-off
+# found 8 pins over 320 ps on run 68 (up to 347.8 ps); the ECO's second round,
+# at 40, changed 255 nets.
+set fix_slew_margin 5
+
+# The input pins along each hold path under the margin, worst first: the
+# first point is the start, a port or the launching clock pin.
+proc short_paths {margin} {
+  set found {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+                  -slack_max $margin -sort_by_slack] {
+    set loads {}
+    foreach point [lrange [get_property $path points] 1 end] {
+      set pin [get_property $point pin]
+      if {[sta::Pin_is_top_level_port $pin] || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      lappend loads [get_full_name $pin]
+    }
+    lappend found [list [get_property $path slack] $loads]
+  }
+  return $found
+}
+
+if {$step eq "find"} {
+  set mode $::env(FIX_MODE)
+  read_fix_corners
+  set ::clock_tree_built 1
+  read_sdc constraints/are_top/$mode.sdc
+  # In scan_shift scan_en holds each clock gate's SE at 1, and with the kit's
+  # Liberty OpenSTA then passes no edge through the gate, which left 4,482
+  # endpoints timed here and none of the chain slices' registers that
+  # sign-off's scan_shift fails at FF (-7.6 ps on run 68). Sign-off times
+  # them, so scan_en is left free here, as in the flow's own constraints
+  # (flow/top_stages.tcl, read_top_constraints).
+  if {$mode eq "scan_shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  set_top_parasitics
+  set_wire_rc -clock -layer M5
+  read_fix_parasitics
+  timing_summary $build/$::env(FIX_OUT).$mode.txt "$::env(FIX_IN) in $mode, extracted parasitics"
+  set paths [short_paths $fix_hold_margin]
+  set out [open $build/$::env(FIX_OUT).$mode.paths w]
+  foreach path $paths {
+    lassign $path slack loads
+    puts $out "[format %.2f $slack] [join $loads { }]"
+  }
+  close $out
+  puts "$mode: [llength $paths] hold paths under $fix_hold_margin ps"
+  exit
+}
+
+# Detailed route
+# Routing only the nets that the edits changed, around the old wires, stopped
+# three times with DRT-1231 on run 69 (about 10, 15 and 45 minutes in), each on
+# a pin of a net that no edit touched and no new cell stands near (a D pin at
+# y 141.5 um, an SE pin at y 119.6 um and an SI pin, in the crowded band above
+# the south partitions), and its one finished first iteration left 638
+# violations and its next 386; run 65's second round stopped so three times
+# and then did not converge. So every wire goes, and the whole top is routed
+# again on the global route's guides, which the edit session kept for the
+# nets that it did not change and made for those that it did: the ECO's
+# first round routes so (5,426 s on run 67, one violation left). Violations
+# left after the last iteration are counted and reported; the final stage's
+# checks and sign-off's judge them.
+if {$step eq "route"} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
+  set block [ord::get_db_block]
+  set open_nets 0
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      if {[$net getITermCount] + [$net getBTermCount] > 1} {
+        incr open_nets
+      }
+    } else {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "nets without wires from the edits: $open_nets; wires taken off $destroyed more"
+  if {$open_nets == 0} {
+    utl::error FLW 210 "The edit session left every net routed: no edit to route."
+  }
+  set start [clock seconds]
+  if {[catch {tee -variable route_log [list detailed_route -output_drc $build/$::env(FIX_OUT).drc.rpt \
+                                          -drc_report_iter_step 5 -verbose 1 -droute_end_iter 20]} message]} {
+    utl::error FLW 211 "Detailed route failed: $message"
+  }
+  puts "detailed route [expr {[clock seconds] - $start}] s"
+  set left [lindex [regexp -all -inline {Number of violations = ([0-9]+)} $route_log] end]
+  if {$left eq ""} {
+    utl::error FLW 213 "The detailed route reported no violation count."
+  }
+  puts "violations left by the detailed route: $left"
+  check_antennas -report_file $build/$::env(FIX_OUT).antenna.rpt
+  write_db $build/$::env(FIX_OUT).odb
+  exit
+}
+
+if {$step ne "edit"} {
+  utl::error FLW 214 "FIX_STEP is '$step', not find, edit or route."
+}
+
+# Edit session
+read_fix_corners
+read_top_constraints
+read_fix_parasitics
+set_dont_use $tree_dont_use
+unset_dont_use $hold_cells
+set block [ord::get_db_block]
+timing_summary $build/$::env(FIX_OUT).before.txt "$::env(FIX_IN) before the edits, extracted parasitics"
+
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+}
+set before_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before_pins [$net getName] [net_pins $net]
+  }
+}
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+    [[$inst getMaster] getWidth]]
+}
+
+set start [clock seconds]
+global_route -start_incremental
+set tree_masters [clock_tree_masters]
+# Electrical repair first, then setup on the failing endpoints only: on run
+# 65's first round one pin swap took the same five endpoints from -10.4 ps to
+# +10.1 ps (its second round's repair log). A pin swap moves a net's pins off
+# its global route, and electrical repair after it stopped on such a net
+# (RSZ-0074), so the order is that of the ECO's repair session.
+repair_design -slew_margin $fix_slew_margin
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+
+# Hold legs, as flow/stages.tcl pads them (pad_hold_legs), for the paths of
+# every mode: each path gets a cell ahead of its first load pin whose func_full
+# setup slack can take one, driving that pin alone, and paths through a pin
+# padded earlier in this session are passed over, since the worst path of each
+# endpoint comes first.
+set leg_cells {
+  {HB4xp67_ASAP7_75t_R 115 48}
+  {HB3xp67_ASAP7_75t_R 95 39}
+  {HB2xp67_ASAP7_75t_R 76 30}
+  {HB1xp67_ASAP7_75t_R 60 23}
+  {BUFx2_ASAP7_75t_R 37 15}
+}
+set candidates [short_paths $fix_hold_margin]
+set own [llength $candidates]
+foreach mode [regexp -all -inline {\S+} $::env(FIX_MODES)] {
+  set channel [open $build/$::env(FIX_OUT).$mode.paths]
+  while {[gets $channel line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    lappend candidates [list [lindex $words 0] [lrange $words 1 end]]
+  }
+  close $channel
+}
+set candidates [lsort -real -index 0 $candidates]
+puts "hold paths under $fix_hold_margin ps: $own in func_full, [expr {[llength $candidates] - $own}] from the other modes"
+set pin_setup [dict create]
+foreach candidate $candidates {
+  foreach name [lindex $candidate 1] {
+    if {![dict exists $pin_setup $name]} {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        utl::error FLW 215 "A hold path names $name, which is no pin."
+      }
+      dict set pin_setup $name [get_property $pin slack_max]
+    }
+  }
+}
+set smallest [lindex $leg_cells end 1]
+set touched_pins [dict create]
+set added 0
+set unplaced 0
+set passed 0
+set index 0
+set legs [open $build/$::env(FIX_OUT).legs.txt w]
+foreach candidate $candidates {
+  lassign $candidate slack loads
+  set blocked 0
+  set chosen ""
+  foreach name $loads {
+    if {[dict exists $touched_pins $name]} {
+      set blocked 1
+      break
+    }
+    if {$chosen eq "" && [dict get $pin_setup $name] >= $smallest + $setup_margin} {
+      set chosen $name
+    }
+  }
+  if {$blocked} {
+    incr passed
+    continue
+  }
+  if {$chosen eq ""} {
+    incr unplaced
+    puts $legs [format "%7.2f no pin with setup room: %s" $slack [lindex $loads end]]
+    continue
+  }
+  set need [expr {$fix_hold_margin - $slack}]
+  set room [expr {[dict get $pin_setup $chosen] - $setup_margin}]
+  set cell ""
+  foreach entry $leg_cells {
+    lassign $entry name slow fast
+    if {$slow <= $room && ($cell eq "" || $fast >= $need)} {
+      set cell $name
+    }
+  }
+  set iterm [sta::sta_to_db_pin [sta::find_pin $chosen]]
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  while {[$block findInst "hold_leg_fix_$index"] ne "NULL" || [$block findNet "hold_leg_fix_${index}_y"] ne "NULL"} {
+    incr index
+  }
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "hold_leg_fix_$index"]
+  set pad_net [odb::dbNet_create $block "hold_leg_fix_${index}_y"]
+  $iterm disconnect
+  $iterm connect $pad_net
+  [$pad findITerm A] connect $net
+  [$pad findITerm Y] connect $pad_net
+  $pad setLocation {*}[$inst getLocation]
+  $pad setPlacementStatus PLACED
+  dict set touched_pins $chosen 1
+  incr added
+  puts $legs [format "%7.2f %s %s (setup room %.1f ps)" $slack $cell $chosen $room]
+}
+puts $legs "legs $added, paths with no pin to spare $unplaced, paths through a padded pin $passed"
+close $legs
+utl::info FLW 216 "Hold legs: $added cells, $unplaced paths with no pin to spare, $passed through a padded pin."
+restore_clock_tree $tree_masters
+puts "edits [expr {[clock seconds] - $start}] s"
+
+# Legalization that moves only new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_cells $name]} {
+    continue
+  }
+  lassign [dict get $before_cells $name] master location width
+  if {[[$inst getMaster] getWidth] == $width && [$inst getLocation] eq $location} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+# Nets that the edits changed have no parasitics here (their old extraction
+# names pins that they lost, and new nets have none), so this reads the edits
+# short of their wires.
+timing_summary $build/$::env(FIX_OUT).after.txt \
+  "after the edits, extracted parasitics of the nets that they kept"
+
+# Nets whose pins changed, or whose cells moved or changed size, lose their
+# wires; so do the nets in the last detailed route's violations (FIX_DRC, the
+# ECO's report), such as run 68's M6 short beside u_port1.
+set touched {}
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name]} {
+    continue
+  }
+  lassign [dict get $before_cells $name] master location width
+  set size_changed [expr {[[$inst getMaster] getWidth] != $width}]
+  set place_changed [expr {[$inst getLocation] ne $location}]
+  incr resized $size_changed
+  incr moved $place_changed
+  if {$size_changed || $place_changed} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched [$net getName]
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]} {
+    lappend touched $name
+  }
+}
+set drc_report $build/$::env(FIX_DRC)
+if {![file exists $drc_report]} {
+  utl::error FLW 217 "No report of the last detailed route ($drc_report)."
+}
+set channel [open $drc_report]
+set marked 0
+foreach name [regexp -all -inline {net:(\S+)} [read $channel]] {
+  if {[string match net:* $name]} {
+    continue
+  }
+  if {[$block findNet $name] eq "NULL"} {
+    utl::error FLW 218 "The last detailed route's report names $name, which is no net."
+  }
+  lappend touched $name
+  incr marked
+}
+close $channel
+puts "nets in the last detailed route's violations: $marked"
+set touched [lsort -unique $touched]
+set destroyed 0
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+set new_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before_cells [$inst getName]]} {
+    incr new_cells
+  }
+}
+utl::info FLW 219 "Fix: $new_cells cells added, $resized resized, $moved moved, [llength $touched] nets changed;\
+  wires taken off $destroyed nets."
+global_route -end_incremental -allow_congestion -resistance_aware \
+  -congestion_report_file $build/$::env(FIX_OUT).congestion.rpt
+cell_summary $build/$::env(FIX_OUT).cells.txt
+write_db $build/$::env(FIX_OUT).odb

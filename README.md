@@ -81,7 +81,7 @@ The flow uses Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator and Ica
 |---|---|
 | `make test` | the landing checks that CI runs: reference model tests, generated vectors, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench,coverage` on each partition (the partition bench runs only under coverage and mutants), the flow of are_port_w through global placement with its checks, the floorplan and scan check, and `signoff run --early` on every level |
 | `make` | every result so far: each level through placement, the partitions' timing views and the pictures |
-| `make port_w-final`, `port_s-final`, `top-final` | one level to GDS (clock tree, routing, post-route ECO, filler, extraction, GDS; the top also repairs at global route, and swaps cell flavours on its routed wires after the ECO's round; `TOP_ECO_ROUNDS=2` adds the ECO's second round); each stage reruns only when the content of its inputs changes |
+| `make port_w-final`, `port_s-final`, `top-final` | one level to GDS (clock tree, routing, post-route ECO, filler, extraction, GDS; the top also repairs at global route, swaps cell flavours on its routed wires after the ECO's round, and ends with the last repair of `flow/top_fix.tcl` on the endpoints that any mode misses and a route of the whole top on its guides; `TOP_ECO_ROUNDS=2` adds the ECO's second round); each stage reruns only when the content of its inputs changes. The top's OpenROAD sessions take `TOP_THREADS` threads (4 by default, in `flow/are_top.mk`), which `THREADS` does not set: `make THREADS=14 TOP_THREADS=14 top-final` |
 | `make port_w-views`, `port_s-views` | a partition's timing views from its routed layout, one corner a session |
 | `make signoff` | every level to GDS, the whole `signoff run` of each level (partitions first), then the project's own scripts: `make measure`, `make netlist-sims` and `make switch` |
 | `make measure` | clock insertion and skew of every tree, utilization, channels, SLVT share and hold padding, buffers at the top's ports (`make measure-ports`), and flat timing across the hierarchy (`flow/measure`) |
