@@ -276,7 +276,8 @@ $(TOP_DIR)/5_swap.odb: $(TOP_DIR)/5_swap.hash
 # Last repair on the routed top (flow/top_fix.tcl), in rounds: each other mode's hold paths under the margin in a
 # session of its own, then one edit session in func_full (setup on the failing endpoints, electrical repair at the
 # kit's slew limit, a hold leg on each listed path), a detailed route of the whole top on its guides, its extraction
-# and threshold swaps on its wires. Each round reads the last one's result and extraction. It reads SS, TT and FF,
+# and threshold swaps on its wires. Each round reads the last one's result and extraction, and the last round's
+# result ends with faster flavours of the clock gates whose enables still miss setup. It reads SS, TT and FF,
 # so the partitions' typical views are inputs too. On run 69 the first round took setup from -10.4 ps over 5
 # endpoints to -3.9 ps over 1 and hold to +1.7 ps at FF, and its whole route moved other scan enables over the slew
 # limit (Top level: repair after routing, section The last repair); TOP_FIX_ROUNDS, a stage input through
@@ -314,7 +315,7 @@ $(TOP_DIR)/5_fix.odb: $(TOP_DIR)/5_fix.hash
 	  SWAP_IN=$${out}_route SWAP_OUT=$$out $(OPENROAD) flow/top_swap.tcl > $(TOP_DIR)/$$out.swap.log 2>&1 || exit 1; \
 	  in=$$out; spef=$${out}_route; drc=$${out}_route.drc.rpt; \
 	done; \
-	cp $(TOP_DIR)/$$in.odb $(TOP_DIR)/5_fix.odb
+	FIX_STEP=gates FIX_IN=$$in FIX_SPEF=$$spef FIX_OUT=5_fix $(OPENROAD) flow/top_fix.tcl > $(TOP_DIR)/5_fix.gates.log 2>&1
 
 $(TOP_DIR)/6_final.hash: $(TOP_DIR)/5_fix.odb FORCE
 	$(call hash,$< $(wildcard constraints/are_top/*.sdc) flow/top_final.tcl $(TOP_STAGE_SETTINGS))

@@ -150,8 +150,87 @@ if {$step eq "route"} {
   exit
 }
 
+# Clock gates whose enables miss setup
+# After each round of run 69 and run 70 the one setup miss left was the enable
+# of a clock gate copy of reduce_transmit.hold_register, at the end of a chain
+# of five SLVT repeaters from u_port7's core_tx_ready, which pin swaps mended
+# by their own view and the whole route then undid. A faster flavour of the
+# gate has a shorter enable setup time, and changes no wire; it also clocks the
+# gate's flops a few ps earlier. So each gate whose enable misses setup in
+# func_full, with SS, TT and FF loaded, takes the next faster flavour while its
+# enable still misses, and keeps it only if the worst setup slack of the whole
+# top rises and the worst hold slack stays at or above the smaller of zero and
+# its value before. The tree stage's masters stay on every other tree cell.
+proc worst_slack {delay} {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    utl::error FLW 221 "No $delay path to judge a clock gate's flavour by."
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+if {$step eq "gates"} {
+  read_fix_corners
+  read_top_constraints
+  read_fix_parasitics
+  set db [ord::get_db]
+  timing_summary $build/$::env(FIX_OUT).before.txt "$::env(FIX_IN) before the clock gate swaps, extracted parasitics"
+  set report [open $build/$::env(FIX_OUT).gates.txt w]
+  set gates {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {[sta::Pin_is_top_level_port $endpoint]} {
+      continue
+    }
+    set cell [get_cells -of_objects $endpoint]
+    if {[string match ICG* [get_property $cell ref_name]] && [get_property $endpoint lib_pin_name] eq "ENA"} {
+      lappend gates [list [get_full_name $cell] [get_full_name $endpoint]]
+    }
+  }
+  set kept 0
+  foreach gate $gates {
+    lassign $gate name pin_name
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    while {1} {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base flavour]} {
+        break
+      }
+      set enable [get_property [get_pins $pin_name] slack_max]
+      if {$enable >= 0} {
+        break
+      }
+      set setup [worst_slack max]
+      set hold [worst_slack min]
+      set faster $base[expr {$flavour eq "R" ? "L" : "SL"}]
+      $inst swapMaster [$db findMaster $faster]
+      set new_enable [get_property [get_pins $pin_name] slack_max]
+      set new_setup [worst_slack max]
+      set new_hold [worst_slack min]
+      set floor [expr {min(0.0, $hold)}]
+      if {$new_setup > $setup && $new_hold >= $floor} {
+        puts $report [format "swap %s %s -> %s, enable %.1f -> %.1f ps, worst setup %.1f -> %.1f ps, worst hold %.1f -> %.1f ps" \
+          $name $master $faster $enable $new_enable $setup $new_setup $hold $new_hold]
+        incr kept
+      } else {
+        $inst swapMaster [$db findMaster $master]
+        puts $report [format "kept %s %s: %s read enable %.1f ps, worst setup %.1f -> %.1f ps, worst hold %.1f -> %.1f ps" \
+          $name $master $faster $new_enable $setup $new_setup $hold $new_hold]
+        break
+      }
+    }
+  }
+  puts $report "clock gates whose enables missed setup: [llength $gates], faster flavours kept: $kept"
+  close $report
+  utl::info FLW 222 "Clock gates: [llength $gates] enables missing setup, $kept faster flavours kept."
+  timing_summary $build/$::env(FIX_OUT).summary.txt "after the clock gate swaps, extracted parasitics"
+  cell_summary $build/$::env(FIX_OUT).cells.txt
+  write_db $build/$::env(FIX_OUT).odb
+  exit
+}
+
 if {$step ne "edit"} {
-  utl::error FLW 214 "FIX_STEP is '$step', not find, edit or route."
+  utl::error FLW 214 "FIX_STEP is '$step', not find, edit, route or gates."
 }
 
 # Edit session
@@ -180,6 +259,22 @@ foreach inst [$block getInsts] {
     [[$inst getMaster] getWidth]]
 }
 
+# Nets over the slew limit, read on the extraction before any edit: their
+# load pins, by name
+proc slew_violators {file} {
+  report_check_types -max_slew -violators > $file
+  set channel [open $file]
+  set pins {}
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  close $channel
+  return [lsort -unique $pins]
+}
+set slew_pins [slew_violators $build/$::env(FIX_OUT).slew_before.txt]
+
 set start [clock seconds]
 global_route -start_incremental
 set tree_masters [clock_tree_masters]
@@ -190,6 +285,79 @@ set tree_masters [clock_tree_masters]
 # (RSZ-0074), so the order is that of the ECO's repair session.
 repair_design -slew_margin $fix_slew_margin
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+
+# Load splits on the nets that were over the slew limit
+# Electrical repair sees a net that it has changed without wires, so on run
+# 69 it isolated the 27 scan enable pins of chain[0].slice's clock gate copies,
+# a column of 121 um beside the west partitions, behind one BUFx6f, which the
+# whole route left at 328.4 ps, and left the 19 of the write registers' gates
+# (up to 343.4 ps) as they were. Here the loads of each net that a pin over
+# the limit is on, as it stands after the repairs, go in groups of at most
+# eight along the longer side of their box, each group behind a buffer of its
+# own at its centre, so that the net drives one short pin a group and each
+# group's wire is a fraction of the whole.
+set split_cell BUFx6f_ASAP7_75t_R
+set split_nets {}
+foreach name $slew_pins {
+  set pin [sta::find_pin [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq "" || $pin eq "NULL"} {
+    utl::error FLW 223 "The slew report names $name, which is no pin."
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [lsearch -exact $split_nets $net] < 0} {
+    lappend split_nets $net
+  }
+}
+set split_index 0
+set split_buffers 0
+set split_report [open $build/$::env(FIX_OUT).splits.txt w]
+foreach net $split_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $loads] < 2} {
+    puts $split_report "[$net getName]: [llength $loads] load, not split"
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    while {[$block findInst "slew_split_$split_index"] ne "NULL" || [$block findNet "slew_split_${split_index}_y"] ne "NULL"} {
+      incr split_index
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $split_cell] "slew_split_$split_index"]
+    set buffer_net [odb::dbNet_create $block "slew_split_${split_index}_y"]
+    set x 0
+    set y 0
+    foreach load $group {
+      lassign $load iterm load_x load_y
+      $iterm disconnect
+      $iterm connect $buffer_net
+      incr x $load_x
+      incr y $load_y
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr split_buffers
+  }
+  puts $split_report "[$net getName]: [llength $loads] loads in $groups groups"
+}
+puts $split_report "nets over the slew limit before the edits: [llength $split_nets], buffers added: $split_buffers"
+close $split_report
+utl::info FLW 224 "Load splits: [llength $split_nets] nets, $split_buffers buffers."
 
 # Hold legs, as flow/stages.tcl pads them (pad_hold_legs), for the paths of
 # every mode: each path gets a cell ahead of its first load pin whose func_full

@@ -78,6 +78,7 @@ Run  Commit   Level       Stage       WNS       TNS        Hold   Overflow  DRC 
 66   e05f047  are_top     swap        +10.0     0          -47.1  -         -    -               top_closure.rst
 67   70a2672  are_top     ECO         -128.5    -5,868.8   -6.9   0         1    -               top_closure.rst
 68   34374a7  are_top     GDS         -10.4     -21.8      -6.9   -         1    -               top_closure.rst
+69   92aff2f  are_top     GDS         -3.9      -3.9       +1.7   -         0    -               top_closure.rst
 ===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
 
 Run 5 used a constraint file with core_clk alone, since the partitions had no timing views yet.
@@ -125,3 +126,4 @@ Run 65 rebuilds the top from synthesis on the views of runs 63 and 64 with the m
 Run 66 is the threshold swaps of commit e05f047 on run 65's route stage and its extraction, one thread, in a scratch folder; its figures are the script's own on those parasitics, which swaps do not change.
 Run 67 is run 65's first ECO round: its repair session on the flow of commit 70a2672, cut off at the previous session's stop after it had written its database, and its route session by the Makefile's command, both on four threads (``TOP_THREADS``, as run 65); the first round's script is unchanged through commit 34374a7. Its figures are the round's, extracted, and its one DRC is an M6 short against ``u_port1``'s obstruction.
 Run 68 takes run 67 through the swaps, the final stage and the GDS with ``make THREADS=14 top-final`` at commit 34374a7, on four threads (``TOP_THREADS``, as run 65) (one ECO round, ``TOP_ECO_ROUNDS`` = 1), after the second round of commit e05f047 was stopped in a detailed route that did not converge; its figures are the final stage's own, extracted, and its one DRC is run 67's short.
+Run 69 is the first round of the last repair (``flow/top_fix.tcl`` of commit 92aff2f) on run 68's last swaps, by hand with the Makefile's commands in the build folder, its route with 14 threads (``TOP_THREADS=14``), and then ``make THREADS=14 TOP_THREADS=14 top-final`` from the final stage; its figures are the final stage's own, extracted, and its routes' first attempt, routing only the changed nets, was stopped after three DRT-1231 stops (Top level: repair after routing, section The last repair).
