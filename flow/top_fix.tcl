@@ -161,12 +161,16 @@ if {$step eq "route"} {
 # enable still misses, and keeps it only if the worst setup slack of the whole
 # top rises and the worst hold slack stays at or above the smaller of zero and
 # its value before. The tree stage's masters stay on every other tree cell.
+# The worst slack of all path groups: find_timing_paths gives one path a
+# group, the path delay group's first, so the smallest is taken. Run 70's first
+# gates step took the first path's (+232.7 ps, a scan input's bound) as the
+# worst and so kept no swap.
 proc worst_slack {delay} {
   set paths [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
   if {[llength $paths] == 0} {
     utl::error FLW 221 "No $delay path to judge a clock gate's flavour by."
   }
-  return [get_property [lindex $paths 0] slack]
+  return [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
 }
 
 if {$step eq "gates"} {
