@@ -7,7 +7,7 @@ Two link-rate modes (`func_full`, `func_compat`) and scan shift (`scan_shift`) a
 
 <img src="runs/are_top_final.png" width="320" alt="Routed are_top: the L-shaped top with the four west and four south partitions, the staging banks and the scheduler SRAMs, and the top's cells">
 
-The picture is the routed top level, drawn by `flow/picture.py` from its final layout (run 68, on the mended RTL and the partitions of runs 63 and 64): the partitions and SRAMs drawn as plain blocks, the top's cells in blue.
+The picture is the routed top level, drawn by `flow/picture.py` from its final layout (run 70, on the mended RTL and the partitions of runs 63 and 64): the partitions and SRAMs drawn as plain blocks, the top's cells in blue.
 The routed partitions' own pictures are `runs/are_port_w_final.png` (run 63) and `runs/are_port_s_final.png` (run 64), both signed off, and `runs/are_top_place.png` is the top placed on them (run 65).
 
 ## Status
@@ -23,46 +23,47 @@ Each meets every clock in all three modes by the flow's own report (setup +10.0 
 On the same layouts the project's own scripts pass: `make measure-clocks` and `measure-cells` on the partitions, the scan flush of all eight chains and the four-state reset simulation of each, the link clock mux switch test and the link reset release test at SS and FF (Port partitions on the mended RTL).
 The command's notes stand beside the verdict: its drc deck runs on 36 of the die's 132 windows, asap7 has no LVS deck (lvs traces metal and vias to the cells' pins), ir is static with ideal supplies at the partition's pins, and its mutants check runs only the zero-delay bench.
 
-**Top.** The top was laid out again on the views of runs 63 and 64, through the GDS: run 65 (`make THREADS=8 top-final` from synthesis at commit 70a2672) placed it, built its tree and routed it with no overflow, no router violation and no detour; its ECO's first round followed (run 67), and `make THREADS=14 top-final` at commit 34374a7 took it through threshold swaps, the final stage and the GDS (run 68).
-The threshold swaps (`flow/top_swap.tcl`, commit e05f047) change only cell flavours, which share footprint and pins, so no wire changes: on run 65's route stage they alone took setup from -95.7 ps over 363 endpoints to +10.0 ps with 422 cells (run 66), and on the ECO's first round from -128.5 ps over 299 endpoints to -10.4 ps over 5 with 320 cells.
-The ECO's second round was stopped: its detailed route of 873 nets around 1,170 new cells restarted three times on DRT-1231 and then stood at about 10,800 violations for twelve iterations, so the flow now takes one round by default (`TOP_ECO_ROUNDS`, commit 34374a7).
-By the final stage's own report, extracted, run 68 misses core_clk setup by 10.4 ps over 5 endpoints (TNS -21.8 ps) and hold by 5.3 ps at SS over 8 endpoints and 6.9 ps at FF over 51, meets every link clock with at least 90.7 ps, has 8 pins over the slew limit (up to 347.8 ps against 320 ps) and one router violation, an M6 short against `u_port1`'s obstruction; the detour check finds none of 71,322 nets over its limit (Top level: repair after routing, section Run 65's ECO with threshold swaps, final stage and GDS).
-So the top is not signed off. Sign-off's checks on run 68 ran in groups with `--only` (same record, section Sign-off on run 68): gatesim, equivalence, structure, placement, grid, crossings (once the scan link entry no longer named the partitions' scan outputs, which the views of runs 63 and 64 time on core_clk), corners and parasitics pass; slack fails on the setup and hold above in every mode (hold at every corner, -5.3 to -7.6 ps); electrical is open on the slew pins and the port_buffers 'tool:' row; lock, design, size, bench (32 of 32), coverage and mutants pass on the same RTL. Clocks, macros, routing and lvs had not ended at landing, and drc, ir, power, antenna, rtl, sdc, constrained, exceptions and the project checks have not run on it.
+**Top.** The top was laid out again on the views of runs 63 and 64, through the GDS: run 65 (`make THREADS=8 top-final` from synthesis at commit 70a2672) placed it, built its tree and routed it with no overflow, no router violation and no detour; its ECO's first round followed (run 67), and threshold swaps, the final stage and the GDS (run 68). The top's OpenROAD sessions of runs 65 to 68 ran on four threads, its `TOP_THREADS`, which `THREADS` does not set.
+The threshold swaps (`flow/top_swap.tcl`, commit e05f047) change only cell flavours, which share footprint and pins, so no wire changes: on run 65's route stage they alone took setup from -95.7 ps over 363 endpoints to +10.0 ps with 422 cells (run 66), and on the ECO's first round from -128.5 ps over 299 endpoints to -10.4 ps over 5 with 320 cells. The ECO's second round did not converge on this layout, so the flow takes one round by default (`TOP_ECO_ROUNDS`, commit 34374a7).
+The last repair (`flow/top_fix.tcl`, commits 92aff2f, fc8eaf2 and 27ad598) edits only what sign-off's modes and corners fail: each mode's hold paths under 5 ps at SS, TT and FF, each in a session of its own; setup and electrical repair on the failing endpoints; load splits on the nets that extraction puts over the slew limit; a hold leg on each listed path; then a route of the whole top on its guides, since routing only the changed nets stopped three times on pins that no edit touched (DRT-1231); and, after its last round, a faster flavour for a clock gate whose enable still misses setup, kept only where the top's worst setup rises and its worst hold does not fall. Its first round is run 69 and its second run 70 (Top level: repair after routing, sections The last repair and Second round).
+By the final stage's own report, extracted, run 70 meets core_clk setup with +1.1 ps and hold with +7.5 ps at SS and +4.5 ps at FF (the gates step read +7.6 ps at TT), meets every link clock with at least 90.7 ps, and has no pin over the slew limit; its route left one violation, the M6 short of one top net against `u_port1`'s obstruction at x 116.92 um that runs 42, 47, 60, 67 and 68 also had and run 69 did not; the detour check finds none of 71,520 nets over its limit.
+Sign-off's timing group on run 70 (slack, electrical, corners, parasitics, `-j 3`) passes slack in all 54 items, setup and hold in every mode at SS, TT and FF (setup +1.1 ps, hold +4.5 ps, its figures), corners and parasitics, and electrical but for the port_buffers 'tool:' row (18 of 19): run 70 is the first top layout on which sign-off finds no timing or slew miss (Top level: repair after routing, section Sign-off on run 70). So the top is still not signed off: its routing, macros, lvs, drc and the other checks have no verdict on run 70, and its whole run has never completed.
+On run 69, one round before, sign-off's groups passed parasitics, corners, power (338.9 mW on the bench's workload), ir (1.12% of drop against 2%), structure, equivalence, gatesim, rtl, placement and grid, and clocks failed only on the three pending rows of run 47's clock-pin slew at TT, under which nothing fails now (the rows are taken out); its slack met hold in all nine modes and corners and missed setup by 3.9 ps on one clock gate enable, and 10 pins were over the slew limit (section Sign-off on run 69). Its routing check was killed twice by the out-of-memory killer (28 GB beside the other work), so routing, macros and lvs have no verdict on it.
+Lock, design, size, bench (32 of 32), coverage and mutants pass on the same RTL (run 68's function group); drc, antenna (N/A on this kit), crossings, sdc, constrained, exceptions and the project checks have not run on runs 69 or 70.
 The top's whole `signoff run` has never completed: its drc alone takes about 6.5 hours.
 
 The table gives the targets of the specification against what has been measured, with the run that measured each figure.
-The partitions' figures come from runs 63 and 64, on the mended RTL; the top's from runs 65 to 68 where they have them, and otherwise from runs 46 and 47, which were on the RTL before the mends and on earlier partition layouts.
+The partitions' figures come from runs 63 and 64, on the mended RTL; the top's from runs 65 to 70 where they have them, the final layout being run 70, on the flow of commit 27ad598.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943.4 ps, met | partitions met: +10.1 ps (are_port_w) and +12.6 ps (are_port_s) by sign-off, all three modes. Top: -10.4 ps over 5 endpoints, final and extracted, by the flow's report (run 68); -95.7 ps over 363 at the route stage before the ECO (run 65) | signoff slack, runs 63 and 64; runs 65 and 68 (the run table in runs/) |
-| Link clocks, setup at SS | 1,000 / 1,333.3 ps, met | met on both partitions at both rates and every corner; the top's link groups met, +90.7 ps at worst, final and extracted (run 68) | signoff slack, runs 63 and 64; run 68 |
-| Hold, every corner and mode | met | partitions met: +5.0 ps (are_port_w) and +4.7 ps (are_port_s) at worst. Top: -5.3 ps at SS over 8 endpoints and -6.9 ps at FF over 51, final and extracted (run 68) | signoff slack, runs 63 and 64; run 68 |
+| Core clock, setup at SS with 5% OCV | 943.4 ps, met | partitions met: +10.1 ps (are_port_w) and +12.6 ps (are_port_s) by sign-off, all three modes. Top: +1.1 ps, final and extracted, by the flow's report (run 70); +1.1 ps by sign-off on run 70, every mode; -3.9 ps over 1 endpoint by sign-off on run 69; -95.7 ps over 363 at the route stage before the ECO (run 65) | signoff slack, runs 63, 64, 69 and 70; runs 65 and 70 (the run table in runs/) |
+| Link clocks, setup at SS | 1,000 / 1,333.3 ps, met | met on both partitions at both rates and every corner; the top's link groups met, +90.7 ps at worst, final and extracted (run 70) | signoff slack, runs 63 and 64; run 70 |
+| Hold, every corner and mode | met | partitions met: +5.0 ps (are_port_w) and +4.7 ps (are_port_s) at worst. Top: +7.5 ps at SS and +4.5 ps at FF, final and extracted (run 70); met in every mode and corner by sign-off on run 70 (+4.5 ps); met in all nine modes and corners by sign-off on run 69 (+1.7 ps at FF) | signoff slack, runs 63, 64, 69 and 70; run 70 |
 | Ring throughput (`ring_permille`) | 1000 | 1000 | bench workload in signoff's bench check, runs 63 and 64 |
 | Ring cut-through | 10 core cycles at most | 8 by design (FIFO read, three add stages, port output, one top register, P7 input, FIFO write) | port and top RTL, not yet measured by the bench |
-| Utilization | 58% partitions, 52% top | 56.1% (are_port_w) and 55.4% (are_port_s); top 51.7% of the L, routed | `make measure-cells` on runs 63, 64 and 68 |
-| Channels between partitions | 12 um at most | 5.41 um (west column) and 5.63 um (south row) | `make measure-cells` on run 68 |
-| SLVT share | 25% of cells at most | 1.39% (are_port_w) and 1.73% (are_port_s); top 1.1% (663 cells) by the final stage's count | `make measure-cells` on runs 63 and 64; run 68's final report |
+| Utilization | 58% partitions, 52% top | 56.1% (are_port_w) and 55.4% (are_port_s); top 51.7% of the L, routed | `make measure-cells` on runs 63, 64 and 70 |
+| Channels between partitions | 12 um at most | 5.41 um (west column) and 5.63 um (south row) | `make measure-cells` on run 70 |
+| SLVT share | 25% of cells at most | 1.39% (are_port_w) and 1.73% (are_port_s); top 1.07% (671 of 62,808 cells), the engine 1.48% | `make measure-cells` on runs 63, 64 and 70 |
 | Link tree insertion and skew | 420 ps, 80 ps | 369.4 to 402.8 ps with 33.4 ps of skew (are_port_w), 373.5 to 404.0 ps with 30.5 ps (are_port_s), full rate; 368.8 to 402.2 ps and 373.2 to 403.7 ps at the compatibility rate | `make measure-clocks` on runs 63 and 64 |
 | core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | partitions from the pin: 329.9 to 361.6 ps (are_port_w, 31.6 ps of skew) and 312.1 to 342.0 ps (are_port_s, 29.9 ps). The hierarchy spans 575.6 to 692.7 ps, 117.1 ps, and misses both limits (the top's own registers the latest) | `make measure-clocks` on runs 63, 64 and 68 |
-| Static IR drop | 1% partition, 2% top | partitions pass signoff's ir check: 0.83% (VDD) and 0.38% (VSS) on are_port_w, 0.54% and 0.43% on are_port_s; top not yet run | signoff ir, runs 63 and 64 |
+| Static IR drop | 1% partition, 2% top | partitions pass signoff's ir check: 0.83% (VDD) and 0.38% (VSS) on are_port_w, 0.54% and 0.43% on are_port_s; top 1.12% | signoff ir, runs 63, 64 and 69 |
 | Link clock mux pulses | none under 450 ps | shortest 484.6 ps at SS and 494.9 ps at FF (are_port_w), 484.7 and 494.8 ps (are_port_s), 10 switches each way, every word received and sent | `make switch` on runs 63 and 64 |
 | Scan chains | eight a level, flushed | partitions 8 chains of 1,014 to 1,016 flops, flushed clean; top 8 chains of 9,135 to 9,152 flops, 10,252 shift cycles, 8,878 bits compared with no mismatch | `make scan-flush-port_w`, `scan-flush-port_s` on runs 63 and 64; `make scan-flush-top` on run 68 |
 | Four-state reset | no control output unknown after reset | pass on both (port up 23.4 and 34.7 ns after release); the top passes (no control output unknown from 135.0 ns on, every link up 34.7 ns after release) | `make reset-x-port_w`, `reset-x-port_s` on runs 63 and 64; `make reset-x-top` on run 68 |
-| Cells | 25,000 a partition, 18,000 top logic, 218,000 in all | 41,285 and 41,465 routed partitions; top 62,632 routed, 7,165 of them hold cells, without taps and fillers | runs 63 and 64; run 68 |
+| Cells | 25,000 a partition, 18,000 top logic, 218,000 in all | 41,285 and 41,465 routed partitions; top 62,830 routed, 7,354 of them hold cells, without taps and fillers | runs 63 and 64; run 70 |
 
 Figures that rest on the fakeram macros rest on their typical-only timing model and are estimates.
 
 ### Closed and open
 
-In place: the interface specification, the plan, the design review, the bench (twelve runs at the top, all passing, which cover every link cycle of the two windows in which the Interface specification allows either outcome, and a partition bench of six runs in each partition's configuration; signoff's coverage check passes and runs in CI), the protocol models (`make model`, the scheduler with the RTL's eight slots), the flow from synthesis to GDS at every level with content-hashed stages, the designed clock trees, hold repair in every mode in the partitions, the partitions' views from their routed layouts, one corner a session, the switch test, the release test, the scan flush and four-state simulations, the measurement scripts of `flow/measure`, both partitions signed off on the mended RTL, and at the top repair at global route, a post-route ECO with the clock tree held through every repair, and threshold swaps on the routed wires that change no wire (`flow/top_swap.tcl`).
+In place: the interface specification, the plan, the design review, the bench (twelve runs at the top, all passing, which cover every link cycle of the two windows in which the Interface specification allows either outcome, and a partition bench of six runs in each partition's configuration; signoff's coverage check passes and runs in CI), the protocol models (`make model`, the scheduler with the RTL's eight slots), the flow from synthesis to GDS at every level with content-hashed stages, the designed clock trees, hold repair in every mode in the partitions, the partitions' views from their routed layouts, one corner a session, the switch test, the release test, the scan flush and four-state simulations, the measurement scripts of `flow/measure`, both partitions signed off on the mended RTL, and at the top repair at global route, a post-route ECO with the clock tree held through every repair, threshold swaps on the routed wires that change no wire (`flow/top_swap.tcl`), and the last repair on only what sign-off's modes and corners fail, in rounds, each routing the whole top again (`flow/top_fix.tcl`).
 Open, in the order of the work:
 
-- The top's last violations (run 68, by the final stage's report; Top level: repair after routing, section Run 65's ECO with threshold swaps, final stage and GDS): core_clk setup -10.4 ps over 5 endpoints, the worst from `u_port7`'s core output through five repeaters, already SLVT, into a clock gate copy's enable of `reduce_transmit.hold_register`, the next two scan inputs into `u_port0`; hold -5.3 ps at SS over 8 endpoints and -6.9 ps at FF over 51, partition outputs such as `u_port3`'s `core_sum_data` straight into the chain slices' skid registers, whose legs the ECO's first round sized on the route stage's wires; 8 pins over the slew limit, up to 347.8 ps against 320 ps, the scan enables of seven clock gate copies of `chain[0].slice`; and one M6 short of a top net against `u_port1`'s obstruction at x 116.92 um, the west partitions' edge, which runs 42, 47 and 60 also had. No swap is left that mends them: they need new cells and wires. The ECO's second round, which would place them, did not converge on this layout (its detailed route restarted three times on DRT-1231 and then stood at about 10,800 violations); `make TOP_ECO_ROUNDS=2 top-final` runs it, on the flow of commit 34374a7. No smaller scripted ECO for the last few endpoints exists yet.
-- The top's clock-pin slew at TT: 84.9 ps against 60 ps on 2,940 register pins behind clock gate copies of 32 flops on run 47; the flow now makes copies of at most 16 flops, and sign-off's clocks check on run 68 had not ended at landing, so signoff/pending keeps run 47's rows.
+- The top's routing and layout checks. Run 70's route left one M6 short of a top net (`net27533`) against `u_port1`'s obstruction at x 116.92 um, the west partitions' edge, which runs 42, 47, 60, 67 and 68 also had and run 69's route did not; no stage mends it yet besides a whole route that happens to clear it. Sign-off's routing check on run 70 ran beside its timing group and had not ended at landing. Macros, lvs, drc, antenna (N/A on this kit), crossings, sdc, constrained, exceptions and the project checks have no verdict on run 70, and routing, macros and lvs none on run 69, whose routing check the out-of-memory killer ended twice (it held 28 GB beside the other work).
 - The top's core tree across the hierarchy misses both limits: 575.6 to 692.7 ps, a span of 117.1 ps, against 595 ps and 100 ps (`make measure-clocks` on run 68; run 46 read 575.2 to 685.6 ps). The top's own registers reach the latest (`gather_transmit.write_data`, 692.7 ps) and the partitions' registers the earliest (from 575.6 ps); every partition's own link and core trees pass.
-- The top's electrical port_buffers item, a 'tool:' row of signoff/pending: sign-off reads each partition as its timing view and counts the 4,152 top ports wired straight to partition pins as meeting logic with no buffer, where `make measure-ports` shows a buffer behind every such pin (run 68: 87 ports meet a buffer at the top, 4,152 a buffered partition port, 16 a partition's clock input, none fails). Tried again with signoff 1.6d on run 68's final layout, it read the same 4,152 ports.
-- The top's whole `signoff run` has never completed. The attempt on the first pass was ended by the out-of-memory killer in drc, which alone takes about 6.5 hours; the run needs the machine to itself (about 40 GB) and about seven hours, more than a session leaves after a layout. On run 68 its checks ran in groups with `--only`, each ending in SIGNOFF PARTIAL, and drc, ir, power, antenna, rtl, sdc, constrained, exceptions and the project checks did not run (Top level: repair after routing, section Sign-off on run 68). Flat timing across the hierarchy (`make measure-flat`) has not run on run 68; on run 47 it read -65.1 ps of setup and -6.2 ps of hold at SS.
+- The top's electrical port_buffers item, a 'tool:' row of signoff/pending: sign-off reads each partition as its timing view and counts the 4,152 top ports wired straight to partition pins as meeting logic with no buffer, where `make measure-ports` shows a buffer behind every such pin (run 70: 87 ports meet a buffer at the top, 4,152 a buffered partition port, 16 a partition's clock input, none fails). Tried again with signoff 1.6d on the final layouts of runs 69 and 70, it read the same 4,152 ports; `make measure-ports` passes on run 70.
+- The top's whole `signoff run` has never completed. The attempt on the first pass was ended by the out-of-memory killer in drc, which alone takes about 6.5 hours; the run needs the machine to itself (about 40 GB) and about seven hours, more than a session leaves after a layout. On runs 68 to 70 its checks ran in groups with `--only`, each ending in SIGNOFF PARTIAL or, on run 69, FAIL (Top level: repair after routing, sections Sign-off on run 68, 69 and 70); drc has not run on any of them. Flat timing across the hierarchy (`make measure-flat`) has not run since run 47, where it read -65.1 ps of setup and -6.2 ps of hold at SS. The scan flush, the four-state reset simulation and `make measure-clocks` ran on run 68, not on runs 69 or 70, whose last repair added 198 cells and routed the top again, and whose clock tree differs from run 68's only in one clock gate's flavour.
 - Power-up from every start state. The mend of the mux's turn holds from the start state of the bench's `power_up` run, but not from every start state. In 20,000 random power-ups of are_port_w for each rate and start (`python3 tests/cases/power_up/run_power_up.py --runs 20000`, outside CI; RTL repairs, section Random power-ups), no link output was sampled high at the ninth edge on the mended RTL (14 of 40,000 at `lnk_rate` 0 before it), but the outputs changed off the selected clock's edges in 8.7% to 75% of the power-ups, on both versions: at `lnk_rate` 0 the compatibility gate still opens in reset where a stage of `mux_c_rate_sync` or `mux_c_reset_sync` powers up holding its turn, at `lnk_rate` 1 the full-rate request still holds the random start flag and opens its gate in 77% to 92% of the power-ups, and where both enables power up at 1 (about a quarter) both gates stay open until the stop, for up to 8.0 ns, with link clock pulses down to 0.05 ps in reset. The Interface specification's rule that the link pins change only on the selected clock's edges is therefore not met at power-up. By reading the RTL, taking the start flag out of both requests while `lnk_rst_n` is low would remove the `lnk_rate` 1 case; that change has not been made, because it would take both signed-off partitions through layout and sign-off again. Enables that power up at 1 cannot be mended by synchronous logic.
 - One mutant survives sign-off's mutants check on each partition, `'~|f_active' stuck at 0` in the link clock's stop logic, which no zero-delay simulation can show at the partition's pins; the timed release test kills it (`make release-case-mutant` on run 63: `lnk_clk_ready` early at 7 of 12 offsets at SS and 5 at FF). Two mutants survive at the top and are argued, not tested, to be invisible at the pins: `lane_add` reset to 1 in the header parser and `'~|c_active' stuck at 0` (Port partitions to GDS, fourth pass, section Bench). The inverted test mux input is caught only by the test-mode bench, which a release run does not count.
 - The bench's `rate_switch` run also changes `lnk_rate` back once `lnk_clk_ready` has fallen, which the Interface specification now forbids, and the Murphi models allow that change back and hold the link reset until the clock has stopped rather than for twelve edges (Protocol models, Decisions).
