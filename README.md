@@ -60,7 +60,7 @@ Figures that rest on the fakeram macros rest on their typical-only timing model 
 In place: the interface specification, the plan, the design review, the bench (twelve runs at the top, all passing, which cover every link cycle of the two windows in which the Interface specification allows either outcome, and a partition bench of six runs in each partition's configuration; signoff's coverage check passes and runs in CI), the protocol models (`make model`, the scheduler with the RTL's eight slots), the flow from synthesis to GDS at every level with content-hashed stages, the designed clock trees, hold repair in every mode in the partitions, the partitions' views from their routed layouts, one corner a session, the switch test, the release test, the scan flush and four-state simulations, the measurement scripts of `flow/measure`, both partitions signed off on the mended RTL, and at the top repair at global route, a post-route ECO with the clock tree held through every repair, threshold swaps on the routed wires that change no wire (`flow/top_swap.tcl`), and the last repair on only what sign-off's modes and corners fail, in rounds, each routing the whole top again (`flow/top_fix.tcl`).
 Open, in the order of the work:
 
-- The top's routing and layout checks. Run 70's route left one M6 short of a top net (`net27533`) against `u_port1`'s obstruction at x 116.92 um, the west partitions' edge, which runs 42, 47, 60, 67 and 68 also had and run 69's route did not; no stage mends it yet besides a whole route that happens to clear it. Sign-off's routing check on run 70 ran beside its timing group and had not ended at landing; its tile reports by then held 93 design-rule markers of its own (end-of-line, corner and metal spacing, minimum width, 3 shorts) where the router had reported one violation, with no verdict printed (Top level: repair after routing, section Sign-off on run 70). Macros, lvs, drc, antenna (N/A on this kit), crossings, sdc, constrained, exceptions and the project checks have no verdict on run 70, and routing, macros and lvs none on run 69, whose routing check the out-of-memory killer ended twice (it held 28 GB beside the other work).
+- The top's routing and layout checks. Run 70's route left one M6 short of a top net (`net27533`) against `u_port1`'s obstruction at x 116.92 um, the west partitions' edge, which runs 42, 47, 60, 67 and 68 also had and run 69's route did not; no stage mends it yet besides a whole route that happens to clear it. Sign-off's routing check on run 70 fails 5 of 6 items on that one short alone, with no open net (3,871 s; Top level: repair after routing, section Sign-off on run 70); the short is a row of signoff/pending. Macros, lvs, drc, antenna (N/A on this kit), crossings, sdc, constrained, exceptions and the project checks have no verdict on run 70, and routing, macros and lvs none on run 69, whose routing check the out-of-memory killer ended twice (it held 28 GB beside the other work).
 - The top's core tree across the hierarchy misses both limits: 575.6 to 692.7 ps, a span of 117.1 ps, against 595 ps and 100 ps (`make measure-clocks` on run 68; run 46 read 575.2 to 685.6 ps). The top's own registers reach the latest (`gather_transmit.write_data`, 692.7 ps) and the partitions' registers the earliest (from 575.6 ps); every partition's own link and core trees pass.
 - The top's electrical port_buffers item, a 'tool:' row of signoff/pending: sign-off reads each partition as its timing view and counts the 4,152 top ports wired straight to partition pins as meeting logic with no buffer, where `make measure-ports` shows a buffer behind every such pin (run 70: 87 ports meet a buffer at the top, 4,152 a buffered partition port, 16 a partition's clock input, none fails). Tried again with signoff 1.6d on the final layouts of runs 69 and 70, it read the same 4,152 ports; `make measure-ports` passes on run 70.
 - The top's whole `signoff run` has never completed. The attempt on the first pass was ended by the out-of-memory killer in drc, which alone takes about 6.5 hours; the run needs the machine to itself (about 40 GB) and about seven hours, more than a session leaves after a layout. On runs 68 to 70 its checks ran in groups with `--only`, each ending in SIGNOFF PARTIAL or, on run 69, FAIL (Top level: repair after routing, sections Sign-off on run 68, 69 and 70); drc has not run on any of them. Flat timing across the hierarchy (`make measure-flat`) has not run since run 47, where it read -65.1 ps of setup and -6.2 ps of hold at SS. The scan flush, the four-state reset simulation and `make measure-clocks` ran on run 68, not on runs 69 or 70, whose last repair added 198 cells and routed the top again, and whose clock tree differs from run 68's only in one clock gate's flavour.
