@@ -66,7 +66,8 @@ A port's link clocks must run around a link reset and a rate change as follows, 
 The selected clock must run for at least eight edges after ``p<i>_lnk_rst_n`` falls, and the clock that ``p<i>_lnk_rate`` selects while the reset is low.
 Both link clocks of a port must run from the release of ``p<i>_lnk_rst_n`` until ``p<i>_lnk_clk_ready`` is high, at either rate, because the port restarts on ``lnk_f_clk``.
 During a rate change both clocks must run until ``p<i>_lnk_clk_ready`` is high again.
-The mux never gives a pulse shorter than the shorter phase of the two clocks, which assumes that the controller's clocks have a duty cycle near 50%.
+Out of the power-up reset the mux never gives a pulse shorter than the shorter phase of the two clocks, which assumes that the controller's clocks have a duty cycle near 50%.
+In the power-up reset either gate can open, both together for up to 8 ns, and the link clock can then carry pulses of any length.
 
 Resets
 ------

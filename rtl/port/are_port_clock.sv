@@ -1,9 +1,9 @@
 // Glitch-free link clock mux with its enable logic on the raw link clocks, then the scan test mux.
-// Each raw clock has its own enable flop behind a clock gate, and an enable rises only after the other clock's
-// enable, synchronized into this clock, has been seen low, so the two gated clocks never overlap and every output
-// pulse is a whole phase of one raw clock. The select comes from the link side, which quiesces before it changes.
-// After reset the full-rate clock always starts first, because the link side's select is unknown until that side
-// has been clocked in reset. In reset the clock that lnk_rate selects runs, and it stops only once the link side
+// Each raw clock has its own enable flop behind a clock gate, and an enable rises only after the other clock's enable,
+// synchronized into this clock, has been seen low, so out of the power-up reset the two gated clocks never overlap and
+// every output pulse is a whole phase of one raw clock. The select comes from the link side, which quiesces before it
+// changes. After reset the full-rate clock always starts first, because the link side's select is unknown until that
+// side has been clocked in reset. In reset the clock that lnk_rate selects runs, and it stops only once the link side
 // is seen in reset with its three link outputs low. Every flop here runs on a raw clock and stays out of scan (mux_*).
 module are_port_clock (
   input  logic lnk_f_clk,
