@@ -80,6 +80,8 @@ Run  Commit   Level       Stage       WNS       TNS        Hold   Overflow  DRC 
 68   34374a7  are_top     GDS         -10.4     -21.8      -6.9   -         1    -               top_closure.rst
 69   92aff2f  are_top     GDS         -3.9      -3.9       +1.7   -         0    -               top_closure.rst
 70   27ad598  are_top     GDS         +1.1      0          +4.5   -         1    -               top_closure.rst
+71   be253dc  are_top     mend        -         -          -      -         6    -               top_closure.rst
+72   be253dc  are_top     mend        -         -          -      -         16   -               top_closure.rst
 ===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
 
 Run 5 used a constraint file with core_clk alone, since the partitions had no timing views yet.
@@ -129,3 +131,5 @@ Run 67 is run 65's first ECO round: its repair session on the flow of commit 70a
 Run 68 takes run 67 through the swaps, the final stage and the GDS with ``make THREADS=14 top-final`` at commit 34374a7, on four threads (``TOP_THREADS``, as run 65) (one ECO round, ``TOP_ECO_ROUNDS`` = 1), after the second round of commit e05f047 was stopped in a detailed route that did not converge; its figures are the final stage's own, extracted, and its one DRC is run 67's short.
 Run 69 is the first round of the last repair (``flow/top_fix.tcl`` of commit 92aff2f) on run 68's last swaps, by hand with the Makefile's commands in the build folder, its route with 14 threads (``TOP_THREADS=14``), and then ``make THREADS=14 TOP_THREADS=14 top-final`` from the final stage; its figures are the final stage's own, extracted, and its routes' first attempt, routing only the changed nets, was stopped after three DRT-1231 stops (Top level: repair after routing, section The last repair).
 Run 70 is the last repair's second round (commit fc8eaf2, the gates step of commit 27ad598) on run 69's first round, by hand with the Makefile's commands in the build folder with ten threads, and then ``make THREADS=14 TOP_THREADS=14 top-final`` from the final stage; its figures are the final stage's own, extracted, and its one DRC is the M6 short against ``u_port1``'s obstruction that runs 42, 47, 60, 67 and 68 also had.
+Run 71 is the trial mend of that short (``flow/top_mend.tcl`` of commit be253dc, outside the flow) on run 70's ``5_fix.odb``, by hand with the Makefile's variables and eight threads; it was not timed, its 6 DRCs are its own detailed route's, and it was not taken on (Top level: repair after routing, section A trial mend of the M6 short).
+Run 72 is a variant of that script on the same database, with M7 barred in the strip as well and the strips made before the incremental global route, not committed; it was stopped in its detailed route's nineteenth iteration at 16 DRCs, and was not taken on (same section).

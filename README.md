@@ -18,8 +18,8 @@ Three RTL changes have followed: the sum slice's ready into flops only (commit 6
 The mends make the transmit FIFO's zero fill follow the data flits left after the cycle's launch, so a packet that leaves whole as a core reset reaches the link side is not followed by zero flits; give the link clock mux's turn in reset to the clock that `lnk_rate` selects, so that at power-up at `lnk_rate` 0 a start flag and select that are not yet reset no longer give the compatibility gate the turn (the mux's own synchronizers and enables still can, as the open list says); and clear `run` on an abandon only when a port reset caused it, so that CTRL `run` 0 and `run` 1 in one CONFIG packet restart the schedule.
 The same commit holds the partitions' link outputs 40 ps after the edge at the partition edge, as the requirements give, in place of 30 ps.
 
-**Partitions.** Both were built from synthesis on the mended RTL, on an empty build folder (runs 63 and 64, at commit eef04bd; `make` at later commits takes the same stages, since commit 70a2672 changes only a comment and the synthesized netlists are byte for byte the same).
-Each meets every clock in all three modes by the flow's own report (setup +10.0 ps and +10.2 ps at SS, hold +5.0 ps and +4.7 ps at FF), and its whole `signoff run signoff/NAME.toml -j 3 --record` ends in SIGNOFF PASS with 26 checks passed, lvs, drc, slack in all three modes, electrical, clocks, crossings, equivalence, gatesim, coverage, mutants and ir among them, and signoff/pending holds no row of either.
+**Partitions.** Both were built from synthesis on the mended RTL, on an empty build folder (runs 63 and 64, at commit eef04bd; `make` at later commits takes the same stages, since commits 70a2672 and 7e1c955 change only comments and the synthesized netlists are byte for byte the same).
+Each meets every clock in all three modes by the flow's own report (setup +10.0 ps and +10.2 ps at SS, hold +5.0 ps and +4.7 ps at FF), and its whole `signoff run signoff/NAME.toml -j 3 --record` ends in SIGNOFF PASS with 26 checks passed, lvs, drc, slack in all three modes, electrical, clocks, crossings, equivalence, gatesim, coverage, mutants and ir among them, and signoff/pending holds no row of either. Both whole runs were made again on the same layouts at commit 7e1c955, whose comment in `are_port_clock` sign-off's levels check counts as a change of input though the synthesized netlists are byte for byte the same, and both end in SIGNOFF PASS again with the same figures.
 On the same layouts the project's own scripts pass: `make measure-clocks` and `measure-cells` on the partitions, the scan flush of all eight chains and the four-state reset simulation of each, the link clock mux switch test and the link reset release test at SS and FF (Port partitions on the mended RTL).
 The command's notes stand beside the verdict: its drc deck runs on 36 of the die's 132 windows, asap7 has no LVS deck (lvs traces metal and vias to the cells' pins), ir is static with ideal supplies at the partition's pins, and its mutants check runs only the zero-delay bench.
 
@@ -27,9 +27,11 @@ The command's notes stand beside the verdict: its drc deck runs on 36 of the die
 The threshold swaps (`flow/top_swap.tcl`, commit e05f047) change only cell flavours, which share footprint and pins, so no wire changes: on run 65's route stage they alone took setup from -95.7 ps over 363 endpoints to +10.0 ps with 422 cells (run 66), and on the ECO's first round from -128.5 ps over 299 endpoints to -10.4 ps over 5 with 320 cells. The ECO's second round did not converge on this layout, so the flow takes one round by default (`TOP_ECO_ROUNDS`, commit 34374a7).
 The last repair (`flow/top_fix.tcl`, commits 92aff2f, fc8eaf2 and 27ad598) edits only what sign-off's modes and corners fail: each mode's hold paths under 5 ps at SS, TT and FF, each in a session of its own; setup and electrical repair on the failing endpoints; load splits on the nets that extraction puts over the slew limit; a hold leg on each listed path; then a route of the whole top on its guides, since routing only the changed nets stopped three times on pins that no edit touched (DRT-1231); and, after its last round, a faster flavour for a clock gate whose enable still misses setup, kept only where the top's worst setup rises and its worst hold does not fall. Its first round is run 69 and its second run 70 (Top level: repair after routing, sections The last repair and Second round).
 By the final stage's own report, extracted, run 70 meets core_clk setup with +1.1 ps and hold with +7.5 ps at SS and +4.5 ps at FF (the gates step read +7.6 ps at TT), meets every link clock with at least 90.7 ps, and has no pin over the slew limit; its route left one violation, the M6 short of one top net against `u_port1`'s obstruction at x 116.92 um that runs 42, 47, 60, 67 and 68 also had and run 69 did not; the detour check finds none of 71,520 nets over its limit.
-Sign-off's timing group on run 70 (slack, electrical, corners, parasitics, `-j 3`) passes slack in all 54 items, setup and hold in every mode at SS, TT and FF (setup +1.1 ps, hold +4.5 ps, its figures), corners and parasitics, and electrical but for the port_buffers 'tool:' row (18 of 19): run 70 is the first top layout on which sign-off finds no timing or slew miss (Top level: repair after routing, section Sign-off on run 70). So the top is still not signed off: its routing, macros, lvs, drc and the other checks have no verdict on run 70, and its whole run has never completed.
-On run 69, one round before, sign-off's groups passed parasitics, corners, power (338.9 mW on the bench's workload), ir (1.12% of drop against 2%), structure, equivalence, gatesim, rtl, placement and grid, and clocks failed only on the three pending rows of run 47's clock-pin slew at TT, under which nothing fails now (the rows are taken out); its slack met hold in all nine modes and corners and missed setup by 3.9 ps on one clock gate enable, and 10 pins were over the slew limit (section Sign-off on run 69). Its routing check was killed twice by the out-of-memory killer (28 GB beside the other work), so routing, macros and lvs have no verdict on it.
-Lock, design, size, bench (32 of 32), coverage and mutants pass on the same RTL (run 68's function group); drc, antenna (N/A on this kit), crossings, sdc, constrained, exceptions and the project checks have not run on runs 69 or 70.
+Sign-off's timing group on run 70 (slack, electrical, corners, parasitics, `-j 3`) passes slack in all 54 items, setup and hold in every mode at SS, TT and FF (setup +1.1 ps, hold +4.5 ps, its figures), corners and parasitics, and electrical but for the port_buffers 'tool:' row (18 of 19): run 70 is the first top layout on which sign-off finds no timing or slew miss (Top level: repair after routing, section Sign-off on run 70).
+On run 70 sign-off's other groups, each run with `--only` on a fixed copy of its final files, pass macros (19 of 19), placement, grid, size, structure, equivalence, rtl, gatesim (24 of 24), crossings, sdc, constrained, exceptions and levels (once both partitions' whole runs were made again, as above); its routing check fails on the router's one M6 short alone (a row of signoff/pending); LVS_STATUS (Top level: repair after routing, sections Sign-off on run 70 and Sign-off's other groups on run 70).
+Power (338.9 mW on the bench's workload) and ir (1.12% of drop against 2%) passed on run 69, one round before, and have not run on run 70.
+Lock, design, size, bench (32 of 32), coverage and mutants pass on the same RTL (run 68's function group); drc has run on no top layout, and antenna is N/A on this kit.
+So the top is not signed off: the M6 short stands, drc has no verdict, and the whole run has never completed.
 The top's whole `signoff run` has never completed: its drc alone takes about 6.5 hours.
 
 The table gives the targets of the specification against what has been measured, with the run that measured each figure.
@@ -37,20 +39,20 @@ The partitions' figures come from runs 63 and 64, on the mended RTL; the top's f
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943.4 ps, met | partitions met: +10.1 ps (are_port_w) and +12.6 ps (are_port_s) by sign-off, all three modes. Top: +1.1 ps, final and extracted, by the flow's report (run 70); +1.1 ps by sign-off on run 70, every mode; -3.9 ps over 1 endpoint by sign-off on run 69; -95.7 ps over 363 at the route stage before the ECO (run 65) | signoff slack, runs 63, 64, 69 and 70; runs 65 and 70 (the run table in runs/) |
+| Core clock, setup at SS with 5% OCV | 943.4 ps, met | partitions met: +10.1 ps (are_port_w) and +12.6 ps (are_port_s) by sign-off, all three modes. Top: +1.1 ps, final and extracted, by the flow's report (run 70); +1.1 ps by sign-off on run 70, every mode; -3.9 ps over 1 endpoint by sign-off on run 69; -95.7 ps over 363 at the route stage before the ECO (run 65). Flat across the hierarchy: -26.3 ps over 69 endpoints, all into `u_port0` but one, a row of signoff/pending | signoff slack, runs 63, 64, 69 and 70; runs 65 and 70 (the run table in runs/); `make measure-flat` on run 70 |
 | Link clocks, setup at SS | 1,000 / 1,333.3 ps, met | met on both partitions at both rates and every corner; the top's link groups met, +90.7 ps at worst, final and extracted (run 70) | signoff slack, runs 63 and 64; run 70 |
-| Hold, every corner and mode | met | partitions met: +5.0 ps (are_port_w) and +4.7 ps (are_port_s) at worst. Top: +7.5 ps at SS and +4.5 ps at FF, final and extracted (run 70); met in every mode and corner by sign-off on run 70 (+4.5 ps); met in all nine modes and corners by sign-off on run 69 (+1.7 ps at FF) | signoff slack, runs 63, 64, 69 and 70; run 70 |
+| Hold, every corner and mode | met | partitions met: +5.0 ps (are_port_w) and +4.7 ps (are_port_s) at worst. Top: +7.5 ps at SS and +4.5 ps at FF, final and extracted (run 70); met in every mode and corner by sign-off on run 70 (+4.5 ps); met in all nine modes and corners by sign-off on run 69 (+1.7 ps at FF). Flat across the hierarchy: -10.3 ps at SS and -6.5 ps at FF (func_full, func_compat), -10.2 and -7.2 ps (scan_shift), at the top's chain slices, a row of signoff/pending | signoff slack, runs 63, 64, 69 and 70; run 70; `make measure-flat` on run 70 |
 | Ring throughput (`ring_permille`) | 1000 | 1000 | bench workload in signoff's bench check, runs 63 and 64 |
 | Ring cut-through | 10 core cycles at most | 8 by design (FIFO read, three add stages, port output, one top register, P7 input, FIFO write) | port and top RTL, not yet measured by the bench |
 | Utilization | 58% partitions, 52% top | 56.1% (are_port_w) and 55.4% (are_port_s); top 51.7% of the L, routed | `make measure-cells` on runs 63, 64 and 70 |
 | Channels between partitions | 12 um at most | 5.41 um (west column) and 5.63 um (south row) | `make measure-cells` on run 70 |
 | SLVT share | 25% of cells at most | 1.39% (are_port_w) and 1.73% (are_port_s); top 1.07% (671 of 62,808 cells), the engine 1.48% | `make measure-cells` on runs 63, 64 and 70 |
 | Link tree insertion and skew | 420 ps, 80 ps | 369.4 to 402.8 ps with 33.4 ps of skew (are_port_w), 373.5 to 404.0 ps with 30.5 ps (are_port_s), full rate; 368.8 to 402.2 ps and 373.2 to 403.7 ps at the compatibility rate | `make measure-clocks` on runs 63 and 64 |
-| core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | partitions from the pin: 329.9 to 361.6 ps (are_port_w, 31.6 ps of skew) and 312.1 to 342.0 ps (are_port_s, 29.9 ps). The hierarchy spans 575.6 to 692.7 ps, 117.1 ps, and misses both limits (the top's own registers the latest) | `make measure-clocks` on runs 63, 64 and 68 |
+| core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | partitions from the pin: 329.9 to 361.6 ps (are_port_w, 31.6 ps of skew) and 312.1 to 342.0 ps (are_port_s, 29.9 ps). The hierarchy spans 575.7 to 693.1 ps, 117.3 ps, and misses both limits (the top's own registers the latest); a row of signoff/pending | `make measure-clocks` on runs 63, 64 and 70 |
 | Static IR drop | 1% partition, 2% top | partitions pass signoff's ir check: 0.83% (VDD) and 0.38% (VSS) on are_port_w, 0.54% and 0.43% on are_port_s; top 1.12% | signoff ir, runs 63, 64 and 69 |
 | Link clock mux pulses | none under 450 ps | shortest 484.6 ps at SS and 494.9 ps at FF (are_port_w), 484.7 and 494.8 ps (are_port_s), 10 switches each way, every word received and sent | `make switch` on runs 63 and 64 |
-| Scan chains | eight a level, flushed | partitions 8 chains of 1,014 to 1,016 flops, flushed clean; top 8 chains of 9,135 to 9,152 flops, 10,252 shift cycles, 8,878 bits compared with no mismatch | `make scan-flush-port_w`, `scan-flush-port_s` on runs 63 and 64; `make scan-flush-top` on run 68 |
-| Four-state reset | no control output unknown after reset | pass on both (port up 23.4 and 34.7 ns after release); the top passes (no control output unknown from 135.0 ns on, every link up 34.7 ns after release) | `make reset-x-port_w`, `reset-x-port_s` on runs 63 and 64; `make reset-x-top` on run 68 |
+| Scan chains | eight a level, flushed | partitions 8 chains of 1,014 to 1,016 flops, flushed clean; top 8 chains of 9,135 to 9,152 flops, 10,252 shift cycles, 8,878 bits compared with no mismatch | `make scan-flush-port_w`, `scan-flush-port_s` on runs 63 and 64; `make scan-flush-top` on run 70 |
+| Four-state reset | no control output unknown after reset | pass on both (port up 23.4 and 34.7 ns after release); the top passes (no control output unknown from 135.0 ns on, every link up 34.7 ns after release) | `make reset-x-port_w`, `reset-x-port_s` on runs 63 and 64; `make reset-x-top` on run 70 |
 | Cells | 25,000 a partition, 18,000 top logic, 218,000 in all | 41,285 and 41,465 routed partitions; top 62,830 routed, 7,354 of them hold cells, without taps and fillers | runs 63 and 64; run 70 |
 
 Figures that rest on the fakeram macros rest on their typical-only timing model and are estimates.
@@ -60,10 +62,11 @@ Figures that rest on the fakeram macros rest on their typical-only timing model 
 In place: the interface specification, the plan, the design review, the bench (twelve runs at the top, all passing, which cover every link cycle of the two windows in which the Interface specification allows either outcome, and a partition bench of six runs in each partition's configuration; signoff's coverage check passes and runs in CI), the protocol models (`make model`, the scheduler with the RTL's eight slots), the flow from synthesis to GDS at every level with content-hashed stages, the designed clock trees, hold repair in every mode in the partitions, the partitions' views from their routed layouts, one corner a session, the switch test, the release test, the scan flush and four-state simulations, the measurement scripts of `flow/measure`, both partitions signed off on the mended RTL, and at the top repair at global route, a post-route ECO with the clock tree held through every repair, threshold swaps on the routed wires that change no wire (`flow/top_swap.tcl`), and the last repair on only what sign-off's modes and corners fail, in rounds, each routing the whole top again (`flow/top_fix.tcl`).
 Open, in the order of the work:
 
-- The top's routing and layout checks. Run 70's route left one M6 short of a top net (`net27533`) against `u_port1`'s obstruction at x 116.92 um, the west partitions' edge, which runs 42, 47, 60, 67 and 68 also had and run 69's route did not; no stage mends it yet besides a whole route that happens to clear it. Sign-off's routing check on run 70 fails 5 of 6 items on that one short alone, with no open net (3,871 s; Top level: repair after routing, section Sign-off on run 70); the short is a row of signoff/pending. Macros, lvs, drc, antenna (N/A on this kit), crossings, sdc, constrained, exceptions and the project checks have no verdict on run 70, and routing, macros and lvs none on run 69, whose routing check the out-of-memory killer ended twice (it held 28 GB beside the other work).
-- The top's core tree across the hierarchy misses both limits: 575.6 to 692.7 ps, a span of 117.1 ps, against 595 ps and 100 ps (`make measure-clocks` on run 68; run 46 read 575.2 to 685.6 ps). The top's own registers reach the latest (`gather_transmit.write_data`, 692.7 ps) and the partitions' registers the earliest (from 575.6 ps); every partition's own link and core trees pass.
+- The top's routing and layout checks. Run 70's route left one M6 short of a top net (`net27533`) against `u_port1`'s obstruction at x 116.92 um, the west partitions' edge, which runs 42, 47, 60, 67 and 68 also had and run 69's route did not. Sign-off's routing check on run 70 fails 5 of 6 items on that one short alone, with no open net (3,871 s); the short is a row of signoff/pending. Two trials that route that net again alone, with the cut layers (run 71) and then M7 too (run 72) barred along the partition's edge, left 6 and 16 violations, so no stage mends it yet besides a whole route that happens to clear it (`flow/top_mend.tcl`, outside the flow; Top level: repair after routing, section A trial mend of the M6 short). drc has no verdict on any top layout; LVS_OPEN
+- The top's core tree across the hierarchy misses both limits: 575.7 to 693.1 ps, a span of 117.3 ps, against 595 ps and 100 ps (`make measure-clocks` on run 70; run 46 read 575.2 to 685.6 ps, before the RTL repairs). The top's own registers reach the latest (`gather_transmit.write_data`, 693.1 ps), the SRAM clock pins span 614.6 to 679.4 ps and the partitions' registers 575.7 to 623.0 ps; every partition's own link and core trees pass. The miss is a row of signoff/pending (`measure-clocks`).
+- Flat timing across the hierarchy misses on run 70 (`make measure-flat`, Top level: repair after routing, section The project's scripts on run 70): core_clk setup -26.3 ps over 69 endpoints at SS, all on paths from the top's registers into `u_port0` but one, and hold -10.3 ps at SS and -6.5 ps at FF (-10.2 and -7.2 ps in scan_shift) at the top's chain slices, where sign-off's slack on the partitions' timing views meets the same paths; the gap between the views and the flat netlist has not been traced. The miss is a row of signoff/pending (`measure-flat`).
 - The top's electrical port_buffers item, a 'tool:' row of signoff/pending: sign-off reads each partition as its timing view and counts the 4,152 top ports wired straight to partition pins as meeting logic with no buffer, where `make measure-ports` shows a buffer behind every such pin (run 70: 87 ports meet a buffer at the top, 4,152 a buffered partition port, 16 a partition's clock input, none fails). Tried again with signoff 1.6d on the final layouts of runs 69 and 70, it read the same 4,152 ports; `make measure-ports` passes on run 70.
-- The top's whole `signoff run` has never completed. The attempt on the first pass was ended by the out-of-memory killer in drc, which alone takes about 6.5 hours; the run needs the machine to itself (about 40 GB) and about seven hours, more than a session leaves after a layout. On runs 68 to 70 its checks ran in groups with `--only`, each ending in SIGNOFF PARTIAL or, on run 69, FAIL (Top level: repair after routing, sections Sign-off on run 68, 69 and 70); drc has not run on any of them. Flat timing across the hierarchy (`make measure-flat`) has not run since run 47, where it read -65.1 ps of setup and -6.2 ps of hold at SS. The scan flush, the four-state reset simulation and `make measure-clocks` ran on run 68, not on runs 69 or 70, whose last repair added 198 cells and routed the top again, and whose clock tree differs from run 68's only in one clock gate's flavour.
+- The top's whole `signoff run` has never completed. The attempt on the first pass was ended by the out-of-memory killer in drc, which alone takes about 6.5 hours; the run needs the machine to itself (about 40 GB) and about seven hours, more than a session leaves after a layout. On runs 68 to 70 its checks ran in groups with `--only`, each ending in SIGNOFF PARTIAL or, on run 69, FAIL (Top level: repair after routing, sections Sign-off on run 68, 69 and 70); drc has not run on any of them. The scan flush and the four-state reset simulation pass on run 70's netlist.
 - Power-up from every start state. The mend of the mux's turn holds from the start state of the bench's `power_up` run, but not from every start state. In 20,000 random power-ups of are_port_w for each rate and start (`python3 tests/cases/power_up/run_power_up.py --runs 20000`, outside CI; RTL repairs, section Random power-ups), no link output was sampled high at the ninth edge on the mended RTL (14 of 40,000 at `lnk_rate` 0 before it), but the outputs changed off the selected clock's edges in 8.7% to 75% of the power-ups, on both versions: at `lnk_rate` 0 the compatibility gate still opens in reset where a stage of `mux_c_rate_sync` or `mux_c_reset_sync` powers up holding its turn, at `lnk_rate` 1 the full-rate request still holds the random start flag and opens its gate in 77% to 92% of the power-ups, and where both enables power up at 1 (about a quarter) both gates stay open until the stop, for up to 8.0 ns, with link clock pulses down to 0.05 ps in reset. The Interface specification's rule that the link pins change only on the selected clock's edges is therefore not met at power-up. By reading the RTL, taking the start flag out of both requests while `lnk_rst_n` is low would remove the `lnk_rate` 1 case; that change has not been made, because it would take both signed-off partitions through layout and sign-off again. Enables that power up at 1 cannot be mended by synchronous logic.
 - One mutant survives sign-off's mutants check on each partition, `'~|f_active' stuck at 0` in the link clock's stop logic, which no zero-delay simulation can show at the partition's pins; the timed release test kills it (`make release-case-mutant` on run 63: `lnk_clk_ready` early at 7 of 12 offsets at SS and 5 at FF). Two mutants survive at the top and are argued, not tested, to be invisible at the pins: `lane_add` reset to 1 in the header parser and `'~|c_active' stuck at 0` (Port partitions to GDS, fourth pass, section Bench). The inverted test mux input is caught only by the test-mode bench, which a release run does not count.
 - The bench's `rate_switch` run also changes `lnk_rate` back once `lnk_clk_ready` has fallen, which the Interface specification now forbids, and the Murphi models allow that change back and hold the link reset until the clock has stopped rather than for twelve edges (Protocol models, Decisions).
