@@ -28,10 +28,10 @@ The threshold swaps (`flow/top_swap.tcl`, commit e05f047) change only cell flavo
 The last repair (`flow/top_fix.tcl`, commits 92aff2f, fc8eaf2 and 27ad598) edits only what sign-off's modes and corners fail: each mode's hold paths under 5 ps at SS, TT and FF, each in a session of its own; setup and electrical repair on the failing endpoints; load splits on the nets that extraction puts over the slew limit; a hold leg on each listed path; then a route of the whole top on its guides, since routing only the changed nets stopped three times on pins that no edit touched (DRT-1231); and, after its last round, a faster flavour for a clock gate whose enable still misses setup, kept only where the top's worst setup rises and its worst hold does not fall. Its first round is run 69 and its second run 70 (Top level: repair after routing, sections The last repair and Second round).
 By the final stage's own report, extracted, run 70 meets core_clk setup with +1.1 ps and hold with +7.5 ps at SS and +4.5 ps at FF (the gates step read +7.6 ps at TT), meets every link clock with at least 90.7 ps, and has no pin over the slew limit; its route left one violation, the M6 short of one top net against `u_port1`'s obstruction at x 116.92 um that runs 42, 47, 60, 67 and 68 also had and run 69 did not; the detour check finds none of 71,520 nets over its limit.
 Sign-off's timing group on run 70 (slack, electrical, corners, parasitics, `-j 3`) passes slack in all 54 items, setup and hold in every mode at SS, TT and FF (setup +1.1 ps, hold +4.5 ps, its figures), corners and parasitics, and electrical but for the port_buffers 'tool:' row (18 of 19): run 70 is the first top layout on which sign-off finds no timing or slew miss (Top level: repair after routing, section Sign-off on run 70).
-On run 70 sign-off's other groups, each run with `--only` on a fixed copy of its final files, pass macros (19 of 19), placement, grid, size, structure, equivalence, rtl, gatesim (24 of 24), crossings, sdc, constrained, exceptions and levels (once both partitions' whole runs were made again, as above); its routing check fails on the router's one M6 short alone (a row of signoff/pending); LVS_STATUS (Top level: repair after routing, sections Sign-off on run 70 and Sign-off's other groups on run 70).
+On run 70 sign-off's other groups, each run with `--only` on a fixed copy of its final files, pass macros (19 of 19), clocks (15 of 15), placement, grid, size, structure, equivalence, rtl, gatesim (24 of 24), crossings, sdc, constrained, exceptions and levels (once both partitions' whole runs were made again, as above); its routing check fails on the router's one M6 short alone, and lvs on three shorts of top nets into the partitions' own metal, both rows of signoff/pending (Top level: repair after routing, sections Sign-off on run 70 and Sign-off's other groups on run 70).
 Power (338.9 mW on the bench's workload) and ir (1.12% of drop against 2%) passed on run 69, one round before, and have not run on run 70.
 Lock, design, size, bench (32 of 32), coverage and mutants pass on the same RTL (run 68's function group); drc has run on no top layout, and antenna is N/A on this kit.
-So the top is not signed off: the M6 short stands, drc has no verdict, and the whole run has never completed.
+So the top is not signed off: the M6 short and the three lvs shorts stand, drc has no verdict, and the whole run has never completed.
 The top's whole `signoff run` has never completed: its drc alone takes about 6.5 hours.
 
 The table gives the targets of the specification against what has been measured, with the run that measured each figure.
@@ -62,7 +62,8 @@ Figures that rest on the fakeram macros rest on their typical-only timing model 
 In place: the interface specification, the plan, the design review, the bench (twelve runs at the top, all passing, which cover every link cycle of the two windows in which the Interface specification allows either outcome, and a partition bench of six runs in each partition's configuration; signoff's coverage check passes and runs in CI), the protocol models (`make model`, the scheduler with the RTL's eight slots), the flow from synthesis to GDS at every level with content-hashed stages, the designed clock trees, hold repair in every mode in the partitions, the partitions' views from their routed layouts, one corner a session, the switch test, the release test, the scan flush and four-state simulations, the measurement scripts of `flow/measure`, both partitions signed off on the mended RTL, and at the top repair at global route, a post-route ECO with the clock tree held through every repair, threshold swaps on the routed wires that change no wire (`flow/top_swap.tcl`), and the last repair on only what sign-off's modes and corners fail, in rounds, each routing the whole top again (`flow/top_fix.tcl`).
 Open, in the order of the work:
 
-- The top's routing and layout checks. Run 70's route left one M6 short of a top net (`net27533`) against `u_port1`'s obstruction at x 116.92 um, the west partitions' edge, which runs 42, 47, 60, 67 and 68 also had and run 69's route did not. Sign-off's routing check on run 70 fails 5 of 6 items on that one short alone, with no open net (3,871 s); the short is a row of signoff/pending. Two trials that route that net again alone, with the cut layers (run 71) and then M7 too (run 72) barred along the partition's edge, left 6 and 16 violations, so no stage mends it yet besides a whole route that happens to clear it (`flow/top_mend.tcl`, outside the flow; Top level: repair after routing, section A trial mend of the M6 short). drc has no verdict on any top layout; LVS_OPEN
+- The top's routing and layout checks. Run 70's route left one M6 short of a top net (`net27533`) against `u_port1`'s obstruction at x 116.92 um, the west partitions' edge, which runs 42, 47, 60, 67 and 68 also had and run 69's route did not. Sign-off's routing check on run 70 fails 5 of 6 items on that one short alone, with no open net (3,871 s); the short is a row of signoff/pending. Two trials that route that net again alone, with the cut layers (run 71) and then M7 too (run 72) barred along the partition's edge, left 6 and 16 violations, so no stage mends it yet besides a whole route that happens to clear it (`flow/top_mend.tcl`, outside the flow; Top level: repair after routing, section A trial mend of the M6 short). drc has no verdict on any top layout.
+- Three lvs shorts on run 70: `_06276_` into `u_port3`, `net27534` into `u_port2`, and `chain[2].slice.in_data[255]` to `net23644`. Each partition's abstract is written at its floorplan stage and obstructs M1 to M6 only where the floorplan held shapes, which leaves bands along two edges (1.057 um along the north edge and 0.134 um along the south edge of `are_port_w`, 1.080 um and 0.036 um along the east and west edges of `are_port_s`); the routed `are_port_w` has wires there, and the top routes through the bands (58 top nets come within 20 nm of one). The mend is an abstract obstructed over the whole block and a top laid out again on it; neither the router's check nor sign-off's routing check can see these shorts (Top level: repair after routing, section Sign-off's other groups on run 70). A row of signoff/pending.
 - The top's core tree across the hierarchy misses both limits: 575.7 to 693.1 ps, a span of 117.3 ps, against 595 ps and 100 ps (`make measure-clocks` on run 70; run 46 read 575.2 to 685.6 ps, before the RTL repairs). The top's own registers reach the latest (`gather_transmit.write_data`, 693.1 ps), the SRAM clock pins span 614.6 to 679.4 ps and the partitions' registers 575.7 to 623.0 ps; every partition's own link and core trees pass. The miss is a row of signoff/pending (`measure-clocks`).
 - Flat timing across the hierarchy misses on run 70 (`make measure-flat`, Top level: repair after routing, section The project's scripts on run 70): core_clk setup -26.3 ps over 69 endpoints at SS, all on paths from the top's registers into `u_port0` but one, and hold -10.3 ps at SS and -6.5 ps at FF (-10.2 and -7.2 ps in scan_shift) at the top's chain slices, where sign-off's slack on the partitions' timing views meets the same paths; the gap between the views and the flat netlist has not been traced. The miss is a row of signoff/pending (`measure-flat`).
 - The top's electrical port_buffers item, a 'tool:' row of signoff/pending: sign-off reads each partition as its timing view and counts the 4,152 top ports wired straight to partition pins as meeting logic with no buffer, where `make measure-ports` shows a buffer behind every such pin (run 70: 87 ports meet a buffer at the top, 4,152 a buffered partition port, 16 a partition's clock input, none fails). Tried again with signoff 1.6d on the final layouts of runs 69 and 70, it read the same 4,152 ports; `make measure-ports` passes on run 70.
