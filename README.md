@@ -29,7 +29,7 @@ The last repair (`flow/top_fix.tcl`, commits 92aff2f, fc8eaf2 and 27ad598) edits
 By the final stage's own report, extracted, run 70 meets core_clk setup with +1.1 ps and hold with +7.5 ps at SS and +4.5 ps at FF (the gates step read +7.6 ps at TT), meets every link clock with at least 90.7 ps, and has no pin over the slew limit; its route left one violation, the M6 short of one top net against `u_port1`'s obstruction at x 116.92 um that runs 42, 47, 60, 67 and 68 also had and run 69 did not; the detour check finds none of 71,520 nets over its limit.
 Sign-off's timing group on run 70 (slack, electrical, corners, parasitics, `-j 3`) passes slack in all 54 items, setup and hold in every mode at SS, TT and FF (setup +1.1 ps, hold +4.5 ps, its figures), corners and parasitics, and electrical but for the port_buffers 'tool:' row (18 of 19): run 70 is the first top layout on which sign-off finds no timing or slew miss (Top level: repair after routing, section Sign-off on run 70).
 On run 70 sign-off's other groups, each run with `--only` on a fixed copy of its final files, pass macros (19 of 19), clocks (15 of 15), placement, grid, size, structure, equivalence, rtl, gatesim (24 of 24), crossings, sdc, constrained, exceptions and levels (once both partitions' whole runs were made again, as above); its routing check fails on the router's one M6 short alone, and lvs on three shorts of top nets into the partitions' own metal, both rows of signoff/pending (Top level: repair after routing, sections Sign-off on run 70 and Sign-off's other groups on run 70).
-Power (338.9 mW on the bench's workload) and ir (1.12% of drop against 2%) passed on run 69, one round before, and have not run on run 70.
+Power (338.9 mW on the bench's workload) and ir (1.11% of drop on VDD and 0.90% on VSS, against 2%) pass on run 70 too.
 Lock, design, size, bench (32 of 32), coverage and mutants pass on the same RTL (run 68's function group); drc has run on no top layout, and antenna is N/A on this kit.
 So the top is not signed off: the M6 short and the three lvs shorts stand, drc has no verdict, and the whole run has never completed.
 The top's whole `signoff run` has never completed: its drc alone takes about 6.5 hours.
@@ -49,7 +49,7 @@ The partitions' figures come from runs 63 and 64, on the mended RTL; the top's f
 | SLVT share | 25% of cells at most | 1.39% (are_port_w) and 1.73% (are_port_s); top 1.07% (671 of 62,808 cells), the engine 1.48% | `make measure-cells` on runs 63, 64 and 70 |
 | Link tree insertion and skew | 420 ps, 80 ps | 369.4 to 402.8 ps with 33.4 ps of skew (are_port_w), 373.5 to 404.0 ps with 30.5 ps (are_port_s), full rate; 368.8 to 402.2 ps and 373.2 to 403.7 ps at the compatibility rate | `make measure-clocks` on runs 63 and 64 |
 | core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | partitions from the pin: 329.9 to 361.6 ps (are_port_w, 31.6 ps of skew) and 312.1 to 342.0 ps (are_port_s, 29.9 ps). The hierarchy spans 575.7 to 693.1 ps, 117.3 ps, and misses both limits (the top's own registers the latest); a row of signoff/pending | `make measure-clocks` on runs 63, 64 and 70 |
-| Static IR drop | 1% partition, 2% top | partitions pass signoff's ir check: 0.83% (VDD) and 0.38% (VSS) on are_port_w, 0.54% and 0.43% on are_port_s; top 1.12% | signoff ir, runs 63, 64 and 69 |
+| Static IR drop | 1% partition, 2% top | partitions pass signoff's ir check: 0.83% (VDD) and 0.38% (VSS) on are_port_w, 0.54% and 0.43% on are_port_s; top 1.11% (VDD) and 0.90% (VSS) | signoff ir, runs 63, 64 and 70 |
 | Link clock mux pulses | none under 450 ps | shortest 484.6 ps at SS and 494.9 ps at FF (are_port_w), 484.7 and 494.8 ps (are_port_s), 10 switches each way, every word received and sent | `make switch` on runs 63 and 64 |
 | Scan chains | eight a level, flushed | partitions 8 chains of 1,014 to 1,016 flops, flushed clean; top 8 chains of 9,135 to 9,152 flops, 10,252 shift cycles, 8,878 bits compared with no mismatch | `make scan-flush-port_w`, `scan-flush-port_s` on runs 63 and 64; `make scan-flush-top` on run 70 |
 | Four-state reset | no control output unknown after reset | pass on both (port up 23.4 and 34.7 ns after release); the top passes (no control output unknown from 135.0 ns on, every link up 34.7 ns after release) | `make reset-x-port_w`, `reset-x-port_s` on runs 63 and 64; `make reset-x-top` on run 70 |
