@@ -317,7 +317,49 @@ $(TOP_DIR)/5_fix.odb: $(TOP_DIR)/5_fix.hash
 	done; \
 	FIX_STEP=gates FIX_IN=$$in FIX_SPEF=$$spef FIX_OUT=5_fix $(OPENROAD) flow/top_fix.tcl > $(TOP_DIR)/5_fix.gates.log 2>&1
 
-$(TOP_DIR)/6_final.hash: $(TOP_DIR)/5_fix.odb FORCE
+# Mend on the routed top: the partitions' obstructions over their routed layouts
+# The stages up to the last repair read the partitions' floorplan abstracts, which leave bands along two edges of
+# each partition open, and the routed are_port_w has wires in its north band: lvs found three shorts of top wires
+# into them on run 70 (Top level: repair after routing, section The partitions' abstracts). The block abstracts
+# (flow/block_abstract.py) also cover each partition's routed shapes, and sign-off reads them. This stage adds their
+# obstructions to the last repair's result, moves the cells of flow/top_moves.txt, lists the top nets with wires in
+# the bands and the moved cells' nets (flow/top_obstruct.py), and
+# runs one more round of the last repair on it, whose edit session takes those nets' wires off and whose whole
+# route avoids the new obstructions, then the clock gates' step and a search for wires left in the bands.
+TOP_BLOCK_LEFS := build/are_port_w/are_port_w.block.lef build/are_port_s/are_port_s.block.lef
+define block_abstract
+build/$(1)/$(1).block.lef: build/$(1)/$(1).lef build/$(1)/6_final.odb flow/block_abstract.py
+	stdbuf -oL -eL openroad -python -no_splash -exit flow/block_abstract.py $$< build/$(1)/6_final.odb $$@ \
+	  > build/$(1)/block_abstract.log 2>&1
+endef
+$(eval $(call block_abstract,are_port_w))
+$(eval $(call block_abstract,are_port_s))
+
+TOP_FIX_LAST := 5_fix$(TOP_FIX_ROUNDS)
+$(TOP_DIR)/5_mend.hash: $(TOP_DIR)/5_fix.odb $(TOP_BLOCK_LEFS) FORCE
+	$(call hash,$< $(TOP_BLOCK_LEFS) $(TOP_DIR)/$(TOP_FIX_LAST)_route.spef $(TOP_DIR)/$(TOP_FIX_LAST)_route.drc.rpt \
+	  $(TOP_TYPICAL_PARTITION_LIBS) $(wildcard constraints/are_top/*.sdc) flow/top_obstruct.py flow/top_moves.txt flow/top_fix.tcl \
+	  flow/top_eco.tcl flow/top_swap.tcl $(TOP_STAGE_SETTINGS))
+
+$(TOP_DIR)/5_mend.odb: $(TOP_DIR)/5_mend.hash
+	TOP_BLOCK_LEFS="$(TOP_BLOCK_LEFS)" OBSTRUCT_IN=5_fix OBSTRUCT_OUT=5_mend_in OBSTRUCT_DRC=$(TOP_FIX_LAST)_route.drc.rpt \
+	  OBSTRUCT_MOVES=flow/top_moves.txt \
+	  stdbuf -oL -eL openroad -python -no_splash -exit flow/top_obstruct.py > $(TOP_DIR)/5_mend.obstruct.log 2>&1
+	pids=; for mode in $(TOP_FIX_MODES); do \
+	  FIX_STEP=find FIX_MODE=$$mode FIX_IN=5_mend_in FIX_SPEF=$(TOP_FIX_LAST)_route FIX_OUT=5_mend_edit \
+	    $(OPENROAD) flow/top_fix.tcl > $(TOP_DIR)/5_mend.find_$$mode.log 2>&1 & pids="$$pids $$!"; done; \
+	for pid in $$pids; do wait $$pid || exit 1; done
+	FIX_STEP=edit FIX_IN=5_mend_in FIX_SPEF=$(TOP_FIX_LAST)_route FIX_OUT=5_mend_edit FIX_MODES='$(TOP_FIX_MODES)' \
+	  FIX_DRC=5_mend_in.drc.rpt $(OPENROAD) flow/top_fix.tcl > $(TOP_DIR)/5_mend.edit.log 2>&1
+	FIX_STEP=route FIX_IN=5_mend_edit FIX_OUT=5_mend_route $(OPENROAD) flow/top_fix.tcl > $(TOP_DIR)/5_mend.route.log 2>&1
+	ECO_STEP=extract ECO_IN=5_mend_route $(OPENROAD) flow/top_eco.tcl > $(TOP_DIR)/5_mend.extract.log 2>&1
+	SWAP_IN=5_mend_route SWAP_OUT=5_mend_swap $(OPENROAD) flow/top_swap.tcl > $(TOP_DIR)/5_mend.swap.log 2>&1
+	FIX_STEP=gates FIX_IN=5_mend_swap FIX_SPEF=5_mend_route FIX_OUT=5_mend $(OPENROAD) flow/top_fix.tcl \
+	  > $(TOP_DIR)/5_mend.gates.log 2>&1
+	TOP_BLOCK_LEFS="$(TOP_BLOCK_LEFS)" OBSTRUCT_IN=5_mend OBSTRUCT_OUT=5_mend.bands OBSTRUCT_DRC= \
+	  stdbuf -oL -eL openroad -python -no_splash -exit flow/top_obstruct.py > $(TOP_DIR)/5_mend.bands.log 2>&1
+
+$(TOP_DIR)/6_final.hash: $(TOP_DIR)/5_mend.odb FORCE
 	$(call hash,$< $(wildcard constraints/are_top/*.sdc) flow/top_final.tcl $(TOP_STAGE_SETTINGS))
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.hash
@@ -336,7 +378,7 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_PARTITION_GDS)
 .PHONY: top-cts top-route top-eco top-final
 top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.detours.txt
-top-eco: $(TOP_DIR)/5_fix.odb
+top-eco: $(TOP_DIR)/5_mend.odb
 top-final: $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.png $(TOP_DIR)/6_final.detours.txt
 
 .PHONY: top-synth top-floorplan top-place

@@ -1,6 +1,6 @@
 source flow/top_setup.tcl
 source flow/top_stages.tcl
-read_db $build/5_fix.odb
+read_db $build/5_mend.odb
 read_top_corners
 read_top_constraints
 

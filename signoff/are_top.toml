@@ -48,13 +48,13 @@ model = ["tb/models/fakeram_256x64.sv"]
 # Port partitions, hardened
 [[macro]]
 name = "are_port_w"
-lef = "$build/are_port_w/are_port_w.lef"
+lef = "$build/are_port_w/are_port_w.block.lef"
 gds = "$build/are_port_w/6_final.gds"
 lib = { slow = "$build/are_port_w/are_port_w_SS.lib", typical = "$build/are_port_w/are_port_w_TT.lib", fast = "$build/are_port_w/are_port_w_FF.lib" }
 
 [[macro]]
 name = "are_port_s"
-lef = "$build/are_port_s/are_port_s.lef"
+lef = "$build/are_port_s/are_port_s.block.lef"
 gds = "$build/are_port_s/6_final.gds"
 lib = { slow = "$build/are_port_s/are_port_s_SS.lib", typical = "$build/are_port_s/are_port_s_TT.lib", fast = "$build/are_port_s/are_port_s_FF.lib" }
 
