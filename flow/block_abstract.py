@@ -7,10 +7,11 @@ write_abstract_lef -bloat_occupied_layers, whose obstructions cover only what
 the floorplan holds. The routed are_port_w has M2 to M4 wires up to 0.8 um
 beyond them along its north edge, and the top's route, which sees only the
 abstract, ran wires of its own there (lvs on run 70: three shorts). Each
-layer's obstruction here is the bounding box of the floorplan's obstruction
-and of every shape of the routed partition on that layer: wires and via
-enclosures of signal and supply nets, and the cells' outlines on M1 and the
-threshold layers. The pins and the rest of the file are copied unchanged.
+layer's obstruction here is the floorplan's rectangle and, where it is
+larger, the bounding box of that rectangle and of every shape of the routed
+partition on that layer: wires and via enclosures of signal and supply nets,
+and the cells' outlines on M1 and the threshold layers. The pins and the rest
+of the file are copied unchanged.
 Obstructing the whole block instead took the channels' last micron from the
 top's route (run 73: 36 violations).
 """
@@ -116,7 +117,11 @@ def main():
             e = [value / scale for value in extents[layer]]
             x1, y1, x2, y2 = min(x1, e[0]), min(y1, e[1]), max(x2, e[2]), max(y2, e[3])
         x1, y1, x2, y2 = max(x1, 0.0), max(y1, 0.0), min(x2, width), min(y2, height)
-        body += f"    LAYER {layer} ;\n     RECT  {x1:g} {y1:g} {x2:g} {y2:g} ;\n"
+        # The floorplan's rectangle stays beside the larger one, as the mend
+        # adds the larger one to the database, which cannot drop the first.
+        body += f"    LAYER {layer} ;\n     RECT  {rect[0]:g} {rect[1]:g} {rect[2]:g} {rect[3]:g} ;\n"
+        if [x1, y1, x2, y2] != rect:
+            body += f"     RECT  {x1:g} {y1:g} {x2:g} {y2:g} ;\n"
     with open(sys.argv[3], "w") as target:
         target.write(text[:obs.start(1)] + body + text[obs.end(1):])
 

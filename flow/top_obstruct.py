@@ -142,16 +142,20 @@ def main():
             layer = tech.findLayer(layer_name)
             if layer is None:
                 fail(f"{path} obstructs layer {layer_name}, which the technology does not hold")
+            # The block abstract holds the floorplan's rectangle and, where the
+            # routed shapes reach beyond it, a larger one that covers it.
             old = floorplan[name].get(layer_name, [])
-            if len(layer_rects) != 1 or len(old) > 1:
-                fail(f"{name} on {layer_name}: {len(layer_rects)} new and {len(old)} old obstructions; "
-                     f"this step reads one of each")
-            new = tuple(round(value * scale) for value in layer_rects[0])
+            if len(old) > 1 or not 1 <= len(layer_rects) <= 2 or (len(layer_rects) == 2 and layer_rects[0] not in old):
+                fail(f"{name} on {layer_name}: {len(layer_rects)} block and {len(old)} floorplan obstructions, "
+                     f"which this step does not read")
+            new = tuple(round(value * scale) for value in layer_rects[-1])
             pieces = subtract(new, tuple(round(value * scale) for value in old[0])) if old else [new]
-            # A database that holds the whole obstruction already (the mend's
-            # own result) is only searched.
-            if (layer_name, *new) not in held:
-                odb.dbBox_create(master, layer, *new)
+            # A database that holds the obstructions already (the mend's own
+            # result) is only searched.
+            for rect in layer_rects:
+                box = tuple(round(value * scale) for value in rect)
+                if (layer_name, *box) not in held:
+                    odb.dbBox_create(master, layer, *box)
             report_lines.append(f"# {name} {layer_name}: obstruction ({', '.join(f'{v / scale:.3f}' for v in new)}) um; "
                                 f"band {len(pieces)} rectangles")
             for inst in instances:
