@@ -82,6 +82,10 @@ Run  Commit   Level       Stage       WNS       TNS        Hold   Overflow  DRC 
 70   27ad598  are_top     GDS         +1.1      0          +4.5   -         1    -               top_closure.rst
 71   be253dc  are_top     mend        -         -          -      -         6    -               top_closure.rst
 72   be253dc  are_top     mend        -         -          -      -         16   -               top_closure.rst
+73   d989850  are_top     mend        +0.3      0          +4.7   -         36   -               top_closure.rst
+74   d989850  are_top     GDS         +1.3      0          +4.7   -         1    -               top_closure.rst
+75   d989850  are_top     GDS         +0.5      0          +5.2   -         1    -               top_closure.rst
+76   d989850  are_top     mend        -         -          -      -         7    -               top_closure.rst
 ===  =======  ==========  ==========  ========  =========  =====  ========  ===  ==============  ====================
 
 Run 5 used a constraint file with core_clk alone, since the partitions had no timing views yet.
@@ -133,3 +137,7 @@ Run 69 is the first round of the last repair (``flow/top_fix.tcl`` of commit 92a
 Run 70 is the last repair's second round (commit fc8eaf2, the gates step of commit 27ad598) on run 69's first round, by hand with the Makefile's commands in the build folder with ten threads, and then ``make THREADS=14 TOP_THREADS=14 top-final`` from the final stage; its figures are the final stage's own, extracted, and its one DRC is the M6 short against ``u_port1``'s obstruction that runs 42, 47, 60, 67 and 68 also had.
 Run 71 is the trial mend of that short (``flow/top_mend.tcl`` of commit be253dc, outside the flow) on run 70's ``5_fix.odb``, by hand with the Makefile's variables and eight threads; it was not timed, its 6 DRCs are its own detailed route's, and it was not taken on (Top level: repair after routing, section A trial mend of the M6 short).
 Run 72 is a variant of that script on the same database, with M7 barred in the strip as well and the strips made before the incremental global route, not committed; it was stopped in its detailed route's nineteenth iteration at 16 DRCs, and was not taken on (same section).
+Run 73 is the mend stage of commit d989850 on run 70's ``5_fix.odb`` with a version of ``flow/block_abstract.py`` that obstructed every layer over the whole block and no cell move, not committed, by ``make THREADS=14 TOP_THREADS=14`` up to ``5_mend.odb``; its figures are the stage's own after the clock gates' step, extracted, and its 36 DRCs are its route's; it was not taken on (Top level: repair after routing, section The partitions' abstracts).
+Run 74 is the same stage with the committed ``flow/block_abstract.py`` and no cell move (``flow/top_moves.txt`` came after it), and then ``make THREADS=14 TOP_THREADS=14 top-final``; its figures are the final stage's own, extracted, and its one DRC is the M6 short against ``u_port1``.
+Run 75 is the mend stage of commit d989850 as committed (block abstracts and the move of ``wire27534``) on run 70's ``5_fix.odb``, then the final stage and the GDS, by ``make THREADS=14 TOP_THREADS=14 top-final``; its figures are the final stage's own, extracted, and its one DRC is the M6 short against ``u_port1``. It is the top's final layout; commit 9982290 then lists the floorplan's obstruction beside the larger one in the block abstracts, as run 75's database already holds them, and changes the comment of ``flow/top_moves.txt``, so ``make`` redoes the stage.
+Run 76 is run 75's stage with V6 barred in strips along every partition edge, a version of ``flow/top_obstruct.py`` that was not committed; it was stopped after its detailed route, whose 7 DRCs it counts, and was not taken on.
