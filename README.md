@@ -28,9 +28,9 @@ The threshold swaps (`flow/top_swap.tcl`, commit e05f047) change only cell flavo
 The last repair (`flow/top_fix.tcl`, commits 92aff2f, fc8eaf2 and 27ad598) edits only what sign-off's modes and corners fail: each mode's hold paths under 5 ps at SS, TT and FF, each in a session of its own; setup and electrical repair on the failing endpoints; load splits on the nets that extraction puts over the slew limit; a hold leg on each listed path; then a route of the whole top on its guides, since routing only the changed nets stopped three times on pins that no edit touched (DRT-1231); and, after its last round, a faster flavour for a clock gate whose enable still misses setup, kept only where the top's worst setup rises and its worst hold does not fall. Its first round is run 69 and its second run 70 (Top level: repair after routing, sections The last repair and Second round).
 On run 70, the second round, lvs found three shorts of top wires into `are_port_w`'s own metal, because each partition's abstract, written at its floorplan stage, leaves bands along two edges unobstructed where the routed partition has wires. A mend stage now follows the last repair (commit d989850): `flow/block_abstract.py` writes each partition's block abstract, whose obstructions also cover its routed shapes and which sign-off reads, and `flow/top_obstruct.py` adds them to the routed top, lists the top nets with wires in the bands, and moves the cells of `flow/top_moves.txt`; one more round of the last repair then takes those nets' wires off and routes the whole top again (Top level: repair after routing, section The partitions' abstracts). Run 75 is its result and the top's final layout.
 By the final stage's own report, extracted, run 75 meets core_clk setup with +0.5 ps and hold with +6.9 ps at SS and +5.2 ps at FF, meets every link clock with at least 90.7 ps, and has no pin over the slew limit and no detour; no top wire is left in a band, and its route left one violation, the M6 short of `net27533` against `u_port1`'s obstruction at x 116.94 um that runs 42, 47, 60, 67, 68, 70 and 74 also had and run 69 did not.
-Sign-off on run 75, by groups with `--only` on a copy of its final files (Top level: repair after routing, section Sign-off on run 75): lvs passes (no short, no open net; its only failed item was run 70's pending row, since removed), slack passes all 54 items (setup +0.6 ps, hold +4.5 ps, every mode at SS, TT and FF), corners, parasitics, size, structure, equivalence, rtl, gatesim (24 of 24), crossings, placement, grid and macros (19 of 19) pass, electrical passes but for the port_buffers 'tool:' row, and routing fails only on the M6 short, a row of signoff/pending.
+Sign-off on run 75, by groups with `--only` on a copy of its final files (Top level: repair after routing, section Sign-off on run 75): lvs passes (no short, no open net; its only failed item was run 70's pending row, since removed), slack passes all 54 items (setup +0.6 ps, hold +4.5 ps, every mode at SS, TT and FF), corners, parasitics, size, structure, equivalence, rtl, gatesim (24 of 24), crossings, placement, grid, macros (19 of 19) and levels pass, electrical passes but for the port_buffers 'tool:' row, and routing fails only on the M6 short, a row of signoff/pending.
 Power (338.9 mW on the bench's workload) and ir (1.12% of drop on VDD and 0.90% on VSS, against 2%) pass on run 75 too.
-Clocks, sdc, constrained, exceptions and levels passed on run 70 and were not run on run 75, whose netlist adds five hold legs to run 70's and moves one repeater. Lock, design, size, bench (32 of 32), coverage and mutants pass on the same RTL (run 68's function group, and in CI); drc has run on no top layout, and antenna is N/A on this kit.
+Clocks, sdc, constrained and exceptions passed on run 70 and were not run on run 75, whose netlist adds five hold legs to run 70's and moves one repeater. Lock, design, size, bench (32 of 32), coverage and mutants pass on the same RTL (run 68's function group, and in CI); drc has run on no top layout, and antenna is N/A on this kit.
 So the top is not signed off: the M6 short stands, drc has no verdict, and the whole run has never completed.
 The top's whole `signoff run` has never completed: its drc alone takes about 6.5 hours.
 
@@ -48,7 +48,7 @@ The partitions' figures come from runs 63 and 64, on the mended RTL; the top's f
 | Channels between partitions | 12 um at most | 5.41 um (west column) and 5.63 um (south row) | `make measure-cells` on run 70 |
 | SLVT share | 25% of cells at most | 1.39% (are_port_w) and 1.73% (are_port_s); top 1.07% (671 of 62,808 cells), the engine 1.48% | `make measure-cells` on runs 63, 64 and 70 |
 | Link tree insertion and skew | 420 ps, 80 ps | 369.4 to 402.8 ps with 33.4 ps of skew (are_port_w), 373.5 to 404.0 ps with 30.5 ps (are_port_s), full rate; 368.8 to 402.2 ps and 373.2 to 403.7 ps at the compatibility rate | `make measure-clocks` on runs 63 and 64 |
-| core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | partitions from the pin: 329.9 to 361.6 ps (are_port_w, 31.6 ps of skew) and 312.1 to 342.0 ps (are_port_s, 29.9 ps). The hierarchy spans 575.7 to 693.1 ps, 117.3 ps, and misses both limits (the top's own registers the latest); a row of signoff/pending | `make measure-clocks` on runs 63, 64 and 70 |
+| core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | partitions from the pin: 329.9 to 361.6 ps (are_port_w, 31.6 ps of skew) and 312.1 to 342.0 ps (are_port_s, 29.9 ps). The hierarchy spans 575.4 to 693.7 ps, 118.3 ps, and misses both limits (the top's own registers the latest); a row of signoff/pending | `make measure-clocks` on runs 63, 64 and 75 |
 | Static IR drop | 1% partition, 2% top | partitions pass signoff's ir check: 0.83% (VDD) and 0.38% (VSS) on are_port_w, 0.54% and 0.43% on are_port_s; top 1.12% (VDD) and 0.90% (VSS) | signoff ir, runs 63, 64 and 75 |
 | Link clock mux pulses | none under 450 ps | shortest 484.6 ps at SS and 494.9 ps at FF (are_port_w), 484.7 and 494.8 ps (are_port_s), 10 switches each way, every word received and sent | `make switch` on runs 63 and 64 |
 | Scan chains | eight a level, flushed | partitions 8 chains of 1,014 to 1,016 flops, flushed clean; top 8 chains of 9,135 to 9,152 flops, 10,252 shift cycles, 8,878 bits compared with no mismatch | `make scan-flush-port_w`, `scan-flush-port_s` on runs 63 and 64; `make scan-flush-top` on run 70 |
@@ -64,10 +64,10 @@ Open, in the order of the work:
 
 - The top's routing check and drc. Run 75's route left one M6 short of a top net (`net27533`) against `u_port1`'s obstruction at x 116.94 um, the west partitions' edge: the via by which the net turns from the M7 track 20 nm inside the edge to M6, since the top routes on nothing above M7. Runs 42, 47, 60, 67, 68, 70 and 74 had it, and run 69's whole route did not. Routing the net again alone with the cut layers (run 71) and M7 too (run 72) barred along the edge, moving its repeater east of the edge (run 75) and barring V6 along every partition edge in a whole route (run 76, 7 violations) did not remove it (Top level: repair after routing, sections A trial mend of the M6 short and The partitions' abstracts). The short is a row of signoff/pending. drc has no verdict on any top layout.
 - The top's stages up to the last repair read the partitions' floorplan abstracts, and only the mend stage adds the obstructions of the routed partitions (`flow/block_abstract.py`). A layout of the top from its floorplan should read the block abstracts throughout; that takes the whole top flow again and has not been done.
-- The top's core tree across the hierarchy misses both limits: 575.7 to 693.1 ps, a span of 117.3 ps, against 595 ps and 100 ps (`make measure-clocks` on run 70, not measured again on run 75, which keeps run 70's tree cells and routes their wires again; run 46 read 575.2 to 685.6 ps, before the RTL repairs). The top's own registers reach the latest (`gather_transmit.write_data`, 693.1 ps), the SRAM clock pins span 614.6 to 679.4 ps and the partitions' registers 575.7 to 623.0 ps; every partition's own link and core trees pass. The miss is a row of signoff/pending (`measure-clocks`).
+- The top's core tree across the hierarchy misses both limits: 575.4 to 693.7 ps, a span of 118.3 ps, against 595 ps and 100 ps (`make measure-clocks` on run 75; run 70 read 575.7 to 693.1 ps, and run 46 575.2 to 685.6 ps, before the RTL repairs). The top's own registers reach the latest (`gather_transmit.write_data`, 693.7 ps), the SRAM clock pins span 609.1 to 679.9 ps and the partitions' registers 575.4 to 622.3 ps; every partition's own link and core trees pass. The miss is a row of signoff/pending (`measure-clocks`).
 - Flat timing across the hierarchy misses on run 70 (`make measure-flat`, Top level: repair after routing, section The project's scripts on run 70): core_clk setup -26.3 ps over 69 endpoints at SS, all on paths from the top's registers into `u_port0` but one, and hold -10.3 ps at SS and -6.5 ps at FF (-10.2 and -7.2 ps in scan_shift) at the top's chain slices, where sign-off's slack on the partitions' timing views meets the same paths. A trace of the worst two paths finds the views optimistic (Top level: repair after routing, section Flat timing against the partitions' views): by 45.1 ps on the setup path, because the views' setup values take no account of the 92 ps of slew that the top delivers at the pin (31.1 ps) and carry no OCV derate (22.6 ps), and by 13.1 ps on the hold path, because the views' clock-to-output arc holds the late value only (12.3 ps). So sign-off's timing at the top is optimistic on paths that cross a partition's edge. The mend is a view written with the top's slews, derated checks and early and late clock-to-output arcs, and a top repaired on it; neither has been made. The miss is a row of signoff/pending (`measure-flat`), and run 75 was not measured flat.
 - The top's electrical port_buffers item, a 'tool:' row of signoff/pending: sign-off reads each partition as its timing view and counts the 4,152 top ports wired straight to partition pins as meeting logic with no buffer, where `make measure-ports` shows a buffer behind every such pin (run 70: 87 ports meet a buffer at the top, 4,152 a buffered partition port, 16 a partition's clock input, none fails). Tried again with signoff 1.6d on the final layouts of runs 69 and 70, it read the same 4,152 ports; `make measure-ports` passes on run 70.
-- The top's whole `signoff run` has never completed. The attempt on the first pass was ended by the out-of-memory killer in drc, which alone takes about 6.5 hours; the run needs the machine to itself (about 40 GB) and about seven hours, more than a session leaves after a layout. On runs 68 to 70 and 75 its checks ran in groups with `--only`, each ending in SIGNOFF PARTIAL or, on run 69, FAIL (Top level: repair after routing, sections Sign-off on run 68, 69, 70 and 75); on run 75 clocks, sdc, constrained, exceptions and levels were not run again, and drc has run on none of them. The scan flush passes on run 70's netlist, and the four-state reset simulation on run 75's.
+- The top's whole `signoff run` has never completed. The attempt on the first pass was ended by the out-of-memory killer in drc, which alone takes about 6.5 hours; the run needs the machine to itself (about 40 GB) and about seven hours, more than a session leaves after a layout. On runs 68 to 70 and 75 its checks ran in groups with `--only`, each ending in SIGNOFF PARTIAL or, on run 69, FAIL (Top level: repair after routing, sections Sign-off on run 68, 69, 70 and 75); on run 75 clocks, sdc, constrained and exceptions were not run again, and drc has run on none of them. The scan flush passes on run 70's netlist, and the four-state reset simulation on run 75's.
 - Power-up from every start state. The mend of the mux's turn holds from the start state of the bench's `power_up` run, but not from every start state. In 20,000 random power-ups of are_port_w for each rate and start (`python3 tests/cases/power_up/run_power_up.py --runs 20000`, outside CI; RTL repairs, section Random power-ups), no link output was sampled high at the ninth edge on the mended RTL (14 of 40,000 at `lnk_rate` 0 before it), but the outputs changed off the selected clock's edges in 8.7% to 75% of the power-ups, on both versions: at `lnk_rate` 0 the compatibility gate still opens in reset where a stage of `mux_c_rate_sync` or `mux_c_reset_sync` powers up holding its turn, at `lnk_rate` 1 the full-rate request still holds the random start flag and opens its gate in 77% to 92% of the power-ups, and where both enables power up at 1 (about a quarter) both gates stay open until the stop, for up to 8.0 ns, with link clock pulses down to 0.05 ps in reset. The Interface specification's rule that the link pins change only on the selected clock's edges is therefore not met at power-up. By reading the RTL, taking the start flag out of both requests while `lnk_rst_n` is low would remove the `lnk_rate` 1 case; that change has not been made, because it would take both signed-off partitions through layout and sign-off again. Enables that power up at 1 cannot be mended by synchronous logic.
 - One mutant survives sign-off's mutants check on each partition, `'~|f_active' stuck at 0` in the link clock's stop logic, which no zero-delay simulation can show at the partition's pins; the timed release test kills it (`make release-case-mutant` on run 63: `lnk_clk_ready` early at 7 of 12 offsets at SS and 5 at FF). Two mutants survive at the top and are argued, not tested, to be invisible at the pins: `lane_add` reset to 1 in the header parser and `'~|c_active' stuck at 0` (Port partitions to GDS, fourth pass, section Bench). The inverted test mux input is caught only by the test-mode bench, which a release run does not count.
 - The bench's `rate_switch` run also changes `lnk_rate` back once `lnk_clk_ready` has fallen, which the Interface specification now forbids, and the Murphi models allow that change back and hold the link reset until the clock has stopped rather than for twelve edges (Protocol models, Decisions).
