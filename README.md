@@ -51,7 +51,7 @@ The partitions' figures come from runs 63 and 64, on the mended RTL; the top's f
 | core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | partitions from the pin: 329.9 to 361.6 ps (are_port_w, 31.6 ps of skew) and 312.1 to 342.0 ps (are_port_s, 29.9 ps). The hierarchy spans 575.4 to 693.7 ps, 118.3 ps, and misses both limits (the top's own registers the latest); a row of signoff/pending | `make measure-clocks` on runs 63, 64 and 75 |
 | Static IR drop | 1% partition, 2% top | partitions pass signoff's ir check: 0.83% (VDD) and 0.38% (VSS) on are_port_w, 0.54% and 0.43% on are_port_s; top 1.12% (VDD) and 0.90% (VSS) | signoff ir, runs 63, 64 and 75 |
 | Link clock mux pulses | none under 450 ps | shortest 484.6 ps at SS and 494.9 ps at FF (are_port_w), 484.7 and 494.8 ps (are_port_s), 10 switches each way, every word received and sent | `make switch` on runs 63 and 64 |
-| Scan chains | eight a level, flushed | partitions 8 chains of 1,014 to 1,016 flops, flushed clean; top 8 chains of 9,135 to 9,152 flops, 10,252 shift cycles, 8,878 bits compared with no mismatch | `make scan-flush-port_w`, `scan-flush-port_s` on runs 63 and 64; `make scan-flush-top` on run 70 |
+| Scan chains | eight a level, flushed | partitions 8 chains of 1,014 to 1,016 flops, flushed clean; top 8 chains of 9,135 to 9,152 flops, 10,252 shift cycles, 8,878 bits compared with no mismatch | `make scan-flush-port_w`, `scan-flush-port_s` on runs 63 and 64; `make scan-flush-top` on runs 70 and 75 |
 | Four-state reset | no control output unknown after reset | pass on both (port up 23.4 and 34.7 ns after release); the top passes (no control output unknown from 135.0 ns on, every link up 34.7 ns after release) | `make reset-x-port_w`, `reset-x-port_s` on runs 63 and 64; `make reset-x-top` on runs 70 and 75 |
 | Cells | 25,000 a partition, 18,000 top logic, 218,000 in all | 41,285 and 41,465 routed partitions; top 62,835 routed, 7,359 of them hold cells, without taps and fillers | runs 63 and 64; run 75 |
 
@@ -67,7 +67,7 @@ Open, in the order of the work:
 - The top's core tree across the hierarchy misses both limits: 575.4 to 693.7 ps, a span of 118.3 ps, against 595 ps and 100 ps (`make measure-clocks` on run 75; run 70 read 575.7 to 693.1 ps, and run 46 575.2 to 685.6 ps, before the RTL repairs). The top's own registers reach the latest (`gather_transmit.write_data`, 693.7 ps), the SRAM clock pins span 609.1 to 679.9 ps and the partitions' registers 575.4 to 622.3 ps; every partition's own link and core trees pass. The miss is a row of signoff/pending (`measure-clocks`).
 - Flat timing across the hierarchy misses on run 70 (`make measure-flat`, Top level: repair after routing, section The project's scripts on run 70): core_clk setup -26.3 ps over 69 endpoints at SS, all on paths from the top's registers into `u_port0` but one, and hold -10.3 ps at SS and -6.5 ps at FF (-10.2 and -7.2 ps in scan_shift) at the top's chain slices, where sign-off's slack on the partitions' timing views meets the same paths. A trace of the worst two paths finds the views optimistic (Top level: repair after routing, section Flat timing against the partitions' views): by 45.1 ps on the setup path, because the views' setup values take no account of the 92 ps of slew that the top delivers at the pin (31.1 ps) and carry no OCV derate (22.6 ps), and by 13.1 ps on the hold path, because the views' clock-to-output arc holds the late value only (12.3 ps). So sign-off's timing at the top is optimistic on paths that cross a partition's edge. The mend is a view written with the top's slews, derated checks and early and late clock-to-output arcs, and a top repaired on it; neither has been made. The miss is a row of signoff/pending (`measure-flat`), and run 75 was not measured flat.
 - The top's electrical port_buffers item, a 'tool:' row of signoff/pending: sign-off reads each partition as its timing view and counts the 4,152 top ports wired straight to partition pins as meeting logic with no buffer, where `make measure-ports` shows a buffer behind every such pin (run 70: 87 ports meet a buffer at the top, 4,152 a buffered partition port, 16 a partition's clock input, none fails). Tried again with signoff 1.6d on the final layouts of runs 69 and 70, it read the same 4,152 ports; `make measure-ports` passes on run 70.
-- The top's whole `signoff run` has never completed. The attempt on the first pass was ended by the out-of-memory killer in drc, which alone takes about 6.5 hours; the run needs the machine to itself (about 40 GB) and about seven hours, more than a session leaves after a layout. On runs 68 to 70 and 75 its checks ran in groups with `--only`, each ending in SIGNOFF PARTIAL or, on run 69, FAIL (Top level: repair after routing, sections Sign-off on run 68, 69, 70 and 75); on run 75 clocks, sdc, constrained and exceptions were not run again, and drc has run on none of them. The scan flush passes on run 70's netlist, and the four-state reset simulation on run 75's.
+- The top's whole `signoff run` has never completed. The attempt on the first pass was ended by the out-of-memory killer in drc, which alone takes about 6.5 hours; the run needs the machine to itself (about 40 GB) and about seven hours, more than a session leaves after a layout. On runs 68 to 70 and 75 its checks ran in groups with `--only`, each ending in SIGNOFF PARTIAL or, on run 69, FAIL (Top level: repair after routing, sections Sign-off on run 68, 69, 70 and 75); on run 75 clocks, sdc, constrained and exceptions were not run again, and drc has run on none of them. The scan flush and the four-state reset simulation pass on run 75's netlist.
 - Power-up from every start state. The mend of the mux's turn holds from the start state of the bench's `power_up` run, but not from every start state. In 20,000 random power-ups of are_port_w for each rate and start (`python3 tests/cases/power_up/run_power_up.py --runs 20000`, outside CI; RTL repairs, section Random power-ups), no link output was sampled high at the ninth edge on the mended RTL (14 of 40,000 at `lnk_rate` 0 before it), but the outputs changed off the selected clock's edges in 8.7% to 75% of the power-ups, on both versions: at `lnk_rate` 0 the compatibility gate still opens in reset where a stage of `mux_c_rate_sync` or `mux_c_reset_sync` powers up holding its turn, at `lnk_rate` 1 the full-rate request still holds the random start flag and opens its gate in 77% to 92% of the power-ups, and where both enables power up at 1 (about a quarter) both gates stay open until the stop, for up to 8.0 ns, with link clock pulses down to 0.05 ps in reset. The Interface specification's rule that the link pins change only on the selected clock's edges is therefore not met at power-up. By reading the RTL, taking the start flag out of both requests while `lnk_rst_n` is low would remove the `lnk_rate` 1 case; that change has not been made, because it would take both signed-off partitions through layout and sign-off again. Enables that power up at 1 cannot be mended by synchronous logic.
 - One mutant survives sign-off's mutants check on each partition, `'~|f_active' stuck at 0` in the link clock's stop logic, which no zero-delay simulation can show at the partition's pins; the timed release test kills it (`make release-case-mutant` on run 63: `lnk_clk_ready` early at 7 of 12 offsets at SS and 5 at FF). Two mutants survive at the top and are argued, not tested, to be invisible at the pins: `lane_add` reset to 1 in the header parser and `'~|c_active' stuck at 0` (Port partitions to GDS, fourth pass, section Bench). The inverted test mux input is caught only by the test-mode bench, which a release run does not count.
 - The bench's `rate_switch` run also changes `lnk_rate` back once `lnk_clk_ready` has fallen, which the Interface specification now forbids, and the Murphi models allow that change back and hold the link reset until the clock has stopped rather than for twelve edges (Protocol models, Decisions).
